@@ -1,0 +1,181 @@
+===========================
+Zurna-DBE design review
+===========================
+
+1 Design under review
+=====================
+
+The design under review is the Zurna-DBE plan: the four-channel
+jitter-corrected decimating receive back end with its transmit bus, the clock
+mux and channel gates, the resets, the register port and its transfers to the
+core, the floorplan, and the clock and power plans. It was checked against the
+requirements alone by working concrete cases through it step by step,
+recomputing its area, pin, timing, clock and power budgets across boundaries
+and corners, and keeping only faults that could be shown with a failing case.
+Findings DR-01 to DR-11 come from the first reading and DR-12 to DR-16 from a
+second one. Every fix is now part of the Zurna-DBE specification.
+
+2 Findings
+==========
+
+The findings are listed below with their severity, the fix, and the run or
+check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - In rate A half a clk_a period is 470.588 ps, only 0.59 ps above the
+       minimum pulse at the mux output. The planned AND-OR cell falls 3 to 5 ps
+       slower than it rises at SS, so the low phase shrinks to about 467.7 ps
+       in every cycle, with or without a switch.
+     - high
+     - The branches are combined NAND into NAND from four equal NAND3x1 cells
+       with fixed names and matched loads, so every edge passes one rise and
+       one fall. The distortion budget is 0.5 ps at SS, TT and FF.
+     - 200-switch netlist simulation (not yet built), with delays at SS, TT and
+       FF at 1 fs resolution, measuring both phases at the mux output
+   * - DR-02
+     - The output RAM has no write mask, so a word is written only with its
+       fourth sample, 6 cycles after the first, and read data return 2 cycles
+       later. Delays of 1 to 3 samples need a sample back after 3, 5 or 7
+       cycles, and a design with only a zero-delay bypass returns a word 256
+       words old instead.
+     - high
+     - Output delays of 1 to 4 samples come from a register chain, and the RAM
+       serves 5 to 1,023.
+     - bench run test=delays
+   * - DR-03
+     - A round trip between clk_cfg and the core takes about 36 ns, or 19
+       output samples. Refreshing every register into the core reloads the taps
+       before they can move more than 19 LSB, and refreshing on writes alone
+       still reloads them on any unrelated write.
+     - high
+     - The core owns the working taps. They are loaded from the programmed taps
+       only when the first configuration after rst_core_n arrives and on the
+       per-channel load command.
+     - bench run test=lms
+   * - DR-04
+     - Clearing en_a asynchronously 150 ps after a clk_a rise leaves a high
+       pulse of about 200 ps at the mux output. On release, the core reset
+       synchronizer, clocked by the stopped mux output, never lets go.
+     - high
+     - The mux flops have no asynchronous reset. rst_cfg_n clears each enable
+       through D at its own falling edge, the clock returns by a normal
+       handover to rate A, and rst_core_n leaves the mux alone.
+     - bench runs test=resets and test=reset_phases; 200-switch netlist
+       simulation (not yet built), with resets at every phase of a switch
+   * - DR-05
+     - In scan shift a core reset synchronizer left on clk_a drives every core
+       flop, now on clk_scan, with 117.6 ps between the nearest edges, and
+       fails setup at every core endpoint. The rate register, on clk_scan in
+       shift, reaches the clk_a select synchronizer with no bound, and scan
+       flops on the raw clk_a would not shift.
+     - high
+     - test_mode holds every reset synchronizer output inactive, every clock
+       mux flop is non-scan, and the crossings of scan shift are listed with
+       their bounds.
+     - sign-off timing and crossing checks in scan_shift; scan shift simulation
+       through every chain
+   * - DR-06
+     - The mux (42 ps), a separate test mux (54 ps) and a channel gate (52 ps)
+       cost about 148 ps at SS, and the far east flops lie about 274 um from a
+       west root, about 90 ps even with ideal repeaters on M7. With the kit's
+       figure of about 300 ps for a tree of this size the insertion comes to
+       about 410 ps, over the 350 ps limit.
+     - high
+     - The test mux is folded into the clock mux, the clock cells are LVT or
+       SLVT, a buffered trunk runs to the die centre, and every stage has a
+       budget (Zurna-DBE specification, section 13.2).
+     - clock tree trial; insertion script on every routed layout
+   * - DR-07
+     - The products reach the residual 10 pipeline cycles after the weighting
+       stage plus the decimators' group delay, about 16 cycles, where the plan
+       assumed the decimators' 7. With independent jitter codes the residual's
+       sign is then unrelated to the stored product, and the taps random-walk.
+     - medium
+     - The product delay is the PDELAY register, with a default of 16 derived
+       from the group delay (Zurna-DBE specification, section 3.3).
+     - bench run test=lms; reference model
+   * - DR-08
+     - With clk_b stopped, rate B is requested at 0 ns, clk_b starts at 19.400
+       ns and rate A is requested again at 20.0 ns. en_b rises at 21.400 ns and
+       en_a at 21.694 ns, so both branches are on and the output shows a 373 ps
+       low pulse.
+     - medium
+     - Closed token handover: only the branch that holds the token can set its
+       enable, and a reversed request passes the token back.
+     - bench run test=rate_switch; 200-switch netlist simulation (not yet
+       built), with reversals and a stopped and starting target
+   * - DR-09
+     - Sign-off adds the stated macro power to the Liberty power, giving 8.2 mW
+       per 64x64 and 3.9 mW per 256x64, 114 mW in all where the plan counted 34
+       mW. The limit applies at SS, where 3% of the supply is 18.9 mV.
+     - medium
+     - The grid over the macros is sized for 114 mW at 0.63 V, and the power
+       corner is SS.
+     - IR-drop trial on the first floorplan; sign-off IR check
+   * - DR-10
+     - clk_scan reaches three trees through three test muxes, about 190 ps to
+       the configuration flops and at least 320 ps to the core. The spread of
+       about 130 ps exceeds the 80 ps skew limit in scan shift.
+     - medium
+     - The transmit and configuration trees are balanced to the core's
+       insertion, with matched clk_scan feeds.
+     - clock tree trial; skew script in scan_shift
+   * - DR-11
+     - (7,000 + 5,618) / 0.52 gives 24,265 um2, a core of 220.3 by 110.2 um,
+       while the planned 224 by 112 um is at 50.3%. Equal core margins around a
+       2:1 core give a 1.97:1 die.
+     - medium
+     - The die is 2:1, sized from the synthesized area at 52%, with east and
+       west margins twice the north and south ones.
+     - floorplan check in CI
+   * - DR-12
+     - After power-up, or after a reset of only the core or only the register
+       side, the core's configuration copy no longer matches the registers, and
+       a channel can run on stale delays and taps.
+     - high
+     - After either reset ends, the register side waits for each channel's
+       acknowledge to be low and resends that channel's whole configuration.
+       The core holds the channel in reset until it arrives.
+     - bench run test=resets
+   * - DR-13
+     - A second configuration write that arrives during a handshake either
+       disappears or changes the data that the core is still copying.
+     - medium
+     - Each channel has a held snapshot and a pending flag, and load commands
+       are kept pending in the same way, so the core copy ends equal to the
+       last writes.
+     - bench run test=registers
+   * - DR-14
+     - A synchronous reset cannot reach a channel whose clock gate is closed,
+       so a disabled channel keeps its old state through rst_core_n.
+     - high
+     - Every channel gate is forced open during core reset, and the channel
+       reset is held for enough gated edges.
+     - bench run test=gating
+   * - DR-15
+     - An enable that is cleared through D at its own falling edge cannot be
+       cleared while its clock is stopped, so a reset or a switch away from a
+       stopped clock can leave its branch on.
+     - medium
+     - Both clk_a and clk_b must run during rst_cfg_n, whose minimum length is
+       counted in edges of each, and the old clock must run until STATUS shows
+       the switch complete.
+     - bench runs test=resets and test=rate_switch
+   * - DR-16
+     - The plan leaves open which of the two cycles carries an output, so
+       channels of one chip, or chips of one system, can present their samples
+       a cycle apart.
+     - medium
+     - One global decimation phase on the ungated core clock sets the output
+       cycles, every channel starts on it, and the slip bit of COMMAND moves it
+       by one cycle for multichip alignment.
+     - bench run test=gating

@@ -1,0 +1,845 @@
+=========================
+Zurna-DBE specification
+=========================
+
+1 Design
+========
+
+Zurna-DBE is the receive back end of a four-transmit, four-receive wideband
+transceiver, built on ASAP7. It takes the quantizer and jitter codes of four
+continuous-time sigma-delta modulators, corrects every sample for
+sampling-clock jitter and decimates by eight to 16-bit samples. The block also
+carries the up-converters' 256-bit transmit bus from its north edge to the DAC
+slices on its south edge.
+
+Each channel aligns its codes in two delay lines, rebuilds the three-tap
+FIR-DAC level and its transition, weights each transition by its jitter code,
+filters the products with a short error filter and subtracts the result. A
+sign-sign LMS adapts the error filter against the in-band residual. A sinc4
+and a half-band stage decimate the corrected stream, and an output delay line
+aligns the samples between chips. A 32-bit register port on its own clock
+sets rates, delays and taps.
+
+The block is implemented flat as one level, ``zurna_dbe``, with four instances
+of one channel (``u_ch0`` to ``u_ch3``), each in its own column. The ports, the
+register map and the behaviour at the ports are given in the Zurna-DBE
+interface document. The main parameters are listed below.
+
+==================  ======================================================
+Item                Value
+==================  ======================================================
+Top level           ``zurna_dbe``, flat, signed off as one level
+Channels            4, identical, one column each, ch0 westmost
+Memories            12 ``fakeregfile_64x64`` and 4 ``fakeram_256x64``
+Sizing parameter    ``ERR_TAPS``, error-filter taps per phase (section 11)
+Kit and corners     ASAP7, setup at SS 0.63 V 100 C, hold at SS and FF
+Modes               ``rate_a``, ``rate_b`` and ``scan_shift`` on one layout
+==================  ======================================================
+
+2 Clocks and modes
+==================
+
+2.1 Clocks
+----------
+
+The clocks below are created on their pins. Hold uncertainty is 8 ps on every
+clock and setup uncertainty is 3% of the period. The core clock is the output
+of the glitch-free clock mux (section 7), which passes clk_a in rate A and
+clk_b in rate B. The two rates are exclusive on it.
+
+=========  ===========  =================  ==================================
+Clock      Period (ps)  Setup uncertainty  Reaches
+=========  ===========  =================  ==================================
+clk_a      941.176      28.24 ps           mux branch A, core in rate A
+clk_b      1333.333     40.00 ps           mux branch B, core in rate B
+clk_tx     1000         30 ps              transmit bus
+clk_cfg    5000         150 ps             register port and register file
+clk_scan   10000        300 ps             every scan flop, in scan shift
+=========  ===========  =================  ==================================
+
+clk_a and clk_b are the sampling PLLs' outputs divided by four, and are
+asynchronous to each other. clk_tx, clk_cfg and clk_scan are asynchronous to
+every other clock. A generated clock on the mux output, where one is used, is
+named ``clk_core_a`` or ``clk_core_b``.
+
+2.2 Modes and case analysis
+---------------------------
+
+One layout is signed off in the three modes below, each set by case analysis
+on the listed pins.
+
+============  ==========================================  =====================
+Mode          Case analysis                               Clocks at the flops
+============  ==========================================  =====================
+rate_a        test_mode = 0, scan_en = 0, enable input    clk_a (core), clk_tx,
+              of ``u_nand_b`` = 0                         clk_cfg
+rate_b        test_mode = 0, scan_en = 0, enable input    clk_b (core), clk_tx,
+              of ``u_nand_a`` = 0                         clk_cfg
+scan_shift    test_mode = 1, scan_en = 1                  clk_scan at every scan
+                                                          flop, clk_a and clk_b
+                                                          at the mux flops
+============  ==========================================  =====================
+
+In ``scan_shift`` clk_a and clk_b are still created, because the clock mux's
+own flops (all non-scan) stay on them. Every reset synchronizer output is held
+inactive by test_mode, so no reset path joins clk_a or clk_b to clk_scan. The
+rate register, which shifts on clk_scan in that mode, reaches the mux's rate
+synchronizers, and that crossing is listed with its bound.
+
+2.3 Clock-domain crossings
+--------------------------
+
+The crossings below are the only ones in the design. Every crossing is
+constrained with ``set_max_delay -ignore_clock_latency`` at one period of the
+destination clock and ``set_false_path -hold``. No asynchronous clock group
+is used.
+
+=====================  =================  ==============================  ============================
+From                   To                 Signal                          Scheme
+=====================  =================  ==============================  ============================
+clk_cfg                clk_a, clk_b       rate request (CONTROL.rate)     2-flop synchronizer
+clk_a                  clk_b, and back    mux token                       toggle, 2-flop synchronizer
+clk_cfg                core               channel enable bits             2-flop synchronizer
+clk_cfg                core               configuration snapshot          held data, 4-phase handshake
+clk_cfg                core               slip command                    toggle, 2-flop synchronizer
+core                   clk_cfg            adapted-tap copy                held data, 4-phase handshake
+core, clk_a, clk_b     clk_cfg            STATUS bits                     2-flop synchronizer
+pins                   every domain       rst_core_n, rst_cfg_n,          reset synchronizer
+                                          rst_tx_n
+=====================  =================  ==============================  ============================
+
+3 Channel arithmetic
+====================
+
+3.1 Equations
+-------------
+
+The arithmetic below is bit-exact, and the reference model and the RTL follow
+it. Each channel processes four samples per core cycle. The sample index is
+:math:`n = 4c + k`, where :math:`c` is the core cycle and :math:`k = 0` to 3
+the sampling edge (0 the oldest). :math:`Q(n)` and :math:`J(n)` are code
+:math:`k` of cycle :math:`c` at ``mod_q`` and ``mod_j``, with :math:`J` taken
+as signed. The operator :math:`\gg` is an arithmetic shift right (rounding
+toward minus infinity).
+
+Alignment, with QDELAY and JDELAY from 0 to 127 cycles:
+
+.. math::
+
+   q(n) = Q(n - 4\,\mathrm{QDELAY}), \qquad j(n) = J(n - 4\,\mathrm{JDELAY})
+
+Recombination. The level, the FIR-DAC value and its transition are:
+
+.. math::
+
+   L(n) = 2\,q(n) - 15, \qquad v(n) = L(n) + L(n-1) + L(n-2), \qquad
+   t(n) = v(n) - v(n-1) = L(n) - L(n-3)
+
+Weighting and error filter. The taps :math:`w[f][k]` are indexed by the phase
+:math:`f = n \,\mathrm{mod}\, 4` and the tap :math:`k < \mathrm{ERR\_TAPS}`:
+
+.. math::
+
+   p(n) = t(n)\,j(n), \qquad
+   S(n) = \sum_{k=0}^{\mathrm{ERR\_TAPS}-1} w[n \,\mathrm{mod}\, 4][k]\; p(n-k), \qquad
+   e(n) = (S(n) + 512) \gg 10
+
+Correction:
+
+.. math::
+
+   x(n) = 256\,L(n) - e(n)
+
+Decimator 1 is a polyphase sinc4 filter, 4:1, one output per core cycle:
+
+.. math::
+
+   u(c) = \sum_{i=0}^{12} h_1[i]\; x(4c + 3 - i), \qquad
+   h_1 = [1, 4, 10, 20, 31, 40, 44, 40, 31, 20, 10, 4, 1] \quad (\textstyle\sum h_1 = 256)
+
+Decimator 2 is a half-band filter, 2:1. It produces sample :math:`m` in
+output cycle :math:`c_m`, and the output cycles are every other core cycle, as
+set by the global decimation phase (section 7.5):
+
+.. math::
+
+   \mathrm{acc}(m) = \sum_{i=0}^{10} h_2[i]\; u(c_m - i), \qquad
+   h_2 = [3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3] \quad (\textstyle\sum h_2 = 512)
+
+.. math::
+
+   y(m) = \mathrm{sat}_{-32768}^{32767}\big((\mathrm{acc}(m) + 8192) \gg 14\big)
+
+Output alignment, with ODELAY from 0 to 1,023 samples:
+
+.. math::
+
+   s(m) = y(m - \mathrm{ODELAY})
+
+As a check of the gains, a constant code :math:`q = 15` gives :math:`L = 15`,
+:math:`x = 3840` and :math:`y = 3840 \cdot 256 \cdot 512 / 16384 = 30720`.
+
+3.2 Word widths and rounding
+----------------------------
+
+The format of every stage is listed below. Rounding occurs at two points
+only, and every other stage is exact. Neither rounding step can overflow its
+format.
+
+=============  ===========================  ========================  ==========================
+Signal         Format                       Range                     Rounding
+=============  ===========================  ========================  ==========================
+Q, q           4-bit unsigned               0 to 15                   none
+J, j           6-bit two's complement       -32 to 31                 none
+L              5-bit signed                 -15 to 15, odd            none
+v              7-bit signed                 -45 to 45                 none
+t              7-bit signed                 -30 to 30                 none
+p              11-bit signed                -960 to 960               none
+w              12-bit signed                -2048 to 2047             clamped by the LMS
+S              25-bit signed                below 2^23 in magnitude   none
+e              14-bit signed                -5760 to 5760             half up, +512 then >> 10
+x              15-bit signed                -9600 to 9600             none
+u              23-bit signed                magnitude to 2,457,600    none
+acc            32-bit signed                magnitude to 1.505e9      none
+y, s           16-bit two's complement      -32768 to 32767           half up, +8192 then >> 14,
+                                                                      then saturated
+=============  ===========================  ========================  ==========================
+
+3.3 Sign-sign LMS and the product delay
+---------------------------------------
+
+The LMS updates every tap once per output sample :math:`m`, when ADAPT is 1,
+:math:`y(m)` is valid and every product that it uses is valid. The products
+are read from the product delay line, :math:`G` cycles behind the output
+cycle:
+
+.. math::
+
+   G = \max(\mathrm{PDELAY}, 12) - 10, \qquad n_0 = 4\,(c_m - G)
+
+.. math::
+
+   w[f][k] \leftarrow \mathrm{clamp}_{-2048}^{2047}\big(w[f][k] +
+   \mathrm{sgn}(y(m))\;\mathrm{sgn}(p(n_0 + f - k))\big),
+   \qquad 0 \le f \le 3,\; 0 \le k < \mathrm{ERR\_TAPS}
+
+with :math:`\mathrm{sgn}(0) = 0`. The updated taps apply to :math:`e(n)` for
+every sample of cycle :math:`c \ge c_m + 11`, and the earlier taps apply
+before it. A tap load (section 3.4) in the same cycle as an update wins.
+
+The default PDELAY is 16. The centre of the impulse response of
+:math:`y(m)` lies at the half-band's centre tap (:math:`i = 5`) and, within it,
+at the sinc4's centre tap (:math:`i = 6`):
+
+.. math::
+
+   4\,(c_m - 5) + 3 - 6 = 4\,c_m - 23
+
+Sample :math:`4c_m - 23` lies in cycle :math:`c_m - 6`, so the product of that
+cycle is the one that correlates most with the residual, and the group delay
+is :math:`G = 6` cycles. The products leave the weighting stage 10 cycles
+before :math:`y(m)` is registered (section 4), so the product must be held for
+:math:`6 + 10 = 16` cycles. The register keeps the rest of its range (12 to 63)
+so that the delay can be trimmed against the model.
+
+3.4 Working taps
+----------------
+
+The core side owns the working taps :math:`w`. They are loaded from the
+programmed taps (the TAP registers) in two cases only: when the channel's
+first configuration arrives after ``rst_core_n``, and on the channel's load
+command (COMMAND). No other write changes them.
+
+4 Pipeline and latency
+======================
+
+The register stages of the sample path are listed below, for a code captured
+at the pins at edge E0 of the core clock with every delay line at zero.
+
+=================  =====================================================  ===================
+Edge               Stage                                                  Module
+=================  =====================================================  ===================
+E0                 west capture, 160 code flops, ungated core clock       ``u_west``
+E0+1               transport to the column, ungated                       ``zurna_dbe``
+E0+2               alignment (delay line output or bypass)                ``dbe_estimator``
+E0+3               recombination: L, v and t                              ``dbe_estimator``
+E0+4, E0+5         weighting, p = t x j                                   ``dbe_estimator``
+E0+6, E0+7         error filter, taps sampled at E0+6                     ``dbe_estimator``
+E0+8               correction x                                           ``dbe_estimator``
+E0+9 to E0+11      decimator 1, u(c) registered at E0+11                  ``dbe_decimator``
+E0+12 to E0+15     decimator 2, y(m) registered at c_m+15                 ``dbe_decimator``
+E0+16              output alignment                                       ``dbe_output_delay``
+E0+17              east transport, ungated, masks a stopped channel       ``zurna_dbe``
+E0+18              output register, ungated, drives smp_data, smp_valid   ``u_east``
+=================  =====================================================  ===================
+
+Latency is counted from the edge that captures a code at the pins to the edge
+at which the neighbour captures the first output sample that the code changes,
+with every delay line at zero. A code of cycle :math:`c` enters :math:`u(c)`
+to :math:`u(c+3)`. When :math:`c` is an output cycle, :math:`y` of that cycle
+changes, leaves the pins after edge :math:`c + 18` and is captured at
+:math:`c + 19`: 19 cycles. When it is not, the next output cycle
+:math:`c + 1` uses :math:`u(c+1)` with :math:`h_2[0] \neq 0`: 20 cycles. The
+limit is 24 cycles in both rates. QDELAY and JDELAY add exactly that many
+cycles, and ODELAY adds exactly :math:`2\,\mathrm{ODELAY}` cycles.
+
+Throughput is one sample per channel every two cycles. ``smp_valid[c]`` is
+high in exactly one cycle of two while channel c runs and its samples are
+valid, and every running channel presents its samples in the same cycles.
+
+5 Channel start and validity
+============================
+
+A channel starts when any of the following happens:
+
+* its first configuration arrives after ``rst_core_n``;
+* it is enabled;
+* a configuration update changes its QDELAY, JDELAY or ODELAY.
+
+A start clears the channel's valid bits and fill counters. It does not change
+the working taps. Changes of PDELAY or ADAPT and tap loads do not start the
+channel.
+
+A sample is marked valid only when every code that it depends on was taken in
+after the last start. This covers both delay lines, the recombination, the
+error-filter taps, both decimator windows and the output delay line. Once a
+sample is valid, every later sample is valid while the channel keeps running.
+The first valid sample leaves the pins no later than
+
+.. math::
+
+   c_{\mathrm{start}} + \max(\mathrm{QDELAY}, \mathrm{JDELAY}) +
+   2\,\mathrm{ODELAY} + 48 \ \text{cycles.}
+
+A valid sample always equals the arithmetic of section 3, computed from the
+codes at the pins.
+
+6 Configuration path
+====================
+
+The register file sits in the clk_cfg domain, and the register port never
+waits on the core clock. Each channel has a held snapshot on the register
+side, holding QDELAY, JDELAY, ODELAY, PDELAY, ADAPT, the programmed taps and a
+load flag. The snapshot is qualified by a 4-phase request and acknowledge:
+the request is synchronized into the ungated core clock, the core side copies
+the snapshot into its working copy and raises the acknowledge, and the
+acknowledge is synchronized back.
+
+A write to a channel register or a load command that arrives while that
+channel's handshake is busy sets a pending flag. Once the acknowledge has
+fallen, a new snapshot of the current registers is sent. After either
+``rst_core_n`` or ``rst_cfg_n`` ends, the register side waits for each
+channel's acknowledge to be low and then sends that channel's whole
+configuration. The core side holds the channel in reset until that
+configuration arrives, and then loads the programmed taps.
+
+The channel enable bits cross through a plain 2-flop synchronizer, and the
+slip command crosses as a toggle. The core side also takes copies of the
+working taps into a held register and returns them through a second 4-phase
+handshake, for the ATAP registers. The outcomes at the register port are
+given in the Zurna-DBE interface document, section 5.
+
+7 Clock mux, gates and decimation phase
+=======================================
+
+7.1 Mux structure
+-----------------
+
+``dbe_clock_mux`` has three branches: A (clk_a), B (clk_b) and S (clk_scan).
+Each branch is a NAND3 of its clock and two enables, and one NAND3 combines
+the three, so that every edge passes one rise and one fall. The four cells
+are instantiated with fixed names and equal loads.
+
+==============  ==========================  =====================================
+Instance        Cell                        Inputs
+==============  ==========================  =====================================
+``u_nand_a``    NAND3x1_ASAP7_75t_L         clk_a, en_a, test_mode_n
+``u_nand_b``    NAND3x1_ASAP7_75t_L         clk_b, en_b, test_mode_n
+``u_nand_s``    NAND3x1_ASAP7_75t_L         clk_scan, test_mode, test_mode
+``u_nand_out``  NAND3x1_ASAP7_75t_L         the three branch outputs
+==============  ==========================  =====================================
+
+Half of clk_a's period is only 0.59 ps above the 470 ps minimum pulse at the
+mux output, so the duty-cycle distortion from the clk_a pin to the mux output
+must stay within 0.5 ps at SS, TT and FF.
+
+7.2 Handover
+------------
+
+The rate request is CONTROL.rate, synchronized into clk_a and into clk_b. en_a
+is a flop on the falling edge of clk_a and en_b a flop on the falling edge of
+clk_b. Exactly one branch owns a token at any time. When the owner X sees a
+synchronized request other than X, it clears en_X at its falling edge and then
+passes the token as a toggle through a 2-flop synchronizer into the other
+domain. The receiver Y, at its falling edge, sets en_Y if the synchronized
+request equals Y, and otherwise passes the token straight back. The two
+enables are therefore never on together, and a request reversed during a
+handover returns the token.
+
+If the target clock is stopped, the core clock stays stopped until the target
+runs, and STATUS shows the pending switch. The old clock must keep running
+until STATUS shows the switch complete, because only its own falling edge can
+clear its enable.
+
+7.3 Mux reset
+-------------
+
+The mux flops have no asynchronous reset. ``rst_cfg_n`` is synchronized into
+clk_a and into clk_b by two falling-edge flops each, and clears en_a, en_b and
+the token flags through their D inputs at the falling edges, with A owning
+the token. After the release the core clock starts through a normal handover
+to rate A, the register default. Both clk_a and clk_b must run while
+``rst_cfg_n`` is asserted. ``rst_core_n`` does not touch the mux.
+
+7.4 Channel clock gates
+-----------------------
+
+Each channel and its macros are fed by one ICG cell (``u_gate0`` to
+``u_gate3``) with its test enable tied to test_mode. The gate enable comes
+from a flop on the ungated core clock and is the OR of the channel enable,
+the channel's reset or start, and a tap load in progress, so a disabled
+channel's clock is stopped. During core reset every channel gate is forced
+open, and each channel's reset is held for at least 8 gated edges and until
+its configuration has arrived.
+
+7.5 Decimation phase
+--------------------
+
+One flop on the ungated core clock, reset by the core reset, toggles every
+cycle and marks the output cycles for all channels. The slip bit of COMMAND
+holds it for one cycle, which moves every channel's output cycles by one core
+cycle. Because the core reset synchronizer can release one cycle early or
+late, chips are aligned with slip after reset, using their output samples.
+
+8 Resets
+========
+
+8.1 Reset pins
+--------------
+
+Each domain has its own reset pin, asserted asynchronously and released
+through a 2-flop synchronizer on its own clock. The synchronizers are the only
+flops with an asynchronous reset, because no ASAP7 scan flop has one. Every
+other flop is reset synchronously or has no reset. The core's synchronizer is
+clocked by the ungated core clock. The minimum lengths and the reasons for
+them are listed below.
+
+==============  ===============================  =====================  =============================================
+Reset           Clears                           Minimum length         What the length covers
+==============  ===============================  =====================  =============================================
+``rst_core_n``  channels, core configuration     40 ns, with the core   2 core edges of synchronizer, 1 for the gate
+                copies, core ends of the         clock running          enables to force every channel gate open and
+                handshakes, decimation phase                            8 gated edges of channel reset, 11 cycles or
+                                                                        14.7 ns in rate B. The register side sees the
+                                                                        core reset through a 2-flop synchronizer on
+                                                                        clk_cfg, which takes up to 3 clk_cfg periods
+                                                                        (15 ns), and must see it to resend the
+                                                                        configurations. 40 ns covers both with margin.
+``rst_cfg_n``   register file to defaults, rate  50 ns, with clk_a,     On clk_cfg, 2 edges of synchronizer and 1 to
+                to A, mux enables and token,     clk_b and clk_cfg      load the defaults and drop every handshake
+                register ends of the handshakes  running                request, up to 20 ns with the pin's phase. On
+                                                                        each of clk_a and clk_b, 2 falling edges of
+                                                                        synchronizer, 1 at which the enable and token
+                                                                        flags clear, and 2 that flush the token
+                                                                        synchronizer, 6.7 ns in clk_b, after which the
+                                                                        reset rate request needs 2 more edges. 50 ns
+                                                                        covers the slowest of these with margin.
+``rst_tx_n``    both transmit valid bits         4 ns, with clk_tx      2 edges of synchronizer, 1 at which both valid
+                                                 running                bits clear, and 1 for the pin's phase.
+==============  ===============================  =====================  =============================================
+
+Resets can be asserted in any order and together. While a domain is in
+reset, no port behind it accepts a transfer.
+
+8.2 A reset of one domain alone
+-------------------------------
+
+``rst_core_n`` alone clears the channels and the core side of every transfer.
+The core clock keeps running, the register file keeps its values and the
+transmit bus is unaffected. When the reset ends, the register side resends
+every channel's configuration, and each channel stays in reset until its own
+configuration arrives. The working taps then take the programmed values and
+the channel starts.
+
+``rst_cfg_n`` alone returns every register to its reset value and the rate to
+A. The core clock stops for the reset and restarts at rate A. The channels are
+not reset and keep their working taps. After the release every channel's
+configuration is resent with the reset values, so a channel whose delays or
+enable differ from them starts again, and adaptation stops because ADAPT
+returns to 0.
+
+``rst_tx_n`` alone clears the two transmit valid bits. The data flops have no
+reset, and the other domains are unaffected.
+
+9 Memories
+==========
+
+Each channel holds four macros behind wrappers (``dbe_regfile_64x64`` and
+``dbe_ram_256x64``). Their use is listed below.
+
+================  ===============  ==================  ========================  ===========================
+Memory            Instance         Macro               Word                      Depth
+================  ===============  ==================  ========================  ===========================
+Quantizer line    ``u_qline_ram``  fakeregfile_64x64   2 cycles of 16 bits       128 cycles
+Jitter line       ``u_jline_ram``  fakeregfile_64x64   2 cycles of 24 bits       128 cycles
+Product line      ``u_pline_ram``  fakeregfile_64x64   4 products of 11 bits     PDELAY cycles, one word a
+                                                                                 cycle, 12 to 63
+Output line       ``u_oline_ram``  fakeram_256x64      4 samples of 16 bits      1,024 samples
+================  ===============  ==================  ========================  ===========================
+
+Delays of the input lines that are shorter than the macro's write-to-read
+round trip are taken from a register bypass, so every value from 0 to 127
+cycles is exact. The output line writes one word and reads one word in every
+8 cycles, at different cycles. A word is complete only 6 cycles after its
+first sample and its read data return 2 cycles after the read, so output
+delays of 1 to 4 samples come from a register chain and the RAM serves 5 to
+1,023.
+
+The project's models follow the macros' LEF and Liberty pins, because the
+kit's model of ``fakeregfile_64x64`` has other ports. The register file writes
+the bits of ``wdata_in`` selected by ``wmask_in`` at a rising ``wclk`` with
+``wen_in``, and at a rising ``rclk`` with ``ren_in`` returns the word as it was
+before any write at the same edge, holding its output otherwise. One address
+is never read and written in the same cycle. The RAM, at a rising ``clk`` with
+``ce_in``, writes the whole word when ``we_in`` is set and returns the old
+word, and holds its output when ``ce_in`` is low. The Liberty views give
+218 ps clock to output and 50 ps setup and hold. The kit's views of both
+macros are abstract and typical-only, so every timing and power figure that
+rests on them is an estimate, and sign-off derates them by 10%.
+
+10 Port drivers and loads
+=========================
+
+Timing and power are analysed with the drivers and loads below, chosen from
+the neighbours' cells.
+
+===============================================  ====================================
+Ports                                            Driver or load
+===============================================  ====================================
+clk_a, clk_b, clk_tx, clk_cfg, clk_scan           driven by BUFx4_ASAP7_75t_L
+every other input                                driven by BUFx2_ASAP7_75t_L
+every output                                     5 fF load
+===============================================  ====================================
+
+11 Size and ERR_TAPS
+====================
+
+``ERR_TAPS`` sets the number of error-filter taps per phase, from 1 to 3. It is
+declared on ``zurna_dbe`` and passed down, and throughput and latency do not
+depend on it. Its value is set by the cell count of the first synthesis
+against the planned 50,000 cells, and is 2 pending the first synthesis count.
+The estimate per channel at two taps per phase is listed below.
+
+===========================================  ==========
+Function                                     Cells
+===========================================  ==========
+delay-line control                           1,200
+recombination                                400
+estimator multipliers                        3,500
+LMS                                          1,000
+decimators                                   4,000
+output alignment                             500
+register slice and handshakes                1,000
+channel in all                               11,600
+===========================================  ==========
+
+With the transmit bus (514 flops), the register port, the clock mux and the
+west and east bands, the block comes to about 48,000 cells. One tap per phase
+fewer removes about 1,100 cells a channel. The cell ceiling is 100,000.
+
+12 Floorplan
+============
+
+12.1 Die size
+-------------
+
+The die is a 2:1 rectangle with its long edges north and south. The core is
+sized for 52% utilization, counting standard cells and macros, from the
+synthesized cell area :math:`A_{cells}` and the macro area :math:`A_{macros}`:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{macros}}{0.52}, \qquad
+   H_{core} = \sqrt{A_{core}/2}, \qquad W_{core} = 2\,H_{core}
+
+:math:`H_{core}` is rounded up to whole rows (0.270 um) and :math:`W_{core}`
+follows, in whole sites (0.054 um). The north and south core margins are
+:math:`m = 2.16` um (8 rows) and the east and west margins are :math:`2m`, so
+that the die, :math:`W_{core} + 4m` by :math:`H_{core} + 2m`, is 2:1 as well.
+
+The first estimate is given below, with ``ERR_TAPS`` = 2 pending the first
+synthesis count. The macro area is exact and the cell area is an estimate.
+
+================================  ===========================================
+Quantity                          First estimate
+================================  ===========================================
+A_cells                           7,000 um2
+A_macros                          12 x 8.36 x 28.0 + 4 x 16.72 x 42.0 = 5,618 um2
+A_core                            24,265 um2
+Core                              220.32 x 110.16 um (408 rows)
+Die                               228.96 x 114.48 um
+================================  ===========================================
+
+12.2 Placement
+--------------
+
+Data flows west to east through the whole block and through every column. The
+core is divided from west to east into the bands and columns below, and the
+column width follows from the core width.
+
+===============  ===================  ============================================
+Region           Width (estimate)     Contents
+===============  ===================  ============================================
+West band        6 um                 code capture flops; clock mux and clock test
+                                      path at its middle, beside clk_a and clk_b
+Columns 0 to 3   (W_core - 12) / 4,   one channel each, ch0 westmost
+                 52.08 um
+East band        6 um                 east transport and output registers
+===============  ===================  ============================================
+
+Every column holds two macro stacks, centred vertically:
+
+* Stack A, at the column's west side, holds the quantizer line above the
+  jitter line, mirrored (MY) so that their pins face east (8.36 x 56 um).
+* Stack B, at the column's east side, holds the product line above the output
+  RAM, unmirrored (R0) so that their pins face west (16.72 x 70 um).
+* The estimator, LMS and decimator sit between the stacks.
+
+Macros are never rotated, because their pins are on M4. Every macro has a
+keep-out of 2 um. The bands left free north and south of stack B are
+:math:`(H_{core} - 70)/2`, 20 um at the first estimate.
+
+The north band holds transmit stage 1 under its pins, the register port, and
+a configuration bus along the band to each column's register slice. The south
+band holds transmit stage 2 over its pins. The transmit bus runs straight
+south on M5 and M7 over the columns, with ``tx_in_data[i]`` and
+``tx_out_data[i]`` at the same x, so it takes no M2 to M4 tracks and its flops
+stay out of the columns.
+
+Pins are placed on the edges below. The west and east pins are grouped by
+channel, ch0 northmost, and signals are routed on M1 to M7.
+
+======  ==============================================================================
+Edge    Pins
+======  ==============================================================================
+West    mod_q, mod_j, clk_a and clk_b (at the middle), rst_core_n
+East    smp_data, smp_valid
+North   tx_in_data, tx_in_valid, cfg_*, clk_tx (at the middle), clk_cfg, rst_tx_n,
+        rst_cfg_n
+South   tx_out_data, tx_out_valid, clk_scan, test_mode, scan_en, scan_in, scan_out
+======  ==============================================================================
+
+12.3 Power grid
+---------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, M5 straps over every macro on
+its M4 supply pins, and top straps above them as the block's supply pins. The
+block is flat, so the whole IR-drop limit of 3% per rail applies to its own
+grid, and it is judged at SS: 18.9 mV at 0.63 V.
+
+Sign-off adds the stated 2.5 mW per 64x64 and 1.0 mW per 256x64 to each
+macro's Liberty power. At 1.0625 GHz the Liberty power is about 5.7 mW per
+64x64 (two clock pins) and 2.9 mW per 256x64, so the macros draw about
+8.2 mW and 3.9 mW each and 114 mW in all, and the grid over them is sized for
+that. These power figures rest on the typical-only views and are estimates.
+The grid is checked for drop on the first floorplan.
+
+13 Clock trees
+==============
+
+13.1 Trees
+----------
+
+The block has the four trees below. Skew is at most 80 ps within every
+domain.
+
+=============  ===========================  ============================================
+Tree           Root                         Structure
+=============  ===========================  ============================================
+Core           mux output, west band        buffered trunk on M6 and M7 to the die
+               middle                       centre, branches to each column's channel
+                                            gate, balanced trees below the gates
+Transmit       clk_tx pin, north edge       spine down the centre line to the north
+               middle                       and south bands
+Configuration  clk_cfg pin                  north band
+Scan           clk_scan pin                 through ``u_nand_s``, ``u_tx_test_mux`` and
+                                            ``u_cfg_test_mux``
+=============  ===========================  ============================================
+
+13.2 Insertion budgets
+----------------------
+
+Insertion delay from clk_a or clk_b to the core flops is at most 350 ps, as in
+the modulator slices, and the two rates must agree within 25 ps. The core
+budget at SS is split by stage below.
+
+=====================================================  ===========
+Core stage                                             Budget (ps)
+=====================================================  ===========
+clk_a or clk_b pin to the mux input                    15
+mux, NAND into NAND                                    35
+root buffer and trunk on M6 and M7 to the die centre   80
+trunk branch to the column centre                      35
+channel clock gate                                     50
+leaf tree under the gate                               110
+total, against 350                                     325
+=====================================================  ===========
+
+Rates A and B share every stage after the mux, so they differ only by the
+route from their pin to the mux and by their branch NAND. That difference is
+budgeted at 10 ps. The ungated core flops (west and east bands, transport
+registers, channel control) have no gate in their path and are balanced to the
+gated leaves.
+
+The transmit tree has at most 350 ps of insertion delay and is budgeted as
+below.
+
+=====================================================  ===========
+Transmit stage                                         Budget (ps)
+=====================================================  ===========
+clk_tx pin to the spine                                20
+test mux                                               35
+spine                                                  120
+leaves                                                 110
+total, against 350                                     285
+=====================================================  ===========
+
+In scan shift, clk_scan reaches the core, transmit and configuration trees as
+one skew group. The transmit and configuration trees are balanced to the
+core's insertion, with matched clk_scan feeds, so that the skew stays within
+80 ps. The registers on port paths must lie within sign-off's window around
+their clock's mean arrival (for ASAP7, 5% of the period or 30 ps).
+
+The mux, the gates and the trees use LVT or SLVT cells. SLVT is kept under 25%
+of the cells, with 15% as the working target, and LVT is the main flavour. A
+clock tree trial at SS on the first floorplan confirms these budgets before
+the RTL is frozen.
+
+14 Scan
+=======
+
+Every flop is a mux-D scan flop, except the clock mux's flops and the reset
+synchronizers. The mux flops run on clk_a and clk_b, which do not shift, and
+must never change an enable during test. The reset synchronizers need an
+asynchronous reset, which no ASAP7 scan flop has. Each chain stays within one
+clock domain and one channel gate, so no chain needs a lockup latch. The 16
+chains are assigned below, chain i running from ``scan_in[i]`` to
+``scan_out[i]``.
+
+==============  ===============================  ================================================
+Chains          Clock in scan shift              Flops
+==============  ===============================  ================================================
+3c to 3c+2      channel c gated clock            channel c (chains 0 to 11)
+12              clk_tx through its test mux      transmit stage 1
+13              clk_tx through its test mux      transmit stage 2
+14              clk_cfg through its test mux     register port, register file, register ends of
+                                                 the handshakes
+15              ungated core clock               west and east bands, transport registers,
+                                                 channel control, decimation phase
+==============  ===============================  ================================================
+
+The chains are stitched by location after global placement. ASAP7's SDFH has
+only a QN output, so the chains invert between flops. scan_en and test_mode
+get buffer trees. In the RTL ``scan_out`` is tied low, and the flow connects
+it.
+
+15 Verification plan
+====================
+
+15.1 Testbench runs
+-------------------
+
+The self-checking testbench ``tb/zurna_dbe_tb.sv`` (top ``zurna_dbe_tb``)
+drives only the ports, reads its reference data from ``tests/cases/`` and
+never reaches inside the design. Every run ends with ``BENCH PASS`` or prints
+``BENCH FAIL`` and has a watchdog, and all runs together take less than 40 s
+in Verilator. The runs are listed below by their plusargs.
+
+===============================================================  ==============================================================
+Run                                                              Covers
+===============================================================  ==============================================================
++test=workload_a                                                 sustained rate-A traffic on every channel, FIGURE
+                                                                 cycles_per_sample (at most 2.0) and FIGURE latency_cycles
+                                                                 (at most 24), and the activity for power
++test=workload_b                                                 the same in rate B
++test=delays                                                     input delays of 0, 1, 2, 3, 126 and 127 cycles; output
+                                                                 delays of 0 to 5 and 1,023 samples
++test=registers                                                  reads and writes of every register, and the requests that
+                                                                 meet, as listed in the interface document
++test=lms                                                        LMS convergence on the plant of section 15.2, with unrelated
+                                                                 register writes during adaptation and a tap load while
+                                                                 adapting
++test=rate_switch                                                switches under traffic, reversals, and a stopped target clock
+                                                                 that starts again
++test=resets                                                     each reset alone in mid-traffic, an access in the first cycle
+                                                                 after each reset ends, minimum-length resets alone and
+                                                                 together
++test=reset_phases +verilator+rand+reset+2 +verilator+seed+7     minimum-length resets in every cycle of a transfer between
+                                                                 clocks, from a random start state
++test=gating                                                     a channel gated off and on, core reset with a channel
+                                                                 disabled, decimation phase alignment and slip
++test=tx_bus                                                     the transmit bus with random valid patterns, and rst_tx_n in
+                                                                 mid-traffic
+===============================================================  ==============================================================
+
+The reference model in ``model/`` generates the vectors in ``tests/cases/``.
+``vec_codes.hex`` holds one line per core cycle, ``{j[23:0], q[15:0]}`` with
+code k at bits ``[4k +: 4]`` and ``[16 + 6k +: 6]``. ``vec_config.hex`` holds
+QDELAY, JDELAY, ODELAY (0) and PDELAY on lines 0 to 3, and ``w[f][k]`` on line
+``4 + 4k + f``, with ADAPT at 0. ``vec_samples.hex`` holds, for each cycle c,
+the value that y takes if c is an output cycle, for a channel started before
+cycle 0, and ``xxxx`` where that value depends on a code before cycle 0. The
+testbench drives the codes on one channel after a start and compares every
+valid sample against its line.
+
+15.2 LMS test plant
+-------------------
+
+The ``lms`` run uses a verification plant, which is not part of the design. A
+first-order error-feedback quantizer produces the codes, and its fed-back
+level carries a DAC error
+
+.. math::
+
+   \varepsilon(n) = -\frac{w_{true}[n \,\mathrm{mod}\, 4]}{2^{18}}\; t(n)\; j(n),
+
+with jitter codes drawn independently and uniformly from -32 to 31. This
+error reaches the codes with exactly the scale of the correction of section
+3.1, so with one tap per phase the tap :math:`w[f][0]` converges towards
+:math:`w_{true}[f]`. With more taps the in-band residual cannot tell a
+product's weight on its own sample from its weight on the next ones, so the
+taps that weight one product share it, and the sum of
+:math:`w[(f+k) \,\mathrm{mod}\, 4][k]` over :math:`k` converges towards
+:math:`w_{true}[f]`.
+
+The sign-sign update moves each tap by one LSB per sample and keeps wandering
+by tens of LSB once settled, and a signal in band masks the residual. The run
+therefore uses a zero input, :math:`w_{true} = (1500, -1000, 800, -1200)` and
+programmed taps of 0, with ADAPT set. After 40,000 core cycles it reads the
+adapted taps through ATAP and requires every sum to have the sign of
+:math:`w_{true}[f]` and to lie within 25% of it.
+
+15.3 Other checks
+-----------------
+
+The checks below cover what the testbench cannot see. Their results are kept
+in the run records.
+
+===============================================  ==========================================================
+Check                                            Covers
+===============================================  ==========================================================
+200-switch netlist simulation                    200 rate switches under traffic, reversals, stopped and
+                                                 starting clocks and resets at every phase of a switch,
+                                                 with delays at SS, TT and FF at 1 fs resolution: no pulse
+                                                 under 470 ps and at most 0.5 ps of distortion at the mux
+                                                 output
+Scan shift simulation                            shift through every chain
+Four-state reset simulation                      no control output unknown after reset
+Clock tree trial                                 the core and transmit budgets of section 13 at SS on the
+                                                 first floorplan
+IR-drop trial on the first floorplan             the grid of section 12.3
+Floorplan check in CI                            utilization, aspect ratio, keep-outs, pin sides, macro
+                                                 orientation, chains, routing layers
+Insertion and skew scripts                       insertion delay, rate match and skew per domain on every
+                                                 routed layout, clk_scan in scan shift included
+===============================================  ==========================================================
