@@ -1,0 +1,211 @@
+# ----------------------------------------------------------------------
+# settings.tcl   Layout settings common to every stage script
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Design and run folders
+# ======================================================================
+
+set design_name              $::env(DESIGN_NAME)
+set netlist_file             $::env(SYNTH_NETLIST_FILES)
+set sdc_file                 $::env(SDC_FILE)
+set results_dir              $::env(RESULTS_DIR)
+set reports_dir              $::env(REPORTS_DIR)
+set platform_dir             $::env(PLATFORM_DIR)
+set flow_dir                 [file dirname [file normalize [info script]]]
+
+file mkdir $results_dir $reports_dir
+
+# ======================================================================
+# Platform: ASAP7 at SS (0.63 V, 100 C)
+# ======================================================================
+
+set tech_lef                 $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs                [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs               [list \
+    $platform_dir/lef/fakeregfile_64x64.lef \
+    $platform_dir/lef/fakeram_256x64.lef]
+
+# A standard cell library goes first, since the first one read sets the units (ps, fF).
+set lib_dir                  $platform_dir/lib/NLDM
+set slow_libs                {}
+foreach vt {LVT RVT SLVT} {
+    lappend slow_libs \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+lappend slow_libs $lib_dir/fakeregfile_64x64.lib $lib_dir/fakeram_256x64.lib
+
+set site_name                asap7sc7p5t
+set rc_script                $platform_dir/setRC.tcl
+set tracks_script            $platform_dir/openRoad/make_tracks.tcl
+
+# Weak cells crowd the pins, DFFHQx4 has no scan twin, and scan and gate cells go in by script only.
+# LVT is the main flavour and SLVT serves late paths, so repair takes no RVT.
+set dont_use_cells           {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* *_ASAP7_75t_R}
+
+# ======================================================================
+# Routing layers
+# ======================================================================
+
+set min_routing_layer        M2
+set max_routing_layer        M7
+set min_clock_routing_layer  M4
+set max_clock_routing_layer  M7
+
+# ======================================================================
+# Floorplan
+# ======================================================================
+
+set core_utilization         0.52
+set utilization_tolerance    0.01
+set margin_north_south       2.16
+set margin_east_west         4.32
+set west_band_width          6.48
+set east_band_width          6.48
+set macro_halo_x             2.16
+set macro_halo_y             1.08
+set macro_y_grid             2.16
+set column_x_grid            0.108
+
+set regfile_master           fakeregfile_64x64
+set ram_master               fakeram_256x64
+set stack_a_orient           MY
+set stack_b_orient           R0
+
+set pin_order_file           $flow_dir/pin_order.cfg
+set pin_layer_ns             M5
+set pin_layer_ew             M4
+set pin_size_ns              {0.024 0.48}
+set pin_size_ew              {0.48 0.024}
+set pin_track_offset         0.012
+set pin_track_pitch          0.048
+
+# Port registers held in bands beside their pins, with the clock mux at the west middle
+set band_members             {
+    west  {u_west[./]* u_clock_mux[./]*}
+    east  {u_east[./]*}
+    north {u_tx[./]north_*}
+    south {u_tx[./]south_*}
+}
+set band_fill                0.4
+
+set tap_cell                 TAPCELL_ASAP7_75t_L
+set tap_distance             25
+
+# ======================================================================
+# Power grid
+# ======================================================================
+
+set rail_width               0.018
+set strap_m5_width           0.12
+set strap_m5_spacing         0.072
+set strap_m5_pitch           5.4
+set strap_m5_offset          0.3
+set strap_m6_width           0.288
+set strap_m6_spacing         0.096
+set strap_m6_pitch           5.4
+set strap_m6_offset          0.513
+set macro_strap_width        0.12
+set macro_strap_pitch        2.16
+set macro_strap_offset       0.54
+set supply_pin_layer         M6
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+# The clock mux's flops make the clock that scan shifts with, and test_mode bypasses the reset synchronizers.
+set scan_excluded            {
+    {u_clock_mux[./]*} "clock mux flop, clocks the core and is not scanned"
+    {*u_reset_*}       "reset synchronizer, bypassed by test_mode in scan"
+}
+set scan_enable_port         scan_en
+set test_mode_port           test_mode
+set scan_in_port             scan_in
+set scan_out_port            scan_out
+set scan_strip_width         12.0
+set scan_avoid_last          {*sync_stage1*}
+
+# Chain numbers by clock domain and gate: 3 a channel, 2 transmit, 1 configuration, 1 ungated core.
+set scan_chains              {
+    channel0 {0 1 2}
+    channel1 {3 4 5}
+    channel2 {6 7 8}
+    channel3 {9 10 11}
+    transmit {12 13}
+    config   {14}
+    core     {15}
+}
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+set place_density            0.62
+set max_fanout               32
+
+# ======================================================================
+# Clock tree trial
+# ======================================================================
+
+set clock_trunk_cell         BUFx12f_ASAP7_75t_SL
+set clock_gate_cell          ICGx4_ASAP7_75t_SL
+set clock_tree_cells         {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_wire_layer         M5
+set clock_insertion_limit    350
+set clock_rate_match_limit   25
+
+# ======================================================================
+# Power analysis
+# ======================================================================
+
+set supply_voltage           0.63
+set ir_drop_limit_pct        3.0
+set macro_added_power        [dict create $regfile_master 2.5e-3 $ram_master 1.0e-3]
+set data_activity            0.2
+
+# ======================================================================
+# Stage procedures
+# ======================================================================
+
+proc read_slow_libraries {} {
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+}
+
+proc load_stage {stage} {
+    read_slow_libraries
+    read_db $::results_dir/$stage.odb
+}
+
+proc apply_timing_setup {} {
+    read_sdc $::sdc_file
+    source $::rc_script
+    set_dont_use $::dont_use_cells
+}
+
+proc apply_routing_layers {} {
+    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
+        -clock $::min_clock_routing_layer-$::max_clock_routing_layer
+}
+
+proc save_stage {stage} {
+    write_db $::results_dir/$stage.odb
+    write_def $::results_dir/$stage.def
+}
+
+proc micron {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value grid} {
+    return [format %.4f [expr {round($value / double($grid)) * $grid}]]
+}
