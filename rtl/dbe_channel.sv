@@ -2,7 +2,7 @@
 // dbe_channel.sv   Receive channel: estimator, decimator, output delay
 // ----------------------------------------------------------------
 module dbe_channel #(
-  parameter int ERR_TAPS = 2
+  parameter int ERR_TAPS = 3
 ) (
   input  logic                    clk,
   input  logic                    rst,

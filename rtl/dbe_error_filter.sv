@@ -2,7 +2,7 @@
 // dbe_error_filter.sv   Tap-weighted product sum, rounded, per phase
 // ----------------------------------------------------------------
 module dbe_error_filter #(
-  parameter int ERR_TAPS = 2) (
+  parameter int ERR_TAPS = 3) (
   input  logic                   clk,
   input  logic [39:0]            products,
   input  logic [ERR_TAPS*48-1:0] taps,

@@ -2,7 +2,7 @@
 // dbe_estimator.sv   Alignment, estimator and sign-sign LMS
 // ----------------------------------------------------------------
 module dbe_estimator #(
-  parameter int ERR_TAPS = 2) (
+  parameter int ERR_TAPS = 3) (
   input  logic                   clk,
   input  logic                   rst,
   input  logic [15:0]            q_codes,

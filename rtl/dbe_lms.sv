@@ -2,7 +2,7 @@
 // dbe_lms.sv   Working taps and their sign-sign LMS update
 // ----------------------------------------------------------------
 module dbe_lms #(
-  parameter int ERR_TAPS = 2) (
+  parameter int ERR_TAPS = 3) (
   input  logic                   clk,
   input  logic                   adapt,
   input  logic                   tap_load,

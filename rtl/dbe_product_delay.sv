@@ -2,7 +2,7 @@
 // dbe_product_delay.sv   Product line read side for the LMS
 // ----------------------------------------------------------------
 module dbe_product_delay #(
-  parameter int ERR_TAPS = 2) (
+  parameter int ERR_TAPS = 3) (
   input  logic                clk,
   input  logic                rst,
   input  logic [5:0]          pdelay,

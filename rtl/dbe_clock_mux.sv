@@ -1,0 +1,152 @@
+// ----------------------------------------------------------------
+// dbe_clock_mux.sv   Glitch-free clock mux with folded test branch
+// ----------------------------------------------------------------
+module dbe_clock_mux (
+  input  logic clk_a,
+  input  logic clk_b,
+  input  logic clk_scan,
+  input  logic test_mode,
+  input  logic reset_n_async,
+  input  logic rate_select,
+  output logic clk_core,
+  output logic rate_a_on,
+  output logic rate_b_on);
+
+  logic test_mode_n;
+
+  logic reset_n_a;
+  logic reset_a;
+  logic select_b_seen_a;
+  logic token_b_seen_a;
+  logic owner_a;
+  logic token_a;
+  logic enable_a;
+
+  logic reset_n_b;
+  logic reset_b;
+  logic select_b_seen_b;
+  logic token_a_seen_b;
+  logic owner_b;
+  logic token_b;
+  logic enable_b;
+
+  logic branch_a_n;
+  logic branch_b_n;
+  logic branch_scan_n;
+
+  assign test_mode_n = ~test_mode;
+
+  // ----------------------------------------------------------------
+  // Branch A, falling edge of clk_a
+  // ----------------------------------------------------------------
+  dbe_sync #(.WIDTH(1), .FALLING_EDGE(1'b1)) u_reset_sync_a (
+    .clk      (clk_a),
+    .data_in  (reset_n_async),
+    .data_out (reset_n_a));
+
+  dbe_sync #(.WIDTH(1), .FALLING_EDGE(1'b1)) u_select_sync_a (
+    .clk      (clk_a),
+    .data_in  (rate_select),
+    .data_out (select_b_seen_a));
+
+  dbe_sync #(.WIDTH(1), .FALLING_EDGE(1'b1)) u_token_sync_a (
+    .clk      (clk_a),
+    .data_in  (token_b),
+    .data_out (token_b_seen_a));
+
+  assign reset_a = ~reset_n_a & ~test_mode;
+  assign owner_a = (token_a == token_b_seen_a);
+
+  // The reset is synchronous on purpose: an enable cleared asynchronously could cut a clock pulse.
+  // Branch A takes the token in reset, branch B gives it up.
+  always_ff @(negedge clk_a) begin
+    if (reset_a) begin
+      enable_a <= 1'b0;
+      token_a <= 1'b0;
+    end
+    else if (!owner_a) begin
+      enable_a <= 1'b0;
+    end
+    else if (!select_b_seen_a) begin
+      enable_a <= 1'b1;
+    end
+    else if (enable_a) begin
+      enable_a <= 1'b0;
+    end
+    else begin
+      token_a <= ~token_a;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Branch B, falling edge of clk_b
+  // ----------------------------------------------------------------
+  dbe_sync #(.WIDTH(1), .FALLING_EDGE(1'b1)) u_reset_sync_b (
+    .clk      (clk_b),
+    .data_in  (reset_n_async),
+    .data_out (reset_n_b));
+
+  dbe_sync #(.WIDTH(1), .FALLING_EDGE(1'b1)) u_select_sync_b (
+    .clk      (clk_b),
+    .data_in  (rate_select),
+    .data_out (select_b_seen_b));
+
+  dbe_sync #(.WIDTH(1), .FALLING_EDGE(1'b1)) u_token_sync_b (
+    .clk      (clk_b),
+    .data_in  (token_a),
+    .data_out (token_a_seen_b));
+
+  assign reset_b = ~reset_n_b & ~test_mode;
+  assign owner_b = (token_b != token_a_seen_b);
+
+  always_ff @(negedge clk_b) begin
+    if (reset_b) begin
+      enable_b <= 1'b0;
+      token_b <= token_a_seen_b;
+    end
+    else if (!owner_b) begin
+      enable_b <= 1'b0;
+    end
+    else if (select_b_seen_b) begin
+      enable_b <= 1'b1;
+    end
+    else if (enable_b) begin
+      enable_b <= 1'b0;
+    end
+    else begin
+      token_b <= ~token_b;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Branch gates and output, one cell type throughout
+  // ----------------------------------------------------------------
+  NAND3x1_ASAP7_75t_L u_nand_a (
+    .A (clk_a),
+    .B (enable_a),
+    .C (test_mode_n),
+    .Y (branch_a_n));
+
+  NAND3x1_ASAP7_75t_L u_nand_b (
+    .A (clk_b),
+    .B (enable_b),
+    .C (test_mode_n),
+    .Y (branch_b_n));
+
+  NAND3x1_ASAP7_75t_L u_nand_s (
+    .A (clk_scan),
+    .B (test_mode),
+    .C (test_mode),
+    .Y (branch_scan_n));
+
+  NAND3x1_ASAP7_75t_L u_nand_out (
+    .A (branch_a_n),
+    .B (branch_b_n),
+    .C (branch_scan_n),
+    .Y (clk_core));
+
+  // Status
+  assign rate_a_on = enable_a;
+  assign rate_b_on = enable_b;
+
+endmodule
