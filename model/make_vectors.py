@@ -59,7 +59,7 @@ def write_file(path, header, lines):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the channel reference vectors")
     parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("--err-taps", type=int, default=2, choices=(1, 2, 3))
+    parser.add_argument("--err-taps", type=int, default=3, choices=(1, 2, 3))
     parser.add_argument("--cycles", type=int, default=3000)
     parser.add_argument("--seed", type=int, default=7)
     arguments = parser.parse_args(argv)

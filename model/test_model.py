@@ -21,6 +21,7 @@ def by_cycle(values):
 def run(q_samples, j_samples=None, **settings):
     if j_samples is None:
         j_samples = [0] * len(q_samples)
+    settings.setdefault("err_taps", 2)
     return Channel(**settings).run(by_cycle(q_samples), by_cycle(j_samples))
 
 
@@ -329,7 +330,7 @@ def test_vectors_match_model():
     assert len(q_codes) == len(expected) >= 2900
     assert (config["qdelay"], config["jdelay"], config["odelay"], config["pdelay"]) == (3, 5, 0, 16)
     assert any(config["taps"][f][1] for f in range(4))
-    channel = Channel(err_taps=2, qdelay=3, jdelay=5, odelay=0, pdelay=16, taps=config["taps"])
+    channel = Channel(err_taps=zurna_model.ERR_TAPS, qdelay=3, jdelay=5, odelay=0, pdelay=16, taps=config["taps"])
     computed = channel.run(q_codes, j_codes).candidate
     assert computed == expected
     assert first_known(expected) == 18

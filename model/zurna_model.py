@@ -9,6 +9,7 @@ import sys
 # ------------------------------------------------------------------
 PHASES = 4
 MAX_ERR_TAPS = 3
+ERR_TAPS = 3
 H1 = (1, 4, 10, 20, 31, 40, 44, 40, 31, 20, 10, 4, 1)
 H2 = (3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3)
 TAP_MIN, TAP_MAX = -2048, 2047
@@ -89,7 +90,7 @@ class ChannelResult:
 
 
 class Channel:
-    def __init__(self, err_taps=2, qdelay=0, jdelay=0, odelay=0, pdelay=16,
+    def __init__(self, err_taps=ERR_TAPS, qdelay=0, jdelay=0, odelay=0, pdelay=16,
                  adapt=False, taps=None, phase=0):
         if not 1 <= err_taps <= MAX_ERR_TAPS:
             raise ValueError("err_taps must be 1 to 3")
@@ -281,7 +282,7 @@ def decode(address):
 
 
 class RegisterPort:
-    def __init__(self, err_taps=2):
+    def __init__(self, err_taps=ERR_TAPS):
         if not 1 <= err_taps <= MAX_ERR_TAPS:
             raise ValueError("err_taps must be 1 to 3")
         self.err_taps = err_taps
@@ -361,7 +362,7 @@ class RegisterPort:
         }
 
 
-def register_table(err_taps=2):
+def register_table(err_taps=ERR_TAPS):
     """Rows of (address, name, access, reset, mask) for every mapped address."""
     port = RegisterPort(err_taps)
     access = {"ID": "RO", "CONTROL": "RW", "STATUS": "RO", "COMMAND": "WO",
@@ -411,7 +412,7 @@ def read_codes(path):
     return q_codes, j_codes
 
 
-def read_config(path, err_taps=2):
+def read_config(path, err_taps=ERR_TAPS):
     values = [int(text, 16) for _, text in hex_lines(path)]
     if len(values) != 16:
         raise ValueError(f"{path}: 16 lines expected, found {len(values)}")
@@ -503,7 +504,7 @@ def main(argv=None):
     samples = commands.add_parser("samples", help="y for every cycle of a code file")
     samples.add_argument("--codes", required=True)
     samples.add_argument("--config", required=True)
-    samples.add_argument("--err-taps", type=int, default=2)
+    samples.add_argument("--err-taps", type=int, default=ERR_TAPS)
     samples.add_argument("--phase", type=int, default=0, help="parity of the output cycles")
     samples.add_argument("--adapt", action="store_true")
     samples.add_argument("--outputs", action="store_true", help="output samples y and s only")
@@ -513,11 +514,11 @@ def main(argv=None):
     check.add_argument("--codes", required=True)
     check.add_argument("--config", required=True)
     check.add_argument("--samples", required=True)
-    check.add_argument("--err-taps", type=int, default=2)
+    check.add_argument("--err-taps", type=int, default=ERR_TAPS)
     check.set_defaults(handler=command_check)
 
     registers = commands.add_parser("registers", help="register map with reset values")
-    registers.add_argument("--err-taps", type=int, default=2)
+    registers.add_argument("--err-taps", type=int, default=ERR_TAPS)
     registers.set_defaults(handler=command_registers)
 
     arguments = parser.parse_args(argv)
