@@ -75,7 +75,7 @@ EQCHECK_WALL      := 1800
 # Layout may resize into every flavour, so the check reads all three.
 EQCHECK_LIBERTY    = $(call slow_liberty,LVT RVT SLVT)
 
-.PHONY: synth eqcheck synth-tool-check synth-clean
+.PHONY: synth equivalence equivalence-placed synth-tool-check synth-clean
 
 # ======================================================================
 # Synthesis
@@ -102,7 +102,7 @@ synth: $(SYNTH_NETLIST)
 
 # The scan outputs are taken off both sides and scan_en is held at 0, so
 # a stitched netlist compares in functional mode.
-eqcheck: $(EQCHECK_NETLIST)
+equivalence: $(EQCHECK_NETLIST)
 	@test -d $(EQCHECK_STAGES) || { echo "eqcheck: no stages in $(EQCHECK_STAGES)"; exit 1; }
 	@rm -rf $(EQCHECK_DIR)
 	@mkdir -p $(EQCHECK_DIR)/in
@@ -120,6 +120,10 @@ eqcheck: $(EQCHECK_NETLIST)
 	cd $$run && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	grep -E 'Verdict' eqcheck.out || tail -20 eqcheck.out; \
 	if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not equivalent or no answer"; exit 1; fi
+
+# The last netlist of the CI flow: placed, with scan stitched
+equivalence-placed: build/layout/results/5_place.odb
+	$(MAKE) --no-print-directory equivalence EQCHECK_NETLIST=build/layout/results/5_place.v EQCHECK_DIR=build/eqcheck_placed
 
 # ======================================================================
 # Housekeeping
