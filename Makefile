@@ -21,3 +21,41 @@ SIGNOFF_CONFIG ?= signoff/zurna_dbe.toml
 
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out build/signoff_early
+
+# ======================================================================
+# Function: reference model, testbench, mutants, coverage
+# ======================================================================
+
+.PHONY: model-test vectors function
+
+model-test:
+	python3 model/test_model.py
+
+# Regenerates tests/cases from the reference model.
+vectors:
+	python3 model/make_vectors.py --out tests/cases
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function
+
+# ======================================================================
+# Continuous integration
+# ======================================================================
+
+.PHONY: tool-check ci
+
+tool-check: synth-tool-check layout-tool-check
+	@for tool in signoff verilator python3; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# Each step stops the run on failure; the last line counts the steps.
+CI_STEPS = model-test function synth layout-ci equivalence-placed
+
+ci: tool-check
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "===== ci: $$step"; \
+	    $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; echo "$$passed passed, 1 failed"; exit 1; }; \
+	    passed=$$((passed + 1)); \
+	done; \
+	echo "$$passed passed, 0 failed"

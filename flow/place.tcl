@@ -169,6 +169,7 @@ foreach net {VDD VSS} {
 }
 
 save_stage 5_place
+write_verilog $results_dir/5_place.v
 
 # ======================================================================
 # Congestion estimate
