@@ -202,7 +202,9 @@ states that the order is free.
    * - A rate switch requested during a switch
      - The token passes back, and the core clock ends at the last requested
        rate. The mux output keeps its minimum pulse width (Zurna-DBE
-       specification, section 7.1).
+       specification, section 7.1). A request reversed before the old clock
+       has stopped keeps it running, and smp_valid can still be 0 for a few
+       cycles (Zurna-DBE specification, section 7.2).
    * - A switch to a stopped clock
      - The core clock stays stopped until the target runs, with STATUS[1] at 1.
        The old clock must run until STATUS shows the switch complete.
@@ -270,9 +272,11 @@ during reset and right after it is listed below.
      - smp_valid stays 0 until the channel's first valid sample.
    * - mod_q, mod_j, smp_valid, smp_data
      - rst_cfg_n
-     - The core clock stops, and the core ports hold their last values.
-     - The core clock returns at rate A. The resent configuration starts a
-       channel whose delays or enable change.
+     - smp_valid falls to 0 before the core clock stops and stays 0. smp_data
+       holds its last value, and no code is taken.
+     - The core clock returns at rate A, and smp_valid stays 0 for its first
+       two edges. The resent configuration starts a channel whose delays or
+       enable change.
    * - tx_in_valid, tx_out_valid
      - rst_tx_n
      - tx_in_valid is ignored and tx_out_valid is 0.
@@ -284,7 +288,11 @@ during reset and right after it is listed below.
      - The data keep moving, because the data flops have no reset.
      - As in normal operation.
 
-While the core clock is stopped, during ``rst_cfg_n`` or a rate switch, every
-core output holds its value, including a high ``smp_valid``, and the receiver
-must discard the samples of that interval. In scan test, test_mode holds every
-reset synchronizer inactive, so the reset pins have no effect.
+The core clock stops during ``rst_cfg_n`` and during a rate switch, while the
+neighbour keeps capturing on clk_a or clk_b. ``smp_valid`` is cleared at least
+one core edge before every stop and kept 0 while the clock is stopped and for
+the first two edges after the restart, so no sample is taken twice.
+``smp_data`` holds its last value. Two or three samples of each channel are
+lost at each stop, and more when two stops follow closely (Zurna-DBE
+specification, section 7.2). In scan test, test_mode holds every reset
+synchronizer inactive, so the reset pins have no effect.

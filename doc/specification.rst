@@ -99,6 +99,7 @@ From                   To                 Signal                          Scheme
 =====================  =================  ==============================  ============================
 clk_cfg                clk_a, clk_b       rate request (CONTROL.rate)     2-flop synchronizer
 clk_a                  clk_b, and back    mux token                       toggle, 2-flop synchronizer
+clk_a, clk_b           core               mux drain flags                 2-flop synchronizer each
 clk_cfg                core               channel enable bits             2-flop synchronizer
 clk_cfg                core               configuration snapshot          held data, 4-phase handshake
 clk_cfg                core               slip command                    toggle, 2-flop synchronizer
@@ -369,12 +370,40 @@ must stay within 0.5 ps at SS, TT and FF.
 The rate request is CONTROL.rate, synchronized into clk_a and into clk_b. en_a
 is a flop on the falling edge of clk_a and en_b a flop on the falling edge of
 clk_b. Exactly one branch owns a token at any time. When the owner X sees a
-synchronized request other than X, it clears en_X at its falling edge and then
-passes the token as a toggle through a 2-flop synchronizer into the other
-domain. The receiver Y, at its falling edge, sets en_Y if the synchronized
-request equals Y, and otherwise passes the token straight back. The two
-enables are therefore never on together, and a request reversed during a
-handover returns the token.
+synchronized request other than X, it first drains. It raises its drain flag
+(drain_a or drain_b, a flop on its own falling edge) and clears en_X at the
+fifth falling edge after it, so that its clock reaches the core five more
+times. At the next falling edge it passes the token as a toggle through a
+2-flop synchronizer into the other domain. If the request returns to X during
+the drain, the drain is abandoned and en_X stays on. The receiver Y, at its
+falling edge, sets en_Y if the synchronized request equals Y, and otherwise
+passes the token straight back. The two enables are therefore never on
+together, and a request reversed during a handover returns the token.
+
+The drain keeps the neighbour, which captures on clk_a or clk_b directly,
+from taking a held sample more than once. Each drain flag is synchronized
+into the ungated core clock by its own 2-flop synchronizer, and the OR of the
+two synchronized flags clears smp_valid at the output register (E0+18). The
+sample data are not cleared. The five core edges that the draining clock
+still passes after its flag rises are counted below.
+
+=====  ===================================================
+Edge   Use
+=====  ===================================================
+1, 2   core synchronizer
+3      output register loads smp_valid = 0
+4      first synchronizer stage resolving one edge late
+5      margin
+=====  ===================================================
+
+smp_valid is therefore 0 at the pins from at least one core edge before the
+clock stops, and it stays 0 while the clock is stopped. After the restart the
+synchronizers still hold the flag for two core edges, so smp_valid can rise
+again at the third. Each stop costs two or three samples per channel, and a
+drain that is abandoned costs at most as many. When two stops follow closely,
+as with a reversal or a reset just after a switch, the short run between them
+can lose all its samples. These are the only cycles in which a running
+channel with valid samples leaves out its sample of one cycle in two.
 
 If the target clock is stopped, the core clock stays stopped until the target
 runs, and STATUS shows the pending switch. The old clock must keep running
@@ -385,11 +414,21 @@ clear its enable.
 -------------
 
 The mux flops have no asynchronous reset. ``rst_cfg_n`` is synchronized into
-clk_a and into clk_b by two falling-edge flops each, and clears en_a, en_b and
-the token flags through their D inputs at the falling edges, with A owning
-the token. After the release the core clock starts through a normal handover
-to rate A, the register default. Both clk_a and clk_b must run while
-``rst_cfg_n`` is asserted. ``rst_core_n`` does not touch the mux.
+clk_a and into clk_b by two falling-edge flops each. While its synchronized
+reset is asserted, a branch whose enable is on drains as in section 7.2 and
+then clears the enable, and no branch sets its enable. Once its enable is
+off, branch A sets its token flag to 0 and branch B copies the synchronized
+token flag of A, so that A owns the token. A token flag never changes while
+its own enable is on, because a token handed over during a drain could let
+the other branch start early. Both drain flags rise during the reset with the
+enable on or off, so that an enable of unknown power-up value is cleared too.
+After the release the core clock starts through a normal handover to rate A,
+the register default, with smp_valid low across the stop as in section 7.2.
+
+Both clk_a and clk_b must run while ``rst_cfg_n`` is asserted. Branch A can
+take the token while en_b is still draining, so the minimum length of
+``rst_cfg_n`` (section 8.1) must also keep en_a off until en_b has cleared.
+``rst_core_n`` does not touch the mux.
 
 7.4 Channel clock gates
 -----------------------
@@ -437,13 +476,18 @@ Reset           Clears                           Minimum length         What the
                                                                         configurations. 40 ns covers both with margin.
 ``rst_cfg_n``   register file to defaults, rate  50 ns, with clk_a,     On clk_cfg, 2 edges of synchronizer and 1 to
                 to A, mux enables and token,     clk_b and clk_cfg      load the defaults and drop every handshake
-                register ends of the handshakes  running                request, up to 20 ns with the pin's phase. On
-                                                                        each of clk_a and clk_b, 2 falling edges of
-                                                                        synchronizer, 1 at which the enable and token
-                                                                        flags clear, and 2 that flush the token
-                                                                        synchronizer, 6.7 ns in clk_b, after which the
-                                                                        reset rate request needs 2 more edges. 50 ns
-                                                                        covers the slowest of these with margin.
+                register ends of the handshakes  running                request, up to 20 ns with the pin's phase,
+                                                                        after which the reset rate request needs 2
+                                                                        more falling edges in each mux branch,
+                                                                        22.7 ns in all. On each of clk_a and clk_b, 2
+                                                                        falling edges of synchronizer, 1 at which the
+                                                                        drain flag rises, 5 of drain up to the enable
+                                                                        clear, 1 at which the token flag resets and 2
+                                                                        that flush the token synchronizer, 11 edges
+                                                                        or 14.7 ns in clk_b. en_b is off after the
+                                                                        first 8 (10.7 ns), long before en_a can rise
+                                                                        at the release. 50 ns covers the slowest of
+                                                                        these with margin.
 ``rst_tx_n``    both transmit valid bits         4 ns, with clk_tx      2 edges of synchronizer, 1 at which both valid
                                                  running                bits clear, and 1 for the pin's phase.
 ==============  ===============================  =====================  =============================================
@@ -462,11 +506,11 @@ configuration arrives. The working taps then take the programmed values and
 the channel starts.
 
 ``rst_cfg_n`` alone returns every register to its reset value and the rate to
-A. The core clock stops for the reset and restarts at rate A. The channels are
-not reset and keep their working taps. After the release every channel's
-configuration is resent with the reset values, so a channel whose delays or
-enable differ from them starts again, and adaptation stops because ADAPT
-returns to 0.
+A. The core clock stops for the reset and restarts at rate A, and smp_valid is
+0 across the stop (section 7.2). The channels are not reset and keep their
+working taps. After the release every channel's configuration is resent with
+the reset values, so a channel whose delays or enable differ from them starts
+again, and adaptation stops because ADAPT returns to 0.
 
 ``rst_tx_n`` alone clears the two transmit valid bits. The data flops have no
 reset, and the other domains are unaffected.

@@ -101,7 +101,7 @@ proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# The RTL's ICGx1 is slow into its tree's first buffer, so each gate takes the larger cell.
+# Each gate takes the trial's gate cell, where one is set, to compare drive strengths.
 foreach channel {0 1 2 3} {
     set gate($channel) [driver_of $gated_net($channel)]
     if {$clock_gate_cell ne ""} {

@@ -7,7 +7,7 @@ module dbe_clock_gate (
   input  logic test_mode,
   output logic gated_clk);
 
-  ICGx1_ASAP7_75t_L u_icg (
+  ICGx4_ASAP7_75t_SL u_icg (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_mode),

@@ -10,7 +10,13 @@ module dbe_clock_mux (
   input  logic rate_select,
   output logic clk_core,
   output logic rate_a_on,
-  output logic rate_b_on);
+  output logic rate_b_on,
+  output logic drain_a,
+  output logic drain_b);
+
+  // Core edges passed after a drain flag rises: two through the core synchronizer, one into the
+  // output register, one for a late first stage and one of margin.
+  localparam int DRAIN_EDGES = 5;
 
   logic test_mode_n;
 
@@ -19,16 +25,20 @@ module dbe_clock_mux (
   logic select_b_seen_a;
   logic token_b_seen_a;
   logic owner_a;
+  logic stop_a;
   logic token_a;
   logic enable_a;
+  logic [DRAIN_EDGES-2:0] drain_delay_a;
 
   logic reset_n_b;
   logic reset_b;
   logic select_b_seen_b;
   logic token_a_seen_b;
   logic owner_b;
+  logic stop_b;
   logic token_b;
   logic enable_b;
+  logic [DRAIN_EDGES-2:0] drain_delay_b;
 
   logic branch_a_n;
   logic branch_b_n;
@@ -56,25 +66,37 @@ module dbe_clock_mux (
 
   assign reset_a = ~reset_n_a & ~test_mode;
   assign owner_a = (token_a == token_b_seen_a);
+  assign stop_a  = reset_a | ~owner_a | select_b_seen_a;
 
-  // The reset is synchronous on purpose: an enable cleared asynchronously could cut a clock pulse.
-  // Branch A takes the token in reset, branch B gives it up.
+  // Before a stop the enable stays on until drain_a has passed the core synchronizer and cleared
+  // smp_valid at the output register. In reset the delay fills whether the enable is on or off,
+  // so that an enable of unknown start value is cleared as well.
   always_ff @(negedge clk_a) begin
-    if (reset_a) begin
-      enable_a <= 1'b0;
-      token_a <= 1'b0;
-    end
-    else if (!owner_a) begin
-      enable_a <= 1'b0;
-    end
-    else if (!select_b_seen_a) begin
-      enable_a <= 1'b1;
-    end
-    else if (enable_a) begin
-      enable_a <= 1'b0;
+    if (stop_a && (enable_a || reset_a)) begin
+      drain_a       <= 1'b1;
+      drain_delay_a <= {drain_delay_a[DRAIN_EDGES-3:0], drain_a};
     end
     else begin
-      token_a <= ~token_a;
+      drain_a       <= 1'b0;
+      drain_delay_a <= '0;
+    end
+  end
+
+  // The reset is synchronous on purpose: an enable cleared asynchronously could cut a clock pulse.
+  // The token changes only with the enable off, so that a reset cannot hand it over mid-drain.
+  // Branch A takes the token in reset, branch B gives it up.
+  always_ff @(negedge clk_a) begin
+    if (enable_a) begin
+      enable_a <= ~(stop_a & drain_delay_a[DRAIN_EDGES-2]);
+    end
+    else begin
+      enable_a <= owner_a & ~select_b_seen_a & ~reset_a;
+      if (reset_a) begin
+        token_a <= 1'b0;
+      end
+      else if (owner_a && select_b_seen_a) begin
+        token_a <= ~token_a;
+      end
     end
   end
 
@@ -98,23 +120,31 @@ module dbe_clock_mux (
 
   assign reset_b = ~reset_n_b & ~test_mode;
   assign owner_b = (token_b != token_a_seen_b);
+  assign stop_b  = reset_b | ~owner_b | ~select_b_seen_b;
 
   always_ff @(negedge clk_b) begin
-    if (reset_b) begin
-      enable_b <= 1'b0;
-      token_b <= token_a_seen_b;
-    end
-    else if (!owner_b) begin
-      enable_b <= 1'b0;
-    end
-    else if (select_b_seen_b) begin
-      enable_b <= 1'b1;
-    end
-    else if (enable_b) begin
-      enable_b <= 1'b0;
+    if (stop_b && (enable_b || reset_b)) begin
+      drain_b       <= 1'b1;
+      drain_delay_b <= {drain_delay_b[DRAIN_EDGES-3:0], drain_b};
     end
     else begin
-      token_b <= ~token_b;
+      drain_b       <= 1'b0;
+      drain_delay_b <= '0;
+    end
+  end
+
+  always_ff @(negedge clk_b) begin
+    if (enable_b) begin
+      enable_b <= ~(stop_b & drain_delay_b[DRAIN_EDGES-2]);
+    end
+    else begin
+      enable_b <= owner_b & select_b_seen_b & ~reset_b;
+      if (reset_b) begin
+        token_b <= token_a_seen_b;
+      end
+      else if (owner_b && !select_b_seen_b) begin
+        token_b <= ~token_b;
+      end
     end
   end
 

@@ -4,6 +4,7 @@
 module dbe_east_band (
   input  logic        clk,
   input  logic        reset,
+  input  logic        drain,
   input  logic [63:0] sample_data,
   input  logic [3:0]  sample_valid,
   output logic [63:0] smp_data,
@@ -13,8 +14,9 @@ module dbe_east_band (
     smp_data <= sample_data;
   end
 
+  // Cleared ahead of a core clock stop, so that a held high valid is never taken twice
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || drain) begin
       smp_valid <= 4'h0;
     end
     else begin

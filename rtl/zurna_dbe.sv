@@ -44,6 +44,11 @@ module zurna_dbe #(
   logic rate_select;
   logic rate_a_on;
   logic rate_b_on;
+  logic drain_a;
+  logic drain_b;
+  logic drain_a_seen;
+  logic drain_b_seen;
+  logic core_drain;
 
   // Register port to core
   logic                            slip_toggle;
@@ -97,7 +102,23 @@ module zurna_dbe #(
     .rate_select   (rate_select),
     .clk_core      (clk_core),
     .rate_a_on     (rate_a_on),
-    .rate_b_on     (rate_b_on));
+    .rate_b_on     (rate_b_on),
+    .drain_a       (drain_a),
+    .drain_b       (drain_b));
+
+  // Each drain flag crosses through its own synchronizer. An OR ahead of them would put two
+  // foreign signals into one first stage.
+  dbe_sync #(.WIDTH(1)) u_drain_sync_a (
+    .clk      (clk_core),
+    .data_in  (drain_a),
+    .data_out (drain_a_seen));
+
+  dbe_sync #(.WIDTH(1)) u_drain_sync_b (
+    .clk      (clk_core),
+    .data_in  (drain_b),
+    .data_out (drain_b_seen));
+
+  assign core_drain = drain_a_seen | drain_b_seen;
 
   dbe_test_mux u_tx_test_mux (
     .clk_function (clk_tx),
@@ -428,6 +449,7 @@ module zurna_dbe #(
   dbe_east_band u_east (
     .clk          (clk_core),
     .reset        (core_reset),
+    .drain        (core_drain),
     .sample_data  (east_data),
     .sample_valid (east_valid),
     .smp_data     (smp_data),

@@ -122,6 +122,11 @@ reason = "STATUS bits (rate in use, switch pending, core in reset) into 2-flop s
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_clock_mux.drain_a", "u_clock_mux.drain_b"]
+reason = "clock mux drain flags, each into its own 2-flop synchronizer on the core clock, mask smp_valid before the core clock stops"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_regs.u_register_file.channel_enable"]
 reason = "channel enable bits into a 2-flop synchronizer on the core clock"
 
