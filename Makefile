@@ -59,3 +59,13 @@ ci: tool-check
 	    passed=$$((passed + 1)); \
 	done; \
 	echo "$$passed passed, 0 failed"
+
+# ======================================================================
+# Documentation picture
+# ======================================================================
+
+.PHONY: doc-picture
+
+# doc/layout_placed.png is generated: the placed layout, scaled to 800 pixels
+doc-picture: layout-picture
+	convert $(LAYOUT_DIR)/zurna_dbe_layout.png -resize 800x -colors 64 doc/layout_placed.png

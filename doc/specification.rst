@@ -571,8 +571,15 @@ every output                                     5 fF load
 ``ERR_TAPS`` sets the number of error-filter taps per phase, from 1 to 3. It is
 declared on ``zurna_dbe`` and passed down, and throughput and latency do not
 depend on it. Its value is set by the cell count of the first synthesis
-against the planned 50,000 cells, and is 2 pending the first synthesis count.
-The estimate per channel at two taps per phase is listed below.
+against the planned 50,000 cells. The first synthesis at SS gave 30,094,
+40,213 and 49,878 cells for one, two and three taps per phase (run record
+"First synthesis: cell count by taps"), so ``ERR_TAPS`` is 3.
+
+The plan's estimate per channel at two taps per phase is listed below. The
+synthesized channel is smaller than this estimate (about 7,300 cells at two
+taps), and the register slices and handshakes are larger (about 1,900 cells a
+channel), because every channel keeps a held snapshot, a working copy and two
+copies of the adapted taps.
 
 ===========================================  ==========
 Function                                     Cells
@@ -611,18 +618,23 @@ follows, in whole sites (0.054 um). The north and south core margins are
 :math:`m = 2.16` um (8 rows) and the east and west margins are :math:`2m`, so
 that the die, :math:`W_{core} + 4m` by :math:`H_{core} + 2m`, is 2:1 as well.
 
-The first estimate is given below, with ``ERR_TAPS`` = 2 pending the first
-synthesis count. The macro area is exact and the cell area is an estimate.
+The plan's first estimate and the size from the first synthesis at
+``ERR_TAPS`` = 3 (run record "Placement with three taps per phase") are given
+below. The floorplan script computes the size from the netlist it reads, so
+the die follows the synthesized area at every run.
 
-================================  ===========================================
-Quantity                          First estimate
-================================  ===========================================
-A_cells                           7,000 um2
-A_macros                          12 x 8.36 x 28.0 + 4 x 16.72 x 42.0 = 5,618 um2
-A_core                            24,265 um2
-Core                              220.32 x 110.16 um (408 rows)
-Die                               228.96 x 114.48 um
-================================  ===========================================
+================================  ===============================  ==============================
+Quantity                          First estimate                   First synthesis, 3 taps
+================================  ===============================  ==============================
+A_cells                           7,000 um2                        7,227 um2 (and 125 um2 of taps)
+A_macros                          5,618 um2                        5,618 um2
+A_core                            24,265 um2                       24,749 um2
+Core                              220.32 x 110.16 um               222.48 x 111.24 um (412 rows)
+Die                               228.96 x 114.48 um               231.12 x 115.56 um
+Utilization at the floorplan      52%                              52.4%
+================================  ===============================  ==============================
+
+The macro area is 12 x 8.36 x 28.0 um plus 4 x 16.72 x 42.0 um.
 
 12.2 Placement
 --------------

@@ -11,7 +11,8 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $results_dir/5_place.def
 
 # cells, macros and the macro straps, without signal wires, rails or the top straps
-save_image -resolution 0.15 \
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.15}]
+save_image -resolution $resolution \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Clock false} \
     -display_option {Layers/M1 false} \
