@@ -167,6 +167,10 @@ handshake, described in the Zurna-DBE specification, section 6. The core copy
 always ends equal to the last values written, although intermediate values
 may be skipped. STATUS bit 4 + c returns to 0 once channel c's core copy
 equals its registers, so software waits for it before relying on a change.
+With the core clock running, a write takes effect in the core within 150 ns
+of its acknowledge in either rate (measured by the testbench: a channel's
+first valid sample at zero delays follows its write by 59 to 68 core
+cycles, which includes the channel's start and refill).
 Channel enables cross separately, through a synchronizer, and take effect a
 few core cycles after the write. A load command is never lost, and several
 load commands before one transfer merge into one load.

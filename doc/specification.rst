@@ -282,7 +282,9 @@ changes, leaves the pins after edge :math:`c + 18` and is captured at
 :math:`c + 19`: 19 cycles. When it is not, the next output cycle
 :math:`c + 1` uses :math:`u(c+1)` with :math:`h_2[0] \neq 0`: 20 cycles. The
 limit is 24 cycles in both rates. QDELAY and JDELAY add exactly that many
-cycles, and ODELAY adds exactly :math:`2\,\mathrm{ODELAY}` cycles.
+cycles. ODELAY counts samples, so it adds exactly :math:`2\,\mathrm{ODELAY}`
+cycles between slips, and one cycle more or less across a slip of the
+decimation phase.
 
 Throughput is one sample per channel every two cycles. ``smp_valid[c]`` is
 high in exactly one cycle of two while channel c runs and its samples are
@@ -869,11 +871,16 @@ taps that weight one product share it, and the sum of
 :math:`w_{true}[f]`.
 
 The sign-sign update moves each tap by one LSB per sample and keeps wandering
-by tens of LSB once settled, and a signal in band masks the residual. The run
-therefore uses a zero input, :math:`w_{true} = (1500, -1000, 800, -1200)` and
-programmed taps of 0, with ADAPT set. After 40,000 core cycles it reads the
-adapted taps through ATAP and requires every sum to have the sign of
-:math:`w_{true}[f]` and to lie within 25% of it.
+by tens of LSB once settled. A signal in band masks the residual, and with a
+zero input the quantizer idles in a limit cycle that absorbs the jitter
+error. The plant input is therefore a tone at half the sample rate with an
+amplitude of 6 levels, which the decimators remove exactly, with
+:math:`w_{true} = (600, -500, 400, 700)` and programmed taps of 0, and ADAPT
+set. The run reads the adapted taps through ATAP and requires every sum to
+have the sign of :math:`w_{true}[f]` and to lie within 25% of it, and the
+residual power to fall. The reference model shows the same convergence and
+places the product delay (run record "Reference model: LMS convergence and
+PDELAY").
 
 15.3 Other checks
 -----------------
