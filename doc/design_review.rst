@@ -13,7 +13,8 @@ requirements alone by working concrete cases through it step by step,
 recomputing its area, pin, timing, clock and power budgets across boundaries
 and corners, and keeping only faults that could be shown with a failing case.
 Findings DR-01 to DR-11 come from the first reading and DR-12 to DR-16 from a
-second one. Every fix is now part of the Zurna-DBE specification.
+second one. DR-17 and DR-18 were found by reading and simulating the design
+as built. Every fix is now part of the Zurna-DBE specification.
 
 2 Findings
 ==========
@@ -179,3 +180,27 @@ check that covers each.
        cycles, every channel starts on it, and the slip bit of COMMAND moves it
        by one cycle for multichip alignment.
      - bench run test=gating
+   * - DR-17
+     - While the core clock is stopped, during a rate switch or while
+       rst_cfg_n holds the mux, the east output register keeps its last
+       value. If smp_valid was high, a neighbour that captures on clk_a or
+       clk_b takes the same sample in every cycle of the stop (2,600 to
+       3,900 double captures a seed in a top-level run).
+     - medium
+     - A branch that must stop raises a drain flag and keeps its enable for
+       five more falling edges. The flags, each through its own synchronizer
+       on the core clock, clear smp_valid at the output register before the
+       clock stops.
+     - bench runs test=rate_switch, test=resets and test=reset_phases, which
+       check that smp_valid is low while the core clock is stopped
+   * - DR-18
+     - A pulse of rst_cfg_n of 8 ns, far below the specification's 50 ns,
+       can let branch A take the token while branch B is still draining, so
+       that both enables are on together. Pulses of 10 ns and more were clean
+       in a clock mux simulation.
+     - low
+     - None in the design. The minimum length of rst_cfg_n is part of the
+       specification; holding branch A's token reset for about 16 of its
+       edges would cover shorter pulses if a system needs them.
+     - clock mux simulation only; not in the bench, whose resets keep the
+       minimum length
