@@ -64,6 +64,24 @@ cycles earlier. test_mode is 1 only in scan test, where clk_scan drives every
 scan flop and every reset synchronizer output is held inactive. scan_en is 0 in the
 functional modes, and scan_out then carries no meaning.
 
+The pins are placed in the order agreed with the neighbours, listed below.
+North and south run west to east, and west and east run north to south. The
+north and south edges hold the same number of evenly spread slots, so
+``tx_in_data[i]`` lies straight above ``tx_out_data[i]``. The layout scripts
+read this order from their pin-order file.
+
+=====  ===========================================================================
+Edge   Pins, in order
+=====  ===========================================================================
+North  tx_in_data[0:127]; clk_cfg, rst_cfg_n, cfg_req, cfg_we, cfg_addr, cfg_wdata,
+       cfg_ack, cfg_rdata, rst_tx_n, clk_tx; tx_in_data[128:255], tx_in_valid
+South  tx_out_data[0:127]; scan_in, test_mode, scan_en, clk_scan, scan_out;
+       tx_out_data[128:255], tx_out_valid
+West   channel 0 codes (mod_q, mod_j), channel 1 codes; clk_a, clk_b, rst_core_n;
+       channel 2 codes, channel 3 codes
+East   smp_data and smp_valid of channel 0, 1, 2, then 3
+=====  ===========================================================================
+
 2 Register port protocol
 ========================
 
