@@ -1,0 +1,405 @@
+// ----------------------------------------------------------------
+// clock_switch_tb.sv   Rate switches, stops and resets at the clock mux
+// ----------------------------------------------------------------
+`timescale 1ns/1fs
+
+module clock_switch_tb;
+
+  localparam realtime HALF_A    = 0.470588;
+  localparam realtime HALF_B    = 0.666667;
+  localparam realtime HALF_TX   = 0.5;
+  localparam realtime HALF_CFG  = 2.5;
+  localparam realtime HALF_SCAN = 5.0;
+  localparam realtime MIN_PULSE = 0.470;
+  localparam realtime CFG_RESET = 50.0;
+  localparam realtime CORE_RESET = 40.0;
+  localparam realtime DONE_LIMIT = 3000.0;
+  localparam int      ROUNDS = 20;
+
+  // Pulses within this distance of a half period count towards that clock's duty cycle
+  localparam realtime DUTY_WINDOW = 0.005;
+
+  logic         clk_a = 1'b0;
+  logic         clk_b = 1'b0;
+  logic         clk_tx = 1'b0;
+  logic         clk_cfg = 1'b0;
+  logic         clk_scan = 1'b0;
+  logic         rst_core_n = 1'b1;
+  logic         rst_tx_n = 1'b1;
+  logic         rst_cfg_n = 1'b1;
+  logic [63:0]  mod_q = '0;
+  logic [95:0]  mod_j = '0;
+  logic [63:0]  smp_data;
+  logic [3:0]   smp_valid;
+  logic [255:0] tx_out_data;
+  logic         tx_out_valid;
+  logic         cfg_req = 1'b0;
+  logic         cfg_we = 1'b0;
+  logic [7:0]   cfg_addr = '0;
+  logic [31:0]  cfg_wdata = '0;
+  logic         cfg_ack;
+  logic [31:0]  cfg_rdata;
+  logic [15:0]  scan_out;
+
+  logic    run_a = 1'b1;
+  logic    run_b = 1'b1;
+  logic    rate = 1'b0;
+  string   delays = "unnamed";
+  int      errors = 0;
+  int      requests = 0;
+  int      reversals = 0;
+  int      stops = 0;
+  int      cfg_resets = 0;
+  int      core_resets = 0;
+  int      valid_samples = 0;
+
+  zurna_dbe dut (
+    .clk_a        (clk_a),
+    .clk_b        (clk_b),
+    .clk_tx       (clk_tx),
+    .clk_cfg      (clk_cfg),
+    .clk_scan     (clk_scan),
+    .rst_core_n   (rst_core_n),
+    .rst_tx_n     (rst_tx_n),
+    .rst_cfg_n    (rst_cfg_n),
+    .mod_q        (mod_q),
+    .mod_j        (mod_j),
+    .smp_data     (smp_data),
+    .smp_valid    (smp_valid),
+    .tx_in_data   ({8{32'h5a5a_0f0f}}),
+    .tx_in_valid  (1'b1),
+    .tx_out_data  (tx_out_data),
+    .tx_out_valid (tx_out_valid),
+    .cfg_req      (cfg_req),
+    .cfg_we       (cfg_we),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
+    .cfg_ack      (cfg_ack),
+    .cfg_rdata    (cfg_rdata),
+    .test_mode    (1'b0),
+    .scan_en      (1'b0),
+    .scan_in      (16'd0),
+    .scan_out     (scan_out));
+
+  // ----------------------------------------------------------------
+  // Clocks; clk_a and clk_b stop and start on request
+  // ----------------------------------------------------------------
+  always begin
+    if (run_a) #(HALF_A) clk_a = ~clk_a;
+    else @(run_a);
+  end
+
+  always begin
+    if (run_b) #(HALF_B) clk_b = ~clk_b;
+    else @(run_b);
+  end
+
+  always #(HALF_TX)   clk_tx = ~clk_tx;
+  always #(HALF_CFG)  clk_cfg = ~clk_cfg;
+  always #(HALF_SCAN) clk_scan = ~clk_scan;
+
+  // traffic
+  always @(negedge clk_cfg) begin
+    mod_q <= {$urandom, $urandom};
+    mod_j <= {$urandom, $urandom, $urandom};
+  end
+
+  always @(posedge clk_cfg) begin
+    if (!$isunknown(smp_valid)) valid_samples += $countones(smp_valid);
+  end
+
+  // ----------------------------------------------------------------
+  // Pulses at the mux output
+  // ----------------------------------------------------------------
+  // The flat netlist keeps the instance names of the mux cells.
+  wire     mux_out = dut.\u_clock_mux.u_nand_out .Y;
+  logic    arm = 1'b0;
+  logic    armed = 1'b0;
+  realtime last_edge = 0.0;
+  realtime shortest = 1.0e9;
+  realtime shortest_at = 0.0;
+  int      unknown = 0;
+  int      short_pulses = 0;
+  realtime duty_low [2][2];
+  realtime duty_high [2][2];
+  int      duty_count [2][2];
+
+  initial begin
+    for (int clock = 0; clock < 2; clock++) begin
+      for (int level = 0; level < 2; level++) begin
+        duty_low[clock][level] = 1.0e9;
+        duty_high[clock][level] = -1.0e9;
+        duty_count[clock][level] = 0;
+      end
+    end
+  end
+
+  // A pulse is measured from one edge to the next; level is the level it ended.
+  task automatic pulse(input logic level, input realtime width);
+    realtime half [2];
+    half = '{HALF_A, HALF_B};
+    if (width < shortest) begin
+      shortest = width;
+      shortest_at = $realtime;
+    end
+    if (width < MIN_PULSE) begin
+      short_pulses++;
+      if (short_pulses <= 10) begin
+        $display("SWITCH %s pulse of %0.3f ps at %0.3f ns", level ? "high" : "low", width * 1000.0, $realtime);
+      end
+    end
+    for (int clock = 0; clock < 2; clock++) begin
+      if (width > half[clock] - DUTY_WINDOW && width < half[clock] + DUTY_WINDOW) begin
+        duty_count[clock][level]++;
+        if (width - half[clock] < duty_low[clock][level]) duty_low[clock][level] = width - half[clock];
+        if (width - half[clock] > duty_high[clock][level]) duty_high[clock][level] = width - half[clock];
+      end
+    end
+  endtask
+
+  // Measuring starts at the first clean rising edge after arm is set.
+  always @(mux_out) begin
+    if (!armed && arm && mux_out === 1'b1) begin
+      armed = 1'b1;
+    end
+    else if (armed) begin
+      if ($isunknown(mux_out)) begin
+        unknown++;
+        if (unknown <= 10) $display("SWITCH unknown mux output at %0.3f ns", $realtime);
+      end
+      else begin
+        pulse(!mux_out, $realtime - last_edge);
+      end
+    end
+    last_edge = $realtime;
+  end
+
+  // Delay from the clk_a pin to the mux output in rate A, which is zero if no delays were annotated
+  logic    steady_a = 1'b0;
+  realtime clk_a_rise = 0.0;
+  realtime clk_a_fall = 0.0;
+  realtime delay_rise = -1.0;
+  realtime delay_fall = -1.0;
+
+  always @(posedge clk_a) clk_a_rise = $realtime;
+  always @(negedge clk_a) clk_a_fall = $realtime;
+
+  always @(mux_out) begin
+    if (armed && steady_a) begin
+      if (mux_out === 1'b1 && $realtime - clk_a_rise < HALF_A) delay_rise = $realtime - clk_a_rise;
+      if (mux_out === 1'b0 && $realtime - clk_a_fall < HALF_A) delay_fall = $realtime - clk_a_fall;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Register port
+  // ----------------------------------------------------------------
+  task automatic access(input logic write, input logic [7:0] address, input logic [31:0] data,
+                        output logic [31:0] read_data);
+    @(posedge clk_cfg);
+    #(1.0);
+    cfg_req = 1'b1;
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    do begin
+      @(posedge clk_cfg);
+      #(1.0);
+    end while (cfg_ack !== 1'b1);
+    read_data = cfg_rdata;
+    cfg_req = 1'b0;
+  endtask
+
+  task automatic request(input logic target);
+    logic [31:0] unused;
+    steady_a = 1'b0;
+    access(1'b1, 8'h01, {24'd0, 4'hf, 3'd0, target}, unused);
+    requests += (target != rate);
+    rate = target;
+  endtask
+
+  // Waits until STATUS shows the core clock at the requested rate with no switch pending.
+  task automatic wait_done(input string what);
+    logic [31:0] status;
+    realtime start;
+    start = $realtime;
+    do begin
+      access(1'b0, 8'h02, '0, status);
+      if ($realtime - start > DONE_LIMIT) begin
+        $display("SWITCH %s did not complete: STATUS %h at %0.3f ns", what, status, $realtime);
+        errors++;
+        return;
+      end
+    end while (status[1] !== 1'b0 || status[0] !== rate);
+    steady_a = (rate == 1'b0);
+  endtask
+
+  task automatic stop_clock(input logic which);
+    if (which) begin
+      @(negedge clk_b);
+      run_b = 1'b0;
+    end
+    else begin
+      @(negedge clk_a);
+      run_a = 1'b0;
+    end
+    stops++;
+  endtask
+
+  task automatic start_clock(input logic which);
+    if (which) run_b = 1'b1;
+    else run_a = 1'b1;
+  endtask
+
+  task automatic cfg_reset();
+    rst_cfg_n = 1'b0;
+    #(CFG_RESET);
+    rst_cfg_n = 1'b1;
+    rate = 1'b0;
+    cfg_resets++;
+  endtask
+
+  task automatic core_reset();
+    rst_core_n = 1'b0;
+    #(CORE_RESET);
+    rst_core_n = 1'b1;
+    core_resets++;
+  endtask
+
+  // ----------------------------------------------------------------
+  // Switches
+  // ----------------------------------------------------------------
+  // A write is performed at the first clk_cfg edge after cfg_req rises, so
+  // restarts and resets are placed from that edge. Their delays step through
+  // the handover from round to round, and clk_a and clk_b, being asynchronous
+  // to clk_cfg, meet each step at another phase.
+  task automatic reset_during_switch(input realtime delay, input logic cfg, input logic core);
+    fork
+      request(!rate);
+      begin
+        wait (cfg_req === 1'b1);
+        @(posedge clk_cfg);
+        #(delay);
+        fork
+          if (cfg) cfg_reset();
+          if (core) core_reset();
+        join
+      end
+    join
+  endtask
+
+  initial begin
+    realtime phase;
+    realtime restart_early;
+    logic    target;
+    if (!$value$plusargs("delays=%s", delays)) delays = "unnamed";
+
+    // power-on, all resets at once
+    #(1.0);
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    rst_tx_n = 1'b0;
+    #(CFG_RESET);
+    rst_cfg_n = 1'b1;
+    rst_tx_n = 1'b1;
+    arm = 1'b1;
+    wait (armed);
+    #(CORE_RESET);
+    rst_core_n = 1'b1;
+    wait_done("start");
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      phase = 0.1 + 1.27 * round + 0.037 * ($urandom % 11);
+      restart_early = 4.0 - 0.31 * round;
+
+      // plain switches
+      request(!rate);
+      wait_done("switch");
+      request(!rate);
+      wait_done("switch");
+
+      // reversals, at least two register cycles apart
+      request(!rate);
+      #(phase);
+      request(!rate);
+      reversals++;
+      wait_done("reversal");
+      request(!rate);
+      #(0.5 * phase);
+      request(!rate);
+      reversals++;
+      wait_done("reversal");
+
+      // stopped target, restarted later
+      stop_clock(!rate);
+      request(!rate);
+      #(20.0 + 10.0 * phase);
+      start_clock(rate);
+      wait_done("restart");
+
+      // stopped target, restarted up to 4 ns before or 2 ns after the reversal's write
+      stop_clock(!rate);
+      request(!rate);
+      target = rate;
+      #(30.0);
+      fork
+        request(!rate);
+        begin
+          wait (cfg_req === 1'b1);
+          #(4.0 - restart_early);
+          start_clock(target);
+        end
+      join
+      reversals++;
+      wait_done("restart and reversal");
+
+      // resets from the write of a switch on
+      reset_during_switch(phase, 1'b1, 1'b0);
+      wait_done("cfg reset");
+      reset_during_switch(phase + 0.63, 1'b1, 1'b0);
+      wait_done("cfg reset");
+      reset_during_switch(phase, 1'b0, 1'b1);
+      wait_done("core reset");
+      reset_during_switch(phase + 0.31, 1'b1, 1'b1);
+      wait_done("both resets");
+    end
+
+    // verdict
+    $display("SWITCH delays %s", delays);
+    $display("SWITCH requests %0d, reversals %0d, stops %0d, cfg resets %0d, core resets %0d, valid samples %0d",
+             requests, reversals, stops, cfg_resets, core_resets, valid_samples);
+    for (int clock = 0; clock < 2; clock++) begin
+      if (duty_count[clock][0] == 0 || duty_count[clock][1] == 0) begin
+        $display("SWITCH no steady pulses of clk_%s", clock ? "b" : "a");
+        errors++;
+        continue;
+      end
+      $display("SWITCH duty clk_%s: high %+0.4f to %+0.4f ps (%0d), low %+0.4f to %+0.4f ps (%0d)", clock ? "b" : "a",
+               duty_low[clock][1] * 1000.0, duty_high[clock][1] * 1000.0, duty_count[clock][1],
+               duty_low[clock][0] * 1000.0, duty_high[clock][0] * 1000.0, duty_count[clock][0]);
+    end
+    $display("SWITCH mux delay from clk_a: rise %0.4f ps, fall %0.4f ps", delay_rise * 1000.0, delay_fall * 1000.0);
+    if (delay_rise <= 0.0 || delay_fall <= 0.0) begin
+      $display("SWITCH no delay from clk_a to the mux output: delays missing");
+      errors++;
+    end
+    $display("SWITCH shortest pulse %0.4f ps at %0.3f ns, %0d under %0.0f ps, %0d unknown", shortest * 1000.0,
+             shortest_at, short_pulses, MIN_PULSE * 1000.0, unknown);
+    if (errors == 0 && short_pulses == 0 && unknown == 0 && requests >= 200) begin
+      $display("SWITCH PASS %0d switch requests, shortest pulse %0.4f ps", requests, shortest * 1000.0);
+    end
+    else begin
+      $display("SWITCH FAIL %0d findings, %0d short pulses, %0d unknown, %0d requests", errors, short_pulses, unknown,
+               requests);
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #(200000.0);
+    $display("SWITCH FAIL watchdog at %0.1f ns", $realtime);
+    $finish;
+  end
+
+endmodule
