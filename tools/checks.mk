@@ -1,0 +1,212 @@
+# ----------------------------------------------------------------------
+# checks.mk   Project checks beside sign-off
+# ----------------------------------------------------------------------
+#
+# Included by the top Makefile. Each check prints one PASS or FAIL line
+# with its figure, and fails when its input is missing or a step does
+# not finish. The layout inputs are variables, so that the checks run on
+# the clock tree trial now and on the routed layout later.
+
+# ======================================================================
+# Inputs
+# ======================================================================
+
+CHECKS_MAKEFILE   := $(lastword $(MAKEFILE_LIST))
+CHECK_LAYOUT_DIR  ?= $(or $(LAYOUT_DIR),build/layout)
+CHECK_DEF         ?= $(CHECK_LAYOUT_DIR)/results/6_cts_trial.def
+CHECK_SPEF        ?=
+CHECK_NETLIST     ?= $(CHECK_LAYOUT_DIR)/results/5_place.v
+CHECK_CHAINS      ?= $(CHECK_LAYOUT_DIR)/reports/scan_chains.rpt
+CHECK_SLVT_INPUT  ?= $(CHECK_DEF)
+CHECK_PLATFORM    ?= $(or $(LAYOUT_PLATFORM),$(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7)
+
+# Without SPEF, clock wires are estimated as this layer, as in the clock tree trial.
+CHECK_CLOCK_LAYER ?= M5
+
+CHECKS_DIR        ?= build/checks
+CHECK_TAG          = $(basename $(notdir $(CHECK_DEF)))
+CHECK_CLOCKS       = $(CHECKS_DIR)/clocks/$(CHECK_TAG)
+CHECK_SDF_DIR      = $(CHECKS_DIR)/sdf/$(CHECK_TAG)
+CHECK_MODES        = rate_a rate_b scan_shift
+CHECK_CORNERS      = SS TT FF
+CHECK_CONSTRAINTS  = $(wildcard constraints/*.tcl)
+CHECK_LAYOUT_FILES = $(wildcard $(CHECK_DEF) $(CHECK_SPEF))
+
+CHECK_RTL         ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_MACROS       = models/fakeregfile_64x64.sv models/fakeram_256x64.sv
+
+# ======================================================================
+# Tools
+# ======================================================================
+
+CHECK_STA          = openroad -no_init -no_splash -exit
+CHECK_SIM          = poppy sim
+CHECK_STA_ENV      = PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF)
+
+# The kit's models on a 1 fs grid, in every flavour. The scan set gives
+# flop outputs 5 ps, so that a zero-delay clock tree cannot race a chain.
+CHECK_CELLS        = $(CHECKS_DIR)/cells/cells.f
+CHECK_CELLS_SCAN   = $(CHECKS_DIR)/cells_scan/cells.f
+
+# Time-outs (s)
+CHECK_TIMEOUT_STA  = 900
+CHECK_TIMEOUT_SIM  = 900
+
+.PHONY: checks check-insertion check-skew check-slvt check-scan check-xstate check-switch checks-bad
+
+checks:
+	@failed=0; \
+	for check in insertion skew slvt scan xstate switch; do \
+	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-$$check || failed=$$((failed + 1)); \
+	done; \
+	echo "checks: $$((6 - failed)) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ======================================================================
+# Cell models
+# ======================================================================
+
+$(CHECK_CELLS): scripts/cell_models.py
+	@python3 scripts/cell_models.py --kit $(CHECK_PLATFORM)/verilog/stdcell --out $(@D)
+
+$(CHECK_CELLS_SCAN): scripts/cell_models.py
+	@python3 scripts/cell_models.py --kit $(CHECK_PLATFORM)/verilog/stdcell --out $(@D) --flop-delay-ns 0.005
+
+# ======================================================================
+# Insertion delay and skew
+# ======================================================================
+
+$(CHECK_CLOCKS)/%.txt: scripts/clock_arrivals.tcl constraints/%.sdc $(CHECK_CONSTRAINTS) $(CHECK_LAYOUT_FILES)
+	@mkdir -p $(@D)
+	@test -f "$(CHECK_DEF)" || { echo "clock arrivals FAIL: missing $(CHECK_DEF) (make cts-trial writes it)"; exit 1; }
+	@echo "clock arrivals: $* on $(CHECK_DEF)"
+	@env $(CHECK_STA_ENV) CHECK_SDC=constraints/$*.sdc CHECK_OUT=$@.new CHECK_CLOCK_LAYER=$(CHECK_CLOCK_LAYER) \
+	    timeout $(CHECK_TIMEOUT_STA) $(CHECK_STA) scripts/clock_arrivals.tcl > $(@D)/$*.log 2>&1 \
+	    || { tail -20 $(@D)/$*.log; echo "clock arrivals FAIL: $* did not finish, see $(@D)/$*.log"; exit 1; }
+	@mv $@.new $@
+
+check-insertion: $(CHECK_CLOCKS)/rate_a.txt $(CHECK_CLOCKS)/rate_b.txt
+	@python3 scripts/check_insertion.py --rate-a $(CHECK_CLOCKS)/rate_a.txt --rate-b $(CHECK_CLOCKS)/rate_b.txt
+
+check-skew: $(foreach mode,$(CHECK_MODES),$(CHECK_CLOCKS)/$(mode).txt)
+	@python3 scripts/check_skew.py $^
+
+# ======================================================================
+# SLVT share
+# ======================================================================
+
+check-slvt:
+	@python3 scripts/check_slvt.py $(CHECK_SLVT_INPUT)
+
+# ======================================================================
+# Scan shift through every chain
+# ======================================================================
+
+CHECK_SCAN_OUT ?= $(CHECKS_DIR)/scan
+
+check-scan: $(CHECK_CELLS_SCAN)
+	@mkdir -p $(CHECK_SCAN_OUT)
+	@python3 scripts/scan_lengths.py $(CHECK_CHAINS) --out $(CHECK_SCAN_OUT)/lengths.hex
+	@test -f "$(CHECK_NETLIST)" || { echo "scan FAIL: missing $(CHECK_NETLIST) (make place writes it)"; exit 1; }
+	@timeout $(CHECK_TIMEOUT_SIM) $(CHECK_SIM) -f $(CHECK_CELLS_SCAN) $(CHECK_MACROS) $(CHECK_NETLIST) \
+	    tb/scan_shift_tb.sv --top scan_shift_tb -nospecify +chains=$(CHECK_SCAN_OUT)/lengths.hex \
+	    > $(CHECK_SCAN_OUT)/scan.log 2>&1; echo $$? > $(CHECK_SCAN_OUT)/scan.log.status
+	@python3 scripts/check_sim_log.py --name scan --token SCAN --log $(CHECK_SCAN_OUT)/scan.log \
+	    --status $(CHECK_SCAN_OUT)/scan.log.status --what "$(CHECK_NETLIST), chains of $(CHECK_CHAINS)"
+
+# ======================================================================
+# Four-state outputs after reset, on the RTL
+# ======================================================================
+
+CHECK_XSTATE_OUT ?= $(CHECKS_DIR)/xstate
+
+check-xstate: $(CHECK_CELLS)
+	@mkdir -p $(CHECK_XSTATE_OUT)
+	@timeout $(CHECK_TIMEOUT_SIM) $(CHECK_SIM) $(CHECK_RTL) $(CHECK_MACROS) -f $(CHECK_CELLS) \
+	    tb/reset_xcheck_tb.sv --top reset_xcheck_tb -nospecify \
+	    > $(CHECK_XSTATE_OUT)/xstate.log 2>&1; echo $$? > $(CHECK_XSTATE_OUT)/xstate.log.status
+	@python3 scripts/check_sim_log.py --name xstate --token XCHECK --log $(CHECK_XSTATE_OUT)/xstate.log \
+	    --status $(CHECK_XSTATE_OUT)/xstate.log.status --what "RTL in four states"
+
+# ======================================================================
+# Rate switches at the clock mux, with delays at SS, TT and FF
+# ======================================================================
+
+# The whole netlist of the layout runs with the SDF of one corner, its min
+# or its max delays, at 1 fs. The six runs go side by side.
+CHECK_SWITCH_NETLIST ?= $(CHECK_SDF_DIR)/zurna_dbe_SS.v
+CHECK_SWITCH_SDF_DIR ?= $(CHECK_SDF_DIR)
+CHECK_SWITCH_OUT     ?= $(CHECKS_DIR)/switch/$(CHECK_TAG)
+CHECK_SWITCH_RUNS    ?= SS:min SS:max TT:min TT:max FF:min FF:max
+
+$(CHECK_SDF_DIR)/zurna_dbe_%.sdf: scripts/write_sdf.tcl constraints/rate_a.sdc $(CHECK_CONSTRAINTS) $(CHECK_LAYOUT_FILES)
+	@mkdir -p $(@D)
+	@test -f "$(CHECK_DEF)" || { echo "switch FAIL: missing $(CHECK_DEF) (make cts-trial writes it)"; exit 1; }
+	@echo "sdf: $* from $(CHECK_DEF)"
+	@env $(CHECK_STA_ENV) CHECK_SDC=constraints/rate_a.sdc CHECK_CORNER=$* CHECK_SDF=$@.new \
+	    CHECK_NETLIST=$(@D)/zurna_dbe_$*.v timeout $(CHECK_TIMEOUT_STA) $(CHECK_STA) scripts/write_sdf.tcl \
+	    > $(@D)/sdf_$*.log 2>&1 \
+	    || { tail -20 $(@D)/sdf_$*.log; echo "switch FAIL: SDF at $* not written, see $(@D)/sdf_$*.log"; exit 1; }
+	@mv $@.new $@
+
+# The simulator's summary of the annotation must show every cell matched and every path and
+# wire resolved, since an entry left out would run at zero delay.
+CHECK_SDF_WHOLE = '^\[sdf\].*cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(\2 applied\); INTERCONNECT/PORT [0-9]+ \([0-9]+ applied, 0 unresolved\).*parse errors 0'
+
+check-switch: $(CHECK_CELLS) $(foreach corner,$(CHECK_CORNERS),$(CHECK_SDF_DIR)/zurna_dbe_$(corner).sdf)
+	@mkdir -p $(CHECK_SWITCH_OUT)
+	@for run in $(CHECK_SWITCH_RUNS); do \
+	    corner=$${run%:*}; delays=$${run#*:}; log=$(CHECK_SWITCH_OUT)/switch_$${corner}_$$delays.log; \
+	    { timeout $(CHECK_TIMEOUT_SIM) $(CHECK_SIM) -f $(CHECK_CELLS) $(CHECK_MACROS) $(CHECK_SWITCH_NETLIST) \
+	          tb/clock_switch_tb.sv --top clock_switch_tb --timescale-override 1ns/1fs \
+	          -sdf $$delays:clock_switch_tb.dut=$(CHECK_SWITCH_SDF_DIR)/zurna_dbe_$$corner.sdf \
+	          +delays=$${corner}_$$delays > $$log 2>&1; echo $$? > $$log.status; \
+	      grep -Eq $(CHECK_SDF_WHOLE) $$log || { echo "switch: $$log: delays not wholly annotated"; echo 1 > $$log.status; }; \
+	    } & \
+	done; wait
+	@python3 scripts/check_switch.py --netlist $(CHECK_SWITCH_NETLIST) --layout $(CHECK_DEF) \
+	    $(foreach run,$(CHECK_SWITCH_RUNS),$(CHECK_SWITCH_OUT)/switch_$(subst :,_,$(run)).log)
+
+# ======================================================================
+# Bad inputs: every check must fail on its own
+# ======================================================================
+
+CHECK_BAD = $(CHECKS_DIR)/bad
+
+CHECK_SUBMAKE = $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE)
+
+# $(1) check, $(2) command that must fail with the check's own FAIL line
+define check_must_fail
+	@echo "===== bad input for $(1)"
+	@$(2) > $(CHECK_BAD)/$(1).out 2>&1; status=$$?; cat $(CHECK_BAD)/$(1).out; \
+	if [ $$status -eq 0 ] || ! grep -q '^$(1) FAIL:' $(CHECK_BAD)/$(1).out; then \
+	    echo "checks-bad: $(1) did not fail on its bad input"; exit 1; fi
+endef
+
+# The good inputs must be there, or a check would fail for want of them.
+checks-bad: $(CHECK_CELLS) $(CHECK_CELLS_SCAN)
+	@for file in $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_CHAINS); do \
+	    test -f $$file || { echo "checks-bad: missing $$file"; exit 1; }; done
+	@mkdir -p $(CHECK_BAD)
+	$(call check_must_fail,insertion,python3 scripts/check_insertion.py \
+	    --rate-a tests/cases/arrivals_rate_a.txt --rate-b tests/cases/arrivals_rate_b.txt)
+	$(call check_must_fail,skew,python3 scripts/check_skew.py \
+	    tests/cases/arrivals_rate_a.txt tests/cases/arrivals_rate_b.txt tests/cases/arrivals_scan_shift.txt)
+	$(call check_must_fail,slvt,python3 scripts/check_slvt.py tests/cases/slvt_heavy.v)
+	@awk 'NR > 1 && $$1 == 3 { $$3 = $$3 + 1 } { print }' $(CHECK_CHAINS) > $(CHECK_BAD)/scan_chains.rpt
+	$(call check_must_fail,scan,$(CHECK_SUBMAKE) check-scan \
+	    CHECK_CHAINS=$(CHECK_BAD)/scan_chains.rpt CHECK_SCAN_OUT=$(CHECK_BAD)/scan)
+	@sed "s/^\(\s*\)out_phase <= 1'b0;/\1out_phase <= out_phase;/" rtl/zurna_dbe.sv > $(CHECK_BAD)/zurna_dbe.sv
+	@test $$(grep -c "out_phase <= out_phase;" $(CHECK_BAD)/zurna_dbe.sv) -eq 2
+	$(call check_must_fail,xstate,$(CHECK_SUBMAKE) check-xstate \
+	    CHECK_RTL="$(filter-out rtl/zurna_dbe.sv,$(CHECK_RTL)) $(CHECK_BAD)/zurna_dbe.sv" CHECK_XSTATE_OUT=$(CHECK_BAD)/xstate)
+	@$(CHECK_SUBMAKE) $(CHECK_SDF_DIR)/zurna_dbe_TT.sdf
+	@sed -E 's/^ DFFLQN(x[0-9]+_ASAP7_75t_[A-Z]+) (\\u_clock_mux\.enable_[ab]\$$)/ DFFHQN\1 \2/' \
+	    $(CHECK_SWITCH_NETLIST) > $(CHECK_BAD)/zurna_dbe_TT.v
+	@test $$(grep -c '^ DFFHQN.*u_clock_mux.enable_[ab]' $(CHECK_BAD)/zurna_dbe_TT.v) -eq 2
+	@perl -0pe 's/"DFFLQN(x\d+_ASAP7_75t_[A-Z]+)"\)(\s*\(INSTANCE u_clock_mux\\.enable_[ab]\\\$$)/"DFFHQN$$1")$$2/g' \
+	    $(CHECK_SDF_DIR)/zurna_dbe_TT.sdf > $(CHECK_BAD)/zurna_dbe_TT.sdf
+	@test $$(grep -c '"DFFHQN' $(CHECK_BAD)/zurna_dbe_TT.sdf) -eq 2
+	$(call check_must_fail,switch,$(CHECK_SUBMAKE) check-switch CHECK_SWITCH_RUNS=TT:max \
+	    CHECK_SWITCH_NETLIST=$(CHECK_BAD)/zurna_dbe_TT.v CHECK_SWITCH_SDF_DIR=$(CHECK_BAD) CHECK_SWITCH_OUT=$(CHECK_BAD)/switch)
+	@echo "checks-bad: every check failed on its bad input"
