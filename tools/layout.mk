@@ -1,11 +1,12 @@
 # ----------------------------------------------------------------------
-# layout.mk   Layout stages through placement and clock tree trial
+# layout.mk   Layout stages from floorplan to merged GDS
 # ----------------------------------------------------------------------
 #
 # Included by the top Makefile. Each stage runs one script of flow/ in
 # laypnr and leaves an ODB and a DEF in $(LAYOUT_DIR)/results. A stage
 # runs again only when the content of one of its inputs changes: its
 # .inputs file holds their sums and is rewritten only when they differ.
+# From the clock tree on, every stage times all three modes at SS and FF.
 
 # ======================================================================
 # Settings
@@ -16,13 +17,16 @@ LAYOUT_DIR      ?= build/layout
 LAYOUT_NETLIST  ?= $(or $(SYNTH_NETLIST),build/synth/zurna_dbe.v)
 LAYOUT_SDC      ?= constraints/rate_a.sdc
 LAYOUT_SDC_B    ?= constraints/rate_b.sdc
+LAYOUT_SDC_SCAN ?= constraints/scan_shift.sdc
+LAYOUT_MODE_SDCS = $(LAYOUT_SDC) $(LAYOUT_SDC_B) $(LAYOUT_SDC_SCAN)
 LAYOUT_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-LAYOUT_TOOLCHECK = laypnr openroad python3 sha256sum
+LAYOUT_TOOLCHECK = laypnr openroad klayout python3 sha256sum
 
 # The thread count is fixed, because the placer's result depends on it and runs must repeat exactly.
 LAYOUT_THREADS  := 8
 LAYOUT_RUN       = laypnr -threads $(LAYOUT_THREADS) -no_init -no_splash -exit
 PICTURE_RUN      = QT_QPA_PLATFORM=offscreen openroad -threads $(LAYOUT_THREADS) -no_init -no_splash -exit
+MERGE_RUN        = klayout -b -r
 
 LAYOUT_RESULTS   = $(LAYOUT_DIR)/results
 LAYOUT_REPORTS   = $(LAYOUT_DIR)/reports
@@ -37,11 +41,15 @@ LAYOUT_ENV = DESIGN_NAME=$(LAYOUT_DESIGN) \
     REPORTS_DIR=$(abspath $(LAYOUT_REPORTS)) \
     PLATFORM_DIR=$(LAYOUT_PLATFORM)
 
+# The stages from the clock tree on read every mode's constraints.
+LAYOUT_MODE_ENV = MODE_SDC_FILES="$(abspath $(LAYOUT_MODE_SDCS))"
+LAYOUT_LATE_INPUTS = $(LAYOUT_COMMON) flow/clock_trees.tcl $(LAYOUT_CONSTRAINTS) $(LAYOUT_SDC_B) $(LAYOUT_SDC_SCAN)
+
 # A warning that an SDC object was not found means a constraint matched nothing.
 LAYOUT_SDC_MISS = '\[WARNING STA-[0-9]+\].*not found'
 
-.PHONY: floorplan scan-swap pdn scan-stitch place cts-trial ir-trial layout-picture \
-    layout-check layout-ci layout-early layout-clean layout-tool-check layout-force
+.PHONY: floorplan scan-swap pdn scan-stitch place cts-trial ir-trial cts route finish gds layout \
+    layout-picture layout-check layout-ci layout-early layout-clean layout-tool-check layout-force
 
 # ======================================================================
 # Stage rule
@@ -94,6 +102,13 @@ $(eval $(call LAYOUT_STAGE,cts_rate_b,flow/cts_report.tcl,\
     flow/cts_report.tcl $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT_SDC_B),$(LAYOUT_REPORTS)/cts_rate_a.rpt,\
     $(LAYOUT_REPORTS)/cts_rate_b.rpt,SDC_FILE=$(abspath $(LAYOUT_SDC_B)) CTS_MODE=rate_b))
 
+$(eval $(call LAYOUT_STAGE,6_cts,flow/cts.tcl,\
+    flow/cts.tcl $(LAYOUT_LATE_INPUTS),$(LAYOUT_RESULTS)/5_place.odb,,$(LAYOUT_MODE_ENV)))
+$(eval $(call LAYOUT_STAGE,7_route,flow/route.tcl,\
+    flow/route.tcl $(LAYOUT_LATE_INPUTS),$(LAYOUT_RESULTS)/6_cts.odb,,$(LAYOUT_MODE_ENV)))
+$(eval $(call LAYOUT_STAGE,8_finish,flow/finish.tcl,\
+    flow/finish.tcl $(LAYOUT_LATE_INPUTS),$(LAYOUT_RESULTS)/7_route.odb,,$(LAYOUT_MODE_ENV)))
+
 floorplan:   $(LAYOUT_RESULTS)/1_floorplan.odb
 scan-swap:   $(LAYOUT_RESULTS)/2_scan_swap.odb
 pdn:         $(LAYOUT_RESULTS)/3_pdn.odb
@@ -101,6 +116,37 @@ scan-stitch: $(LAYOUT_RESULTS)/4_scan_stitch.odb
 place:       $(LAYOUT_RESULTS)/5_place.odb
 cts-trial:   $(LAYOUT_REPORTS)/cts_rate_a.rpt $(LAYOUT_REPORTS)/cts_rate_b.rpt
 ir-trial:    $(LAYOUT_REPORTS)/ir_trial.rpt
+cts:         $(LAYOUT_RESULTS)/6_cts.odb
+route:       $(LAYOUT_RESULTS)/7_route.odb
+finish:      $(LAYOUT_RESULTS)/8_finish.odb
+gds:         $(LAYOUT_DIR)/final.gds
+layout:      gds
+
+# ======================================================================
+# GDS: the final DEF streamed with the kit's cell layouts
+# ======================================================================
+
+# The regfile and RAM macros have no layout in the kit and stay empty cells.
+LAYOUT_CELL_LEFS = $(foreach vt,L R SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LAYOUT_CELL_GDS  = $(foreach vt,L R SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_EMPTY_CELLS = fakeregfile_64x64 fakeram_256x64
+
+# Sign-off reads the final DEF and GDS; the final netlist goes beside them.
+$(LAYOUT_DIR)/final.def: $(LAYOUT_RESULTS)/8_finish.odb
+	cp $(LAYOUT_RESULTS)/8_finish.def $@
+	cp $(LAYOUT_RESULTS)/8_finish.v $(LAYOUT_DIR)/final.v
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/merge_gds.py
+	@echo "layout: gds"
+	@start=$$(date +%s); \
+	$(MERGE_RUN) flow/merge_gds.py -rd def=$(abspath $(LAYOUT_DIR)/final.def) \
+	    -rd lefs="$(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_CELL_LEFS) $(LAYOUT_PLATFORM)/lef/fakeregfile_64x64.lef $(LAYOUT_PLATFORM)/lef/fakeram_256x64.lef" \
+	    -rd cells="$(LAYOUT_CELL_GDS)" -rd empty="$(LAYOUT_EMPTY_CELLS)" \
+	    -rd layers=$(LAYOUT_PLATFORM)/KLayout/asap7.lyt -rd out=$(abspath $(LAYOUT_DIR))/final.new.gds \
+	    -rd picture=$(abspath $(LAYOUT_DIR))/zurna_dbe_routed.png \
+	    > $(LAYOUT_LOGS)/gds.out 2>&1 || { tail -20 $(LAYOUT_LOGS)/gds.out; echo "layout: gds failed"; exit 1; }; \
+	mv $(LAYOUT_DIR)/final.new.gds $@; \
+	echo "gds $$(( $$(date +%s) - start ))" > $(LAYOUT_REPORTS)/gds.seconds
 
 # ======================================================================
 # Picture, floorplan check, early sign-off
