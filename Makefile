@@ -10,6 +10,7 @@
 
 include tools/synth.mk
 -include tools/layout.mk
+-include tools/checks.mk
 
 # ======================================================================
 # Early sign-off of the synthesized netlist
@@ -69,3 +70,17 @@ ci: tool-check
 # doc/layout_placed.png is generated: the placed layout, scaled to 800 pixels
 doc-picture: layout-picture
 	convert $(LAYOUT_DIR)/zurna_dbe_layout.png -resize 800x -colors 64 doc/layout_placed.png
+
+# ======================================================================
+# Whole sign-off
+# ======================================================================
+
+.PHONY: signoff
+
+# Rebuilds the layout to its GDS, runs every check of the sign-off command,
+# then the project's own checks; both run even when the first one fails.
+signoff: layout
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

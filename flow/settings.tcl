@@ -209,3 +209,118 @@ proc micron {value} {
 proc snap {value grid} {
     return [format %.4f [expr {round($value / double($grid)) * $grid}]]
 }
+
+# ======================================================================
+# Timing scenes: every mode at SS and FF
+# ======================================================================
+
+set fast_libs                [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+set mode_sdc_files           [expr {[info exists ::env(MODE_SDC_FILES)] ? $::env(MODE_SDC_FILES) : [list $sdc_file]}]
+set setup_margin             0.0
+
+# The flow's own extraction reads hold between trees about 8 ps better than sign-off's.
+set hold_margin              15.0
+
+# Scenes are defined before the constraints are read, so that each mode's port budgets find their
+# reference registers with its own clock arrivals.
+proc load_stage_scenes {stage} {
+    set modes [lmap sdc $::mode_sdc_files {file rootname [file tail $sdc]}]
+    set first [lindex $modes 0]
+    define_corners ${first}_ss ${first}_ff
+    foreach lib $::slow_libs {
+        read_liberty -corner ${first}_ss $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner ${first}_ff $lib
+    }
+    read_db $::results_dir/$stage.odb
+    source $::rc_script
+    set_dont_use $::dont_use_cells
+    foreach mode $modes {
+        set_mode $mode
+        if {$mode ne $first} {
+            define_scene ${mode}_ss -mode $mode -liberty $::slow_libs
+            define_scene ${mode}_ff -mode $mode -liberty $::fast_libs
+        }
+    }
+    set_mode $first
+}
+
+proc read_mode_constraints {} {
+    foreach sdc $::mode_sdc_files {
+        read_sdc -mode [file rootname [file tail $sdc]] $sdc
+    }
+    set_mode [file rootname [file tail [lindex $::mode_sdc_files 0]]]
+}
+
+# Every mode holds test_mode and scan_en by case analysis, so repair would leave their nets as
+# they are. The cases are lifted for the repair and the constraints read again after it.
+proc repair_design_with_test_ports {} {
+    foreach sdc $::mode_sdc_files {
+        set_mode [file rootname [file tail $sdc]]
+        unset_case_analysis [get_ports [list $::scan_enable_port $::test_mode_port]]
+    }
+    repair_design
+    read_mode_constraints
+}
+
+# Worst and total negative slack of every scene, setup and hold, in a table
+proc report_scene_slacks {file_name} {
+    set report [open $file_name w]
+    puts $report [format "%-16s %10s %12s %10s %12s" scene "setup wns" "setup tns" "hold wns" "hold tns"]
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        puts $report [format "%-16s %10.2f %12.2f %10.2f %12.2f" $name \
+            [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] \
+            [worst_slack -min -scene $name] [total_negative_slack -min -scene $name]]
+    }
+    close $report
+}
+
+# ======================================================================
+# Clock trees
+# ======================================================================
+
+set port_buffer_cell         BUFx2_ASAP7_75t_L
+set clock_root_cell          BUFx24_ASAP7_75t_SL
+set clock_branch_cell        BUFx16f_ASAP7_75t_SL
+set clock_macro_cell         BUFx16f_ASAP7_75t_SL
+set clock_feed_cell          BUFx16f_ASAP7_75t_SL
+set clock_trunk_clearance    1.0
+set clock_tree_root_cell     BUFx24_ASAP7_75t_SL
+set clock_tree_buffers       {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_tree_skew          30.0
+set clock_skew_limit         80
+
+# Clock nets above the leaves, the trunk among them, keep to the upper layers.
+set min_trunk_routing_layer  M6
+
+# clk_scan delay ahead of the transmit and configuration test muxes
+set scan_delay_cell          BUFx2_ASAP7_75t_L
+set scan_delay_step          15.0
+set scan_delay_most          40
+
+# ======================================================================
+# Routing
+# ======================================================================
+
+set route_layer_adjustment   0.25
+set route_slack_stop         20.0
+set antenna_diode_cell       ""
+set antenna_ratio_margin     10
+set rcx_rules                $platform_dir/rcx_patterns.rules
+
+# Extracts the routed wires and hands them to the timer through a SPEF file.
+proc read_extracted_parasitics {spef_file} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $spef_file
+    read_spef $spef_file
+}
+
+# ======================================================================
+# Finish
+# ======================================================================
+
+set fill_cells               [concat {*}[lmap vt {L R SL} {list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt}]]
+set physical_cells           [concat $fill_cells $tap_cell]

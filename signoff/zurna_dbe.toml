@@ -6,10 +6,14 @@ include = "signoff/zurna_dbe.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The layout folder may be set with -D layout=FOLDER.
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/zurna_dbe.v"
-def   = "build/layout/final.def"
-gds   = "build/layout/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ----------------------------------------------------------------
 # Modes

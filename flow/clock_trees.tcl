@@ -1,0 +1,271 @@
+# ----------------------------------------------------------------------
+# clock_trees.tcl   Clock arrival measurement and scan feed balance
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Sinks and arrivals
+# ======================================================================
+
+# Names the branch of the tree that clocks a pin: a channel gate, the ungated core, a test mux,
+# or the clock port itself for the clock mux's own flops.
+proc clock_branch_of {iterm} {
+    set net [$iterm getNet]
+    for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate getIoType] eq "OUTPUT"} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return "port"
+        }
+        set name [$driver getName]
+        if {[regexp {^u_gate([0-3])[./]} $name -> channel]} {
+            return "gate$channel"
+        }
+        if {[regexp {^clk_trunk_ungated} $name]} {
+            return "ungated"
+        }
+        if {[regexp {^u_(tx|cfg)_test_mux[./]} $name -> which]} {
+            return $which
+        }
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+            return "trunk"
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return "deep"
+}
+
+# {pin kind branch} for every register and macro clock pin
+proc clock_sinks {} {
+    set sinks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set kind macro
+            set names {wclk rclk clk}
+        } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+            set kind flop
+            set names {CLK}
+        } else {
+            continue
+        }
+        foreach name $names {
+            set iterm [$inst findITerm $name]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend sinks [list [get_pins "[$inst getName]/$name"] $kind [clock_branch_of $iterm]]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Late rising arrival of a clock at a pin in one scene, or "" where the clock does not reach it.
+proc clock_arrival {pin clock scene} {
+    with_output_to_variable text {
+        report_arrival -scene $scene -digits 3 $pin
+    }
+    if {[regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+        return $late
+    }
+    return ""
+}
+
+# {clock kind branch} -> arrivals, for the clocks of one mode in one scene. Flops also count
+# under "all" (the tree's, without the clock mux's own) and "core" (gated and ungated).
+proc clock_groups {sinks mode scene} {
+    set_mode $mode
+    set groups [dict create]
+    foreach clock [all_clocks] {
+        set clock_name [get_name $clock]
+        foreach sink $sinks {
+            lassign $sink pin kind branch
+            set arrival [clock_arrival $pin $clock_name $scene]
+            if {$arrival eq ""} {
+                continue
+            }
+            dict lappend groups [list $clock_name $kind $branch] $arrival
+            if {$kind eq "flop" && $branch ne "port"} {
+                dict lappend groups [list $clock_name $kind all] $arrival
+            }
+            if {$kind eq "flop" && [regexp {^(gate|ungated)} $branch]} {
+                dict lappend groups [list $clock_name $kind core] $arrival
+            }
+        }
+    }
+    return $groups
+}
+
+proc mean_of {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# ======================================================================
+# Report
+# ======================================================================
+
+# One table a mode at its slow scene, then the figures that the limits bound.
+proc report_clock_trees {file_name modes} {
+    set sinks [clock_sinks]
+    set report [open $file_name w]
+    set figures [dict create]
+    foreach mode $modes {
+        set groups [clock_groups $sinks $mode ${mode}_ss]
+        puts $report "Mode $mode at SS: late rising arrival at each clock pin, derates included (ps)"
+        puts $report ""
+        puts $report [format "%-10s %-6s %-8s %7s %9s %9s %9s %9s" clock sinks branch count min mean max skew]
+        foreach key [lsort [dict keys $groups]] {
+            set values [dict get $groups $key]
+            set low  [tcl::mathfunc::min {*}$values]
+            set high [tcl::mathfunc::max {*}$values]
+            set mean [mean_of $values]
+            puts $report [format "%-10s %-6s %-8s %7d %9.1f %9.1f %9.1f %9.1f" \
+                {*}$key [llength $values] $low $mean $high [expr {$high - $low}]]
+            dict set figures $mode $key [list $low $mean $high]
+        }
+        puts $report ""
+    }
+
+    puts $report "Figures against the limits (ps)"
+    puts $report ""
+    foreach {mode clock} {rate_a clk_a rate_b clk_b} {
+        if {[dict exists $figures $mode [list $clock flop core]]} {
+            lassign [dict get $figures $mode [list $clock flop core]] low mean high
+            puts $report [format "%-48s %8.1f   limit %4.0f" "core insertion, $clock, latest flop" $high $::clock_insertion_limit]
+            puts $report [format "%-48s %8.1f   limit %4.0f" "core skew, $clock" [expr {$high - $low}] $::clock_skew_limit]
+            set core_mean($mode) $mean
+        }
+    }
+    if {[info exists core_mean(rate_a)] && [info exists core_mean(rate_b)]} {
+        puts $report [format "%-48s %8.1f   limit %4.0f" "core mean, rate B against rate A" \
+            [expr {abs($core_mean(rate_b) - $core_mean(rate_a))}] $::clock_rate_match_limit]
+    }
+    foreach {mode clock} {rate_a clk_tx rate_a clk_cfg scan_shift clk_scan} {
+        if {[dict exists $figures $mode [list $clock flop all]]} {
+            lassign [dict get $figures $mode [list $clock flop all]] low mean high
+            if {$clock eq "clk_tx"} {
+                puts $report [format "%-48s %8.1f   limit %4.0f" "$clock insertion, latest flop" $high $::clock_insertion_limit]
+            }
+            puts $report [format "%-48s %8.1f   limit %4.0f" "$clock skew, $mode" [expr {$high - $low}] $::clock_skew_limit]
+        }
+    }
+    close $report
+}
+
+# ======================================================================
+# Scan clock feeds
+# ======================================================================
+
+# Takes a delay buffer out of its chain. The resizer keeps buffers on a clock's path, so the
+# netlist is edited directly: the loads go back onto the buffer's input net.
+proc remove_chain_buffer {inst} {
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    set loads [lmap iterm [$out_net getITerms] {expr {$iterm eq [$inst findITerm Y] ? [continue] : $iterm}}]
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm connect $in_net
+        $load setDoNotTouch $kept
+    }
+    odb::dbNet_destroy $out_net
+}
+
+# In scan shift, clk_scan reaches the core through the clock mux and the transmit and
+# configuration trees through their test muxes. Delay buffers ahead of each test mux's scan
+# input bring those two trees' mean arrival to the core's. A chain that came out too long
+# (the wires of a later stage are faster) loses buffers from its far end.
+proc balance_scan_feeds {file_name estimate} {
+    set block [ord::get_db_block]
+    set scene scan_shift_ss
+    set groups [clock_groups [clock_sinks] scan_shift $scene]
+    set core [mean_of [dict get $groups {clk_scan flop core}]]
+    set report [open $file_name w]
+    puts $report [format "%-12s %10s %10s %10s %8s" tree "mean ps" "target ps" "feed ps" buffers]
+    puts $report [format "%-12s %10.1f" core $core]
+
+    foreach which {tx cfg} {
+        set mean [mean_of [dict get $groups [list clk_scan flop $which]]]
+        set scan_pin [get_pins u_${which}_test_mux?u_nand_scan/A]
+        set start [clock_arrival $scan_pin clk_scan $scene]
+        set target [expr {$start + $core - $mean}]
+        set mux_box [[$block findInst [get_full_name [get_cells -of_objects $scan_pin]]] getBBox]
+        set mux_x [expr {[$mux_box xMin] / 1000.0}]
+        set mux_y [expr {[$mux_box yMin] / 1000.0}]
+
+        set chain [lsort -dictionary [lmap inst [$block getInsts] {
+            expr {[string match clk_scan_delay_${which}* [$inst getName]] ? [$inst getName] : [continue]}
+        }]]
+        set arrival $start
+        set step $::scan_delay_step
+        for {set round 0} {$round < $::scan_delay_most} {incr round} {
+            if {$arrival < $target - $step / 2.0} {
+                set buffer [insert_buffer -buffer_cell $::scan_delay_cell -load_pins [list [get_full_name $scan_pin]] \
+                    -location [list [expr {$mux_x - 1.0 - [llength $chain] * 0.5}] $mux_y] \
+                    -buffer_name clk_scan_delay_${which} -net_name clk_scan_delay_${which}]
+                set_dont_touch $buffer
+                lappend chain [get_name $buffer]
+            } elseif {$arrival > $target + $step / 2.0 && [llength $chain] > 0} {
+                remove_chain_buffer [$block findInst [lindex $chain 0]]
+                set chain [lrange $chain 1 end]
+            } else {
+                break
+            }
+            estimate_parasitics $estimate
+            set last $arrival
+            set arrival [clock_arrival $scan_pin clk_scan $scene]
+            if {abs($arrival - $last) > 1.0} {
+                set step [expr {abs($arrival - $last)}]
+            }
+        }
+        puts $report [format "%-12s %10.1f %10.1f %10.1f %8d" $which $mean [expr {$mean + $arrival - $start}] \
+            [expr {$arrival - $start}] [llength $chain]]
+    }
+    close $report
+}
+
+# On extracted wires the core tree reads faster than on global routes, so the transmit and
+# configuration trees then arrive late in scan shift. Buffers come off the far end of each delay
+# chain until the tree is within half a buffer of the core. Returns the nets that need new wires.
+proc trim_scan_feeds {file_name} {
+    set block [ord::get_db_block]
+    set scene scan_shift_ss
+    set groups [clock_groups [clock_sinks] scan_shift $scene]
+    set core [mean_of [dict get $groups {clk_scan flop core}]]
+    set report [open $file_name w]
+    puts $report [format "%-12s %10s %10s %8s %8s" tree "mean ps" "step ps" removed left]
+    puts $report [format "%-12s %10.1f" core $core]
+
+    set touched {}
+    foreach which {tx cfg} {
+        set mean [mean_of [dict get $groups [list clk_scan flop $which]]]
+        set chain [lsort -dictionary [lmap inst [$block getInsts] {
+            expr {[string match clk_scan_delay_${which}* [$inst getName]] ? [$inst getName] : [continue]}
+        }]]
+        set step 0.0
+        set count 0
+        if {[llength $chain] > 0} {
+            set scan_pin [get_pins u_${which}_test_mux?u_nand_scan/A]
+            set chain_in [get_pins [lindex $chain 0]/A]
+            set step [expr {([clock_arrival $scan_pin clk_scan $scene] - [clock_arrival $chain_in clk_scan $scene]) \
+                / [llength $chain]}]
+            set count [expr {min([llength $chain], max(0, int(floor(($mean - $core) / $step + 0.5))))}]
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            set inst [$block findInst [lindex $chain $index]]
+            set net [[$inst findITerm A] getNet]
+            if {$net ni $touched} {
+                lappend touched $net
+            }
+            remove_chain_buffer $inst
+        }
+        puts $report [format "%-12s %10.1f %10.1f %8d %8d" $which $mean $step $count [expr {[llength $chain] - $count}]]
+    }
+    close $report
+    return $touched
+}
