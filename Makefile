@@ -37,20 +37,24 @@ vectors:
 	python3 model/make_vectors.py --out tests/cases
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 # ======================================================================
 # Continuous integration
 # ======================================================================
 
-.PHONY: tool-check ci
+.PHONY: tool-check ci ci-checks
+
+# The project's own checks that need no clock tree
+ci-checks: place
+	$(MAKE) --no-print-directory check-slvt check-scan check-xstate CHECK_SLVT_INPUT=$(LAYOUT_RESULTS)/5_place.def
 
 tool-check: synth-tool-check layout-tool-check
 	@for tool in signoff verilator python3; do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 # Each step stops the run on failure; the last line counts the steps.
-CI_STEPS = model-test function synth layout-ci equivalence-placed
+CI_STEPS = model-test function synth layout-ci equivalence-placed ci-checks
 
 ci: tool-check
 	@passed=0; \
@@ -82,5 +86,6 @@ doc-picture: layout-picture
 signoff: layout
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(LAYOUT_DIR)/final.def \
+	    CHECK_SPEF=$(LAYOUT_RESULTS)/8_finish.spef CHECK_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
 	exit $$status

@@ -53,7 +53,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the reference model's tests, the testbench with mutants through the
 sign-off command (`signoff run signoff/zurna_dbe.toml --only
-lock,design,bench,mutants`), synthesis, the layout flow through global
+lock,design,bench,coverage,mutants`), synthesis, the layout flow through global
 placement with the floorplan check and the early sign-off of the placed DEF,
 and the equivalence proof of the placed netlist against the RTL. It takes
 about ten minutes on 8 cores.
