@@ -71,12 +71,14 @@ Core insertion, clk_a, latest flop      363.0 ps    306.4 ps    350 ps
 Core insertion, clk_b, latest flop      365.7 ps    308.6 ps    350 ps
 Core mean, rate B against rate A        2.7 ps      2.2 ps      25 ps
 Core skew                               43.7 ps     21.6 ps     80 ps
-Trunk at the channel gates (SS, late)   220 ps      about 165   165 ps
+Trunk at the channel gates (SS, late)   220 ps      170 ps      165 ps
 clk_tx insertion, latest flop           200.7 ps    205.6 ps    350 ps
 clk_scan skew in scan shift             not built   21.6 ps     80 ps
 ======================================  ==========  ==========  ==========
 
-The same tree read 349.0 ps at placement and 334.1 ps on global routes, so
+The trunk figure is sign-off's (the branch buffer's output at 167.8 ps, the
+mux output at 57.3 ps), 5 ps over its stage budget, which the leaf trees make
+up. The same tree read 349.0 ps at placement and 334.1 ps on global routes, so
 the placement estimate is about 40 ps pessimistic for this trunk. Before the
 ungated branch got its second buffer, the routed insertion was 299.1 ps with
 26.8 ps of skew, the ungated flops being the earliest.
@@ -84,5 +86,6 @@ ungated branch got its second buffer, the routed insertion was 299.1 ps with
 5 Not checked
 =============
 
-Insertion here is the flow's own measure on its own extraction. The
-project's insertion and skew scripts on sign-off's parasitics were not run.
+Insertion and skew in the table are the flow's own measure on its own
+extraction. The project's insertion and skew scripts on sign-off's
+parasitics were not run.

@@ -15,7 +15,7 @@ with ``make gds LAYOUT_DIR=build/route_work``, and the timing groups of
 sign-off were run on it with ``signoff run signoff/zurna_dbe.toml --only
 slack,electrical,clocks -D layout=build/route_work``. The layout took four
 rounds, each a full run from the clock tree on. Stage times on 8 threads for
-the last round are listed below (two sign-off runs shared the machine).
+the last round are listed below (while two sign-off runs used the machine).
 
 ==========================================  ==========
 Stage                                       Time (s)
