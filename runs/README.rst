@@ -11,18 +11,20 @@ Every run that decided something is listed below, with its record. Slacks
 are at SS (0.63 V, 100 C) in rate A unless the record says otherwise; a dash
 means the stage was not reached. The area is the die.
 
-====  ==================  ========  ==============  =========  =========  ========  =========  =====  =================  ====================
-Run   Record              ERR_TAPS  Stage reached   WNS (ps)   TNS (ps)   Hold      Overflow   DRC    Area (um)          Decided
-====  ==================  ========  ==============  =========  =========  ========  =========  =====  =================  ====================
-R01   model_lms           1, 2      model           \-         \-         \-        \-         \-     \-                 PDELAY 16
-R02   synth_err_taps      1, 2, 3   synthesis       -63 to     \-         \-        \-         \-     \-                 ERR_TAPS 3
-                                                    -143
-R03   place_two_taps      2         placement       +25.2      0          \-        0          \-     219.24 x 109.62    repair after placement
-R04   bench_first         3         RTL bench       \-         \-         \-        \-         \-     \-                 bench, coverage, mutants pass
-R05   place_three_taps    3         placement,      -4.05      -4.05      -7.6      0          \-     231.12 x 115.56    trunk too slow (363 ps)
-                                    CTS trial                             (ideal)
-====  ==================  ========  ==============  =========  =========  ========  =========  =====  =================  ====================
+===  ====================  ========  ==============  ===========  ========  ==========  ========  ===  ===============  =============================
+Run  Record                ERR_TAPS  Stage reached   WNS (ps)     TNS (ps)  Hold (ps)   Overflow  DRC  Area (um)        Decided
+===  ====================  ========  ==============  ===========  ========  ==========  ========  ===  ===============  =============================
+R01  model_lms             1, 2      model           \-           \-        \-          \-        \-   \-               PDELAY 16
+R02  synth_err_taps        1, 2, 3   synthesis       -63 to -143  \-        \-          \-        \-   \-               ERR_TAPS 3
+R03  place_two_taps        2         placement       +25.2        0         \-          0         \-   219.24 x 109.62  repair after placement
+R04  bench_first           3         RTL bench       \-           \-        \-          \-        \-   \-               bench, coverage, mutants pass
+R05  place_three_taps      3         CTS trial       -4.05        -4.05     -7.6 ideal  0         \-   231.12 x 115.56  trunk too slow (363 ps)
+R06  cts_trunk_row         3         clock trees     \-           \-        \-          \-        \-   231.12 x 115.56  trunk on the gate row
+R07  route_signoff_timing  3         routed GDS      +26.1        0         +8.4        0         0    231.12 x 115.56  hold margin 15 ps
+R08  signoff_first         3         whole sign-off  +26.1        0         +8.4        0         0    231.12 x 115.56  SIGNOFF PASS, own checks miss
+===  ====================  ========  ==============  ===========  ========  ==========  ========  ===  ===============  =============================
 
 The synthesis WNS of R02 is the synthesis tool's own ideal-clock estimate.
-The hold figure of R05 is with ideal clocks before any tree. No run has been
-routed yet, so no DRC count exists.
+The hold figure of R05 is with ideal clocks before any tree. From R07 on the
+slacks are sign-off's, over every mode and corner, and the DRC count is the
+router's; R08's DRC deck found no marker either.
