@@ -65,8 +65,13 @@ DR-01: the two NAND stages of the clock mux see different loads and input
 slews, so the high phase of clk_a loses up to 1.4 ps. Both stand in
 ``signoff/pending``.
 
-4 Not run
-=========
+4 Clean checkout
+================
 
-The layout was built in a working folder, not by one ``make signoff`` from a
-clean checkout.
+One ``make signoff`` from a clean clone of the committed repository then
+rebuilt the layout to its GDS and ran every check, in 32 minutes. It ended
+``SIGNOFF PASS zurna_dbe: 28 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults`` (lock is not applicable in a clone with no locked
+copy beside it), and ``checks: 4 passed, 2 failed``, with the same figures as
+above (shortest mux pulse 469.196 ps, 5,540 gated flops unmeasured by the
+skew check), so ``make signoff`` exits with an error.
