@@ -103,3 +103,9 @@ max = 2.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 24
+
+# Outline at RTL freeze: 231.12 x 115.56 um, a 2:1 die at 52% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 26710
