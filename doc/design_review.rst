@@ -38,10 +38,13 @@ check that covers each.
        in every cycle, with or without a switch.
      - high
      - The branches are combined NAND into NAND from four equal NAND3x1 cells
-       with fixed names and matched loads, so every edge passes one rise and
-       one fall. The distortion budget is 0.5 ps at SS, TT and FF.
-     - 200-switch netlist simulation (not yet built), with delays at SS, TT and
-       FF at 1 fs resolution, measuring both phases at the mux output
+       with fixed names, so every edge passes one rise and one fall. Each
+       clock pin drives only its branch gate and one buffer for its flops, and
+       ``u_nand_out`` drives only a small buffer beside it, whose input and
+       wire match those of a NAND3 input, ahead of the tree root. The
+       distortion budget is 0.5 ps at SS, TT and FF.
+     - 200-switch netlist simulation, with delays at SS, TT and FF at 1 fs
+       resolution, measuring both phases at the mux output
    * - DR-02
      - The output RAM has no write mask, so a word is written only with its
        fourth sample, 6 cycles after the first, and read data return 2 cycles

@@ -350,21 +350,36 @@ given in the Zurna-DBE interface document, section 5.
 
 ``dbe_clock_mux`` has three branches: A (clk_a), B (clk_b) and S (clk_scan).
 Each branch is a NAND3 of its clock and two enables, and one NAND3 combines
-the three, so that every edge passes one rise and one fall. The four cells
-are instantiated with fixed names and equal loads.
+the three, so that every edge passes one rise and one fall. The mux output is
+the output of ``u_nand_out``. The cells below are instantiated with fixed
+names and placed by the floorplan beside the clk_a and clk_b pins.
 
-==============  ==========================  =====================================
-Instance        Cell                        Inputs
-==============  ==========================  =====================================
-``u_nand_a``    NAND3x1_ASAP7_75t_L         clk_a, en_a, test_mode_n
-``u_nand_b``    NAND3x1_ASAP7_75t_L         clk_b, en_b, test_mode_n
-``u_nand_s``    NAND3x1_ASAP7_75t_L         clk_scan, test_mode, test_mode
-``u_nand_out``  NAND3x1_ASAP7_75t_L         the three branch outputs
-==============  ==========================  =====================================
+================  ==========================  =========================================
+Instance          Cell                        Inputs
+================  ==========================  =========================================
+``u_nand_a``      NAND3x1_ASAP7_75t_L         clk_a, en_a, test_mode_n
+``u_nand_b``      NAND3x1_ASAP7_75t_L         clk_b, en_b, test_mode_n
+``u_nand_s``      NAND3x1_ASAP7_75t_L         clk_scan, test_mode, test_mode
+``u_nand_out``    NAND3x1_ASAP7_75t_L         the three branch outputs
+``u_buf_out``     BUFx4f_ASAP7_75t_SL         mux output; drives the core tree root
+``u_buf_flop_a``  BUFx12f_ASAP7_75t_L         clk_a; clocks the branch A flops
+``u_buf_flop_b``  BUFx12f_ASAP7_75t_L         clk_b; clocks the branch B flops
+================  ==========================  =========================================
 
 Half of clk_a's period is only 0.59 ps above the 470 ps minimum pulse at the
 mux output, so the duty-cycle distortion from the clk_a pin to the mux output
-must stay within 0.5 ps at SS, TT and FF.
+must stay within 0.5 ps at SS, TT and FF. The two NAND stages of a branch
+cancel each other's rise and fall difference only when they see nearly the
+same load and input edge, which sets the rules below.
+
+* Each clock pin drives its branch gate and its flop buffer, and no other
+  cell. A heavier pin net slows the edge at the branch gate and gives the
+  pin's driver unequal rise and fall delays.
+* ``u_nand_out`` drives ``u_buf_out`` alone, over a wire about as long as the
+  one from ``u_nand_a``, and the tree root follows ``u_buf_out``. The buffer's
+  input (0.75 to 1.00 fF) lies within the range of a NAND3 input (0.65 to
+  1.25 fF).
+* No repair step may resize, move or buffer these cells or their nets.
 
 7.2 Handover
 ------------
@@ -895,7 +910,9 @@ Check                                            Covers
                                                  starting clocks and resets at every phase of a switch,
                                                  with delays at SS, TT and FF at 1 fs resolution: no pulse
                                                  under 470 ps and at most 0.5 ps of distortion at the mux
-                                                 output
+                                                 output. The delays are written with the arcs from the
+                                                 enable and test inputs of the branch gates cut, because
+                                                 no clock edge passes through those pins.
 Scan shift simulation                            shift through every chain
 Four-state reset simulation                      no control output unknown after reset
 Clock tree trial                                 the core and transmit budgets of section 13 at SS on the

@@ -67,19 +67,7 @@ proc output_net {inst} {
 
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 repair_design_with_test_ports
-
-# clk_a and clk_b also clock the mux's own flops, which get a buffer of their own. Each clock port
-# then meets only its mux branch and one buffer, as at every other port.
 set hand_placed {}
-foreach port {clk_a clk_b} {
-    set net [[$block findBTerm $port] getNet]
-    set flop_pins [lmap iterm [loads_of $net] {
-        expr {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] ? [pin_name $iterm] : [continue]}
-    }]
-    lassign [port_xy $port] x y
-    lappend hand_placed [clock_buffer $clock_feed_cell clk_${port}_mux_flops [list [expr {$x + 4.0}] $y] \
-        -load_pins $flop_pins]
-}
 
 # ======================================================================
 # Clock nets by source
@@ -99,7 +87,7 @@ foreach inst [$block getInsts] {
     set source [$driver getName]
     if {[regexp {^u_gate([0-3])[./]} $source -> channel]} {
         set gated_net($channel) $net
-    } elseif {[regexp {^u_clock_mux[./]u_nand_out$} $source]} {
+    } elseif {[regexp {^u_clock_mux[./]u_buf_out$} $source]} {
         set root_net $net
     } elseif {[regexp {^u_(tx|cfg)_test_mux[./]} $source -> which]} {
         dict set port_trees $which $net
@@ -165,7 +153,7 @@ proc stack_a_east {channel} {
     return [expr {$east + $::macro_halo_x + $::clock_trunk_clearance}]
 }
 
-lassign [inst_xy [find_one {u_clock_mux?u_nand_out}]] mux_x mux_y
+lassign [inst_xy [find_one {u_clock_mux?u_buf_out}]] mux_x mux_y
 
 set root [clock_buffer $clock_root_cell clk_trunk_root [list [expr {$mux_x + 1.5}] $mux_y] \
     -net [$root_net getName]]
@@ -189,6 +177,13 @@ set ungated_lead [clock_buffer $clock_branch_cell clk_trunk_lead [list [expr {[s
     -load_pins [list [pin_name [$ungated findITerm A]]]]
 
 lappend hand_placed $root $centre $branch(west) $branch(east) $ungated_lead $ungated
+
+# The clock mux's cells keep their cells and loads, on which the duty cycle of rate A rests.
+foreach inst [$block getInsts] {
+    if {[regexp {^u_clock_mux[./]u_(nand|buf)_} [$inst getName]]} {
+        lappend hand_placed $inst
+    }
+}
 
 # ======================================================================
 # clk_scan feeds from the south pin

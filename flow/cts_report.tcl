@@ -121,7 +121,7 @@ close $report
 
 report_clock_latency >> $reports_dir/cts_$cts_mode.rpt
 report_clock_skew >> $reports_dir/cts_$cts_mode.rpt
-foreach pin [get_pins -quiet {clk_trunk_*/Y u_gate*/GCLK u_clock_mux*u_nand_out/Y}] {
+foreach pin [get_pins -quiet {clk_trunk_*/Y u_gate*/GCLK u_clock_mux*u_nand_out/Y u_clock_mux*u_buf_out/Y}] {
     report_arrival [get_full_name $pin] >> $reports_dir/cts_$cts_mode.rpt
 }
 foreach channel {0 1 2 3} {

@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
     if {[regexp {^u_gate([0-3])[./]} $source -> channel]} {
         set gated_net($channel) $net
         dict lappend flop_clocks $channel [$inst findITerm CLK]
-    } elseif {[regexp {^u_clock_mux[./]u_nand_out$} $source]} {
+    } elseif {[regexp {^u_clock_mux[./]u_buf_out$} $source]} {
         set root_net $net
     } elseif {[regexp {^u_(tx|cfg)_test_mux[./]} $source]} {
         if {$net ni $tree_nets} {
@@ -121,7 +121,7 @@ proc trunk_buffer {name location args} {
 set mux_out [driver_of $root_net]
 lassign [pin_xy [$mux_out findITerm Y]] mux_x mux_y
 
-# root buffer beside the mux takes every load of the mux output
+# root buffer beside the mux takes every load of its output buffer
 set root_buffer [trunk_buffer clk_trunk_root [list [expr {$mux_x + 2.0}] $mux_y] -net [$root_net getName]]
 set root_out [[$root_buffer findITerm Y] getNet]
 

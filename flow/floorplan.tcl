@@ -313,11 +313,20 @@ proc pin_y {port} {
     return [expr {([$box yMin] + [$box yMax]) / 2000.0}]
 }
 
-set mux_x [expr {$core_x0 + 1.0}]
-place_fixed_cell [find_inst {u_clock_mux?u_nand_a}]   $mux_x [pin_y clk_a]
-place_fixed_cell [find_inst {u_clock_mux?u_nand_b}]   $mux_x [pin_y clk_b]
-place_fixed_cell [find_inst {u_clock_mux?u_nand_out}] [expr {$mux_x + 1.0}] [expr {([pin_y clk_a] + [pin_y clk_b]) / 2.0}]
-place_fixed_cell [find_inst {u_clock_mux?u_nand_s}]   [expr {$mux_x + 2.0}] [expr {([pin_y clk_a] + [pin_y clk_b]) / 2.0}]
+# Each clock pin reaches its branch gate and, one row further out, the buffer of its branch's flops.
+# u_nand_out sits between the branch gates, and u_buf_out one row north of it and further east,
+# so that its wire from u_nand_out is about as long as the one from u_nand_a. The duty cycle of
+# rate A depends on u_nand_out and u_nand_a carrying the same load.
+set mux_x   [expr {$core_x0 + 1.0}]
+set mux_y   [expr {([pin_y clk_a] + [pin_y clk_b]) / 2.0}]
+set outward [expr {[pin_y clk_a] > [pin_y clk_b] ? $row_height : -$row_height}]
+place_fixed_cell [find_inst {u_clock_mux?u_nand_a}]     $mux_x [pin_y clk_a]
+place_fixed_cell [find_inst {u_clock_mux?u_nand_b}]     $mux_x [pin_y clk_b]
+place_fixed_cell [find_inst {u_clock_mux?u_buf_flop_a}] $mux_x [expr {[pin_y clk_a] + $outward}]
+place_fixed_cell [find_inst {u_clock_mux?u_buf_flop_b}] $mux_x [expr {[pin_y clk_b] - $outward}]
+place_fixed_cell [find_inst {u_clock_mux?u_nand_out}]   [expr {$mux_x + 1.0}] $mux_y
+place_fixed_cell [find_inst {u_clock_mux?u_buf_out}]    [expr {$mux_x + 2.78}] [expr {$mux_y + $row_height}]
+place_fixed_cell [find_inst {u_clock_mux?u_nand_s}]     [expr {$mux_x + 1.0}] [expr {$mux_y - $row_height}]
 
 for {set channel 0} {$channel < 4} {incr channel} {
     set centre_x [expr {($column_edge($channel) + $column_edge([expr {$channel + 1}])) / 2.0}]

@@ -19,6 +19,8 @@ module dbe_clock_mux (
   localparam int DRAIN_EDGES = 5;
 
   logic test_mode_n;
+  logic clk_flop_a;
+  logic clk_flop_b;
 
   logic reset_n_a;
   logic reset_a;
@@ -43,24 +45,38 @@ module dbe_clock_mux (
   logic branch_a_n;
   logic branch_b_n;
   logic branch_scan_n;
+  logic mux_out;
 
   assign test_mode_n = ~test_mode;
+
+  // ----------------------------------------------------------------
+  // Clock pins
+  // ----------------------------------------------------------------
+  // Each clock pin drives its branch gate and one buffer for the branch's own flops, no more. A
+  // heavier pin net gives the clock edges unequal delays and a slow edge at u_nand_a.
+  BUFx12f_ASAP7_75t_L u_buf_flop_a (
+    .A (clk_a),
+    .Y (clk_flop_a));
+
+  BUFx12f_ASAP7_75t_L u_buf_flop_b (
+    .A (clk_b),
+    .Y (clk_flop_b));
 
   // ----------------------------------------------------------------
   // Branch A, falling edge of clk_a
   // ----------------------------------------------------------------
   dbe_sync #(.WIDTH(1), .FALLING_EDGE(1'b1)) u_reset_sync_a (
-    .clk      (clk_a),
+    .clk      (clk_flop_a),
     .data_in  (reset_n_async),
     .data_out (reset_n_a));
 
   dbe_sync #(.WIDTH(1), .FALLING_EDGE(1'b1)) u_select_sync_a (
-    .clk      (clk_a),
+    .clk      (clk_flop_a),
     .data_in  (rate_select),
     .data_out (select_b_seen_a));
 
   dbe_sync #(.WIDTH(1), .FALLING_EDGE(1'b1)) u_token_sync_a (
-    .clk      (clk_a),
+    .clk      (clk_flop_a),
     .data_in  (token_b),
     .data_out (token_b_seen_a));
 
@@ -71,7 +87,7 @@ module dbe_clock_mux (
   // Before a stop the enable stays on until drain_a has passed the core synchronizer and cleared
   // smp_valid at the output register. In reset the delay fills whether the enable is on or off,
   // so that an enable of unknown start value is cleared as well.
-  always_ff @(negedge clk_a) begin
+  always_ff @(negedge clk_flop_a) begin
     if (stop_a && (enable_a || reset_a)) begin
       drain_a       <= 1'b1;
       drain_delay_a <= {drain_delay_a[DRAIN_EDGES-3:0], drain_a};
@@ -85,7 +101,7 @@ module dbe_clock_mux (
   // The reset is synchronous on purpose: an enable cleared asynchronously could cut a clock pulse.
   // The token changes only with the enable off, so that a reset cannot hand it over mid-drain.
   // Branch A takes the token in reset, branch B gives it up.
-  always_ff @(negedge clk_a) begin
+  always_ff @(negedge clk_flop_a) begin
     if (enable_a) begin
       enable_a <= ~(stop_a & drain_delay_a[DRAIN_EDGES-2]);
     end
@@ -104,17 +120,17 @@ module dbe_clock_mux (
   // Branch B, falling edge of clk_b
   // ----------------------------------------------------------------
   dbe_sync #(.WIDTH(1), .FALLING_EDGE(1'b1)) u_reset_sync_b (
-    .clk      (clk_b),
+    .clk      (clk_flop_b),
     .data_in  (reset_n_async),
     .data_out (reset_n_b));
 
   dbe_sync #(.WIDTH(1), .FALLING_EDGE(1'b1)) u_select_sync_b (
-    .clk      (clk_b),
+    .clk      (clk_flop_b),
     .data_in  (rate_select),
     .data_out (select_b_seen_b));
 
   dbe_sync #(.WIDTH(1), .FALLING_EDGE(1'b1)) u_token_sync_b (
-    .clk      (clk_b),
+    .clk      (clk_flop_b),
     .data_in  (token_a),
     .data_out (token_a_seen_b));
 
@@ -122,7 +138,7 @@ module dbe_clock_mux (
   assign owner_b = (token_b != token_a_seen_b);
   assign stop_b  = reset_b | ~owner_b | ~select_b_seen_b;
 
-  always_ff @(negedge clk_b) begin
+  always_ff @(negedge clk_flop_b) begin
     if (stop_b && (enable_b || reset_b)) begin
       drain_b       <= 1'b1;
       drain_delay_b <= {drain_delay_b[DRAIN_EDGES-3:0], drain_b};
@@ -133,7 +149,7 @@ module dbe_clock_mux (
     end
   end
 
-  always_ff @(negedge clk_b) begin
+  always_ff @(negedge clk_flop_b) begin
     if (enable_b) begin
       enable_b <= ~(stop_b & drain_delay_b[DRAIN_EDGES-2]);
     end
@@ -149,8 +165,10 @@ module dbe_clock_mux (
   end
 
   // ----------------------------------------------------------------
-  // Branch gates and output, one cell type throughout
+  // Branch gates and output
   // ----------------------------------------------------------------
+  // u_nand_out drives u_buf_out alone and the tree root hangs on u_buf_out, so that u_nand_out
+  // carries about the load of u_nand_a and the rise and fall delays of the two stages cancel.
   NAND3x1_ASAP7_75t_L u_nand_a (
     .A (clk_a),
     .B (enable_a),
@@ -173,6 +191,10 @@ module dbe_clock_mux (
     .A (branch_a_n),
     .B (branch_b_n),
     .C (branch_scan_n),
+    .Y (mux_out));
+
+  BUFx4f_ASAP7_75t_SL u_buf_out (
+    .A (mux_out),
     .Y (clk_core));
 
   // Status

@@ -329,7 +329,7 @@ def check_scan(placed, settings, notes):
                 found.append(component)
             elif pin == 'A2' and component.endswith('_scan_mux'):
                 found.append(component[:-len('_scan_mux')])
-            elif pin == 'A' and re.match(r'^(BUF|INV|HB)', master) and depth < 16:
+            elif pin == 'A' and re.match(r'^(BUF|INV|CKINV|HB)', master) and depth < 16:
                 found += scan_loads(placed.pin_net.get((component, 'Y')), depth + 1)
         return found
 
@@ -337,7 +337,7 @@ def check_scan(placed, settings, notes):
         for component, pin in placed.nets.get(net, []):
             if (component, pin) == ('PIN', port):
                 return True
-            if component != 'PIN' and pin == 'A' and re.match(r'^(BUF|INV|HB)', components[component][0]) \
+            if component != 'PIN' and pin == 'A' and re.match(r'^(BUF|INV|CKINV|HB)', components[component][0]) \
                     and depth < 16 and reaches_port(placed.pin_net.get((component, 'Y')), port, depth + 1):
                 return True
         return False

@@ -46,9 +46,12 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 unset_case_analysis [get_pins -quiet {u_clock_mux.u_nand_a/B u_clock_mux.u_nand_b/B}]
 unset_timing_derate
 
-# test_mode only holds the mux NANDs' second enables, and its buffer tree
-# has slow edges. Its arcs are cut so that the timer does not merge that
-# slew into the clock edges, which never pass through those pins.
+# The enables change only while their branch clock is low, and test_mode
+# is held for a whole mode, so no clock edge passes through the mux NANDs'
+# B and C pins. Their arcs are cut so that the timer does not merge the
+# slower edges of the enable flops and the test_mode tree into the clock
+# edges at u_nand_out.
+set_disable_timing -from B -to Y [get_cells {u_clock_mux.u_nand_a u_clock_mux.u_nand_b}]
 set_disable_timing -from C -to Y [get_cells {u_clock_mux.u_nand_a u_clock_mux.u_nand_b}]
 set_disable_timing -from B -to Y [get_cells u_clock_mux.u_nand_s]
 set_disable_timing -from C -to Y [get_cells u_clock_mux.u_nand_s]
