@@ -8,6 +8,8 @@ The run folder gets the netlist without the scan outputs and without
 instances that connect nothing (taps, fill), the stages of synthesis as
 hints, and job.yaml. The reference (ref.v, ref.v.boxes and
 ref.found, from gatesyn ref) must already lie in its in/ folder.
+Every x of the reference stays free: the netlist must agree whatever
+value it takes.
 """
 
 import argparse
@@ -106,8 +108,8 @@ def main():
         f"verilog_design2_top: '{options.top}'",
         f"liberty_files: {quoted(options.lib)}",
         "mode: replace",
-        # An x of the RTL may take any value where the reference lists open values
-        f"golden_x: {'dont_care' if kinds else 'free'}",
+        # Never dont_care, which would let the netlist fill an x of the RTL with any value
+        "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(options.clock)}",
         "control_rule: off",
@@ -123,7 +125,7 @@ def main():
     ]
     with open(os.path.join(run, "job.yaml"), "w") as job:
         if kinds:
-            job.write(f"# reference findings with open values: {', '.join(kinds)}\n")
+            job.write(f"# reference findings with open values: {', '.join(kinds)} (kept free)\n")
         job.write("\n".join(lines) + "\n")
 
 

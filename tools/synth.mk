@@ -75,7 +75,7 @@ EQCHECK_WALL      := 1800
 # Layout may resize into every flavour, so the check reads all three.
 EQCHECK_LIBERTY    = $(call slow_liberty,LVT RVT SLVT)
 
-.PHONY: synth equivalence equivalence-placed synth-tool-check synth-clean
+.PHONY: synth equivalence equivalence-placed equivalence-routed synth-tool-check synth-clean
 
 # ======================================================================
 # Synthesis
@@ -125,6 +125,10 @@ equivalence: $(EQCHECK_NETLIST)
 equivalence-placed: build/layout/results/5_place.odb
 	$(MAKE) --no-print-directory equivalence EQCHECK_NETLIST=build/layout/results/5_place.v EQCHECK_DIR=build/eqcheck_placed
 
+# The routed netlist that sign-off reads, written beside final.def
+equivalence-routed: build/layout/final.def
+	$(MAKE) --no-print-directory equivalence EQCHECK_NETLIST=build/layout/final.v EQCHECK_DIR=build/eqcheck_routed
+
 # ======================================================================
 # Housekeeping
 # ======================================================================
@@ -136,4 +140,4 @@ synth-tool-check:
 	    test -f $$file || { echo "missing library: $$file"; exit 1; }; done
 
 synth-clean:
-	rm -rf $(SYNTH_DIR) $(EQCHECK_DIR)
+	rm -rf $(SYNTH_DIR) $(EQCHECK_DIR) build/eqcheck_placed build/eqcheck_routed
