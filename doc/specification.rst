@@ -922,4 +922,8 @@ Floorplan check in CI                            utilization, aspect ratio, keep
                                                  orientation, chains, routing layers
 Insertion and skew scripts                       insertion delay, rate match and skew per domain on every
                                                  routed layout, clk_scan in scan shift included
+Equivalence with the RTL                         the synthesized, placed and routed netlists in functional
+                                                 mode (scan_en = 0, scan outputs left out). No unknown of
+                                                 the RTL is taken as a don't-care, because the RTL leaves
+                                                 no value open.
 ===============================================  ==========================================================
