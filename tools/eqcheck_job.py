@@ -18,7 +18,7 @@ import re
 import shutil
 import sys
 
-# Findings of the reference that leave values open in the RTL
+# Findings of the reference that stand for an x in it
 OPEN_VALUES = ("x", "undriven", "full_case", "parallel_case")
 
 
