@@ -1,0 +1,267 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# check_liberty.py   Timing model against the block's own timing
+# ----------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+import tomllib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import read_settings  # noqa: E402
+
+# Agreement asked of every compared figure
+RELATIVE = 0.01
+ABSOLUTE_PS = 1.0
+
+# Port-level commands that the model's wrapper takes over from the block's SDC.
+# Case analysis, exceptions and derates on inner cells stay behind, since the
+# model holds their effect. The model's delay arcs carry no derate, so the
+# design-wide derates go along, as the chip's own SDC sets them.
+PORT_COMMANDS = ('create_clock', 'set_clock_uncertainty', 'set_propagated_clock', 'set_input_delay',
+                 'set_output_delay', 'set_load', 'set_input_transition')
+
+
+def wrapper_command(command):
+    name = command.split()[0]
+    return name in PORT_COMMANDS or (name == 'set_timing_derate' and '[get_' not in command)
+
+# ======================================================================
+# Readers
+# ======================================================================
+
+
+def sdc_commands(path):
+    """The SDC's commands, continuation lines joined."""
+    commands, current = [], ''
+    for line in open(path):
+        line = line.rstrip('\n')
+        if line.lstrip().startswith('#') and not current:
+            continue
+        if line.endswith('\\'):
+            current += line[:-1] + ' '
+            continue
+        current += line
+        if current.strip():
+            commands.append(current.strip())
+        current = ''
+    return commands
+
+
+def port_constraints(commands):
+    """Clock periods, and {(port, kind, side): (clock, delay)} of the port delays."""
+    periods, delays = {}, {}
+    for command in commands:
+        words = command.split()
+        if words[0] == 'create_clock':
+            name = re.search(r'-name\s+(\S+)', command).group(1)
+            periods[name] = float(re.search(r'-period\s+(\S+)', command).group(1))
+        elif words[0] in ('set_input_delay', 'set_output_delay'):
+            clock = re.search(r'-clock\s+\[get_clocks\s+\{([^}]*)\}\]', command)
+            port = re.search(r'\[get_ports\s+\{([^}]*)\}\]\s*$', command)
+            if not clock or not port:
+                raise ValueError('unparsed port delay: %s' % command)
+            kind = 'input' if words[0] == 'set_input_delay' else 'output'
+            sides = [side for side in ('max', 'min') if ' -%s' % side in command] or ['max', 'min']
+            for side in sides:
+                delays[(port.group(1), kind, side)] = (clock.group(1), float(words[1]))
+    return periods, delays
+
+
+def netlist_ports(path, top):
+    """Declarations of the top module's ports, as written in the netlist."""
+    declarations, inside = [], False
+    with open(path) as handle:
+        for line in handle:
+            if re.match(r'\s*module\s+%s\b' % re.escape(top), line):
+                inside = True
+            elif inside:
+                match = re.match(r'\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+)\s*;', line)
+                if match:
+                    declarations.append((match.group(1), (match.group(2) or '').strip(), match.group(3)))
+                elif re.match(r'\s*(wire|[A-Za-z_]\w*\s+\S+\s*\(|endmodule)', line) and declarations:
+                    break
+    if not declarations:
+        raise ValueError('%s: no ports of module %s' % (path, top))
+    return declarations
+
+
+def read_timing(path):
+    slacks, power = {}, None
+    for number, line in enumerate(open(path), 1):
+        fields = line.rstrip('\n').split('\t')
+        if fields[0] == 'port' and len(fields) == 5:
+            slacks[fields[1]] = (fields[2], number_or_none(fields[3]), number_or_none(fields[4]))
+        elif fields[0] == 'power' and len(fields) == 5:
+            power = [float(v) for v in fields[1:]]
+        else:
+            raise ValueError('%s:%d: unparsed line: %s' % (path, number, line.strip()))
+    if power is None:
+        raise ValueError('%s: no power line' % path)
+    return slacks, power
+
+
+def number_or_none(text):
+    value = float(text)
+    return None if abs(value) > 1e20 else value
+
+
+# ======================================================================
+# Runs of the timer
+# ======================================================================
+
+
+def run_timer(timer, script, environment, log, timeout):
+    command = shlex.split(timer) + [script]
+    with open(log, 'w') as handle:
+        process = subprocess.run(command, env=dict(os.environ, **environment), stdout=handle,
+                                 stderr=subprocess.STDOUT, timeout=timeout)
+    if process.returncode != 0 or not os.path.isfile(environment['CHECK_OUT']):
+        raise RuntimeError('the timer stopped (exit %d), see %s' % (process.returncode, log))
+
+
+def macro_added_power(limits, netlist):
+    """The specification's power for each macro instance of the netlist, in watts."""
+    with open(limits, 'rb') as handle:
+        per_master = tomllib.load(handle).get('power', {}).get('macro_mw', {})
+    total = 0.0
+    with open(netlist) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 2 and words[0] in per_master:
+                total += per_master[words[0]] * 1e-3
+    return total
+
+
+# ======================================================================
+# Comparison
+# ======================================================================
+
+
+def compare(flat, model, periods, delays, count):
+    """Rows (port, check, clock, flat, model, port time, verdict) of the worst ports of each kind."""
+    rows = []
+    groups = {}
+    for (port, kind, side), (clock, delay) in delays.items():
+        if port not in flat or flat[port][1 if side == 'max' else 2] is None:
+            continue
+        groups.setdefault((kind, side, clock), []).append((flat[port][1 if side == 'max' else 2], port, delay))
+    for (kind, side, clock), entries in sorted(groups.items()):
+        for flat_slack, port, delay in sorted(entries)[:count]:
+            model_slack = model.get(port, (None, None, None))[1 if side == 'max' else 2]
+            period = periods.get(clock, 0.0)
+            # the port's own time: setup or hold at an input, clock to output at an output
+            own = period - delay - flat_slack if side == 'max' else flat_slack - delay
+            allowed = max(ABSOLUTE_PS, RELATIVE * abs(own))
+            good = model_slack is not None and abs(model_slack - flat_slack) <= allowed
+            rows.append((port, '%s %s' % (kind, 'setup' if side == 'max' else 'hold'), clock,
+                         flat_slack, model_slack, own, allowed, good))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--model', required=True, help='Liberty model of the block')
+    parser.add_argument('--netlist', required=True, help='final netlist of the block, for its ports')
+    parser.add_argument('--database', required=True, help='routed database of the block')
+    parser.add_argument('--top', required=True)
+    parser.add_argument('--spef', required=True)
+    parser.add_argument('--libraries', required=True, help='file listing the corner\'s libraries')
+    parser.add_argument('--sdc', required=True, help='the mode\'s SDC with plain port delays, without drivers')
+    parser.add_argument('--settings', required=True)
+    parser.add_argument('--limits', required=True)
+    parser.add_argument('--out', required=True)
+    parser.add_argument('--block-timer', required=True, help='command that times the routed database')
+    parser.add_argument('--timer', default='sta -no_init -no_splash -exit', help='command that times the model')
+    parser.add_argument('--ports', type=int, default=3, help='worst ports compared in each group')
+    parser.add_argument('--timeout', type=int, default=900)
+    arguments = parser.parse_args()
+    name = os.path.basename(arguments.model)
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), 'port_timing.tcl')
+    os.makedirs(arguments.out, exist_ok=True)
+
+    try:
+        for path in (arguments.model, arguments.netlist, arguments.database, arguments.spef, arguments.libraries,
+                     arguments.sdc):
+            if not os.path.isfile(path):
+                raise ValueError('missing %s' % path)
+        activity = read_settings(arguments.settings)['data_activity']
+        commands = sdc_commands(arguments.sdc)
+        periods, delays = port_constraints(commands)
+        if not delays:
+            raise ValueError('%s sets no port delays' % arguments.sdc)
+
+        # the model in a wrapper of the block's ports, under the port constraints alone
+        wrapper = os.path.join(arguments.out, 'model_top.v')
+        ports = netlist_ports(arguments.netlist, arguments.top)
+        with open(wrapper, 'w') as handle:
+            handle.write('module model_top (%s);\n' % ', '.join(p[2] for p in ports))
+            for direction, width, port in ports:
+                handle.write('  %s %s%s;\n' % (direction, width + ' ' if width else '', port))
+            handle.write('  %s u_model (%s);\nendmodule\n'
+                         % (arguments.top, ', '.join('.%s(%s)' % (p[2], p[2]) for p in ports)))
+        wrapper_sdc = os.path.join(arguments.out, 'model_top.sdc')
+        with open(wrapper_sdc, 'w') as handle:
+            for command in commands:
+                if wrapper_command(command):
+                    handle.write(command + '\n')
+        model_list = os.path.join(arguments.out, 'model_libraries.txt')
+        with open(model_list, 'w') as handle:
+            handle.write(os.path.abspath(arguments.model) + '\n')
+
+        flat_out = os.path.join(arguments.out, 'flat.txt')
+        model_out = os.path.join(arguments.out, 'model.txt')
+        for path in (flat_out, model_out):
+            if os.path.exists(path):
+                os.remove(path)
+        run_timer(arguments.block_timer, script, {
+            'CHECK_LIBRARIES': arguments.libraries, 'CHECK_DESIGN': arguments.database,
+            'CHECK_TOP': arguments.top, 'CHECK_SPEF': arguments.spef, 'CHECK_SDC': arguments.sdc,
+            'CHECK_ACTIVITY': activity, 'CHECK_OUT': flat_out},
+            os.path.join(arguments.out, 'flat.log'), arguments.timeout)
+        run_timer(arguments.timer, script, {
+            'CHECK_LIBRARIES': model_list, 'CHECK_DESIGN': wrapper, 'CHECK_TOP': 'model_top',
+            'CHECK_SPEF': '', 'CHECK_SDC': wrapper_sdc, 'CHECK_ACTIVITY': activity, 'CHECK_OUT': model_out},
+            os.path.join(arguments.out, 'model.log'), arguments.timeout)
+        flat, flat_power = read_timing(flat_out)
+        model, model_power = read_timing(model_out)
+        added = macro_added_power(arguments.limits, arguments.netlist)
+    except (OSError, ValueError, KeyError, RuntimeError, subprocess.TimeoutExpired) as error:
+        print('liberty FAIL: %s: %s' % (name, error))
+        return 1
+
+    rows = compare(flat, model, periods, delays, arguments.ports)
+    print('liberty: %s against the block with SPEF, worst %d ports of each group (ps)' % (name, arguments.ports))
+    print('%-18s %-14s %-8s %10s %10s %10s %8s' % ('port', 'check', 'clock', 'block', 'model', 'own time', 'allowed'))
+    for port, check, clock, flat_slack, model_slack, own, allowed, good in rows:
+        print('%-18s %-14s %-8s %10.2f %10s %10.2f %8.2f%s' % (
+            port, check, clock, flat_slack, '-' if model_slack is None else '%.2f' % model_slack,
+            own, allowed, '' if good else '   <- differs'))
+
+    # total power: the block at its Liberty power with the macros' added power, and the model
+    block_total = flat_power[3] + added
+    model_total = model_power[3]
+    power_good = abs(model_total - block_total) <= RELATIVE * block_total
+    print('liberty: power %.3f mW in the model, %.3f mW in the block (%.3f mW of it added to macros),'
+          ' leakage %.4f against %.4f mW' % (model_total * 1e3, block_total * 1e3, added * 1e3,
+                                            model_power[2] * 1e3, flat_power[2] * 1e3))
+
+    misses = [row for row in rows if not row[-1]]
+    kinds = {row[1] for row in rows}
+    if len(kinds) < 4:
+        print('liberty FAIL: %s: only %s compared' % (name, sorted(kinds)))
+        return 1
+    if misses or not power_good:
+        print('liberty FAIL: %s: %d of %d port figures differ%s' % (
+            name, len(misses), len(rows), '' if power_good else ', and the power differs by more than 1%'))
+        return 1
+    print('liberty PASS: %s: %d port figures within 1%% or 1 ps, power within 1%%' % (name, len(rows)))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -1,0 +1,50 @@
+# ----------------------------------------------------------------------
+# port_timing.tcl   Worst slack at every port, and the design's power
+# ----------------------------------------------------------------------
+
+set libraries_file $::env(CHECK_LIBRARIES)
+set design_file    $::env(CHECK_DESIGN)
+set top            $::env(CHECK_TOP)
+set spef_file      [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+set sdc_file       $::env(CHECK_SDC)
+set activity       $::env(CHECK_ACTIVITY)
+set out_file       $::env(CHECK_OUT)
+
+# ======================================================================
+# Libraries, design, wires and constraints
+# ======================================================================
+
+set list_file [open $libraries_file]
+set libraries [split [string trim [read $list_file]] "\n"]
+close $list_file
+foreach lib $libraries {
+    read_liberty $lib
+}
+# A routed database or a netlist
+if {[file extension $design_file] eq ".odb"} {
+    read_db $design_file
+} else {
+    read_verilog $design_file
+    link_design $top
+}
+if {$spef_file ne ""} {
+    read_spef $spef_file
+}
+read_sdc $sdc_file
+
+# ======================================================================
+# Slacks and power
+# ======================================================================
+
+set out [open $out_file.new w]
+foreach port [concat [all_inputs] [all_outputs]] {
+    puts $out [format "port\t%s\t%s\t%s\t%s" [get_full_name $port] [get_property $port direction] \
+        [get_property $port slack_max] [get_property $port slack_min]]
+}
+
+set_power_activity -global -activity $activity
+set_power_activity -input -activity $activity
+lassign [sta::design_power [sta::cmd_scene]] internal switching leakage total
+puts $out [format "power\t%.9g\t%.9g\t%.9g\t%.9g" $internal $switching $leakage $total]
+close $out
+file rename -force $out_file.new $out_file
