@@ -11,6 +11,7 @@
 include tools/synth.mk
 -include tools/layout.mk
 -include tools/checks.mk
+-include tools/views.mk
 
 # ======================================================================
 # Early sign-off of the synthesized netlist
@@ -81,9 +82,11 @@ doc-picture: layout-picture
 
 .PHONY: signoff
 
-# Rebuilds the layout to its GDS, runs every check of the sign-off command,
-# then the project's own checks; both run even when the first one fails.
-signoff: layout
+# Rebuilds the layout to its GDS and the hand-off views, which sign-off
+# compares with the committed ones, runs every check of the sign-off
+# command, then the project's own checks; both run even when the first
+# one fails.
+signoff: layout views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(LAYOUT_DIR)/final.def \
