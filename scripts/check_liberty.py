@@ -94,8 +94,8 @@ def read_timing(path):
     slacks, power = {}, None
     for number, line in enumerate(open(path), 1):
         fields = line.rstrip('\n').split('\t')
-        if fields[0] == 'port' and len(fields) == 5:
-            slacks[fields[1]] = (fields[2], number_or_none(fields[3]), number_or_none(fields[4]))
+        if fields[0] == 'port' and len(fields) == 6:
+            slacks[fields[1]] = (fields[2], number_or_none(fields[3]), number_or_none(fields[4]), float(fields[5]))
         elif fields[0] == 'power' and len(fields) == 5:
             power = [float(v) for v in fields[1:]]
         else:
@@ -250,16 +250,29 @@ def main():
           ' leakage %.4f against %.4f mW' % (model_total * 1e3, block_total * 1e3, added * 1e3,
                                             model_power[2] * 1e3, flat_power[2] * 1e3))
 
+    # input capacitance: the model's pin against the block's port net, pins and wire
+    loads = [(abs(model[port][3] - flat[port][3]), port, flat[port][3], model[port][3])
+             for port in sorted(flat) if flat[port][0] == 'input' and port in model]
+    load_misses = [entry for entry in loads if entry[0] > RELATIVE * entry[2] + 1e-4]
+    worst = max(loads) if loads else (0.0, '-', 0.0, 0.0)
+    print('liberty: %d input capacitances compared, worst %s %.4f fF in the model against %.4f fF'
+          % (len(loads), worst[1], worst[3], worst[2]))
+
     misses = [row for row in rows if not row[-1]]
     kinds = {row[1] for row in rows}
     if len(kinds) < 4:
         print('liberty FAIL: %s: only %s compared' % (name, sorted(kinds)))
         return 1
-    if misses or not power_good:
-        print('liberty FAIL: %s: %d of %d port figures differ%s' % (
-            name, len(misses), len(rows), '' if power_good else ', and the power differs by more than 1%'))
+    if not loads:
+        print('liberty FAIL: %s: no input capacitance compared' % name)
         return 1
-    print('liberty PASS: %s: %d port figures within 1%% or 1 ps, power within 1%%' % (name, len(rows)))
+    if misses or load_misses or not power_good:
+        print('liberty FAIL: %s: %d of %d port figures differ, %d input capacitances differ%s' % (
+            name, len(misses), len(rows), len(load_misses),
+            '' if power_good else ', and the power differs by more than 1%'))
+        return 1
+    print('liberty PASS: %s: %d port figures within 1%% or 1 ps, %d input capacitances and the power within 1%%'
+          % (name, len(rows), len(loads)))
     return 0
 
 

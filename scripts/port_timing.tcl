@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# port_timing.tcl   Worst slack at every port, and the design's power
+# port_timing.tcl   Slack and load at every port, and the power
 # ----------------------------------------------------------------------
 
 set libraries_file $::env(CHECK_LIBRARIES)
@@ -36,10 +36,21 @@ read_sdc $sdc_file
 # Slacks and power
 # ======================================================================
 
+# Largest total capacitance on the port's net, pins and wire. A top-level
+# port's net takes the port's name.
+proc port_capacitance {port} {
+    set command [list report_net -digits 4 [get_full_name $port]]
+    with_output_to_variable text $command
+    if {![regexp {Total capacitance: *([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+        error "port_timing: no capacitance for [get_full_name $port]"
+    }
+    return [expr {$high eq "" ? $low : $high}]
+}
+
 set out [open $out_file.new w]
 foreach port [concat [all_inputs] [all_outputs]] {
-    puts $out [format "port\t%s\t%s\t%s\t%s" [get_full_name $port] [get_property $port direction] \
-        [get_property $port slack_max] [get_property $port slack_min]]
+    puts $out [format "port\t%s\t%s\t%s\t%s\t%s" [get_full_name $port] [get_property $port direction] \
+        [get_property $port slack_max] [get_property $port slack_min] [port_capacitance $port]]
 }
 
 set_power_activity -global -activity $activity
