@@ -41,9 +41,8 @@ read_sdc $mode_sdc
 
 # Early or late rising arrival of a clock at a register clock pin
 proc clock_arrival_at {pin_name clock_name side} {
-    with_output_to_variable text {
-        report_arrival -digits 4 [get_pins $pin_name]
-    }
+    set command [list report_arrival -digits 4 [get_pins $pin_name]]
+    with_output_to_variable text $command
     set pattern "\\([string map {. \\.} $clock_name] \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)"
     if {![regexp $pattern $text -> early late]} {
         error "views: $clock_name does not reach $pin_name"
