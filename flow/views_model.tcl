@@ -9,11 +9,6 @@ source [file join [file dirname [info script]] views_timing.tcl]
 
 set liberty_out $::env(VIEWS_LIBERTY)
 
-# The libraries of the corner, for the model's check
-set list_file [open $::env(VIEWS_LIBRARIES) w]
-puts $list_file [join $libraries "\n"]
-close $list_file
-
 # ======================================================================
 # Timing model
 # ======================================================================

@@ -24,6 +24,12 @@ switch $view_corner {
 foreach lib $libraries {
     read_liberty $lib
 }
+
+# The corner's libraries, for the checks of the views
+set list_file [open $::env(VIEWS_LIBRARIES).new w]
+puts $list_file [join $libraries "\n"]
+close $list_file
+file rename -force $::env(VIEWS_LIBRARIES).new $::env(VIEWS_LIBRARIES)
 read_db $results_dir/8_finish.odb
 read_spef $spef_file
 
@@ -92,6 +98,11 @@ set sdc_file [open $sdc_out.new w]
 puts $sdc_file "# [file tail $sdc_out]   Mode $view_mode at [string toupper $view_corner], written by make views"
 puts $sdc_file "# from $mode_sdc and the routed layout. Generated, do not edit."
 puts $sdc_file "# Port budgets that counted from a register's clock arrival are plain delays here."
+puts $sdc_file "# Reference arrivals (ps):"
+dict for {key arrival} $arrivals {
+    lassign $key pin_name clock_name side
+    puts $sdc_file [format "#   %-8s %-5s %9.4f  %s" $clock_name $side $arrival $pin_name]
+}
 puts $sdc_file [join $resolved "\n"]
 close $sdc_file
 if {[regexp -line {reference_pin|^\s*source\s} [join $resolved "\n"]]} {
