@@ -90,7 +90,7 @@ def netlist_ports(path, top):
     return declarations
 
 
-def read_timing(path):
+def read_timing(path, with_power=True):
     slacks, power = {}, None
     for number, line in enumerate(open(path), 1):
         fields = line.rstrip('\n').split('\t')
@@ -100,7 +100,7 @@ def read_timing(path):
             power = [float(v) for v in fields[1:]]
         else:
             raise ValueError('%s:%d: unparsed line: %s' % (path, number, line.strip()))
-    if power is None:
+    if with_power and power is None:
         raise ValueError('%s: no power line' % path)
     return slacks, power
 

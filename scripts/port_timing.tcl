@@ -7,7 +7,7 @@ set design_file    $::env(CHECK_DESIGN)
 set top            $::env(CHECK_TOP)
 set spef_file      [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set sdc_file       $::env(CHECK_SDC)
-set activity       $::env(CHECK_ACTIVITY)
+set activity       [expr {[info exists ::env(CHECK_ACTIVITY)] ? $::env(CHECK_ACTIVITY) : ""}]
 set out_file       $::env(CHECK_OUT)
 
 # ======================================================================
@@ -30,6 +30,8 @@ if {[file extension $design_file] eq ".odb"} {
 if {$spef_file ne ""} {
     read_spef $spef_file
 }
+# The design is routed, so constraints that ask take the tree as built.
+set ::clock_tree_built 1
 read_sdc $sdc_file
 
 # ======================================================================
@@ -53,9 +55,11 @@ foreach port [concat [all_inputs] [all_outputs]] {
         [get_property $port slack_max] [get_property $port slack_min] [port_capacitance $port]]
 }
 
-set_power_activity -global -activity $activity
-set_power_activity -input -activity $activity
-lassign [sta::design_power [sta::cmd_scene]] internal switching leakage total
-puts $out [format "power\t%.9g\t%.9g\t%.9g\t%.9g" $internal $switching $leakage $total]
+if {$activity ne ""} {
+    set_power_activity -global -activity $activity
+    set_power_activity -input -activity $activity
+    lassign [sta::design_power [sta::cmd_scene]] internal switching leakage total
+    puts $out [format "power\t%.9g\t%.9g\t%.9g\t%.9g" $internal $switching $leakage $total]
+}
 close $out
 file rename -force $out_file.new $out_file
