@@ -49,7 +49,7 @@ VIEWS_SDCS      = $(foreach mode,$(VIEWS_SDC_MODES),$(foreach corner,$(VIEWS_COR
 VIEWS_FILES     = $(VIEWS_BASE).gds $(VIEWS_BASE).lef $(VIEWS_BASE).v \
     $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).spef) $(VIEWS_LIBERTY) $(VIEWS_SDCS)
 VIEWS_PASSES    = $(VIEWS_WORK)/lef.pass $(VIEWS_WORK)/gds.pass \
-    $(foreach lib,$(VIEWS_LIBERTY),$(VIEWS_WORK)/$(basename $(notdir $(lib))).pass)
+    $(foreach view,$(VIEWS_LIBERTY) $(VIEWS_SDCS),$(VIEWS_WORK)/$(notdir $(view)).pass)
 
 .PHONY: views views-clean views-bad views-tool-check
 
@@ -112,7 +112,7 @@ $(VIEWS_BASE)_$(1)_$(2).sdc: flow/views_timing.tcl $(VIEWS_SDC_DIR)$(1).sdc $(VI
         $(VIEWS_INPUTS) $(VIEWS_BASE)_$(2).spef
 	$$(call views_session,sdc_$(1)_$(2),flow/views_timing.tcl,VIEWS_MODE=$(1) VIEWS_CORNER=$(2) \
 	    VIEWS_MODE_SDC=$(abspath $(VIEWS_SDC_DIR)$(1).sdc) VIEWS_SPEF=$(abspath $(VIEWS_BASE)_$(2).spef) \
-	    VIEWS_SDC_OUT=$(abspath $$@))
+	    VIEWS_SDC_OUT=$(abspath $$@) VIEWS_LIBRARIES=$(abspath $(VIEWS_WORK)/libraries_$(2).txt))
 endef
 
 $(foreach mode,$(VIEWS_MODEL_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call VIEWS_TIMING,$(mode),$(corner)))))
@@ -149,7 +149,7 @@ VIEWS_CHECK_LIBERTY = python3 scripts/check_liberty.py --model $(1) --netlist $(
     --limits signoff/$(VIEWS_DESIGN).limits.toml --out $(4) --timer "$(VIEWS_TIMER)" --timeout $(VIEWS_TIMEOUT)
 
 define VIEWS_LIBERTY_CHECK
-$(VIEWS_WORK)/$(VIEWS_DESIGN)_$(1)_$(2).pass: $(VIEWS_BASE)_$(1)_$(2).lib $(VIEWS_BASE).v $(VIEWS_BASE)_$(2).spef \
+$(VIEWS_WORK)/$(VIEWS_DESIGN)_$(1)_$(2).lib.pass: $(VIEWS_BASE)_$(1)_$(2).lib $(VIEWS_BASE).v $(VIEWS_BASE)_$(2).spef \
         scripts/check_liberty.py scripts/port_timing.tcl
 	@rm -f $$@
 	@$$(call VIEWS_CHECK_LIBERTY,$$<,$(1),$(2),$(VIEWS_WORK)/check_$(1)_$(2))
@@ -157,6 +157,23 @@ $(VIEWS_WORK)/$(VIEWS_DESIGN)_$(1)_$(2).pass: $(VIEWS_BASE)_$(1)_$(2).lib $(VIEW
 endef
 
 $(foreach mode,$(VIEWS_MODEL_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call VIEWS_LIBERTY_CHECK,$(mode),$(corner)))))
+
+# Standalone SDC: read by the layout tool's timer without any script, its port slacks against
+# the mode's own constraints on the routed block
+# $(1) standalone SDC, $(2) mode, $(3) corner, $(4) output folder
+VIEWS_CHECK_SDC = python3 scripts/check_sdc.py --sdc $(1) --mode-sdc $(VIEWS_SDC_DIR)$(2).sdc \
+    --database $(VIEWS_ODB) --spef $(VIEWS_BASE)_$(3).spef --libraries $(VIEWS_WORK)/libraries_$(3).txt \
+    --top $(VIEWS_DESIGN) --timer "$(VIEWS_RUN)" --out $(4) --timeout $(VIEWS_TIMEOUT)
+
+define VIEWS_SDC_CHECK
+$(VIEWS_WORK)/$(VIEWS_DESIGN)_$(1)_$(2).sdc.pass: $(VIEWS_BASE)_$(1)_$(2).sdc $(VIEWS_BASE)_$(2).spef \
+        scripts/check_sdc.py scripts/check_liberty.py scripts/port_timing.tcl
+	@rm -f $$@
+	@$$(call VIEWS_CHECK_SDC,$$<,$(1),$(2),$(VIEWS_WORK)/check_sdc_$(1)_$(2))
+	@touch $$@
+endef
+
+$(foreach mode,$(VIEWS_SDC_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call VIEWS_SDC_CHECK,$(mode),$(corner)))))
 
 # ======================================================================
 # Bad inputs: each check must fail on its own
@@ -172,8 +189,8 @@ define views_must_fail
 	    echo "views-bad: $(1) did not fail on its bad input"; exit 1; fi
 endef
 
-# A LEF with its first signal pin one track off; the fast rate_a model taken as the slow one;
-# a DEF whose first signal pin lies one track off the GDS's.
+# A LEF with its first signal pin one track off; the fast rate_a model and SDC taken as the
+# slow ones; a DEF whose first signal pin lies one track off the GDS's.
 views-bad: $(VIEWS_FILES)
 	@mkdir -p $(VIEWS_BAD)
 	@awk '/^  PIN / { moving = ($$2 != "VDD" && $$2 != "VSS" && !done) } \
@@ -182,6 +199,7 @@ views-bad: $(VIEWS_FILES)
 	@test "$$(diff $(VIEWS_BASE).lef $(VIEWS_BAD)/moved_pin.lef | grep -c "^> *RECT ")" -eq 1
 	$(call views_must_fail,lef,$(call VIEWS_CHECK_LEF,$(VIEWS_BAD)/moved_pin.lef,$(VIEWS_BAD)/lef_pins.txt,$(VIEWS_DEF)))
 	$(call views_must_fail,liberty,$(call VIEWS_CHECK_LIBERTY,$(VIEWS_BASE)_rate_a_ff.lib,rate_a,ss,$(VIEWS_BAD)/liberty))
+	$(call views_must_fail,sdc,$(call VIEWS_CHECK_SDC,$(VIEWS_BASE)_rate_a_ff.sdc,rate_a,ss,$(VIEWS_BAD)/sdc))
 	@awk '/^PINS / { pins = 1 } pins && /^ *- / { moving = ($$2 != "VDD" && $$2 != "VSS" && !done) } \
 	    moving && /PLACED|FIXED/ && !done { sub(/\( [0-9]+ /, "( " $$4 + 48 " "); done = 1 } \
 	    { print } /^END PINS/ { exit }' $(VIEWS_DEF) > $(VIEWS_BAD)/moved_pin.def
