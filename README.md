@@ -72,9 +72,19 @@ and the equivalence proof of the placed netlist against the RTL. It takes
 about ten minutes on 8 cores.
 
 Other targets: `make synth`, `make place`, `make layout` (to the GDS),
-`make signoff` (the layout, every sign-off check, then the project's own
-checks), `make checks`, `make layout-picture`, `make vectors` (regenerates
-`tests/cases/` from the model).
+`make views` (the hand-off views of the routed block in `build/views/`, each
+checked where it is built), `make signoff` (the layout and the views, every
+sign-off check, then the project's own checks), `make checks`,
+`make layout-picture`, `make vectors` (regenerates `tests/cases/` from the
+model).
+
+The hand-off views are the merged GDS, a LEF abstract, the final netlist with
+scan, the SPEF at SS and FF, Liberty timing models of `rate_a` and `rate_b` at
+SS and FF, and a standalone SDC of each mode at each corner. The LEF is
+compared with the agreed pin order, each model with the block's own timing of
+its ports at the same corner, each SDC with the mode's own constraints and the
+GDS with the DEF. Each of these checks was seen to fail on a bad input
+(`make views-bad`).
 
 The project's own checks cover what the sign-off command does not measure
 (`make checks`, rules in `tools/checks.mk`, scripts in `scripts/`): insertion
@@ -98,7 +108,7 @@ and the 200-switch gate-level run with delays at SS, TT and FF
 | `tests/cases/` | vectors written by the model |
 | `constraints/` | SDC for `rate_a`, `rate_b`, `scan_shift` |
 | `flow/` | layout scripts, one per stage, and the agreed pin order |
-| `scripts/` | the floorplan and scan check |
+| `scripts/` | the project's own checks, those of the hand-off views among them |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
 | `runs/` | the table of runs and their records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; its README lists versions and which tool runs each step |
