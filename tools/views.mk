@@ -193,14 +193,14 @@ endef
 # slow ones; a DEF whose first signal pin lies one track off the GDS's.
 views-bad: $(VIEWS_FILES)
 	@mkdir -p $(VIEWS_BAD)
-	@awk '/^  PIN / { moving = ($$2 != "VDD" && $$2 != "VSS" && !done) } \
+	@awk '/^  PIN / { moving = 0 } $$1 == "USE" && $$2 == "SIGNAL" { moving = 1 } \
 	    moving && $$1 == "RECT" && !done { $$2 += 0.048; $$4 += 0.048; done = 1 } { print }' \
 	    $(VIEWS_BASE).lef > $(VIEWS_BAD)/moved_pin.lef
 	@test "$$(diff $(VIEWS_BASE).lef $(VIEWS_BAD)/moved_pin.lef | grep -c "^> *RECT ")" -eq 1
 	$(call views_must_fail,lef,$(call VIEWS_CHECK_LEF,$(VIEWS_BAD)/moved_pin.lef,$(VIEWS_BAD)/lef_pins.txt,$(VIEWS_DEF)))
 	$(call views_must_fail,liberty,$(call VIEWS_CHECK_LIBERTY,$(VIEWS_BASE)_rate_a_ff.lib,rate_a,ss,$(VIEWS_BAD)/liberty))
 	$(call views_must_fail,sdc,$(call VIEWS_CHECK_SDC,$(VIEWS_BASE)_rate_a_ff.sdc,rate_a,ss,$(VIEWS_BAD)/sdc))
-	@awk '/^PINS / { pins = 1 } pins && /^ *- / { moving = ($$2 != "VDD" && $$2 != "VSS" && !done) } \
+	@awk '/^PINS / { pins = 1 } pins && /^ *- / { moving = /USE SIGNAL/ } \
 	    moving && /PLACED|FIXED/ && !done { sub(/\( [0-9]+ /, "( " $$4 + 48 " "); done = 1 } \
 	    { print } /^END PINS/ { exit }' $(VIEWS_DEF) > $(VIEWS_BAD)/moved_pin.def
 	@awk '{ print } /^END PINS/ { exit }' $(VIEWS_DEF) > $(VIEWS_BAD)/pins.def
