@@ -96,7 +96,7 @@ foreach line $lines {
 
 set sdc_file [open $sdc_out.new w]
 puts $sdc_file "# [file tail $sdc_out]   Mode $view_mode at [string toupper $view_corner], written by make views"
-puts $sdc_file "# from $mode_sdc and the routed layout. Generated, do not edit."
+puts $sdc_file "# from [file join [file tail [file dirname $mode_sdc]] [file tail $mode_sdc]] and the routed layout. Generated, do not edit."
 puts $sdc_file "# Port budgets that counted from a register's clock arrival are plain delays here."
 puts $sdc_file "# Reference arrivals (ps):"
 dict for {key arrival} $arrivals {
