@@ -105,6 +105,28 @@ def read_timing(path, with_power=True):
     return slacks, power
 
 
+def clock_insertions(path, ports):
+    """{clock port: (min, max)} of the model's clock tree paths at the first slew, rising."""
+    text = open(path).read()
+    found = {}
+    for port in ports:
+        start = text.find('pin("%s") {' % port)
+        if start < 0:
+            continue
+        end = min([at for at in (text.find('\n    pin(', start + 1), text.find('\n    bus(', start + 1)) if at > 0]
+                  or [len(text)])
+        group = text[start:end]
+        values = {}
+        for kind in ('min', 'max'):
+            table = re.search(r'timing_type : %s_clock_tree_path;.*?cell_rise\([^)]*\) \{\s*values\("([-0-9.]+)'
+                              % kind, group, re.S)
+            if table and 'clock : true' in group:
+                values[kind] = float(table.group(1))
+        if len(values) == 2:
+            found[port] = (values['min'], values['max'])
+    return found
+
+
 def number_or_none(text):
     value = float(text)
     return None if abs(value) > 1e20 else value
@@ -192,6 +214,9 @@ def main():
         activity = read_settings(arguments.settings)['data_activity']
         commands = sdc_commands(arguments.sdc)
         periods, delays = port_constraints(commands)
+        clock_ports = sorted({port for command in commands if command.startswith('create_clock')
+                              for port in re.findall(r'\[get_ports\s+\{([^}]*)\}\]', command)})
+        insertions = clock_insertions(arguments.model, clock_ports)
         if not delays:
             raise ValueError('%s sets no port delays' % arguments.sdc)
 
@@ -258,8 +283,16 @@ def main():
     print('liberty: %d input capacitances compared, worst %s %.4f fF in the model against %.4f fF'
           % (len(loads), worst[1], worst[3], worst[2]))
 
+    # clock pins: each clock of the mode with its tree's insertion
+    print('liberty: clock insertion at the first slew, rising (ps): %s' % ', '.join(
+        '%s %.1f to %.1f' % (port, low, high) for port, (low, high) in sorted(insertions.items())))
+    no_insertion = [port for port in clock_ports if port not in insertions]
+
     misses = [row for row in rows if not row[-1]]
     kinds = {row[1] for row in rows}
+    if no_insertion:
+        print('liberty FAIL: %s: clock pins without a clock tree path: %s' % (name, ', '.join(no_insertion)))
+        return 1
     if len(kinds) < 4:
         print('liberty FAIL: %s: only %s compared' % (name, sorted(kinds)))
         return 1
