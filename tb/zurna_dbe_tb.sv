@@ -867,6 +867,41 @@ module zurna_dbe_tb;
     end
   endtask
 
+  // A copy read back as it is, for channels that produce no samples to compare against
+  task automatic read_atap_words(input int channel, output int taps [12]);
+    bit [31:0] value;
+    for (int i = 0; i < 12; i++) begin
+      cfg_read(8'h20 * (channel + 1) + 8'h14 + 8'(i), value);
+      registers.check_masked(8'h20 * (channel + 1) + 8'h14 + 8'(i), value);
+      taps[i] = int'($signed(value));
+    end
+  endtask
+
+  task automatic expect_atap(input int channel, input int expected [12], input string context_text);
+    int taps [12];
+    read_atap_words(channel, taps);
+    for (int i = 0; i < 12; i++)
+      if (taps[i] != ((i / 4 < taps_count) ? expected[i] : 0))
+        fail($sformatf("channel %0d: ATAP %0d reads %0d %s, expected %0d", channel, i, taps[i], context_text,
+                       expected[i]));
+  endtask
+
+  // Until STATUS shows no configuration or load in flight and every copy taken after it
+  task automatic wait_transfers(input real limit_ns);
+    bit [31:0] status;
+    real       start;
+    start = $realtime;
+    forever begin
+      status_read(status);
+      if (status[7:4] == 0)
+        break;
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("STATUS %h: transfers still in flight after %0.0f ns", status, limit_ns));
+        break;
+      end
+    end
+  endtask
+
   // Tap count from the register map: taps with k >= ERR_TAPS read 0
   task automatic find_tap_count();
     bit [31:0] value;
@@ -1933,6 +1968,7 @@ module zurna_dbe_tb;
   // Channel gates, decimation phase and slip
   task automatic run_gating();
     int taps [12];
+    int held [4][12];
     int runs_before [4];
     power_up(1'b0);
     configure_all(8);
@@ -1993,7 +2029,38 @@ module zurna_dbe_tb;
         checkers[c].slips_allowed = 0;
     end
 
-    wait_runs(4'b1111, 8, 400);
+    // Disabled while adapting: the closed gates hold every working tap, and a load still lands
+    for (int c = 0; c < 4; c++)
+      reg_write(8'h20 * (c + 1) + 4, 1);
+    wait_events_settled(1000);
+    wait_edges(300);
+    reg_write(ADDR_CONTROL, 32'h00);
+    wait_edges(150);
+    for (int c = 0; c < 4; c++)
+      read_atap_words(c, held[c]);
+    wait_edges(400);
+    for (int c = 0; c < 4; c++)
+      expect_atap(c, held[c], "while disabled and adapting");
+    for (int c = 0; c < 4; c++) begin
+      taps_for(c, 3 + c, taps);
+      for (int i = 0; i < 4 * taps_count; i++)
+        reg_write(8'h20 * (c + 1) + 8'h08 + 8'(i), 32'(taps[i]));
+    end
+    load_taps(4'b1111);
+    wait_transfers(1000.0);
+    for (int c = 0; c < 4; c++)
+      expect_atap(c, registers.taps[c], "after a load while disabled");
+    wait_edges(400);
+    for (int c = 0; c < 4; c++)
+      expect_atap(c, registers.taps[c], "long after a load while disabled");
+    $display("disabled channels held their working taps while adapting, and took a load");
+
+    // The core reset brings the checkers back to the programmed taps
+    for (int c = 0; c < 4; c++)
+      reg_write(8'h20 * (c + 1) + 4, 0);
+    core_reset_pulse(60.0);
+    reg_write(ADDR_CONTROL, 32'hF0);
+    wait_runs(4'b1111, 8, registers.start_bound(3) + 200);
     finish_test(4'b1111);
   endtask
 
