@@ -16,6 +16,10 @@ module clock_switch_tb;
   localparam realtime DONE_LIMIT = 3000.0;
   localparam int      ROUNDS = 20;
 
+  // Pulses of rst_cfg_n under its minimum length, each followed by one of the minimum length
+  localparam realtime SHORT_LENGTHS [14] = '{0.4, 1.0, 2.0, 3.5, 5.0, 6.5, 7.5, 8.0, 8.5, 9.0, 10.5, 16.0,
+                                             30.0, 48.0};
+
   // Pulses within this distance of a half period count towards that clock's duty cycle
   localparam realtime DUTY_WINDOW = 0.005;
 
@@ -52,6 +56,8 @@ module clock_switch_tb;
   int      cfg_resets = 0;
   int      core_resets = 0;
   int      valid_samples = 0;
+  int      short_resets = 0;
+  int      short_recovered = 0;
 
   zurna_dbe dut (
     .clk_a        (clk_a),
@@ -188,6 +194,45 @@ module clock_switch_tb;
     if (armed && steady_a) begin
       if (mux_out === 1'b1 && $realtime - clk_a_rise < HALF_A) delay_rise = $realtime - clk_a_rise;
       if (mux_out === 1'b0 && $realtime - clk_a_fall < HALF_A) delay_fall = $realtime - clk_a_fall;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Branch enables
+  // ----------------------------------------------------------------
+  // Pin B of each branch gate carries its enable, and the gates keep their names in the netlist.
+  wire     enable_a = dut.\u_clock_mux.u_nand_a .B;
+  wire     enable_b = dut.\u_clock_mux.u_nand_b .B;
+  logic    short_reset = 1'b0;
+  logic    both_on = 1'b0;
+  realtime both_from = 0.0;
+  realtime both_longest = 0.0;
+  int      both_short = 0;
+  int      both_outside = 0;
+  realtime short_length = 0.0;
+  int      short_handovers = 0;
+
+  always @(enable_a or enable_b) begin
+    if (enable_a === 1'b1 && enable_b === 1'b1) begin
+      if (!both_on) begin
+        both_on = 1'b1;
+        both_from = $realtime;
+        if (short_reset) begin
+          both_short++;
+        end
+        else begin
+          both_outside++;
+          if (both_outside <= 10) $display("SWITCH both enables on at %0.3f ns", $realtime);
+        end
+      end
+    end
+    else if (both_on) begin
+      both_on = 1'b0;
+      if ($realtime - both_from > both_longest) both_longest = $realtime - both_from;
+      if (short_reset && both_short <= 10) begin
+        $display("SWITCH both enables on for %0.1f ps from %0.3f ns, after a %0.1f ns pulse with %0d handovers behind it",
+                 ($realtime - both_from) * 1000.0, both_from, short_length, short_handovers);
+      end
     end
   end
 
@@ -364,6 +409,47 @@ module clock_switch_tb;
       wait_done("both resets");
     end
 
+    // Short pulses can let both enables overlap, so the mux output goes unmeasured from each one
+    // to the end of the minimum-length reset that follows it. Each pulse starts from a reset with
+    // 0 to 3 handovers behind it, so that it meets both branches with both token values.
+    for (int length = 0; length < $size(SHORT_LENGTHS); length++) begin
+      for (int handovers = 0; handovers < 4; handovers++) begin
+        cfg_reset();
+        wait_done("reset before a short one");
+        for (int switches = 0; switches < handovers; switches++) begin
+          request(!rate);
+          wait_done("switch before a short reset");
+        end
+        arm = 1'b0;
+        armed = 1'b0;
+        short_reset = 1'b1;
+        short_length = SHORT_LENGTHS[length];
+        short_handovers = handovers;
+        @(posedge clk_cfg);
+        #(0.1 + 0.293 * length + 1.3 * handovers);
+        rst_cfg_n = 1'b0;
+        #(SHORT_LENGTHS[length]);
+        rst_cfg_n = 1'b1;
+        short_resets++;
+        #(3.0 + 4.0 * (length % 5));
+        cfg_reset();
+        short_reset = 1'b0;
+        arm = 1'b1;
+        wait_done("minimum reset after a short one");
+        if (enable_a !== 1'b1 || enable_b !== 1'b0) begin
+          $display("SWITCH enables a %b, b %b after a %0.1f ns pulse and a minimum reset, at %0.3f ns", enable_a,
+                   enable_b, SHORT_LENGTHS[length], $realtime);
+          errors++;
+          continue;
+        end
+        request(1'b1);
+        wait_done("switch after a short reset");
+        request(1'b0);
+        wait_done("switch after a short reset");
+        if (enable_a === 1'b1 && enable_b === 1'b0) short_recovered++;
+      end
+    end
+
     // verdict
     $display("SWITCH delays %s", delays);
     $display("SWITCH requests %0d, reversals %0d, stops %0d, cfg resets %0d, core resets %0d, valid samples %0d",
@@ -377,6 +463,14 @@ module clock_switch_tb;
       $display("SWITCH duty clk_%s: high %+0.4f to %+0.4f ps (%0d), low %+0.4f to %+0.4f ps (%0d)", clock ? "b" : "a",
                duty_low[clock][1] * 1000.0, duty_high[clock][1] * 1000.0, duty_count[clock][1],
                duty_low[clock][0] * 1000.0, duty_high[clock][0] * 1000.0, duty_count[clock][0]);
+    end
+    $display("SWITCH short cfg resets %0d of %0.1f to %0.1f ns, both enables on after %0d for up to %0.1f ps, %0d recovered through a minimum reset",
+             short_resets, SHORT_LENGTHS[0], SHORT_LENGTHS[$size(SHORT_LENGTHS) - 1], both_short,
+             both_longest * 1000.0, short_recovered);
+    if (short_recovered != short_resets) errors++;
+    if (both_outside != 0) begin
+      $display("SWITCH both enables on together %0d times outside the short resets", both_outside);
+      errors++;
     end
     $display("SWITCH mux delay from clk_a: rise %0.4f ps, fall %0.4f ps", delay_rise * 1000.0, delay_fall * 1000.0);
     if (delay_rise <= 0.0 || delay_fall <= 0.0) begin
