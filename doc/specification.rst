@@ -532,6 +532,42 @@ again, and adaptation stops because ADAPT returns to 0.
 ``rst_tx_n`` alone clears the two transmit valid bits. The data flops have no
 reset, and the other domains are unaffected.
 
+8.3 A pulse of rst_cfg_n under its minimum length
+-------------------------------------------------
+
+A pulse of ``rst_cfg_n`` shorter than 50 ns is outside the specification. Its
+effect on each part of the block is listed below.
+
+==============  ==========================================================================
+Part            Effect of the pulse
+==============  ==========================================================================
+Register side   A full reset. The clk_cfg synchronizer is cleared as the pin falls and
+                releases two rising clk_cfg edges after it rises, so every register returns
+                to its default and the rate request to A.
+Clock mux       Each branch samples the pin at its falling edges and can miss a pulse
+                shorter than its clock period. Branch A resets its token flag while its
+                enable is off, so a pulse that ends before branch B has cleared en_b (8
+                falling clk_b edges, 10.7 ns) can let en_a rise while en_b is still on. The
+                core clock can then carry pulses under its 470 ps minimum.
+Core            Its state is unknown once the core clock has carried such pulses.
+Transmit bus    Not affected.
+==============  ==========================================================================
+
+A reset of the minimum length, with clk_a and clk_b running, clears the mux
+from any state in the same way as at power-up. Both drain flags rise, both
+enables are cleared and branch A takes the token, and the core clock returns
+through a normal handover to rate A. ``rst_core_n`` must then be applied at
+its minimum length, with the core clock running, to bring the core back to a
+known state.
+
+In the 200-switch netlist simulation of the run record "Surviving mutants and
+short rst_cfg_n pulses", 56 pulses of 0.4 to 48 ns were applied after 0 to 3
+handovers, each followed by a reset of the minimum length, with the delays of
+SS, TT and FF. With rate B in use after one handover, pulses of 3.5 to 6.5 ns
+left both enables on together for 1.3 to 4.1 ns in every delay set, and a
+pulse of 7.5 ns for 0.85 ns in five of the six. After every pulse en_a alone
+was on and the handovers to rate B and back were normal.
+
 9 Memories
 ==========
 
