@@ -1,0 +1,147 @@
+..
+   ------------------------------------------------------------------
+   bench_mutants.rst   Mutant survivors and short rst_cfg_n pulses
+   ------------------------------------------------------------------
+
+==============================================
+Surviving mutants and short rst_cfg_n pulses
+==============================================
+
+1 Runs
+======
+
+The testbench went through
+``signoff run signoff/zurna_dbe.toml --only lock,design,bench,coverage,mutants``
+(``make function``) on the committed RTL at ``ERR_TAPS`` = 3, once before and
+once after the change to the gating run. Each run was held to three cores and
+took 5.0 and 3.5 minutes. The project's own switch, insertion, skew and
+floorplan checks then ran on the routed layout of the committed design (its
+final DEF and the flow's extraction), the six switch runs in two batches of
+three.
+
+2 Channel gate test enable
+==========================
+
+With the test enable of ``u_gate0.u_icg`` stuck at 1 the gate stays open, so
+a disabled channel 0 keeps running behind the east transport register, which
+masks its samples. The specification stops a disabled channel's clock, and
+the interface document has a load while the channel is disabled land and the
+gate close again. Through the ungated read-back handshake the working taps are
+the one thing at the ports that a running channel changes, and only while it
+adapts.
+
+The gating run now sets ADAPT on every channel, disables all four and reads
+every ATAP copy twice, 400 core cycles apart. It then programs new taps,
+loads them while the channels are still disabled and adapting, and requires
+every ATAP word to read the programmed value, again 400 cycles later. A core
+reset brings the checkers back to the programmed taps before the channels are
+enabled. The mutant now fails the gating run, with channel 0's taps moving by
+up to 27 LSB while disabled and missing the loaded values::
+
+    ERROR 4545.000 ns: channel 0: ATAP 1 reads 7 while disabled and adapting, expected 34
+    ERROR 5555.000 ns: channel 0: ATAP 1 reads 10 after a load while disabled, expected 6
+
+3 Read-back take condition
+==========================
+
+With ``!readback_acknowledge`` stuck at 1, channel 0's tap receiver takes the
+held copy again in every clk_cfg cycle while it still sees the request. The
+core changes its held copy only while its request and its synchronized
+acknowledge are both low, so in every normal handshake the copy taken again
+is the same one. The two differ only when ``rst_cfg_n`` drops the acknowledge
+while the core clock is stopped within two core edges after the acknowledge
+rose, and the core clock returns within two core cycles of the receiver
+leaving reset. The core then drops its request and takes a new copy within
+two core cycles, a low phase that the receiver misses, and for about two
+clk_cfg cycles the mutant shows the newer copy where the design shows the
+older one.
+
+A scratch version of the testbench, not kept in the repository, drove that
+sequence 400 times with the design and with the mutant: a switch to a stopped
+clk_b, a 50 ns ``rst_cfg_n`` with both clocks running, clk_a stopped at the
+release and restarted 1 to 16 ns later, then twelve ATAP reads. Seven trials
+differed, each in the two ATAP words read first, and in each the design
+returned the older copy and the mutant the newer one. Both are whole copies of
+recent working taps, which is all that the specification and the interface
+document ask of an ATAP read, so no test derived from them can catch this
+mutant. It survives.
+
+4 Short rst_cfg_n pulses
+========================
+
+After its 20 rounds, the 200-switch netlist simulation now applies 56 pulses
+of ``rst_cfg_n`` from 0.4 to 48 ns, each from a reset with 0 to 3 handovers
+behind it, so that each pulse length meets branch A and branch B holding the
+token with both token values. A reset of the minimum length follows each
+pulse after 3 to 19 ns. The mux output goes unmeasured from the short pulse to
+the end of that reset. The run then requires en_a alone to be on, at the
+branch gate's enable pin, and a normal handover to rate B and back. Outside
+the short pulses, both enables on together is now a failure of the run.
+
+Every pulse was cleared in every delay set. Pulses of 3.5 to 6.5 ns applied
+with rate B in use after one handover, where branch A can reset its token flag
+to ownership while branch B still drains, left both enables on together, and
+so did 7.5 ns in five of the six delay sets. The other pulses left no overlap.
+
+======  ========  ===========  =============  ========  ==========  =========
+Delays  Requests  Shortest ps  Distortion ps  Overlaps  Longest ps  Recovered
+======  ========  ===========  =============  ========  ==========  =========
+SS min  456       470.347      0.241          4         4136.1      56 of 56
+SS max  456       470.225      0.363          4         4138.4      56 of 56
+TT min  456       470.236      0.352          4         4140.3      56 of 56
+TT max  456       470.576      0.012          4         4141.8      56 of 56
+FF min  456       470.257      0.331          4         4142.4      56 of 56
+FF max  456       470.477      0.111          3         4143.7      56 of 56
+======  ========  ===========  =============  ========  ==========  =========
+
+The longest overlap followed the 3.5 ns pulse. The pulses of 5.0, 6.5 and
+7.5 ns left overlaps of about 2.57, 1.32 and 0.85 ns. The check's last line::
+
+    switch PASS: 6 runs of 456 or more switch requests (SS_min, SS_max, TT_min,
+    TT_max, FF_min, FF_max), shortest pulse 470.2250 ps (limit 470), clk_a
+    duty-cycle distortion up to 0.3630 ps at SS_max (budget 0.5, within)
+
+With the branch enable flops changed to rising-edge cells (the check's own
+bad input), the TT maximum-delay run fails with 895 pulses under 470 ps, the
+shortest 117.9 ps. On that input the short pulses still all recovered and no
+overlap came outside them, so the new recovery and overlap verdicts were not
+seen to fail. The overlap monitor itself is the one that counted the overlaps
+above.
+
+5 Results
+=========
+
+The sign-off figures before and after the change are listed below.
+
+==========================  ===================================  ===================================
+Check                       Before                               After
+==========================  ===================================  ===================================
+bench                       PASS, 17 of 17                       PASS, 17 of 17
+Gating run, simulated       3 us                                 7 us
+Ten runs, wall time         2.5 s                                1.7 s                            
+coverage                    100% of 464 lines and 168 branches   100% of 464 lines and 168 branches
+mutants, all modules        29 of 30, survivor 23 (gate SE)      30 of 30
+mutants, control logic      19 of 20, survivor 101 (take)        19 of 20, survivor 101 (take)
+==========================  ===================================  ===================================
+
+The figures stayed at ``bench_cycles_per_sample = 2`` and
+``bench_latency_cycles = 20``. Mutant 23 is now caught by ``test=gating``.
+
+The own checks on the same layout gave the figures below.
+
+==========  ======  ===============================================================
+Check       Result  Figure
+==========  ======  ===============================================================
+switch      PASS    shortest mux pulse 470.225 ps (470), distortion up to 0.363 ps (0.5)
+insertion   PASS    clk_a 322.3 ps, clk_b 325.7 ps latest (350); match 3.4 ps (25)
+skew        FAIL    worst 70.2 ps measured (80), but 5,540 gated flops unmeasured in scan_shift
+floorplan   PASS    52.66% utilization at the floorplan, 0 faults
+==========  ======  ===============================================================
+
+6 Not run
+=========
+
+Gate-level simulation of the synthesized and final netlists, the scan shift
+and four-state checks, and every layout check of sign-off were not run in
+this record. The scratch testbench of section 3 is not part of the
+repository, so its trials cannot be repeated from it.
