@@ -69,7 +69,10 @@ mutant. It survives.
 4 Short rst_cfg_n pulses
 ========================
 
-After its 20 rounds, the 200-switch netlist simulation now applies 56 pulses
+The 20 rounds of the 200-switch netlist simulation apply 60 ``rst_cfg_n`` and
+40 ``rst_core_n`` pulses of the minimum lengths stepped through the phases of
+a switch, 60 reversals, and 40 stops and restarts of the target clock. After
+them the simulation now applies 56 pulses
 of ``rst_cfg_n`` from 0.4 to 48 ns, each from a reset with 0 to 3 handovers
 behind it, so that each pulse length meets branch A and branch B holding the
 token with both token values. A reset of the minimum length follows each
@@ -137,6 +140,11 @@ insertion   PASS    clk_a 322.3 ps, clk_b 325.7 ps latest (350); match 3.4 ps (2
 skew        FAIL    worst 70.2 ps measured (80), but 5,540 gated flops unmeasured in scan_shift
 floorplan   PASS    52.66% utilization at the floorplan, 0 faults
 ==========  ======  ===============================================================
+
+The worst measured skew is on the clk_a tree in rate A. In scan shift the
+4,445 measured clk_scan sinks lie within 35.2 ps. The floorplan check found
+the die at 231.12 x 115.56 um, with margins of 2.16 um north and south and
+4.32 um east and west.
 
 6 Not run
 =========
