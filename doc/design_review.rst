@@ -19,8 +19,11 @@ as built. Every fix is now part of the Zurna-DBE specification.
 2 Findings
 ==========
 
-The findings are listed below with their severity, the fix, and the run or
-check that covers each.
+The findings are listed below with their severity, the fix, and the test or
+run that covers each, with its result. Results that name no record come from
+the run record "Surviving mutants and short rst_cfg_n pulses", which ran the
+testbench through sign-off and the project's own checks on the routed layout
+of the committed design.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +47,8 @@ check that covers each.
        wire match those of a NAND3 input, ahead of the tree root. The
        distortion budget is 0.5 ps at SS, TT and FF.
      - 200-switch netlist simulation, with delays at SS, TT and FF at 1 fs
-       resolution, measuring both phases at the mux output
+       resolution, measuring both phases at the mux output: passes, shortest
+       pulse 470.225 ps and clk_a distortion up to 0.363 ps at SS
    * - DR-02
      - The output RAM has no write mask, so a word is written only with its
        fourth sample, 6 cycles after the first, and read data return 2 cycles
@@ -54,7 +58,7 @@ check that covers each.
      - high
      - Output delays of 1 to 4 samples come from a register chain, and the RAM
        serves 5 to 1,023.
-     - bench run test=delays
+     - bench run test=delays: passes
    * - DR-03
      - A round trip between clk_cfg and the core takes about 36 ns, or 19
        output samples. Refreshing every register into the core reloads the taps
@@ -64,7 +68,7 @@ check that covers each.
      - The core owns the working taps. They are loaded from the programmed taps
        only when the first configuration after rst_core_n arrives and on the
        per-channel load command.
-     - bench run test=lms
+     - bench run test=lms: passes
    * - DR-04
      - Clearing en_a asynchronously 150 ps after a clk_a rise leaves a high
        pulse of about 200 ps at the mux output. On release, the core reset
@@ -73,8 +77,9 @@ check that covers each.
      - The mux flops have no asynchronous reset. rst_cfg_n clears each enable
        through D at its own falling edge, the clock returns by a normal
        handover to rate A, and rst_core_n leaves the mux alone.
-     - bench runs test=resets and test=reset_phases; 200-switch netlist
-       simulation (not yet built), with resets at every phase of a switch
+     - bench runs test=resets and test=reset_phases: pass. 200-switch netlist
+       simulation, with 60 rst_cfg_n and 40 rst_core_n pulses stepped through
+       the phases of a switch: passes at SS, TT and FF
    * - DR-05
      - In scan shift a core reset synchronizer left on clk_a drives every core
        flop, now on clk_scan, with 117.6 ps between the nearest edges, and
@@ -85,8 +90,10 @@ check that covers each.
      - test_mode holds every reset synchronizer output inactive, every clock
        mux flop is non-scan, and the crossings of scan shift are listed with
        their bounds.
-     - sign-off timing and crossing checks in scan_shift; scan shift simulation
-       through every chain
+     - sign-off timing and crossing checks, scan_shift included: pass, slack
+       75 of 75 and crossings 17 of 17 (run record "First whole sign-off of the
+       routed GDS"). Scan shift simulation through every chain: passes, every
+       bit of the 16 chains back after exactly the chain length (same record)
    * - DR-06
      - The mux (42 ps), a separate test mux (54 ps) and a channel gate (52 ps)
        cost about 148 ps at SS, and the far east flops lie about 274 um from a
@@ -97,7 +104,11 @@ check that covers each.
      - The test mux is folded into the clock mux, the clock cells are LVT or
        SLVT, a buffered trunk runs to the die centre, and every stage has a
        budget (Zurna-DBE specification, section 13.2).
-     - clock tree trial; insertion script on every routed layout
+     - clock tree trial: 363.0 ps (rate A) and 365.7 ps (rate B), over the
+       limit (run record "Placement with three taps per phase"), which moved
+       the trunk to the gate row (run record "Core clock trunk on the gate
+       row"). Insertion script on the routed layout: passes, 322.3 ps and
+       325.7 ps at the latest flop, rate match 3.4 ps
    * - DR-07
      - The products reach the residual 10 pipeline cycles after the weighting
        stage plus the decimators' group delay, about 16 cycles, where the plan
@@ -106,7 +117,9 @@ check that covers each.
      - medium
      - The product delay is the PDELAY register, with a default of 16 derived
        from the group delay (Zurna-DBE specification, section 3.3).
-     - bench run test=lms; reference model
+     - bench run test=lms: passes. Reference model: converges at PDELAY 16,
+       the best product delay (run record "Reference model: LMS convergence
+       and PDELAY")
    * - DR-08
      - With clk_b stopped, rate B is requested at 0 ns, clk_b starts at 19.400
        ns and rate A is requested again at 20.0 ns. en_b rises at 21.400 ns and
@@ -115,8 +128,9 @@ check that covers each.
      - medium
      - Closed token handover: only the branch that holds the token can set its
        enable, and a reversed request passes the token back.
-     - bench run test=rate_switch; 200-switch netlist simulation (not yet
-       built), with reversals and a stopped and starting target
+     - bench run test=rate_switch: passes. 200-switch netlist simulation, with
+       60 reversals and 40 stops and restarts of the target clock: passes at
+       SS, TT and FF, and both enables were never on together
    * - DR-09
      - Sign-off adds the stated macro power to the Liberty power, giving 8.2 mW
        per 64x64 and 3.9 mW per 256x64, 114 mW in all where the plan counted 34
@@ -124,7 +138,10 @@ check that covers each.
      - medium
      - The grid over the macros is sized for 114 mW at 0.63 V, and the power
        corner is SS.
-     - IR-drop trial on the first floorplan; sign-off IR check
+     - IR-drop trial on the first floorplan: 13.0 mV (2.07%) on VDD and
+       13.2 mV (2.09%) on VSS against 3% (run record "Placement with three
+       taps per phase"). Sign-off IR check: passes, 2 of 2 (run record "First
+       whole sign-off of the routed GDS")
    * - DR-10
      - clk_scan reaches three trees through three test muxes, about 190 ps to
        the configuration flops and at least 320 ps to the core. The spread of
@@ -132,7 +149,12 @@ check that covers each.
      - medium
      - The transmit and configuration trees are balanced to the core's
        insertion, with matched clk_scan feeds.
-     - clock tree trial; skew script in scan_shift
+     - skew script in scan_shift: fails. The 4,445 measured clk_scan sinks
+       are within 35.2 ps against 80 ps, but 5,540 flops behind the channel
+       gates are unmeasured, because the timer passes no clock edge through
+       an ICG whose test enable is held at 1. The miss is listed among the
+       open items. The flow's own clk_scan skew is 21.6 ps (run record "Core
+       clock trunk on the gate row")
    * - DR-11
      - (7,000 + 5,618) / 0.52 gives 24,265 um2, a core of 220.3 by 110.2 um,
        while the planned 224 by 112 um is at 50.3%. Equal core margins around a
@@ -140,7 +162,9 @@ check that covers each.
      - medium
      - The die is 2:1, sized from the synthesized area at 52%, with east and
        west margins twice the north and south ones.
-     - floorplan check in CI
+     - floorplan check, also run in CI: passes, 52.66% utilization at the
+       floorplan, die 231.12 x 115.56 um, east and west margins 4.32 um
+       against 2.16 um north and south
    * - DR-12
      - After power-up, or after a reset of only the core or only the register
        side, the core's configuration copy no longer matches the registers, and
@@ -149,7 +173,7 @@ check that covers each.
      - After either reset ends, the register side waits for each channel's
        acknowledge to be low and resends that channel's whole configuration.
        The core holds the channel in reset until it arrives.
-     - bench run test=resets
+     - bench run test=resets: passes
    * - DR-13
      - A second configuration write that arrives during a handshake either
        disappears or changes the data that the core is still copying.
@@ -157,14 +181,15 @@ check that covers each.
      - Each channel has a held snapshot and a pending flag, and load commands
        are kept pending in the same way, so the core copy ends equal to the
        last writes.
-     - bench run test=registers
+     - bench run test=registers: passes
    * - DR-14
      - A synchronous reset cannot reach a channel whose clock gate is closed,
        so a disabled channel keeps its old state through rst_core_n.
      - high
      - Every channel gate is forced open during core reset, and the channel
        reset is held for enough gated edges.
-     - bench run test=gating
+     - bench run test=gating: passes, with a core reset while a channel is
+       disabled and working taps held by closed gates
    * - DR-15
      - An enable that is cleared through D at its own falling edge cannot be
        cleared while its clock is stopped, so a reset or a switch away from a
@@ -173,7 +198,7 @@ check that covers each.
      - Both clk_a and clk_b must run during rst_cfg_n, whose minimum length is
        counted in edges of each, and the old clock must run until STATUS shows
        the switch complete.
-     - bench runs test=resets and test=rate_switch
+     - bench runs test=resets and test=rate_switch: pass
    * - DR-16
      - The plan leaves open which of the two cycles carries an output, so
        channels of one chip, or chips of one system, can present their samples
@@ -182,7 +207,8 @@ check that covers each.
      - One global decimation phase on the ungated core clock sets the output
        cycles, every channel starts on it, and the slip bit of COMMAND moves it
        by one cycle for multichip alignment.
-     - bench run test=gating
+     - bench run test=gating: passes, three slips each moving every channel
+       by one cycle
    * - DR-17
      - While the core clock is stopped, during a rate switch or while
        rst_cfg_n holds the mux, the east output register keeps its last
@@ -195,15 +221,18 @@ check that covers each.
        on the core clock, clear smp_valid at the output register before the
        clock stops.
      - bench runs test=rate_switch, test=resets and test=reset_phases, which
-       check that smp_valid is low while the core clock is stopped
+       check that smp_valid is low while the core clock is stopped: pass
    * - DR-18
-     - A pulse of rst_cfg_n of 8 ns, far below the specification's 50 ns,
+     - A pulse of rst_cfg_n of a few ns, far below the specification's 50 ns,
        can let branch A take the token while branch B is still draining, so
-       that both enables are on together. Pulses of 10 ns and more were clean
-       in a clock mux simulation.
+       that both enables are on together. In the netlist simulation pulses of
+       3.5 to 7.5 ns did so with rate B in use, for up to 4.1 ns.
      - low
-     - None in the design. The minimum length of rst_cfg_n is part of the
-       specification; holding branch A's token reset for about 16 of its
-       edges would cover shorter pulses if a system needs them.
-     - clock mux simulation only; not in the bench, whose resets keep the
-       minimum length
+     - None in the design. The specification gives the minimum length of
+       rst_cfg_n, what a shorter pulse does and how a reset of the minimum
+       length clears it (Zurna-DBE specification, section 8.3). Holding
+       branch A's token reset for about 16 of its edges would cover shorter
+       pulses if a system needs them.
+     - 200-switch netlist simulation, with 56 rst_cfg_n pulses of 0.4 to
+       48 ns, each followed by a reset of the minimum length: passes at SS,
+       TT and FF, with en_a alone on and normal handovers after every pulse
