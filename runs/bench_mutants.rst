@@ -25,8 +25,8 @@ three.
 With the test enable of ``u_gate0.u_icg`` stuck at 1 the gate stays open, so
 a disabled channel 0 keeps running behind the east transport register, which
 masks its samples. The specification stops a disabled channel's clock, and
-the interface document has a load while the channel is disabled land and the
-gate close again. Through the ungated read-back handshake the working taps are
+the interface document lets a load reach a disabled channel's working taps
+and then closes the gate again. Through the ungated read-back handshake the working taps are
 the one thing at the ports that a running channel changes, and only while it
 adapts.
 
@@ -40,6 +40,9 @@ up to 27 LSB while disabled and missing the loaded values::
 
     ERROR 4545.000 ns: channel 0: ATAP 1 reads 7 while disabled and adapting, expected 34
     ERROR 5555.000 ns: channel 0: ATAP 1 reads 10 after a load while disabled, expected 6
+
+Sign-off runs the testbench in Verilator. The changed gating run also passed
+in the simulator, in four states, on the RTL with the kit's cell models.
 
 3 Read-back take condition
 ==========================
@@ -72,10 +75,9 @@ mutant. It survives.
 The 20 rounds of the 200-switch netlist simulation apply 60 ``rst_cfg_n`` and
 40 ``rst_core_n`` pulses of the minimum lengths stepped through the phases of
 a switch, 60 reversals, and 40 stops and restarts of the target clock. After
-them the simulation now applies 56 pulses
-of ``rst_cfg_n`` from 0.4 to 48 ns, each from a reset with 0 to 3 handovers
-behind it, so that each pulse length meets branch A and branch B holding the
-token with both token values. A reset of the minimum length follows each
+them the simulation now applies 56 pulses of ``rst_cfg_n`` from 0.4 to 48 ns,
+each from a reset with 0 to 3 handovers behind it, so that each pulse length
+meets branch A and branch B holding the token with both token values. A reset of the minimum length follows each
 pulse after 3 to 19 ns. The mux output goes unmeasured from the short pulse to
 the end of that reset. The run then requires en_a alone to be on, at the
 branch gate's enable pin, and a normal handover to rate B and back. Outside
@@ -121,7 +123,7 @@ Check                       Before                               After
 ==========================  ===================================  ===================================
 bench                       PASS, 17 of 17                       PASS, 17 of 17
 Gating run, simulated       3 us                                 7 us
-Ten runs, wall time         2.5 s                                1.7 s                            
+Ten runs, wall time         2.5 s                                1.7 s
 coverage                    100% of 464 lines and 168 branches   100% of 464 lines and 168 branches
 mutants, all modules        29 of 30, survivor 23 (gate SE)      30 of 30
 mutants, control logic      19 of 20, survivor 101 (take)        19 of 20, survivor 101 (take)
@@ -130,7 +132,7 @@ mutants, control logic      19 of 20, survivor 101 (take)        19 of 20, survi
 The figures stayed at ``bench_cycles_per_sample = 2`` and
 ``bench_latency_cycles = 20``. Mutant 23 is now caught by ``test=gating``.
 
-The own checks on the same layout gave the figures below.
+The project's own checks on the same layout gave the figures below.
 
 ==========  ======  ===============================================================
 Check       Result  Figure
@@ -151,5 +153,7 @@ the die at 231.12 x 115.56 um, with margins of 2.16 um north and south and
 
 Gate-level simulation of the synthesized and final netlists, the scan shift
 and four-state checks, and every layout check of sign-off were not run in
-this record. The scratch testbench of section 3 is not part of the
+this record. The simulator's own timing checks are report-only in the switch
+runs and were not examined. They counted 3,489 to 11,599 violations a run, on
+535 to 6,102 instances. The scratch testbench of section 3 is not part of the
 repository, so its trials cannot be repeated from it.
