@@ -69,6 +69,15 @@ recent working taps, which is all that the specification and the interface
 document ask of an ATAP read, so no test derived from them can catch this
 mutant. It survives.
 
+A second scratch run read all 48 ATAP words right after the power-up
+``rst_cfg_n``, with ``rst_core_n`` still asserted so that no copy could
+arrive. From a start state of zeros every word read 0, and from a random
+start state (two seeds) every word read a nonzero value. The interface
+document says that ATAP reads 0 after ``rst_cfg_n`` until the first copy
+arrives, while the tap receiver keeps its last copy through ``rst_cfg_n`` and
+has no reset value. The committed testbench does not check this, and the RTL
+or the interface document must change before it can.
+
 4 Short rst_cfg_n pulses
 ========================
 
