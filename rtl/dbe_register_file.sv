@@ -13,6 +13,7 @@ module dbe_register_file #(
   output logic [31:0]                           read_data,
   input  logic [11:0]                           status,
   input  logic [3:0][4*ERR_TAPS-1:0][11:0]      adapted_taps,
+  input  logic [3:0]                            copy_valid,
   output logic                                  rate_select,
   output logic [3:0]                            channel_enable,
   output logic                                  slip_toggle,
@@ -151,7 +152,7 @@ module dbe_register_file #(
             if (tap_hit && (tap_index == 5'(i))) begin
               read_data = 32'(signed'(taps[channel_index][i]));
             end
-            if (atap_hit && (atap_index == 5'(i))) begin
+            if (atap_hit && copy_valid[channel_index] && (atap_index == 5'(i))) begin
               read_data = 32'(signed'(adapted_taps[channel_index][i]));
             end
           end

@@ -51,6 +51,7 @@ module dbe_register_port #(
   logic [3:0]                      load_waiting;
   logic [3:0]                      busy;
   logic [3:0]                      copy_stale;
+  logic [3:0]                      copy_valid;
   logic [3:0]                      current;
   logic [1:0]                      rate_on_seen;
   logic                            core_reset_seen;
@@ -86,6 +87,7 @@ module dbe_register_port #(
     .read_data       (read_data),
     .status          (status),
     .adapted_taps    (adapted_taps),
+    .copy_valid      (copy_valid),
     .rate_select     (rate_select),
     .channel_enable  (channel_enable),
     .slip_toggle     (slip_toggle),
@@ -160,6 +162,7 @@ module dbe_register_port #(
       .load_waiting         (load_waiting[c]),
       .readback_acknowledge (readback_acknowledge[c]),
       .adapted_taps         (adapted_taps[c]),
+      .copy_valid           (copy_valid[c]),
       .copy_stale           (copy_stale[c]),
       .current              (current[c]));
   end

@@ -14,6 +14,7 @@ module dbe_tap_receiver #(
   input  logic                      load_waiting,
   output logic                      readback_acknowledge,
   output logic [48*ERR_TAPS-1:0]    adapted_taps,
+  output logic                      copy_valid,
   output logic                      copy_stale,
   output logic                      current);
 
@@ -33,11 +34,13 @@ module dbe_tap_receiver #(
   always_ff @(posedge clk) begin
     if (reset) begin
       readback_acknowledge <= 1'b0;
+      copy_valid <= 1'b0;
       copy_current <= 1'b0;
       copy_generation <= 1'b0;
     end
     else if (take) begin
       readback_acknowledge <= 1'b1;
+      copy_valid <= 1'b1;
       copy_current <= readback_current;
       copy_generation <= readback_generation;
     end
@@ -46,7 +49,7 @@ module dbe_tap_receiver #(
     end
   end
 
-  // Last received copy; kept through a reset of the register port
+  // Last received copy. It has no reset, since copy_valid makes ATAP read 0 until a copy arrives.
   always_ff @(posedge clk) begin
     if (take) begin
       adapted_taps <= readback_taps;
