@@ -84,11 +84,12 @@ doc-picture: layout-picture
 
 # Rebuilds the layout to its GDS and the hand-off views, which sign-off
 # compares with the committed ones, runs every check of the sign-off
-# command, then the project's own checks; both run even when the first
-# one fails.
+# command, the routed netlist's equivalence proof and the project's own
+# checks; each runs even when an earlier one fails.
 signoff: layout views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
+	$(MAKE) --no-print-directory equivalence-routed || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(LAYOUT_DIR)/final.def \
 	    CHECK_SPEF=$(LAYOUT_RESULTS)/8_finish.spef CHECK_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
 	exit $$status
