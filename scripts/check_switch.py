@@ -18,6 +18,11 @@ FIGURES = {
     "duty_b": re.compile(rf"^SWITCH duty clk_b: high {NUMBER} to {NUMBER} ps \(\d+\), low {NUMBER} to {NUMBER} ps"),
     "delay": re.compile(rf"^SWITCH mux delay from clk_a: rise {NUMBER} ps, fall {NUMBER} ps$"),
     "shortest": re.compile(rf"^SWITCH shortest pulse {NUMBER} ps"),
+    "levels": re.compile(rf"^SWITCH shortest high pulse {NUMBER} ps, shortest low pulse {NUMBER} ps$"),
+    "kinds": re.compile(r"^SWITCH kinds: plain (\d+), reversed (\d+), stopped target restarted later (\d+), "
+                        r"restarted around a reversal (\d+)$"),
+    "resets": re.compile(r"^SWITCH resets during a switch: old clock at the output (\d+), no clock (\d+), "
+                         r"new clock (\d+)$"),
 }
 
 
@@ -66,14 +71,23 @@ def main():
 
     # figures
     print(f"whole netlist {args.netlist} at gate level, with the SDF of {args.layout} at each corner")
-    print(f"{'delays':10} {'requests':>8} {'shortest ps':>12} {'rise ps':>9} {'fall ps':>9} "
+    print(f"{'delays':10} {'requests':>8} {'high ps':>10} {'low ps':>10} {'rise ps':>9} {'fall ps':>9} "
           f"{'dcd clk_a ps':>13} {'dcd clk_b ps':>13} {'run':>5}")
     for run in runs:
-        print(f"{run['delays'].group(1):10} {run['requests'].group(1):>8} {float(run['shortest'].group(1)):12.4f} "
+        print(f"{run['delays'].group(1):10} {run['requests'].group(1):>8} {float(run['levels'].group(1)):10.4f} "
+              f"{float(run['levels'].group(2)):10.4f} "
               f"{float(run['delay'].group(1)):9.4f} {float(run['delay'].group(2)):9.4f} "
               f"{distortion(run['duty_a']):13.4f} {distortion(run['duty_b']):13.4f} {run['verdict']:>5}")
         for note in run["notes"][:5]:
             print(f"  {note}")
+
+    kinds = runs[0]["kinds"].groups()
+    resets = runs[0]["resets"].groups()
+    print(f"switches by kind: plain {kinds[0]}, reversed {kinds[1]}, stopped target restarted later {kinds[2]}, "
+          f"restarted around a reversal {kinds[3]}")
+    print(f"resets during a switch: old clock at the output {resets[0]}, no clock {resets[1]}, new clock {resets[2]}")
+    if any(run["kinds"].groups() != kinds or run["resets"].groups() != resets for run in runs):
+        print("  note: the counts differ between runs; the first run's are shown")
 
     # verdict on the pulse rule; the distortion is reported against its budget
     shortest = min(float(run["shortest"].group(1)) for run in runs)

@@ -53,6 +53,10 @@ module clock_switch_tb;
   int      requests = 0;
   int      reversals = 0;
   int      stops = 0;
+  int      plain = 0;
+  int      restarts = 0;
+  int      restart_reversals = 0;
+  int      reset_phase [3];
   int      cfg_resets = 0;
   int      core_resets = 0;
   int      valid_samples = 0;
@@ -117,13 +121,15 @@ module clock_switch_tb;
   // ----------------------------------------------------------------
   // Pulses at the mux output
   // ----------------------------------------------------------------
-  // The flat netlist keeps the instance names of the mux cells.
-  wire     mux_out = dut.\u_clock_mux.u_nand_out .Y;
+  // The flat netlist keeps the instance names of the mux cells. The tree root hangs on u_buf_out.
+  wire     mux_out = dut.\u_clock_mux.u_buf_out .Y;
   logic    arm = 1'b0;
   logic    armed = 1'b0;
   realtime last_edge = 0.0;
   realtime shortest = 1.0e9;
   realtime shortest_at = 0.0;
+  realtime shortest_level [2] = '{1.0e9, 1.0e9};
+  realtime last_width = 0.0;
   int      unknown = 0;
   int      short_pulses = 0;
   realtime duty_low [2][2];
@@ -148,6 +154,8 @@ module clock_switch_tb;
       shortest = width;
       shortest_at = $realtime;
     end
+    if (width < shortest_level[level]) shortest_level[level] = width;
+    last_width = width;
     if (width < MIN_PULSE) begin
       short_pulses++;
       if (short_pulses <= 10) begin
@@ -296,6 +304,15 @@ module clock_switch_tb;
     else run_a = 1'b1;
   endtask
 
+  // Phase of a switch at a reset: the old clock still at the output, no clock, or the new clock
+  task automatic count_reset_phase(input logic old_rate);
+    realtime half [2];
+    half = '{HALF_A, HALF_B};
+    if ($realtime - last_edge > HALF_B + DUTY_WINDOW) reset_phase[1]++;
+    else if (last_width > half[old_rate] - DUTY_WINDOW && last_width < half[old_rate] + DUTY_WINDOW) reset_phase[0]++;
+    else reset_phase[2]++;
+  endtask
+
   task automatic cfg_reset();
     rst_cfg_n = 1'b0;
     #(CFG_RESET);
@@ -319,12 +336,15 @@ module clock_switch_tb;
   // the handover from round to round, and clk_a and clk_b, being asynchronous
   // to clk_cfg, meet each step at another phase.
   task automatic reset_during_switch(input realtime delay, input logic cfg, input logic core);
+    logic old_rate;
+    old_rate = rate;
     fork
       request(!rate);
       begin
         wait (cfg_req === 1'b1);
         @(posedge clk_cfg);
         #(delay);
+        count_reset_phase(old_rate);
         fork
           if (cfg) cfg_reset();
           if (core) core_reset();
@@ -338,6 +358,7 @@ module clock_switch_tb;
     realtime restart_early;
     logic    target;
     if (!$value$plusargs("delays=%s", delays)) delays = "unnamed";
+    reset_phase = '{0, 0, 0};
 
     // power-on, all resets at once
     #(1.0);
@@ -362,6 +383,7 @@ module clock_switch_tb;
       wait_done("switch");
       request(!rate);
       wait_done("switch");
+      plain += 2;
 
       // reversals, at least two register cycles apart
       request(!rate);
@@ -380,6 +402,7 @@ module clock_switch_tb;
       request(!rate);
       #(20.0 + 10.0 * phase);
       start_clock(rate);
+      restarts++;
       wait_done("restart");
 
       // stopped target, restarted up to 4 ns before or 2 ns after the reversal's write
@@ -395,7 +418,7 @@ module clock_switch_tb;
           start_clock(target);
         end
       join
-      reversals++;
+      restart_reversals++;
       wait_done("restart and reversal");
 
       // resets from the write of a switch on
@@ -454,6 +477,12 @@ module clock_switch_tb;
     $display("SWITCH delays %s", delays);
     $display("SWITCH requests %0d, reversals %0d, stops %0d, cfg resets %0d, core resets %0d, valid samples %0d",
              requests, reversals, stops, cfg_resets, core_resets, valid_samples);
+    $display("SWITCH kinds: plain %0d, reversed %0d, stopped target restarted later %0d, restarted around a reversal %0d",
+             plain, reversals, restarts, restart_reversals);
+    $display("SWITCH resets during a switch: old clock at the output %0d, no clock %0d, new clock %0d",
+             reset_phase[0], reset_phase[1], reset_phase[2]);
+    $display("SWITCH shortest high pulse %0.4f ps, shortest low pulse %0.4f ps", shortest_level[1] * 1000.0,
+             shortest_level[0] * 1000.0);
     for (int clock = 0; clock < 2; clock++) begin
       if (duty_count[clock][0] == 0 || duty_count[clock][1] == 0) begin
         $display("SWITCH no steady pulses of clk_%s", clock ? "b" : "a");
