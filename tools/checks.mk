@@ -52,7 +52,7 @@ CHECK_CELLS_SCAN   = $(CHECKS_DIR)/cells_scan/cells.f
 CHECK_TIMEOUT_STA  = 900
 CHECK_TIMEOUT_SIM  = 900
 
-.PHONY: checks check-insertion check-skew check-slvt check-scan check-xstate check-switch checks-bad
+.PHONY: checks insertion-stages check-insertion check-skew check-slvt check-scan check-xstate check-switch checks-bad
 
 checks:
 	@failed=0; \
@@ -87,6 +87,20 @@ $(CHECK_CLOCKS)/%.txt: scripts/clock_arrivals.tcl constraints/%.sdc $(CHECK_CONS
 
 check-insertion: $(CHECK_CLOCKS)/rate_a.txt $(CHECK_CLOCKS)/rate_b.txt
 	@python3 scripts/check_insertion.py --rate-a $(CHECK_CLOCKS)/rate_a.txt --rate-b $(CHECK_CLOCKS)/rate_b.txt
+
+# Insertion of each tree stage, for the run records; a report, not a check
+CHECK_STAGES = $(CHECKS_DIR)/stages/$(CHECK_TAG)
+
+$(CHECK_STAGES)/%.txt: scripts/insertion_stages.tcl constraints/%.sdc $(CHECK_CONSTRAINTS) $(CHECK_LAYOUT_FILES)
+	@mkdir -p $(@D)
+	@test -n "$(CHECK_SPEF)" || { echo "insertion stages: CHECK_SPEF is not set"; exit 1; }
+	@env $(CHECK_STA_ENV) CHECK_MODE=$* CHECK_OUT=$@.new timeout $(CHECK_TIMEOUT_STA) $(CHECK_STA) \
+	    scripts/insertion_stages.tcl > $(@D)/$*.log 2>&1 \
+	    || { tail -20 $(@D)/$*.log; echo "insertion stages: $* did not finish, see $(@D)/$*.log"; exit 1; }
+	@mv $@.new $@
+
+insertion-stages: $(CHECK_STAGES)/rate_a.txt $(CHECK_STAGES)/rate_b.txt
+	@cat $^
 
 check-skew: $(foreach mode,$(CHECK_MODES),$(CHECK_CLOCKS)/$(mode).txt)
 	@python3 scripts/check_skew.py $^
