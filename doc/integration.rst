@@ -1,0 +1,355 @@
+=======================
+Zurna-DBE integration
+=======================
+
+1 Block in the chip
+===================
+
+Zurna-DBE is a flat hard block of 231.12 x 115.56 um, with its long edges
+north and south. It sits between the four modulator slices on its west edge
+and the sample consumers on its east edge, and the transmit bus passes
+through it from the up-converters on its north edge to the DAC slices on its
+south edge. The register port and the test access also enter on the north
+and south edges. Its neighbours and their pins are listed below.
+
+======  ==========================  ================================================  =========
+Edge    Neighbour                   Ports                                             Pin layer
+======  ==========================  ================================================  =========
+West    modulator slices            mod_q, mod_j, clk_a, clk_b, rst_core_n            M4
+East    sample consumers            smp_data, smp_valid                               M4
+North   up-converters, register     tx_in_data, tx_in_valid, clk_tx, rst_tx_n,        M5
+        bus                         cfg_*, clk_cfg, rst_cfg_n
+South   DAC slices, test access     tx_out_data, tx_out_valid, clk_scan, test_mode,   M5
+                                    scan_en, scan_in, scan_out
+======  ==========================  ================================================  =========
+
+The block uses M1 to M7 for its signals and its grid, so the chip's wires
+cross it only above M7. The ports, the register map and the behaviour at the
+ports are given in the Zurna-DBE interface document, and the design in the
+Zurna-DBE specification.
+
+2 Clocks
+========
+
+2.1 Sources and rates
+---------------------
+
+The block takes the five clocks below. clk_a and clk_b are asynchronous to
+each other, and every other clock is asynchronous to all the rest, so the
+chip needs no phase relation between any two of them.
+
+=========  ===========  ======================================  =====================================
+Clock      Period (ps)  Source                                  Timed ports
+=========  ===========  ======================================  =====================================
+clk_a      941.176      sampling PLL A divided by four, as in   mod_q, mod_j, smp_data, smp_valid
+                        the modulator slices                    in rate A
+clk_b      1333.333     sampling PLL B divided by four, as in   the same ports in rate B
+                        the modulator slices
+clk_tx     1000         transmit bus clock of the               tx_in_*, tx_out_*
+                        up-converters and DAC slices
+clk_cfg    5000         clock of the register bus               cfg_*
+clk_scan   10000        tester's shift clock                    every data port in scan shift
+=========  ===========  ======================================  =====================================
+
+clk_a and clk_b must both reach the block in both rates, because the clock
+mux runs its own flops on each of them. Each of the two pins drives only its
+branch gate and one buffer, so its load is small and fixed.
+
+Half of clk_a's period is only 0.59 ps above the shortest pulse that the
+block's registers accept at the mux output (470 ps). The block's own
+duty-cycle distortion from the clk_a pin to the mux output was 0.363 ps at
+most on the routed layout of run record "Clock mux duty cycle (DR-01)", so
+clk_a must reach the pin with each phase at least 470.363 ps long, within
+0.225 ps of half its period.
+
+2.2 Insertion delay
+-------------------
+
+The port budgets of section 4 count from the mean arrival of each clock at
+the block's port registers. The chip balances its trees by treating each
+clock pin as a sink with that mean as its insertion delay, so that the
+neighbours' registers on the same clock are balanced to the block's port
+registers. The arrivals are listed below, from sign-off's clock check on the
+routed layout of run record "First whole sign-off of the routed GDS". The
+latest register comes from the project's own insertion and skew checks on
+the same layout.
+
+=========  ==========  ======================  ======================  ============  ========
+Clock      Mode        Mean at port registers  Spread of the port      Latest        Limit
+                       SS / TT / FF (ps)       registers, SS (ps)      register, SS  (ps)
+=========  ==========  ======================  ======================  ============  ========
+clk_a      rate_a      272.5 / 212.4 / 180.5   12.9 (at most 47.1)     308.8         350
+clk_b      rate_b      275.6 / 214.9 / 182.6   12.9 (at most 66.7)     311.3         350
+clk_tx     both rates  195.1 / 150.4 / 126.7   3.6 (at most 50.0)      215.6         350
+clk_cfg    both rates  167.8 / 127.3 / 105.7   2.9 (at most 250)       190.5
+clk_scan   scan_shift  332.8 / 259.2 / 219.7   13.2 (at most 500)      368.5
+=========  ==========  ======================  ======================  ============  ========
+
+The two rates share every stage after the mux, and their mean arrivals at
+the core registers differ by 2.5 ps against a limit of 25 ps. In the other
+rate each of clk_a and clk_b clocks only the 13 flops of its mux branch, at
+about 36 ps at SS. The layout of run record "Clock mux duty cycle (DR-01)",
+which carries the clock mux fix, puts the latest core register at 322.3 ps
+in rate A and 325.7 ps in rate B, with the rates 3.4 ps apart. Every figure
+in this section will be taken again from the closing layout. The clk_scan
+figures leave out the 5,540 registers behind the channel gates (section 9).
+
+2.3 Stopped clocks
+------------------
+
+The core clock stops during a rate switch and during ``rst_cfg_n``, while
+the neighbours go on capturing on clk_a or clk_b. smp_valid is then low from
+at least one core edge before the stop until two edges after the restart
+(Zurna-DBE specification, section 7.2). The clock being left must keep
+running until STATUS shows the switch complete, because only its own edges
+can clear its branch of the mux. A switch to a stopped clock waits until
+that clock runs.
+
+3 Resets
+========
+
+Each reset pin is asserted asynchronously and released through a 2-flop
+synchronizer on its own clock, so the chip's reset sources need no timing to
+any clock. The minimum lengths and the clocks that must run during each
+reset are listed below, as the Zurna-DBE specification derives them in
+section 8.1.
+
+==============  ===========  ==============  ===================================
+Reset           Domain       Minimum length  Clocks running during the reset
+==============  ===========  ==============  ===================================
+``rst_core_n``  core         40 ns           the core clock
+``rst_cfg_n``   register     50 ns           clk_a, clk_b and clk_cfg
+                port, mux
+``rst_tx_n``    transmit     4 ns            clk_tx
+==============  ===========  ==============  ===================================
+
+Both clk_a and clk_b must run for the whole of ``rst_cfg_n``. The clock mux
+has no asynchronous reset, and each branch clears its enable on its own
+falling edges, so a branch whose clock is stopped keeps its enable. A pulse
+of ``rst_cfg_n`` far below its minimum length can also turn both enables on
+(8 ns in a clock mux simulation, Zurna-DBE design review, finding DR-18), so
+the chip's reset source must never produce one, glitches included.
+
+The resets can be asserted in any order and together. At power-up the core
+clock runs only after ``rst_cfg_n`` has set up the mux and handed the core
+to rate A. ``rst_core_n`` must therefore stay asserted until the core clock
+runs, which STATUS shows as rate A with no switch pending, and then for at
+least its minimum length. A domain leaves reset two rising edges of its
+clock after its pin rises, or three, and no port behind it accepts a
+transfer before then (Zurna-DBE interface, section 6). In scan test
+``test_mode`` holds every reset synchronizer inactive, and the reset pins
+have no effect.
+
+4 Port timing
+=============
+
+4.1 Budgets by mode
+-------------------
+
+Every budget counts from the mean arrival of its clock at the port registers
+(section 2.2). The neighbour's side is what the interface document allows
+the neighbour, and the block's side is the rest of the period, from which
+the block also pays its setup uncertainty of 3% of the period. The budgets
+of each mode are listed below.
+
+==========  ===================  =========  =======================================  ============================
+Mode        Ports                Clock      Neighbour's side                         Block's side
+==========  ===================  =========  =======================================  ============================
+rate_a      mod_q, mod_j         clk_a      valid 376 ps after the edge, held 40 ps  565.2 ps from pin to register
+rate_a      smp_data, smp_valid  clk_a      470 ps from pin to its register          valid 471.2 ps after the
+                                                                                     edge, held 30 ps
+rate_b      mod_q, mod_j         clk_b      valid 533 ps after the edge, held 40 ps  800.3 ps from pin to register
+rate_b      smp_data, smp_valid  clk_b      667 ps from pin to its register          valid 666.3 ps after the
+                                                                                     edge, held 30 ps
+both rates  tx_in_data,          clk_tx     valid 450 ps after the edge, held 0 ps   550 ps from pin to register
+            tx_in_valid
+both rates  tx_out_data,         clk_tx     450 ps from pin to its register          valid 550 ps after the edge,
+            tx_out_valid                                                             held 0 ps
+both rates  cfg_req, cfg_we,     clk_cfg    valid 2.75 ns after the edge, held 0 ps  2.25 ns from pin to register
+            cfg_addr, cfg_wdata
+both rates  cfg_ack, cfg_rdata   clk_cfg    2.75 ns from pin to its register         valid 2.25 ns after the edge,
+                                                                                     held 0 ps
+scan_shift  every input          clk_scan   valid 3.0 ns after the edge, held 0 ps   7.0 ns from pin to register
+scan_shift  every output         clk_scan   3.0 ns from pin to the tester's strobe   valid 7.0 ns after the edge,
+                                                                                     held 0 ps
+==========  ===================  =========  =======================================  ============================
+
+In scan shift every data port is timed to clk_scan, the functional ones
+included. ``test_mode`` is static for the whole of a mode, and ``scan_en``
+must be held at 0 outside scan test. The reset pins are asynchronous, and
+inside the block their paths to the synchronizers are bounded at one period
+of the destination clock.
+
+4.2 Drivers and loads
+---------------------
+
+The block is timed with the drivers and loads below (Zurna-DBE
+specification, section 10). The chip's driver at each input must be at least
+as strong, and each output must see no more load.
+
+=================================  ====================
+Ports                              Driver or load
+=================================  ====================
+clk_a, clk_b, clk_tx, clk_cfg,     BUFx4_ASAP7_75t_L
+clk_scan
+every other input                  BUFx2_ASAP7_75t_L
+every output                       5 fF
+=================================  ====================
+
+5 Pins
+======
+
+The pins follow the order agreed with the neighbours, given in the Zurna-DBE
+interface document, section 1, and placed by the layout from its pin-order
+file. North and south run west to east, and west and east run north to
+south. Each edge's slots, free ones included, are spread evenly over the
+core's span and snapped to a 0.048 um track grid, as listed below. North and
+south hold the same number of slots, so ``tx_in_data[i]`` lies straight
+above ``tx_out_data[i]``. The exact positions are those of the LEF view.
+
+=====  =====  =======  ===================  ===========================================================
+Edge   Slots  Ports    Pin (layer, um)      Order
+=====  =====  =======  ===================  ===========================================================
+North  346    336      M5, 0.024 x 0.48     tx_in_data[0:127]; clk_cfg, rst_cfg_n, cfg_req, cfg_we,
+                                            cfg_addr, cfg_wdata, cfg_ack, cfg_rdata, rst_tx_n, clk_tx;
+                                            tx_in_data[128:255], tx_in_valid
+South  346    292      M5, 0.024 x 0.48     tx_out_data[0:127]; scan_in, test_mode, scan_en, clk_scan,
+                                            scan_out; tx_out_data[128:255], tx_out_valid
+West   170    163      M4, 0.48 x 0.024     channel 0 codes, channel 1 codes; clk_a, clk_b,
+                                            rst_core_n; channel 2 codes, channel 3 codes
+East   68     68       M4, 0.48 x 0.024     smp_data and smp_valid of channel 0, 1, 2, then 3
+=====  =====  =======  ===================  ===========================================================
+
+The codes of a channel are its 16 bits of mod_q followed by its 24 bits of
+mod_j. clk_a and clk_b lie at the middle of the west edge, beside the clock
+mux, and clk_tx at the middle of the north edge, above the transmit spine.
+
+6 Power
+=======
+
+6.1 Grid and supply pins
+------------------------
+
+The block has one supply, VDD with its ground VSS, and is signed off at SS
+with 0.63 V. Its grid has M1 and M2 rails along the rows, M5 and M6 straps
+over the core, M5 straps over every macro on the macro's M4 supply pins, and
+M7 straps on top. The M7 straps are the block's supply pins, VDD and VSS, at
+the pitch that the Zurna-DBE specification gives in section 12.3. The chip's
+grid must connect to every M7 strap of both nets, over the whole block,
+through its own straps above M7. The block's drop is judged with ideal
+supplies on all of those straps, so a strap left unconnected shifts its
+current onto its neighbours and voids that figure.
+
+6.2 IR drop
+-----------
+
+The block's own share of the drop is 3% of the supply per rail, 18.9 mV at
+0.63 V, at its supply pins. In a hierarchy the drops of the levels add, so
+the drop of the chip's grid from its bumps to the block's M7 straps comes on
+top of the block's share, and the two together must fit the chip's limit.
+The static drop, with the power of the ``workload_a`` run of the testbench
+at SS, is listed below from sign-off's IR check on the routed layout of run
+record "First whole sign-off of the routed GDS", whose supply pins were
+still on M6.
+
+======  ==============  ===========  ====================
+Rail    Drop            Limit        Power of the block
+======  ==============  ===========  ====================
+VDD     6.85 mV, 1.09%  18.9 mV, 3%  141.4 mW, of which
+VSS     6.38 mV, 1.01%  18.9 mV, 3%  114.4 mW in macros
+======  ==============  ===========  ====================
+
+The macros' power is the kit's typical-only view plus the specification's
+allowance (section 12.3), so the power and the drop are estimates. Both will
+be taken again on the closing layout with the M7 supply pins.
+
+7 Scan
+======
+
+Every flop is a mux-D scan flop, except the clock mux's flops and the reset
+synchronizers, and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``.
+Each chain stays within one clock domain and one channel gate. The chains
+are listed below with their lengths as stitched on the placed layout of run
+record "Placement with three taps per phase", which the scan check found
+unchanged on the routed layout of run record "First whole sign-off of the
+routed GDS".
+
+==============  ===============================  ==============
+Chains          Flops                            Length (flops)
+==============  ===============================  ==============
+3c to 3c+2      channel c, behind its gate       459 or 460
+12              transmit stage 1                 257
+13              transmit stage 2                 257
+14              register port and register file  2,076
+15              ungated core flops               1,849
+==============  ===============================  ==============
+
+Scan test holds ``test_mode`` at 1 throughout. It passes clk_scan through
+the clock mux and both test muxes to every scan flop and holds every reset
+synchronizer inactive. ``scan_en`` at 1 shifts, and the tester drives and
+strobes the scan ports as in section 4.1. A load takes as many clk_scan
+cycles as the longest chain, 2,076, or 20.8 us at 10 ns. ASAP7's scan flop
+has only an inverting output, so the chains invert between flops and the
+expected values follow the netlist view. The RTL ties ``scan_out`` low, and
+only the netlist carries the chains. Scan shift is the only test mode that
+is signed off.
+
+8 Views
+=======
+
+The views below are built by ``make views`` into ``build/views/`` from the
+routed layout.
+
+=========  ============================  ======================================================
+View       Modes and corners             Contents and use
+=========  ============================  ======================================================
+GDS        \-                            the merged layout, with the SRAM macros as empty cells,
+                                         since the kit has no layout of them
+LEF        \-                            outline, pins and M7 supply straps, obstructions on M1
+                                         to M7
+Liberty    rate_a and rate_b, SS and FF  the block as one cell in that mode, with the checks at
+                                         its inputs and the delays to its outputs against their
+                                         clock pins
+Netlist    \-                            flat Verilog of the routed layout, scan chains included
+SPEF       SS and FF                     parasitics of the routed layout, for flat timing with
+                                         the netlist
+SDC        rate_a, rate_b, scan_shift    one standalone file per mode: clocks, case analysis,
+                                         port budgets and the crossings' bounds
+=========  ============================  ======================================================
+
+For timing at the chip's level, the Liberty of the mode is read, SS for
+setup and FF for hold. The mode sets which clock runs the core, so rate A
+and rate B are separate views, and scan shift has none. Scan shift, and any
+check that must see inside the block, is timed flat with the netlist, the
+SPEF of the corner and the SDC of the mode. The timing views are written
+without the port drivers of section 4.2, which the chip's own cells replace.
+Paths into and out of the SRAM macros rest on the kit's typical-only views,
+derated by 10%, and are estimates.
+
+9 Open items
+============
+
+The items below are still open, and every figure in them will change with
+the closing layout.
+
+============================  ===============================================  ==================================
+Item                          State                                            Figure and run
+============================  ===============================================  ==================================
+Supply pins on M7             The grid's top straps move from M6 to M7. The    drop 1.09% (VDD), 1.01% (VSS) on
+                              pitch is not fixed yet.                          M6, "First whole sign-off of the
+                                                                               routed GDS"
+Clock trees and hold repair   Being rebuilt, so every insertion and arrival    latest core register 322.3 ps (A),
+                              of section 2.2 will change.                      325.7 ps (B), "Clock mux duty
+                                                                               cycle (DR-01)"
+Skew in scan shift            The 5,540 registers behind the channel gates     worst measured skew 59.3 ps of
+                              have no clk_scan arrival, because the case       80 ps, "First whole sign-off of
+                              analysis holds every gate's test enable at 1.    the routed GDS"
+                              The case analysis moves to the test muxes, the
+                              clock mux and the reset bypasses.
+clk_a duty cycle              Sets the chip's allowance of section 2.1.        0.363 ps of the block's 0.5 ps,
+                                                                               "Clock mux duty cycle (DR-01)"
+Whole sign-off of the mux     Not yet recorded for the design with the clock   setup +18.0 ps, hold +12.1 ps,
+fix                           mux fix.                                         "Clock mux duty cycle (DR-01)"
+Views                         Not yet built from the closing layout.           \-
+Scan capture                  Not a signed-off mode.                           \-
+============================  ===============================================  ==================================
