@@ -923,3 +923,118 @@ Floorplan check in CI                            utilization, aspect ratio, keep
 Insertion and skew scripts                       insertion delay, rate match and skew per domain on every
                                                  routed layout, clk_scan in scan shift included
 ===============================================  ==========================================================
+
+16 Timing constraints
+=====================
+
+16.1 Files
+----------
+
+Each mode of section 2.2 is read from its own file in ``constraints/``,
+which sets the mode's clocks on the core, transmit and register port
+domains, its port budgets and its case analysis, and then sources the
+shared files below. Times are in ps and loads in fF.
+
+====================  ==========================================================
+File                  Contents
+====================  ==========================================================
+``rate_a.sdc``        rate A: core on clk_a, budgets of rate A, case analysis
+``rate_b.sdc``        rate B: core on clk_b, budgets of rate B, case analysis
+``scan_shift.sdc``    scan shift: every domain on clk_scan, tester budgets, case
+                      analysis
+``clocks.tcl``        clocks and uncertainty of section 2.1, derates
+``interfaces.tcl``    port drivers and loads, port budgets, the chain ends in the
+                      functional modes
+``crossings.tcl``     bounds on the crossings of section 2.3 and on the reset pins
+====================  ==========================================================
+
+16.2 Exceptions
+---------------
+
+The constraints use case analysis, maximum delays and false paths for hold.
+They have no disabled arc, no multicycle path and no clock group. Every
+maximum delay is set with ``-ignore_clock_latency`` at one period of the
+destination clock. A crossing's bound starts at the registers that launch
+that crossing, and a false path for hold on the same paths goes with it, so
+a path between two clocks from any other register stays timed at the clock
+edges and shows as a violation. The exceptions of each mode are listed below with the
+endpoints that each one matches at SS, as sign-off counts them on the routed
+layout of run record "Crossing exceptions by launching register". A row that
+names a false path for hold stands for two exceptions that match the same
+endpoints. Case analysis matches no path, and its count, from the timing
+session of the same run record, is the timing endpoints that it holds
+constant.
+
+===============================================  ====================================================  ======  ======  ==========
+Exception                                        Reason                                                rate_a  rate_b  scan_shift
+===============================================  ====================================================  ======  ======  ==========
+Case analysis, test_mode = 0                     functional mode: the test muxes and mux branch S      4       4       \-
+                                                 pass no clk_scan, the resets act
+Case analysis, scan_en = 0                       functional mode: every scan flop takes its D input    9,951   9,951   \-
+Case analysis, ``u_clock_mux.u_nand_b/B`` = 0    branch B held off, so clk_a alone reaches the core    0       \-      \-
+Case analysis, ``u_clock_mux.u_nand_a/B`` = 0    branch A held off, so clk_b alone reaches the core    \-      0       \-
+Case analysis, test_mode = 1                     scan test: clk_scan through every test mux and        \-      \-      5
+                                                 branch S, reset synchronizers bypassed
+Case analysis, scan_en = 1                       shift: every scan flop takes its scan input           \-      \-      9,951
+Rate request to clk_a, and hold false path       CONTROL.rate into the select synchronizer of          1       1       1
+                                                 branch A
+Rate request to clk_b, and hold false path       CONTROL.rate into the select synchronizer of          1       1       1
+                                                 branch B
+Token of branch B to clk_a, and hold false path  toggle into the token synchronizer of branch A        1       1       1
+Token of branch A to clk_b, and hold false path  toggle into the token synchronizer of branch B        1       1       1
+Drain flag A to the core clock, and hold false   into its own synchronizer on the core clock, timed    \-      1       1
+path                                             on clk_a in rate A
+Drain flag B to the core clock, and hold false   into its own synchronizer on the core clock, timed    1       \-      1
+path                                             on clk_b in rate B
+Channel enables to the core clock, and hold      into the enable synchronizer of each channel          4       4       \-
+false path
+Slip toggle to the core clock, and hold false    into the slip synchronizer                            1       1       \-
+path
+Configuration requests to the core clock, and    each channel's request into its synchronizer          4       4       \-
+hold false path
+Configuration snapshots to the core clock, and   held while the request is high, taken only after      740     740     \-
+hold false path                                  the synchronized request
+Read-back acknowledges to the core clock, and    each channel's acknowledge into its synchronizer      4       4       \-
+hold false path
+STATUS rate bit A to the register clock, and     enable of branch A into its STATUS synchronizer       1       1       1
+hold false path
+STATUS rate bit B to the register clock, and     enable of branch B into its STATUS synchronizer       1       1       1
+hold false path
+Core reset to the register clock, and hold       STATUS core-in-reset bit into its synchronizer        1       1       \-
+false path
+Configuration acknowledges to the register       each channel's acknowledge into its synchronizer      4       4       \-
+clock, and hold false path
+Read-back requests to the register clock, and    each channel's request into its synchronizer          4       4       \-
+hold false path
+Adapted-tap copies to the register clock, and    held while the request is high, taken only after      584     584     \-
+hold false path                                  the synchronized request
+rst_core_n to the core clock                     into the core reset synchronizer                      2       2       2
+rst_tx_n to the transmit clock                   into the transmit reset synchronizer                  2       2       2
+rst_cfg_n to the register clock                  into the register port reset synchronizer             2       2       2
+rst_cfg_n to clk_a                               into the falling-edge reset synchronizer of branch A  1       1       1
+rst_cfg_n to clk_b                               into the falling-edge reset synchronizer of branch B  1       1       1
+Hold false path from the reset pins              no removal check, the synchronizers retime the        8       8       8
+                                                 release
+scan_in to each domain's clock                   with scan_en = 0 no chain head takes its scan input   16      16      \-
+Each domain's clock to scan_out                  a chain tail carries no meaning outside scan test     16      16      \-
+Hold false path from scan_in                     chain heads unused in the functional modes            16      16      \-
+Hold false path to scan_out                      chain tails unused in the functional modes            16      16      \-
+===============================================  ====================================================  ======  ======  ==========
+
+In scan shift the register port and the core share clk_scan, so the
+crossings between them do not exist in that mode and carry no exception.
+Case analysis on test_mode holds the test enables of the four channel gates
+(and in scan shift also the first stage of the register side's core-reset
+synchronizer), and case analysis on scan_en holds the scan enables of the
+9,951 scan flops. Case analysis on a mux branch enable holds no endpoint,
+because it stops a clock at the mux rather than a data pin. Over the three
+modes sign-off counts 52 exceptions, and 5,604 excepted endpoints of 63,754
+timed endpoints.
+
+No exception is a multicycle path or a false path inside one clock, so none
+needs a proof of its own. Every false path is for hold alone, on a crossing
+between asynchronous clocks or from or to a port that is not clocked in
+that mode. The case analysis on a branch enable of the clock mux stands for
+the rule that only one branch is on at a time, which the bench run
+``test=rate_switch`` and the 200-switch netlist simulation of section 15.3
+check.
