@@ -323,8 +323,9 @@ and rate B are separate views, and scan shift has none. Scan shift, and any
 check that must see inside the block, is timed flat with the netlist, the
 SPEF of the corner and the SDC of the mode. The timing views are written
 without the port drivers of section 4.2, which the chip's own cells replace.
-Paths into and out of the SRAM macros rest on the kit's typical-only views,
-derated by 10%, and are estimates.
+Every exception in the SDC is listed with its reason in the Zurna-DBE
+specification, section 16. Paths into and out of the SRAM macros rest on the
+kit's typical-only views, derated by 10%, and are estimates.
 
 9 Open items
 ============
