@@ -56,11 +56,11 @@ bounded at one period as well, and passed unseen.
 Every crossing of the specification's table now has its own maximum delay
 and false path for hold, from the registers that launch it to the
 destination clock. A path between two clocks that starts anywhere else is
-timed against the nearest edges of the two clocks, tens of picoseconds apart,
-and fails. The drain flag of the branch that runs the core and the crossings
-between the register port and the core are left out of the modes in which
-both ends share one clock, as before. The reset pins and the chain ends were
-already bounded port by port and did not change.
+timed against the nearest edges of the two clocks, tens of picoseconds
+apart, and fails. The drain flag of the branch that runs the core and the
+crossings between the register port and the core are left out of the modes
+in which both ends share one clock, as before. The reset pins and the chain
+ends were already bounded port by port and did not change.
 
 4 Results
 =========
@@ -118,17 +118,24 @@ enable input of a mux branch    0       0       \-
 ==============================  ======  ======  ==========
 
 The four are the channel gates' test enables, and in scan shift the fifth is
-the first stage of the register side's core-reset synchronizer. The 9,951 are
-the scan enables of every scan flop. A mux branch enable stops a clock and
-holds no data pin.
+the first stage of the register side's core-reset synchronizer. The 9,951
+are the scan enables of every scan flop. A mux branch enable stops a clock
+and holds no data pin.
 
 5 Other effects, not run
 ========================
 
 Synthesis reads the rate A constraints. In both syntheses the paths from
-clk_cfg into clk_a were held to the same bound, but the netlist changed: 49,839 cells
-against 50,532, with the synthesis estimate of the worst path at -117.3 ps
-against -60.8 ps. The layout was not rebuilt with the new constraints, and
-no slack check of sign-off ran with them. The runs' table of figures still
-holds 30 exceptions, so the record check of the next whole sign-off will
-differ until that run is recorded.
+clk_cfg into clk_a were held to the same bound, but the netlist changed:
+49,839 cells against 50,532, with the synthesis estimate of the worst path
+at -117.3 ps against -60.8 ps. The layout stages ran with the new
+constraints only up to placement (``make place LAYOUT_THREADS=2``, 41 s),
+which found every named register. The scan-swap stage warns 20 times that a
+bound is dropped, once for each bound whose named flops it replaces, for
+example the hold false path from ``u_regs.u_register_file.rate_select`` into
+clk_a. That stage times nothing after the swap, and the stages after it read
+the constraints again on the new flops without a warning. The clock trees
+and routing were not run with the new constraints, and no slack check of
+sign-off ran with them apart from the timing sessions above. The runs' table
+of figures still holds 30 exceptions, so the record check of the next whole
+sign-off will differ until that run is recorded.
