@@ -886,6 +886,13 @@ module zurna_dbe_tb;
                        expected[i]));
   endtask
 
+  // ATAP reads 0 after rst_cfg_n until the first copy arrives
+  task automatic expect_atap_cleared(input string context_text);
+    int zeros [12] = '{default: 0};
+    for (int c = 0; c < 4; c++)
+      expect_atap(c, zeros, context_text);
+  endtask
+
   // Until STATUS shows no configuration or load in flight and every copy taken after it
   task automatic wait_transfers(input real limit_ns);
     bit [31:0] status;
@@ -937,9 +944,54 @@ module zurna_dbe_tb;
     #100.3;
     rst_cfg_n = 1'b1;
     rst_tx_n  = 1'b1;
+    expect_atap_cleared("after the power-up rst_cfg_n");
     if (check_defaults)
       check_all_registers("after rst_cfg_n");
     find_tap_count();
+  endtask
+
+  // rst_cfg_n while rst_core_n holds the core, so that no copy can reach the receivers
+  task automatic cfg_reset_core_held(input int scale);
+    bit [31:0] status;
+
+    // Nonzero copies in every receiver
+    configure_all(scale);
+    load_taps(4'b1111);
+    wait_events_settled(1000);
+    wait_transfers(1000.0);
+    wait_ns(200.0);
+    for (int c = 0; c < 4; c++)
+      expect_atap(c, registers.taps[c], "after a load, before rst_cfg_n");
+
+    rst_core_n = 1'b0;
+    core_asserted();
+    registers.core_live = 1'b0;
+    wait_ns(40.0);
+    rst_cfg_n = 1'b0;
+    wait_ns(50.0);
+    rst_cfg_n = 1'b1;
+    registers.cfg_reset(log_edges);
+    set_rate(0);
+    expect_atap_cleared("after rst_cfg_n with the core in reset");
+    status_read(status);
+    if (status[11:8] != 0)
+      fail($sformatf("STATUS %h marks a copy current before any copy arrived", status));
+
+    // New taps for the first configuration to load, then their copy
+    configure_all(-scale);
+    wait_rate(0);
+    wait_edges(8);
+    rst_core_n = 1'b1;
+    mark_next  = 1'b1;
+    core_released();
+    wait_runs(4'b1111, 8, registers.start_bound(0) + 100);
+    wait_transfers(1000.0);
+    wait_ns(200.0);
+    status_read(status);
+    if (status[11:8] != 4'hF)
+      fail($sformatf("STATUS %h: no current copy after the core left reset", status));
+    for (int c = 0; c < 4; c++)
+      expect_atap(c, registers.taps[c], "after the first copy following rst_cfg_n");
   endtask
 
   // Rate settled, then the core leaves reset
@@ -1833,6 +1885,10 @@ module zurna_dbe_tb;
     wait_ns(20.0);
     $display("minimum-length resets alone done");
 
+    // ATAP cleared by rst_cfg_n, then the first copy
+    cfg_reset_core_held(5);
+    $display("rst_cfg_n with the core in reset: every ATAP word read 0, then the loaded taps");
+
     // All three together at their minimum lengths
     enter_blind();
     rst_core_n = 1'b0;
@@ -1955,6 +2011,9 @@ module zurna_dbe_tb;
       wait_ns(10.0);
     end
     $display("rst_tx_n swept over a clk_tx cycle");
+
+    cfg_reset_core_held(2);
+    $display("rst_cfg_n with the core in reset: every ATAP word read 0, then the loaded taps");
 
     status_read(status);
     if (status[1] || status[0])
