@@ -882,14 +882,28 @@ Run                                                              Covers
                                                                  that starts again
 +test=resets                                                     each reset alone in mid-traffic, an access in the first cycle
                                                                  after each reset ends, minimum-length resets alone and
-                                                                 together
+                                                                 together, and the ATAP reset check
 +test=reset_phases +verilator+rand+reset+2 +verilator+seed+7     minimum-length resets in every cycle of a transfer between
-                                                                 clocks, from a random start state
+                                                                 clocks, from a random start state, then the ATAP reset check
 +test=gating                                                     a channel gated off and on, core reset with a channel
-                                                                 disabled, decimation phase alignment and slip
+                                                                 disabled, decimation phase alignment and slip, and all four
+                                                                 channels disabled while adapting, whose ATAP copies must hold
+                                                                 still for 400 cycles and then return taps loaded while
+                                                                 disabled
 +test=tx_bus                                                     the transmit bus with random valid patterns, and rst_tx_n in
                                                                  mid-traffic
 ===============================================================  ==============================================================
+
+Every run reads all 48 ATAP words right after the power-up ``rst_cfg_n``,
+with the core still in reset, and requires 0. The ATAP reset check first
+loads nonzero taps and waits until ATAP returns them. It then holds the core
+in ``rst_core_n``, applies a minimum-length ``rst_cfg_n`` and requires every
+ATAP word to read 0 and STATUS[11:8] to be 0. New taps are programmed, and
+once the core leaves reset, STATUS must mark every copy current and ATAP must
+return the taps that the first configuration loaded. The core is held in
+reset because with the core running a copy that was in flight at the reset
+is taken in the first clk_cfg cycle after the release, before a second word
+can be read.
 
 The reference model in ``model/`` generates the vectors in ``tests/cases/``.
 ``vec_codes.hex`` holds one line per core cycle, ``{j[23:0], q[15:0]}`` with
@@ -947,8 +961,15 @@ Check                                            Covers
                                                  with delays at SS, TT and FF at 1 fs resolution: no pulse
                                                  under 470 ps and at most 0.5 ps of distortion at the mux
                                                  output. The delays are written with the arcs from the
-                                                 enable and test inputs of the branch gates cut, because
-                                                 no clock edge passes through those pins.
+                                                 enable and test inputs of the branch gates cut, because no
+                                                 clock edge passes through those pins. Then 56 rst_cfg_n
+                                                 pulses of 0.4 to 48 ns (section 8.3), each after 0 to 3
+                                                 handovers and followed 3 to 19 ns later by a
+                                                 minimum-length reset. The mux output goes unmeasured
+                                                 from each pulse to the end of that reset, after which
+                                                 en_a alone must be on and the handovers to rate B and
+                                                 back must complete. Both enables on together outside
+                                                 these pulses fails the run.
 Scan shift simulation                            shift through every chain
 Four-state reset simulation                      no control output unknown after reset
 Clock tree trial                                 the core and transmit budgets of section 13 at SS on the
