@@ -637,6 +637,8 @@ module zurna_dbe_tb;
           break;
         end
       end
+      if ($isunknown(cfg_rdata))
+        fail($sformatf("cfg_rdata %h unknown for address %02h", cfg_rdata, agent_address));
       agent_reply   = cfg_rdata;
       cfg_req       = 1'b0;
       cfg_we        = 1'b0;
