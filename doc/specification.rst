@@ -894,8 +894,9 @@ Run                                                              Covers
                                                                  mid-traffic
 ===============================================================  ==============================================================
 
-Every run reads all 48 ATAP words right after the power-up ``rst_cfg_n``,
-with the core still in reset, and requires 0. The ATAP reset check first
+A register read whose data holds an unknown bit fails the run. Every run
+reads all 48 ATAP words right after the power-up ``rst_cfg_n``, with the core
+still in reset, and requires 0. The ATAP reset check first
 loads nonzero taps and waits until ATAP returns them. It then holds the core
 in ``rst_core_n``, applies a minimum-length ``rst_cfg_n`` and requires every
 ATAP word to read 0 and STATUS[11:8] to be 0. New taps are programmed, and
