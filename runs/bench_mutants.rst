@@ -12,9 +12,13 @@ Surviving mutants and short rst_cfg_n pulses
 
 The testbench went through
 ``signoff run signoff/zurna_dbe.toml --only lock,design,bench,coverage,mutants``
-(``make function``) on the committed RTL at ``ERR_TAPS`` = 3, once before and
-once after the change to the gating run. Each run was held to three cores and
-took 5.0 and 3.5 minutes. The project's own switch, insertion, skew and
+(``make function``) on the committed RTL at ``ERR_TAPS`` = 3 three times:
+before and after the change to the gating run, and once more on the RTL with
+the ATAP ``copy_valid`` flag, after the ATAP reset checks of section 4 were
+added. Each run was held to three cores and took 5.0, 3.5 and 4.5 minutes.
+For section 4 the ten runs were also built in Verilator as sign-off builds
+them, once with the ``rtl/`` folder of the commit before the flag and once
+with the current one. The project's own switch, insertion, skew and
 floorplan checks then ran on the routed layout of the committed design (its
 final DEF and the flow's extraction), the six switch runs in two batches of
 three.
@@ -69,16 +73,65 @@ recent working taps, which is all that the specification and the interface
 document ask of an ATAP read, so no test derived from them can catch this
 mutant. It survives.
 
-A second scratch run read all 48 ATAP words right after the power-up
-``rst_cfg_n``, with ``rst_core_n`` still asserted so that no copy could
-arrive. From a start state of zeros every word read 0, and from a random
-start state (two seeds) every word read a nonzero value. The interface
-document says that ATAP reads 0 after ``rst_cfg_n`` until the first copy
-arrives, while the tap receiver keeps its last copy through ``rst_cfg_n`` and
-has no reset value. The committed testbench does not check this, and the RTL
-or the interface document must change before it can.
+The tap receiver now keeps a ``copy_valid`` flag (section 4). The mutant
+sets it at the same edge as the design, the first edge out of reset at which
+the request is seen, because the acknowledge is 0 after the reset in both,
+so the flag gives no new way to tell them apart. With the mutant in all four
+receivers and a monitor on the receivers' ports, which is not part of the
+repository, the ten runs were repeated with the new checks. Of 188 receiver
+releases from ``rst_cfg_n``, 124 came with a copy in flight, and no extra
+take ever loaded a copy that differed from the one held, because the core
+changes its copy only while its request is low. A reset of the register port
+while a copy is in flight therefore leaves the mutant unseen, and it still
+survives for the reason above.
 
-4 Short rst_cfg_n pulses
+4 ATAP after rst_cfg_n
+======================
+
+A scratch run had read all 48 ATAP words right after the power-up
+``rst_cfg_n``, with the core in reset, and found nonzero words from a random
+start state, where the interface document says that ATAP reads 0 until the
+first copy arrives. The RTL now keeps a ``copy_valid`` flag in each tap
+receiver, cleared by the register port's reset and set when a copy is taken,
+and ATAP reads 0 while it is clear.
+
+The testbench now checks this. Every run reads all 48 ATAP words right after
+the power-up ``rst_cfg_n`` and requires 0. The resets and reset_phases runs
+also load nonzero taps and wait until ATAP returns them, then assert
+``rst_core_n``, apply a 50 ns ``rst_cfg_n`` and read all 48 words again. They
+require every word and STATUS[11:8] to read 0, then program new taps, release
+the core and require STATUS[11:8] = 0xF and ATAP equal to the new taps. The
+core is held in reset because with the core running a copy that was in
+flight at the reset is taken at the receiver's first clk_cfg edge out of
+reset, as the monitor of section 3 showed.
+
+On the ``rtl/`` folder of the commit before the flag the resets and
+reset_phases runs fail, in that order below, each with all 48 words nonzero,
+and the other eight pass::
+
+    ERROR 8220.000 ns: channel 0: ATAP 0 reads 5 after rst_cfg_n with the core in reset, expected 0
+    BENCH FAIL: 48 errors
+    ERROR 12170.000 ns: channel 0: ATAP 0 reads 2 after rst_cfg_n with the core in reset, expected 0
+    BENCH FAIL: 48 errors
+
+On the current RTL all ten pass, and so do the resets, reset_phases and
+registers runs from the random start states of seeds 1 to 6, 8 and 9. The
+power-up read alone does not tell the two versions apart in sign-off's runs.
+In Verilator the receivers' copies started at 0 in reset_phases (seed 7) and
+in 15 of 16 random start states of the tx_bus run, and only seed 2 left
+nonzero words, in channel 2, before the flag.
+
+In four states the power-up read first passed on both versions, because the
+bench took ``cfg_rdata`` into a two-state reply and an unknown word became 0.
+The register agent now fails a read whose data holds an unknown bit. In the
+simulator, in four states, the ten runs then passed on the current RTL. On
+the RTL before the flag every run failed at the power-up read with 48
+unknown words, and the registers, resets and reset_phases runs failed again
+at later reads made before any copy::
+
+    ERROR 115.000 ns: cfg_rdata xxxxxxxx unknown for address 34
+
+5 Short rst_cfg_n pulses
 ========================
 
 The 20 rounds of the 200-switch netlist simulation apply 60 ``rst_cfg_n`` and
@@ -122,24 +175,32 @@ overlap came outside them, so the new recovery and overlap verdicts were not
 seen to fail. The overlap monitor itself is the one that counted the overlaps
 above.
 
-5 Results
+6 Results
 =========
 
-The sign-off figures before and after the change are listed below.
+The sign-off figures before and after the change to the gating run, and
+after the ATAP checks, are listed below.
 
-==========================  ===================================  ===================================
-Check                       Before                               After
-==========================  ===================================  ===================================
-bench                       PASS, 17 of 17                       PASS, 17 of 17
-Gating run, simulated       3 us                                 7 us
-Ten runs, wall time         2.5 s                                1.7 s
-coverage                    100% of 464 lines and 168 branches   100% of 464 lines and 168 branches
-mutants, all modules        29 of 30, survivor 23 (gate SE)      30 of 30
-mutants, control logic      19 of 20, survivor 101 (take)        19 of 20, survivor 101 (take)
-==========================  ===================================  ===================================
+===========================  ======================  ======================  ======================
+Check                        Before                  Gating run              ATAP checks
+===========================  ======================  ======================  ======================
+bench                        PASS, 17 of 17          PASS, 17 of 17          PASS, 17 of 17
+Gating run, simulated        3 us                    7 us                    7 us
+Resets run, simulated        \-                      10 us                   13 us
+Reset phases run, simulated  \-                      13 us                   16 us
+Ten runs, wall time          2.5 s                   1.7 s                   1.8 s
+coverage, lines              100% of 464             100% of 464             100% of 466
+coverage, branches           100% of 168             100% of 168             100% of 168
+mutants, all modules         29 of 30, survivor 23   30 of 30                30 of 30
+mutants, control logic       19 of 20, survivor 101  19 of 20, survivor 101  19 of 20, survivor 101
+===========================  ======================  ======================  ======================
 
 The figures stayed at ``bench_cycles_per_sample = 2`` and
-``bench_latency_cycles = 20``. Mutant 23 is now caught by ``test=gating``.
+``bench_latency_cycles = 20``. Mutant 23 (the gate's test enable) is now
+caught by ``test=gating``, and mutant 101 (the take condition) survives. The
+two added coverage lines are the flag's reset and set. The simulated times
+of the resets and reset_phases runs in the middle column come from the
+testbench of the gating change, rebuilt in Verilator on the current RTL.
 
 The project's own checks on the same layout gave the figures below.
 
@@ -157,12 +218,16 @@ The worst measured skew is on the clk_a tree in rate A. In scan shift the
 the die at 231.12 x 115.56 um, with margins of 2.16 um north and south and
 4.32 um east and west.
 
-6 Not run
+7 Not run
 =========
 
 Gate-level simulation of the synthesized and final netlists, the scan shift
 and four-state checks, and every layout check of sign-off were not run in
 this record. The simulator's own timing checks are report-only in the switch
 runs and were not examined. They counted 3,489 to 11,599 violations a run, on
-535 to 6,102 instances. The scratch testbench of section 3 is not part of the
-repository, so its trials cannot be repeated from it.
+535 to 6,102 instances. The scratch testbench of section 3 and the receiver
+monitor of sections 3 and 4 are not part of the repository, so their trials
+cannot be repeated from it. The sign-off run with the ATAP checks was not
+followed by a run of the project's own checks, which the change cannot
+affect, and the figures of section 6 for them are those of the earlier
+layout.
