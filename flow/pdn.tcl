@@ -18,7 +18,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ======================================================================
-# Core grid: M1/M2 rails, M5/M6 straps, M6 as the block's pins
+# Core grid: M1/M2 rails, M5/M6/M7 straps, M7 as the block's pins
 # ======================================================================
 
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
@@ -28,9 +28,12 @@ add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_sp
     -pitch $strap_m5_pitch -offset $strap_m5_offset
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing $strap_m6_spacing \
     -pitch $strap_m6_pitch -offset $strap_m6_offset
+add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -spacing $strap_m7_spacing \
+    -pitch $strap_m7_pitch -offset $strap_m7_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $via_m6_m7_cut_pitch
 
 # ======================================================================
 # Macro grid: M5 straps over each macro on its M4 supply pins

@@ -115,7 +115,18 @@ set strap_m6_offset          0.513
 set macro_strap_width        0.12
 set macro_strap_pitch        2.16
 set macro_strap_offset       0.54
-set supply_pin_layer         M6
+
+# The M7 pairs are the block's supply pins, four to a column on the M7 tracks (205 tracks
+# of 0.064 um). The offset puts the first pair over the middle of ch0's stack A, and the
+# pitch then puts a pair over every stack A and every stack B's RAM.
+set strap_m7_width           0.544
+set strap_m7_spacing         0.096
+set strap_m7_pitch           13.12
+set strap_m7_offset          10.352
+set supply_pin_layer         M7
+
+# The DRC deck wants 45 nm between V6 cuts, where the default via arrays leave 34 nm.
+set via_m6_m7_cut_pitch      0.078
 
 # ======================================================================
 # Scan
