@@ -44,10 +44,11 @@ if {$drc_count > 0 || $antenna_count > 0 || !$routed} {
 }
 
 # ======================================================================
-# Checkpoint, DEF and netlist
+# Checkpoint, DEF, abstract and netlist
 # ======================================================================
 
 save_stage 8_finish
+write_abstract_lef -bloat_occupied_layers $results_dir/8_finish.lef
 write_verilog -remove_cells $physical_cells $results_dir/8_finish.v
 
 # ======================================================================
