@@ -705,17 +705,78 @@ South   tx_out_data, tx_out_valid, clk_scan, test_mode, scan_en, scan_in, scan_o
 12.3 Power grid
 ---------------
 
-The grid has M1 and M2 rails, M5 and M6 straps, M5 straps over every macro on
-its M4 supply pins, and top straps above them as the block's supply pins. The
-block is flat, so the whole IR-drop limit of 3% per rail applies to its own
-grid, and it is judged at SS: 18.9 mV at 0.63 V.
+The grid has M1 and M2 rails along the rows, M5 and M6 straps over the core,
+M5 straps over every macro on its M4 supply pins, and M7 straps, which are the
+block's supply pins. Signals are routed on M1 to M7, so the chip's grid joins
+the block from M8 through V7 onto the M7 pins. The layers are given below.
+Offsets run from the core's lower left corner (4.32, 2.16) um to the centre of
+the first VSS strap, and the VDD strap of each pair follows after the gap.
+
+==============  ==========  ==========  =========  ==========  ==========  =============
+Straps          Direction   Width (um)  Gap (um)   Pitch (um)  Offset      Vias to
+==============  ==========  ==========  =========  ==========  ==========  =============
+M1, M2 rails    horizontal  0.018       \-         0.54        row edges   M2, M5
+M5              vertical    0.12        0.072      5.4         0.3         M2, M6
+M5 over macros  vertical    0.12        0.072      2.16        0.54        M4 pins, M6
+M6              horizontal  0.288       0.096      5.4         0.513       M5, M7
+M7, the pins    vertical    0.544       0.096      13.12       10.352      M6, chip's M8
+==============  ==========  ==========  =========  ==========  ==========  =============
+
+The macros set the M7 pitch. Every column is 52.38 um wide, and the two 64x64
+register files of its stack A draw about 13 mA each at SS. An M6 strap has
+1.3 ohm/um, so their current must find M7 within a few microns. Four pairs to
+a column give 13.095 um, which is 13.12 um on the M7 track grid (205 tracks of
+0.064 um), and the offset puts the first pair over the middle of ch0's stack
+A. Every stack A then has a pair over its middle and every stack B's RAM one
+over it, with a drift of 0.1 um a column. The width is the widest of the kit's
+M7 widths, because the pins also carry the current along their length to the
+chip's vias. A pair and its spacing to signals take 21 of the 205 tracks. The
+M6 to M7 vias are arrays of 4 x 7 cuts at a pitch of 0.078 um, which leaves
+46 nm between cuts against the 45 nm of the DRC deck.
+
+The pins are listed below, in die coordinates. Both nets of a pair lie on M7
+tracks.
+
+=====================  ==============================================
+Item                   Value
+=====================  ==============================================
+Layer                  M7, vertical, 0.544 um wide
+VSS pin centres        x = 14.672 + 13.12 k um, k = 0 to 16
+VDD pin centres        x = 15.312 + 13.12 k um, k = 0 to 16
+Extent in y            2.151 to 113.409 um, over the core's height
+Chip connection        every pin, by M8 straps of its own net at most
+                       10.8 um apart along it, with V7 onto the pin
+=====================  ==============================================
+
+The block is flat, so the whole IR-drop limit of 3% per rail applies to its own
+grid, and it is judged at SS: 18.9 mV at 0.63 V. Sign-off feeds each net over
+its M7 pins. The figures of the routed layout (sign-off run ``so_pdn``, run
+record "Supply pins on M7") are given below.
+
+======  =========  ========  ====================================  =============
+Rail    Drop (mV)  Drop (%)  Worst instance                        Place (um)
+======  =========  ========  ====================================  =============
+VDD     12.4       1.96      ``u_ch0.u_estimator.u_pline_ram``     (59.0, 78.72)
+VSS     13.1       2.08      ``u_ch0.u_estimator.u_pline_ram``     (59.0, 78.72)
+======  =========  ========  ====================================  =============
+
+On both rails the worst instance is ch0's product-line register file in
+stack B, whose middle lies 4.6 um east of the nearest pair.
+
+Fed over the whole length of its pins, the grid shows only its own drop. Fed
+at points 10.8 um apart on every pin instead, as the chip's M8 straps would
+feed it, sign-off reads 14.7 mV (2.33%) on VDD and 16.0 mV (2.54%) on VSS, at
+the same register file (run ``so_pdn_points``, with the 187 points of each net
+given as its power sources). The flow's IR trial reads 25.9 mV with the points
+21.6 um apart, over the limit, so the chip's straps of each net must cross
+every pin at least every 10.8 um.
 
 Sign-off adds the stated 2.5 mW per 64x64 and 1.0 mW per 256x64 to each
 macro's Liberty power. At 1.0625 GHz the Liberty power is about 5.7 mW per
 64x64 (two clock pins) and 2.9 mW per 256x64, so the macros draw about
 8.2 mW and 3.9 mW each and 114 mW in all, and the grid over them is sized for
 that. These power figures rest on the typical-only views and are estimates.
-The grid is checked for drop on the first floorplan.
+The flow's IR trial checks the grid on the first placement.
 
 13 Clock trees
 ==============
