@@ -23,11 +23,10 @@ R06  cts_trunk_row         3         clock trees     \-           \-        \-  
 R07  route_signoff_timing  3         routed GDS      +26.1        0         +8.4        0         0    231.12 x 115.56  hold margin 15 ps
 R08  signoff_first         3         whole sign-off  +26.1        0         +8.4        0         0    231.12 x 115.56  SIGNOFF PASS, own checks miss
 R09  clock_mux_duty        3         routed layout   +18.0        0         +12.1       0         0    231.12 x 115.56  clock mux loads (DR-01)
-R10  pdn_m7_pins           3         routed layout   \-           \-        \-          0         0    231.12 x 115.56  supply pins on M7, 13.12 um
+R10  pdn_m7_pins           3         routed layout   +20.0        0         +1.7        0         0    231.12 x 115.56  supply pins on M7, 13.12 um
 ===  ====================  ========  ==============  ===========  ========  ==========  ========  ===  ===============  =============================
 
 The synthesis WNS of R02 is the synthesis tool's own ideal-clock estimate.
 The hold figure of R05 is with ideal clocks before any tree. From R07 on the
 slacks are sign-off's, over every mode and corner, and the DRC count is the
-router's; R08's DRC deck found no marker either. R10 ran only the layout
-checks of sign-off, so no slack is given for it.
+router's; R08's DRC deck found no marker either.

@@ -159,15 +159,27 @@ new M6 to M7 arrays; that rule (a via as wide as its M7) is among those that
 sign-off leaves unjudged because stock blocks break it, as the existing
 arrays break V5.M6.AUX.2 (4,244 markers) and V4.M5.AUX.2 (6,698).
 
-The flow's own timing on the routed layout stayed positive (setup +12.76 ps
-in rate A at SS, against +11.54 ps before; hold +11.24 ps, against
-+11.98 ps).
+3.4 Timing
+----------
+
+The slack, clocks and electrical checks of sign-off also passed on this
+layout (``signoff run signoff/zurna_dbe.toml --only slack,clocks,electrical
+-D layout=build/layout_m7 --out build/so_pdn_timing``). Setup is +20.0 ps
+(+18.0 ps before) and hold +1.7 ps (+12.1 ps before)::
+
+    hold/scan_shift/SS 0.001713 ns (at least 0), scan_in[14] to u_regs.g_channel[0].u_sender.snapshot[8]$_DFFE_PP_/SI
+
+The same path had +23.4 ps before. After routing, the scan feed of the
+configuration tree now has eight delay buffers where it had seven, so
+clk_scan reaches the register 18.5 ps later, while the reference flop of the
+port budget moved only 4.1 ps. The flow's own reading of that path is
++11.24 ps (+26.73 ps before).
 
 4 Not run
 =========
 
-The timing groups of sign-off, the project's own insertion and skew checks
-and a whole sign-off were not run on this layout. The layout was built at 4
+The project's own insertion and skew checks, the equivalence checks and a
+whole sign-off were not run on this layout. The layout was built at 4
 threads; the committed flow runs at 8, and its placement must be checked
 again there. Sign-off's point-fed run used a copy of the configuration, and
 the committed configuration feeds the pins over their whole length.
