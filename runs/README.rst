@@ -25,6 +25,7 @@ R08  signoff_first         3         whole sign-off  +26.1        0         +8.4
 R09  clock_mux_duty        3         routed layout   +18.0        0         +12.1       0         0    231.12 x 115.56  clock mux loads (DR-01)
 R10  bench_mutants         3         RTL bench       \-           \-        \-          \-        \-   \-               mutant 23 caught, DR-18 clear
 R11  crossing_bounds       3         routed layout   \-           \-        \-          \-        \-   231.12 x 115.56  crossing bounds by register
+R12  pdn_m7_pins           3         routed layout   +20.0        0         +1.7        0         0    231.12 x 115.56  supply pins on M7, 13.12 um
 ===  ====================  ========  ==============  ===========  ========  ==========  ========  ===  ===============  =============================
 
 The synthesis WNS of R02 is the synthesis tool's own ideal-clock estimate.
