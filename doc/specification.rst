@@ -673,8 +673,11 @@ that the die, :math:`W_{core} + 4m` by :math:`H_{core} + 2m`, is 2:1 as well.
 
 The plan's first estimate and the size from the first synthesis at
 ``ERR_TAPS`` = 3 (run record "Placement with three taps per phase") are given
-below. The floorplan script computes the size from the netlist it reads, so
-the die follows the synthesized area at every run.
+below. The second column was frozen with the RTL: the core and die are fixed
+numbers in the floorplan settings from then on, so that no synthesis or scan
+change can move the outline that the neighbours place against. The
+floorplan check reports the utilization of each netlist against that fixed
+core and holds it to 52% within one point.
 
 ================================  ===============================  ==============================
 Quantity                          First estimate                   First synthesis, 3 taps

@@ -23,25 +23,8 @@ set block [ord::get_db_block]
 # Die and core
 # ======================================================================
 
-# synthesized area
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-
-# 2:1 core of whole row pairs at the target utilization
+# The core is frozen in the settings, so that the outline no longer follows the netlist.
 set row_height  0.27
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set row_pairs   [expr {round(sqrt($core_target / 2.0) / (2 * $row_height))}]
-set core_height [format %.3f [expr {$row_pairs * 2 * $row_height}]]
-set core_width  [format %.3f [expr {2 * $core_height}]]
 
 # east and west margins are twice the north and south ones, so the die is 2:1 too
 set core_x0     $margin_east_west
@@ -337,11 +320,18 @@ for {set channel 0} {$channel < 4} {incr channel} {
 # Reports and checkpoint
 # ======================================================================
 
-set tap_area 0.0
+set cell_area  0.0
+set macro_area 0.0
+set tap_area   0.0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-        set master [$inst getMaster]
-        set tap_area [expr {$tap_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+    set master [$inst getMaster]
+    set area [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+        set tap_area [expr {$tap_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
     }
 }
 set core_area [expr {$core_width * $core_height}]

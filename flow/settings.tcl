@@ -63,6 +63,9 @@ set max_clock_routing_layer  M7
 # Floorplan
 # ======================================================================
 
+# Core frozen at RTL freeze: 412 rows, sized once for 52% from the first synthesis at three taps
+set core_width               222.48
+set core_height              111.24
 set core_utilization         0.52
 set utilization_tolerance    0.01
 set margin_north_south       2.16
