@@ -52,7 +52,7 @@ CHECK_CELLS_SCAN   = $(CHECKS_DIR)/cells_scan/cells.f
 CHECK_TIMEOUT_STA  = 900
 CHECK_TIMEOUT_SIM  = 900
 
-.PHONY: checks insertion-stages check-insertion check-skew check-slvt check-scan check-xstate check-switch checks-bad
+.PHONY: checks insertion-stages mux-stages check-insertion check-skew check-slvt check-scan check-xstate check-switch checks-bad
 
 checks:
 	@failed=0; \
@@ -101,6 +101,25 @@ $(CHECK_STAGES)/%.txt: scripts/insertion_stages.tcl constraints/%.sdc $(CHECK_CO
 
 insertion-stages: $(CHECK_STAGES)/rate_a.txt $(CHECK_STAGES)/rate_b.txt
 	@cat $^
+
+# Rise and fall delays of the clock mux by stage, for the run records; a report, not a check.
+# CHECK_SWAPS, pairs of instance and cell, tries other cells on the same layout. The three
+# corners run side by side.
+CHECK_MUX_STAGES = $(CHECKS_DIR)/mux_stages/$(CHECK_TAG)
+
+mux-stages:
+	@mkdir -p $(CHECK_MUX_STAGES)
+	@rm -f $(CHECK_MUX_STAGES)/*.txt
+	@test -f "$(CHECK_DEF)" || { echo "mux stages: missing $(CHECK_DEF)"; exit 1; }
+	@for corner in $(CHECK_CORNERS); do \
+	    env $(CHECK_STA_ENV) CHECK_SDC=constraints/rate_a.sdc CHECK_CORNER=$$corner \
+	        CHECK_OUT=$(CHECK_MUX_STAGES)/$$corner.txt timeout $(CHECK_TIMEOUT_STA) $(CHECK_STA) \
+	        scripts/mux_stages.tcl > $(CHECK_MUX_STAGES)/$$corner.log 2>&1 \
+	        || echo "mux stages: $$corner did not finish, see $(CHECK_MUX_STAGES)/$$corner.log" & \
+	done; wait
+	@for corner in $(CHECK_CORNERS); do \
+	    test -f $(CHECK_MUX_STAGES)/$$corner.txt || { echo "mux stages: no report at $$corner"; exit 1; }; \
+	    cat $(CHECK_MUX_STAGES)/$$corner.txt; done
 
 check-skew: $(foreach mode,$(CHECK_MODES),$(CHECK_CLOCKS)/$(mode).txt)
 	@python3 scripts/check_skew.py $^
