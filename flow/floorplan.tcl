@@ -314,9 +314,9 @@ proc pin_y {port} {
 }
 
 # Each clock pin reaches its branch gate and, one row further out, the buffer of its branch's flops.
-# u_nand_out sits between the branch gates, and u_buf_out one row north of it and further east,
-# so that its wire from u_nand_out is about as long as the one from u_nand_a. The duty cycle of
-# rate A depends on u_nand_out and u_nand_a carrying the same load.
+# u_nand_out sits between the branch gates, and u_buf_out one row north of it and further east.
+# The duty cycle of rate A rests on the load of u_nand_out, its wire to u_buf_out included, so a
+# move of either cell must be checked with the switch run.
 set mux_x   [expr {$core_x0 + 1.0}]
 set mux_y   [expr {([pin_y clk_a] + [pin_y clk_b]) / 2.0}]
 set outward [expr {[pin_y clk_a] > [pin_y clk_b] ? $row_height : -$row_height}]

@@ -167,15 +167,18 @@ module dbe_clock_mux (
   // ----------------------------------------------------------------
   // Branch gates and output
   // ----------------------------------------------------------------
-  // u_nand_out drives u_buf_out alone and the tree root hangs on u_buf_out, so that u_nand_out
-  // carries about the load of u_nand_a and the rise and fall delays of the two stages cancel.
-  NAND3x1_ASAP7_75t_L u_nand_a (
+  // u_nand_a and u_nand_b are weak NAND3xp33 cells, which fall about 1.4 ps slower than they
+  // rise at SS. u_buf_out, an SLVT BUFx2, rises about 2 ps faster than it falls and gives that
+  // back, so that the rise and fall delays from the clk_a pin to the tree root agree within
+  // 0.5 ps at SS, TT and FF. The balance rests on the load of u_nand_out, so u_nand_out drives
+  // u_buf_out alone and the tree root hangs on u_buf_out.
+  NAND3xp33_ASAP7_75t_L u_nand_a (
     .A (clk_a),
     .B (enable_a),
     .C (test_mode_n),
     .Y (branch_a_n));
 
-  NAND3x1_ASAP7_75t_L u_nand_b (
+  NAND3xp33_ASAP7_75t_L u_nand_b (
     .A (clk_b),
     .B (enable_b),
     .C (test_mode_n),
@@ -187,13 +190,13 @@ module dbe_clock_mux (
     .C (test_mode),
     .Y (branch_scan_n));
 
-  NAND3x1_ASAP7_75t_L u_nand_out (
+  NAND3xp33_ASAP7_75t_SL u_nand_out (
     .A (branch_a_n),
     .B (branch_b_n),
     .C (branch_scan_n),
     .Y (mux_out));
 
-  BUFx4f_ASAP7_75t_SL u_buf_out (
+  BUFx2_ASAP7_75t_SL u_buf_out (
     .A (mux_out),
     .Y (clk_core));
 
