@@ -40,15 +40,19 @@ of the committed design.
        slower than it rises at SS, so the low phase shrinks to about 467.7 ps
        in every cycle, with or without a switch.
      - high
-     - The branches are combined NAND into NAND from four equal NAND3x1 cells
-       with fixed names, so every edge passes one rise and one fall. Each
-       clock pin drives only its branch gate and one buffer for its flops, and
-       ``u_nand_out`` drives only a small buffer beside it, whose input and
-       wire match those of a NAND3 input, ahead of the tree root. The
-       distortion budget is 0.5 ps at SS, TT and FF.
+     - The branches are combined NAND into NAND from four NAND3 cells with
+       fixed names, so every edge passes one rise and one fall. Each clock pin
+       drives only its branch gate and one buffer for its flops, and
+       ``u_nand_out`` drives only a small buffer beside it, ahead of the tree
+       root. The clock branch gates are weak LVT NAND3xp33 cells, and
+       ``u_nand_out`` and the buffer are SLVT, chosen so that the rise and fall
+       differences of the stages cancel from the clk_a pin to the buffer
+       output. The distortion budget is 0.5 ps at SS, TT and FF.
      - 200-switch netlist simulation, with delays at SS, TT and FF at 1 fs
-       resolution, measuring both phases at the mux output: passes, shortest
-       pulse 470.225 ps and clk_a distortion up to 0.363 ps at SS
+       resolution, measuring both phases at the buffer output: passes,
+       shortest pulse 470.209 ps and clk_a distortion up to 0.379 ps at TT;
+       rate A edges alone in the timer up to 0.187 ps (run record "Clock mux
+       duty cycle at the tree root")
    * - DR-02
      - The output RAM has no write mask, so a word is written only with its
        fourth sample, 6 cycles after the first, and read data return 2 cycles

@@ -350,36 +350,46 @@ given in the Zurna-DBE interface document, section 5.
 
 ``dbe_clock_mux`` has three branches: A (clk_a), B (clk_b) and S (clk_scan).
 Each branch is a NAND3 of its clock and two enables, and one NAND3 combines
-the three, so that every edge passes one rise and one fall. The mux output is
-the output of ``u_nand_out``. The cells below are instantiated with fixed
-names and placed by the floorplan beside the clk_a and clk_b pins.
+the three, so that every edge passes one rise and one fall. ``u_buf_out``
+follows the combining gate, and its output is the mux output, which drives the
+core tree root. The cells below are instantiated with fixed names and placed
+by the floorplan beside the clk_a and clk_b pins.
 
 ================  ==========================  =========================================
 Instance          Cell                        Inputs
 ================  ==========================  =========================================
-``u_nand_a``      NAND3x1_ASAP7_75t_L         clk_a, en_a, test_mode_n
-``u_nand_b``      NAND3x1_ASAP7_75t_L         clk_b, en_b, test_mode_n
+``u_nand_a``      NAND3xp33_ASAP7_75t_L       clk_a, en_a, test_mode_n
+``u_nand_b``      NAND3xp33_ASAP7_75t_L       clk_b, en_b, test_mode_n
 ``u_nand_s``      NAND3x1_ASAP7_75t_L         clk_scan, test_mode, test_mode
-``u_nand_out``    NAND3x1_ASAP7_75t_L         the three branch outputs
-``u_buf_out``     BUFx4f_ASAP7_75t_SL         mux output; drives the core tree root
+``u_nand_out``    NAND3xp33_ASAP7_75t_SL      the three branch outputs
+``u_buf_out``     BUFx2_ASAP7_75t_SL          mux output; drives the core tree root
 ``u_buf_flop_a``  BUFx12f_ASAP7_75t_L         clk_a; clocks the branch A flops
 ``u_buf_flop_b``  BUFx12f_ASAP7_75t_L         clk_b; clocks the branch B flops
 ================  ==========================  =========================================
 
 Half of clk_a's period is only 0.59 ps above the 470 ps minimum pulse at the
 mux output, so the duty-cycle distortion from the clk_a pin to the mux output
-must stay within 0.5 ps at SS, TT and FF. The two NAND stages of a branch
-cancel each other's rise and fall difference only when they see nearly the
-same load and input edge, which sets the rules below.
+must stay within 0.5 ps at SS, TT and FF. The stages cancel as a chain, not in
+pairs. At SS the weak branch gate falls about 1.4 ps slower than it rises, the
+pin driver and ``u_nand_out`` add about 0.8 ps in the same sense, and
+``u_buf_out`` rises about 2 ps faster than it falls. The sum stays within
+0.4 ps at every corner (run record "Clock mux duty cycle at the tree root").
+It rests on the loads and input edges of these cells, which sets the rules
+below.
 
 * Each clock pin drives its branch gate and its flop buffer, and no other
   cell. A heavier pin net slows the edge at the branch gate and gives the
   pin's driver unequal rise and fall delays.
-* ``u_nand_out`` drives ``u_buf_out`` alone, over a wire about as long as the
-  one from ``u_nand_a``, and the tree root follows ``u_buf_out``. The buffer's
-  input (0.75 to 1.00 fF) lies within the range of a NAND3 input (0.65 to
-  1.25 fF).
+* ``u_nand_out`` drives ``u_buf_out`` alone, and the tree root follows
+  ``u_buf_out``. The weak ``u_nand_out`` is sensitive to its load, so a
+  change of these cells, their places or the root cell is checked with the
+  switch run before it is taken.
 * No repair step may resize, move or buffer these cells or their nets.
+
+The switch run's delays hold one value per arc, so there ``u_buf_out`` is
+timed with the edges of all three branches merged at its input. The distortion
+is therefore also taken from the timer with the rate A edges alone, and both
+figures must stay within the budget.
 
 7.2 Handover
 ------------

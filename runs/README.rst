@@ -24,9 +24,11 @@ R07  route_signoff_timing  3         routed GDS      +26.1        0         +8.4
 R08  signoff_first         3         whole sign-off  +26.1        0         +8.4        0         0    231.12 x 115.56  SIGNOFF PASS, own checks miss
 R09  clock_mux_duty        3         routed layout   +18.0        0         +12.1       0         0    231.12 x 115.56  clock mux loads (DR-01)
 R10  bench_mutants         3         RTL bench       \-           \-        \-          \-        \-   \-               mutant 23 caught, DR-18 clear
+R11  clock_mux_duty_2      3         routed layout   +24.1        0         +9.4        \-        0    231.12 x 115.56  weak mux gates, BUFx2 (DR-01)
 ===  ====================  ========  ==============  ===========  ========  ==========  ========  ===  ===============  =============================
 
 The synthesis WNS of R02 is the synthesis tool's own ideal-clock estimate.
 The hold figure of R05 is with ideal clocks before any tree. From R07 on the
 slacks are sign-off's, over every mode and corner, and the DRC count is the
-router's; R08's DRC deck found no marker either.
+router's; R08's DRC deck found no marker either. R11 was placed with four
+threads, and of sign-off it ran the slack and electrical checks only.
