@@ -31,4 +31,5 @@ The synthesis WNS of R02 is the synthesis tool's own ideal-clock estimate.
 The hold figure of R05 is with ideal clocks before any tree. From R07 on the
 slacks are sign-off's, over every mode and corner, and the DRC count is the
 router's; R08's DRC deck found no marker either. R11 was placed with four
-threads, and of sign-off it ran the slack and electrical checks only.
+threads, and of sign-off it ran the design, bench, rtl, equiv, slack and
+electrical checks only.

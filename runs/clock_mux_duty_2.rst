@@ -303,12 +303,15 @@ more than the mux does.
 7 Other checks
 ==============
 
-The four-state reset simulation passed on the changed RTL. On the route of
-attempt 3 sign-off's slack and electrical checks passed, with setup
-+24.1 ps and hold +9.4 ps over every mode and corner, and the router left no
-violations. Sign-off as a whole, DRC, LVS, IR drop, the equivalence proofs,
-the scan, skew, SLVT and floorplan checks and the testbench were not run on
-the changed design. No layout of it was built with the flow's eight threads.
-The weak ``u_nand_out`` is sensitive to the wire it drives: the route of
-attempt 2 moved the error by up to 0.4 ps from the trial, so a new placement
-near the mux must be checked with the switch run.
+The four-state reset simulation and sign-off's design and bench checks passed
+on the changed RTL. A second build of the committed design gave the netlist
+and switch figures of attempt 3 again, and on it sign-off's rtl and equiv
+checks passed (with scan_en and test_mode at 0). On the route of attempt 3
+sign-off's slack and electrical checks passed, with setup +24.1 ps and hold
++9.4 ps over every mode and corner, and the router left no violations.
+Sign-off as a whole, DRC, LVS, IR drop, coverage, the mutants and the scan,
+skew, SLVT and floorplan checks were not run on the changed design, and no
+layout of it was built with the flow's eight threads. The weak
+``u_nand_out`` is sensitive to the wire it drives: the route of attempt 2
+moved the error by up to 0.4 ps from the trial, so a new placement near the
+mux must be checked with the switch run.
