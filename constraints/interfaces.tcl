@@ -58,8 +58,8 @@ set_output_delay {*}$outside -min $cfg_output_min $replies
 # ----------------------------------------------------------------
 if {$mode eq "scan_shift"} {
   set outside [at_mean_arrival clk_scan]
-  set_input_delay  {*}$outside -max $scan_input_max  [get_ports {scan_en scan_in[*]}]
-  set_input_delay  {*}$outside -min $scan_input_min  [get_ports {scan_en scan_in[*]}]
+  set_input_delay  {*}$outside -max $scan_input_max  [get_ports {scan_en test_mode scan_in[*]}]
+  set_input_delay  {*}$outside -min $scan_input_min  [get_ports {scan_en test_mode scan_in[*]}]
   set_output_delay {*}$outside -max $scan_output_max [get_ports {scan_out[*]}]
   set_output_delay {*}$outside -min $scan_output_min [get_ports {scan_out[*]}]
 } elseif {[llength [get_pins -quiet */SI]]} {

@@ -22,10 +22,12 @@ def main():
     # own flops sit on the clock pins ahead of the trees and form a domain of their own.
     domains = {}
     layouts = set()
+    pins = {}
     try:
         for path in args.tables:
             header, rows = read_table(path)
             layouts.add(f"{header['layout']}, {header['parasitics']}")
+            pins[header["mode"]] = {row["pin"] for row in rows}
             for row in rows:
                 domains.setdefault((header["mode"], row["clock"], row["group"]), []).append(row)
     except TableError as error:
@@ -35,6 +37,14 @@ def main():
     modes = {mode for mode, _, _ in domains}
     if modes != set(MODES) or len(args.tables) != len(MODES):
         print(f"skew FAIL: tables of {sorted(modes)}, the modes are {list(MODES)}")
+        return 1
+    # Every mode must list the same registers, so that none drops out of a mode unseen.
+    registers = set().union(*pins.values())
+    absent = {mode: registers - listed for mode, listed in pins.items() if registers - listed}
+    if absent:
+        mode, names = sorted(absent.items())[0]
+        print(f"skew FAIL: {sum(map(len, absent.values()))} registers absent from a mode's table, "
+              f"first: {mode} {sorted(names)[0]}")
         return 1
     if ("scan_shift", "clk_scan", "tree") not in domains:
         print("skew FAIL: clk_scan reaches no register in scan_shift")
@@ -60,7 +70,8 @@ def main():
 
     # verdict
     skew, (mode, clock, group) = worst
-    figure = f"worst {skew:.1f} ps ({mode} {clock} {group}), limit {SKEW_LIMIT_PS:.0f} ps, {len(domains)} domains"
+    figure = (f"worst {skew:.1f} ps ({mode} {clock} {group}), limit {SKEW_LIMIT_PS:.0f} ps, "
+              f"{len(domains)} domains, {len(registers)} registers in each mode")
     if missing:
         figure += f", {len(missing)} registers unmeasured"
     if skew > SKEW_LIMIT_PS or missing:
