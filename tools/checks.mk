@@ -192,6 +192,10 @@ checks-bad: $(CHECK_CELLS) $(CHECK_CELLS_SCAN)
 	    --rate-a tests/cases/arrivals_rate_a.txt --rate-b tests/cases/arrivals_rate_b.txt)
 	$(call check_must_fail,skew,python3 scripts/check_skew.py \
 	    tests/cases/arrivals_rate_a.txt tests/cases/arrivals_rate_b.txt tests/cases/arrivals_scan_shift.txt)
+	$(call check_must_fail,skew,python3 scripts/check_skew.py \
+	    tests/cases/arrivals_rate_a.txt tests/cases/arrivals_rate_b.txt tests/cases/arrivals_scan_shift_untimed.txt)
+	$(call check_must_fail,skew,python3 scripts/check_skew.py \
+	    tests/cases/arrivals_rate_a.txt tests/cases/arrivals_rate_b.txt tests/cases/arrivals_scan_shift_absent.txt)
 	$(call check_must_fail,slvt,python3 scripts/check_slvt.py tests/cases/slvt_heavy.v)
 	@awk 'NR > 1 && $$1 == 3 { $$3 = $$3 + 1 } { print }' $(CHECK_CHAINS) > $(CHECK_BAD)/scan_chains.rpt
 	$(call check_must_fail,scan,$(CHECK_SUBMAKE) check-scan \
