@@ -24,10 +24,6 @@ proc driver_of {net} {
     return ""
 }
 
-proc loads_of {net} {
-    return [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
-}
-
 proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -57,16 +53,6 @@ proc clock_buffer {cell name location args} {
     return [[ord::get_db_block] findInst [get_name $buffer]]
 }
 
-proc output_net {inst} {
-    return [[$inst findITerm Y] getNet]
-}
-
-# ======================================================================
-# Port buffers
-# ======================================================================
-
-buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
-repair_design_with_test_ports
 set hand_placed {}
 
 # ======================================================================
@@ -189,33 +175,9 @@ foreach inst [$block getInsts] {
 # clk_scan feeds from the south pin
 # ======================================================================
 
-# Placement repair, which timed rate A alone, buffered clk_scan as data. Those cells go first.
+# Placement left clk_scan on the three muxes alone.
 set scan_net [[$block findBTerm clk_scan] getNet]
-set scan_loads {}
-set scan_repeaters {}
-set nets [list $scan_net]
-while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [loads_of $net] {
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-            lappend scan_repeaters $inst
-            lappend nets [output_net $inst]
-        } else {
-            lappend scan_loads $iterm
-        }
-    }
-}
-foreach inst $scan_repeaters {
-    set out [output_net $inst]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out
-}
-foreach iterm $scan_loads {
-    $iterm connect $scan_net
-}
-set scan_pins [lmap iterm $scan_loads {pin_name $iterm}]
+set scan_pins [lmap iterm [loads_of $scan_net] {pin_name $iterm}]
 if {[llength $scan_pins] != 3} {
     error "cts: clk_scan reaches [llength $scan_pins] pins, not the three muxes"
 }

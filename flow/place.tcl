@@ -4,8 +4,8 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage 4_scan_stitch
-apply_timing_setup
+load_stage_scenes 4_scan_stitch
+read_mode_constraints
 apply_routing_layers
 
 set block [ord::get_db_block]
@@ -15,42 +15,71 @@ set block [ord::get_db_block]
 # ======================================================================
 
 global_placement -timing_driven -skip_initial_place -density $place_density
+estimate_parasitics -placement
+
+# ======================================================================
+# Port buffers and design repair
+# ======================================================================
+
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+set_max_fanout $max_fanout [current_design]
+repair_design_with_test_ports
+
+# clk_scan is no clock in the functional modes, so buffering and repair treat it as data there.
+# Its cells come out again, since the clock tree stage builds the clk_scan feeds itself.
+set scan_net [[$block findBTerm clk_scan] getNet]
+set scan_loads {}
+set scan_repeaters {}
+set nets [list $scan_net]
+while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            lappend scan_repeaters $inst
+            lappend nets [output_net $inst]
+        } else {
+            lappend scan_loads $iterm
+        }
+    }
+}
+foreach inst $scan_repeaters {
+    set out [output_net $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+}
+foreach iterm $scan_loads {
+    $iterm connect $scan_net
+}
+if {[llength $scan_loads] != 3} {
+    error "place: clk_scan reaches [llength $scan_loads] pins, not the three muxes"
+}
+puts "place: [llength $scan_repeaters] repeaters taken off clk_scan"
+
+# ======================================================================
+# Setup repair in every mode at SS and FF, ideal clocks
+# ======================================================================
 
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
-
-# scan_en and test_mode are held at 0 in the functional modes, so repair would leave their nets
-# without buffers. Their case analysis is lifted while repair builds the trees.
-set test_ports [get_ports [list $scan_enable_port $test_mode_port]]
-unset_case_analysis $test_ports
-set_max_fanout $max_fanout [current_design]
-repair_design
-set_case_analysis 0 $test_ports
 global_connect
 detailed_placement
 check_placement -verbose -report_file_name $reports_dir/place_legality.rpt
 
 # ======================================================================
-# Timing at SS, ideal clocks
+# Timing of every scene, ideal clocks
 # ======================================================================
 
+# Hold is reported here and repaired only once the trees stand.
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
-    -format full_clock_expanded > $reports_dir/place_setup.rpt
-report_checks -path_delay max -group_path_count 200 -sort_by_slack -format end > $reports_dir/place_setup_ends.rpt
-report_checks -path_delay min -group_path_count 20 -sort_by_slack > $reports_dir/place_hold.rpt
-
-set summary [open $reports_dir/place_summary.rpt w]
-foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set paths [find_timing_paths -path_group $name -group_path_count 1 -sort_by_slack]
-    if {[llength $paths] > 0} {
-        puts $summary [format "%-24s wns %10.2f ps" $name [get_property [lindex $paths 0] slack]]
-    }
+report_scene_slacks $reports_dir/place_slack.rpt
+foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    report_checks -path_delay max -scene $scene -group_path_count 5 -sort_by_slack -fields {slew cap fanout} \
+        -format full_clock_expanded > $reports_dir/place_setup_$scene.rpt
+    report_checks -path_delay min -scene $scene -group_path_count 5 -sort_by_slack > $reports_dir/place_hold_$scene.rpt
 }
-puts $summary [format "%-24s wns %10.2f ps" design [worst_slack -max]]
-puts $summary [format "%-24s tns %10.2f ps" design [total_negative_slack -max]]
-close $summary
+report_checks -path_delay max -group_path_count 200 -sort_by_slack -format end > $reports_dir/place_setup_ends.rpt
 report_design_area
 report_cell_usage -file $reports_dir/place_cells.json
 
@@ -93,18 +122,26 @@ foreach port [list $scan_enable_port $test_mode_port] {
 close $tree_file
 
 # unconstrained endpoints: those that check_setup lists and no path delay bound reaches either
-with_output_to_variable setup_text {
-    check_setup -verbose -unconstrained_endpoints
-}
 set unconstrained {}
-foreach line [split $setup_text "\n"] {
-    if {[regexp {^\s+(\S+)$} $line -> name] && [get_property [get_pins $name] slack_max] eq "INF"} {
-        lappend unconstrained $name
-    }
-}
 set setup_file [open $reports_dir/place_check_setup.rpt w]
-puts $setup_file $setup_text
-puts $setup_file "Endpoints with no bound at all: [llength $unconstrained]"
+foreach sdc $mode_sdc_files {
+    set mode [file rootname [file tail $sdc]]
+    set_mode $mode
+    with_output_to_variable setup_text {
+        check_setup -verbose -unconstrained_endpoints
+    }
+    set missing 0
+    foreach line [split $setup_text "\n"] {
+        if {[regexp {^\s+(\S+)$} $line -> name] && [get_property [get_pins $name] slack_max] eq "INF"} {
+            lappend unconstrained "$mode $name"
+            incr missing
+        }
+    }
+    puts $setup_file "Mode $mode"
+    puts $setup_file $setup_text
+    puts $setup_file "Endpoints with no bound at all: $missing"
+}
+set_mode [file rootname [file tail [lindex $mode_sdc_files 0]]]
 foreach name $unconstrained {
     puts $setup_file "  $name"
 }

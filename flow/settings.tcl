@@ -202,6 +202,14 @@ proc save_stage {stage} {
     write_def $::results_dir/$stage.def
 }
 
+proc loads_of {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+}
+
+proc output_net {inst} {
+    return [[$inst findITerm Y] getNet]
+}
+
 proc micron {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
@@ -253,12 +261,16 @@ proc read_mode_constraints {} {
     set_mode [file rootname [file tail [lindex $::mode_sdc_files 0]]]
 }
 
-# Every mode holds test_mode and scan_en by case analysis, so repair would leave their nets as
-# they are. The cases are lifted for the repair and the constraints read again after it.
+# Every mode holds test_mode and scan_en by case analysis, at their pins or at the loads of
+# test_mode, so repair would leave their nets as they are. The cases are lifted for the repair
+# and the constraints read again after it.
 proc repair_design_with_test_ports {} {
     foreach sdc $::mode_sdc_files {
         set_mode [file rootname [file tail $sdc]]
         unset_case_analysis [get_ports [list $::scan_enable_port $::test_mode_port]]
+        if {[info exists ::test_mode_loads] && [llength $::test_mode_loads] > 0} {
+            unset_case_analysis $::test_mode_loads
+        }
     }
     repair_design
     read_mode_constraints
