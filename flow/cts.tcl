@@ -284,11 +284,10 @@ read_mode_constraints
 estimate_parasitics -placement
 
 # ======================================================================
-# Setup and hold repair in every mode at SS and FF
+# Setup repair in every mode at SS and FF
 # ======================================================================
 
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
 check_placement -verbose -report_file_name $reports_dir/cts_legality.rpt

@@ -40,7 +40,7 @@ estimate_parasitics -global_routing
 repair_design_with_test_ports
 reroute_changes
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 reroute_changes
 
 # ======================================================================
@@ -112,6 +112,50 @@ foreach net $touched {
 }
 global_route -end_incremental -congestion_report_file $reports_dir/route_congestion.rpt
 if {[llength $touched] > 0} {
+    detailed_route {*}$route_args
+}
+
+# ======================================================================
+# Hold repair on extracted wires
+# ======================================================================
+
+# The cells in place are locked, so that only the new buffers move and every other net keeps its
+# wires. The nets on the new buffers' pins are routed again.
+read_extracted_parasitics $results_dir/7_route_hold.spef
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+    set existing([$inst getName]) 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+global_route -start_incremental
+repair_hold $hold_margin_final
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set rerouted {}
+foreach inst [$block getInsts] {
+    if {[info exists existing([$inst getName])]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && $net ni $rerouted} {
+            lappend rerouted $net
+        }
+    }
+}
+foreach net $rerouted {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $reports_dir/route_congestion.rpt
+if {[llength $rerouted] > 0} {
     detailed_route {*}$route_args
 }
 

@@ -226,8 +226,17 @@ set fast_libs                [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
 set mode_sdc_files           [expr {[info exists ::env(MODE_SDC_FILES)] ? $::env(MODE_SDC_FILES) : [list $sdc_file]}]
 set setup_margin             0.0
 
-# The flow's own extraction reads hold between trees about 8 ps better than sign-off's.
-set hold_margin              15.0
+# Hold is repaired on global routes and again on extracted wires, which read within a few ps of
+# sign-off's. Placement estimates put the core trunk about 40 ps late, so no hold is repaired then.
+set hold_margin              5.0
+set hold_margin_final        2.0
+
+# Clock nets are routed on M6 and M7 from the tree on.
+set clock_estimate_layer     M6
+
+# The kit's hold delay cells carry xp in their names, which the list above bars. Hold repair
+# alone may use them.
+set hold_cells               {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Scenes are defined before the constraints are read, so that each mode's port budgets find their
 # reference registers with its own clock arrivals.
@@ -243,6 +252,7 @@ proc load_stage_scenes {stage} {
     }
     read_db $::results_dir/$stage.odb
     source $::rc_script
+    set_wire_rc -clock -layer $::clock_estimate_layer
     set_dont_use $::dont_use_cells
     foreach mode $modes {
         set_mode $mode
@@ -274,6 +284,12 @@ proc repair_design_with_test_ports {} {
     }
     repair_design
     read_mode_constraints
+}
+
+proc repair_hold {margin} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $::hold_cells
 }
 
 # Worst and total negative slack of every scene, setup and hold, in a table
@@ -322,11 +338,15 @@ set antenna_diode_cell       ""
 set antenna_ratio_margin     10
 set rcx_rules                $platform_dir/rcx_patterns.rules
 
-# Extracts the routed wires and hands them to the timer through a SPEF file.
+# Extracts the routed wires and hands them to the timer through a SPEF file. The port budgets
+# are found again on the extracted wires, as sign-off finds them, and the file is read once more
+# because the constraints set the port loads anew.
 proc read_extracted_parasitics {spef_file} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::rcx_rules
     write_spef $spef_file
+    read_spef $spef_file
+    read_mode_constraints
     read_spef $spef_file
 }
 
