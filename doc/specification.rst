@@ -75,10 +75,19 @@ rate_a        test_mode = 0, scan_en = 0, enable input    clk_a (core), clk_tx,
               of ``u_nand_b`` = 0                         clk_cfg
 rate_b        test_mode = 0, scan_en = 0, enable input    clk_b (core), clk_tx,
               of ``u_nand_a`` = 0                         clk_cfg
-scan_shift    test_mode = 1, scan_en = 1                  clk_scan at every scan
-                                                          flop, clk_a and clk_b
+scan_shift    scan_en = 1, test_mode = 1 at every load    clk_scan at every scan
+              but the SE pins of the four channel gates   flop, clk_a and clk_b
                                                           at the mux flops
 ============  ==========================================  =====================
+
+In ``scan_shift`` test_mode is held at its loads rather than at its pin: the
+scan inputs of the test muxes and of ``u_nand_s``, the inverted select of
+every functional branch (held at 0) and the reset bypasses. The SE pins of
+the channel gates stay free, because the timer passes no rising edge through
+a clock gate whose SE pin is held at 1, and the gated flops would then go
+untimed. The loads are found by following test_mode's buffer tree, so the
+constraint holds on every netlist from synthesis on. test_mode takes the
+scan input budget in that mode.
 
 In ``scan_shift`` clk_a and clk_b are still created, because the clock mux's
 own flops (all non-scan) stay on them. Every reset synchronizer output is held
@@ -782,6 +791,53 @@ one skew group. The transmit and configuration trees are balanced to the
 core's insertion, with matched clk_scan feeds, so that the skew stays within
 80 ps. The registers on port paths must lie within sign-off's window around
 their clock's mean arrival (for ASAP7, 5% of the period or 30 ps).
+
+The macros are clocked early by plan. Each channel gate drives a macro branch
+of two buffers, beside the gate and beside each macro's clock pins, which
+reaches the macros ahead of the leaf tree under the same gate. Hold into a
+macro input is 50 ps, and the read data leaves the macro over 200 ps after the
+clock, so the paths out of the macros pay the skew. The macro clock pins count
+towards the 80 ps skew of their domain. On the routed layout of run R10 the
+macros arrive 255 to 272 ps and the core flops up to 322 ps after clk_a
+(SS, late derates), a domain skew of 66.9 ps, and 263 hold buffers serve the
+2,000 macro inputs.
+
+13.3 Hold margins
+-----------------
+
+Hold is checked at SS and FF in every mode with the 8 ps hold uncertainty of
+section 2.1. The layout flow repairs hold only on wires that read close to
+sign-off's: on global routes, once the clk_scan feeds are balanced, with a
+margin of 5 ps, and on extracted wires after detailed routing, with a margin
+of 2 ps. No hold is repaired on placement estimates, which put the core tree
+40 to 80 ps later than the routed wires. The flow's extraction uses the kit's
+RC rules, as sign-off does, and the port budgets are found again on the
+extracted wires. On run R10 the flow's final hold slack (8.0 ps at FF) was
+within 1.1 ps of sign-off's (6.95 ps). Hold repair may use the kit's hold
+delay cells (HB1xp67 to HB4xp67, LVT).
+
+The hold buffers of run R10 are counted below by the kind of endpoint that
+their chain ends on and by where the worst path through it starts.
+
+=================================  ===========  ===========  ==============
+Endpoint, start                    Chains       Buffers      Area (um2)
+=================================  ===========  ===========  ==============
+flop D, from a register            834          2,839        234.0
+flop D, from an input port         420          1,025        89.2
+macro input, from a register       261          263          15.4
+inner logic pin, from a register   223          335          24.6
+output port                        131          131          7.6
+scan input (SI)                    94           104          6.7
+inner logic pin, from a port       16           21           1.5
+all                                1,979        4,718        379.1
+=================================  ===========  ===========  ==============
+
+Of these, 3,548 serve paths that bind in scan shift at FF, most of them from
+the configuration tree into the ungated core flops (the tap and delay
+snapshots of each channel), since the configuration tree arrives about 46 ps
+ahead of the ungated core flops at FF. The input-port paths bind because a
+port budget counts from its reference register's early arrival without
+common-path credit, about 20 ps at FF.
 
 The mux, the gates and the trees use LVT or SLVT cells. SLVT is kept under 25%
 of the cells, with 15% as the working target, and LVT is the main flavour. A

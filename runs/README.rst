@@ -23,6 +23,7 @@ R06  cts_trunk_row         3         clock trees     \-           \-        \-  
 R07  route_signoff_timing  3         routed GDS      +26.1        0         +8.4        0         0    231.12 x 115.56  hold margin 15 ps
 R08  signoff_first         3         whole sign-off  +26.1        0         +8.4        0         0    231.12 x 115.56  SIGNOFF PASS, own checks miss
 R09  clock_mux_duty        3         routed layout   +18.0        0         +12.1       0         0    231.12 x 115.56  clock mux loads (DR-01)
+R10  hold_plan             3         routed layout   +22.3        0         +6.95       0         0    231.12 x 115.56  hold on routed wires, 4,718 buffers
 ===  ====================  ========  ==============  ===========  ========  ==========  ========  ===  ===============  =============================
 
 The synthesis WNS of R02 is the synthesis tool's own ideal-clock estimate.
