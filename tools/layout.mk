@@ -6,7 +6,7 @@
 # laypnr and leaves an ODB and a DEF in $(LAYOUT_DIR)/results. A stage
 # runs again only when the content of one of its inputs changes: its
 # .inputs file holds their sums and is rewritten only when they differ.
-# From the clock tree on, every stage times all three modes at SS and FF.
+# From placement on, every stage times all three modes at SS and FF.
 
 # ======================================================================
 # Settings
@@ -41,7 +41,7 @@ LAYOUT_ENV = DESIGN_NAME=$(LAYOUT_DESIGN) \
     REPORTS_DIR=$(abspath $(LAYOUT_REPORTS)) \
     PLATFORM_DIR=$(LAYOUT_PLATFORM)
 
-# The stages from the clock tree on read every mode's constraints.
+# The stages from placement on read every mode's constraints.
 LAYOUT_MODE_ENV = MODE_SDC_FILES="$(abspath $(LAYOUT_MODE_SDCS))"
 LAYOUT_LATE_INPUTS = $(LAYOUT_COMMON) flow/clock_trees.tcl $(LAYOUT_CONSTRAINTS) $(LAYOUT_SDC_B) $(LAYOUT_SDC_SCAN)
 
@@ -89,7 +89,8 @@ $(eval $(call LAYOUT_STAGE,3_pdn,flow/pdn.tcl,\
 $(eval $(call LAYOUT_STAGE,4_scan_stitch,flow/scan_stitch.tcl,\
     flow/scan_stitch.tcl $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS),$(LAYOUT_RESULTS)/3_pdn.odb))
 $(eval $(call LAYOUT_STAGE,5_place,flow/place.tcl,\
-    flow/place.tcl $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS),$(LAYOUT_RESULTS)/4_scan_stitch.odb))
+    flow/place.tcl $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT_SDC_B) $(LAYOUT_SDC_SCAN),\
+    $(LAYOUT_RESULTS)/4_scan_stitch.odb,,$(LAYOUT_MODE_ENV)))
 $(eval $(call LAYOUT_STAGE,6_cts_trial,flow/cts_trial.tcl,\
     flow/cts_trial.tcl $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT_SDC_B),$(LAYOUT_RESULTS)/5_place.odb))
 $(eval $(call LAYOUT_STAGE,7_ir_trial,flow/ir_trial.tcl,\
