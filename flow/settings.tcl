@@ -216,6 +216,14 @@ proc save_stage {stage} {
     write_def $::results_dir/$stage.def
 }
 
+proc loads_of {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+}
+
+proc output_net {inst} {
+    return [[$inst findITerm Y] getNet]
+}
+
 proc micron {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
@@ -232,8 +240,17 @@ set fast_libs                [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
 set mode_sdc_files           [expr {[info exists ::env(MODE_SDC_FILES)] ? $::env(MODE_SDC_FILES) : [list $sdc_file]}]
 set setup_margin             0.0
 
-# The flow's own extraction reads hold between trees about 8 ps better than sign-off's.
-set hold_margin              15.0
+# Hold is repaired on global routes and again on extracted wires, which read within a few ps of
+# sign-off's. Placement estimates put the core trunk about 40 ps late, so no hold is repaired then.
+set hold_margin              5.0
+set hold_margin_final        2.0
+
+# Clock nets are routed on M6 and M7 from the tree on.
+set clock_estimate_layer     M6
+
+# The kit's hold delay cells carry xp in their names, which the list above bars. Hold repair
+# alone may use them.
+set hold_cells               {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Scenes are defined before the constraints are read, so that each mode's port budgets find their
 # reference registers with its own clock arrivals.
@@ -249,6 +266,7 @@ proc load_stage_scenes {stage} {
     }
     read_db $::results_dir/$stage.odb
     source $::rc_script
+    set_wire_rc -clock -layer $::clock_estimate_layer
     set_dont_use $::dont_use_cells
     foreach mode $modes {
         set_mode $mode
@@ -267,15 +285,25 @@ proc read_mode_constraints {} {
     set_mode [file rootname [file tail [lindex $::mode_sdc_files 0]]]
 }
 
-# Every mode holds test_mode and scan_en by case analysis, so repair would leave their nets as
-# they are. The cases are lifted for the repair and the constraints read again after it.
+# Every mode holds test_mode and scan_en by case analysis, at their pins or at the loads of
+# test_mode, so repair would leave their nets as they are. The cases are lifted for the repair
+# and the constraints read again after it.
 proc repair_design_with_test_ports {} {
     foreach sdc $::mode_sdc_files {
         set_mode [file rootname [file tail $sdc]]
         unset_case_analysis [get_ports [list $::scan_enable_port $::test_mode_port]]
+        if {[info exists ::test_mode_loads] && [llength $::test_mode_loads] > 0} {
+            unset_case_analysis $::test_mode_loads
+        }
     }
     repair_design
     read_mode_constraints
+}
+
+proc repair_hold {margin} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $::hold_cells
 }
 
 # Worst and total negative slack of every scene, setup and hold, in a table
@@ -324,11 +352,15 @@ set antenna_diode_cell       ""
 set antenna_ratio_margin     10
 set rcx_rules                $platform_dir/rcx_patterns.rules
 
-# Extracts the routed wires and hands them to the timer through a SPEF file.
+# Extracts the routed wires and hands them to the timer through a SPEF file. The port budgets
+# are found again on the extracted wires, as sign-off finds them, and the file is read once more
+# because the constraints set the port loads anew.
 proc read_extracted_parasitics {spef_file} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::rcx_rules
     write_spef $spef_file
+    read_spef $spef_file
+    read_mode_constraints
     read_spef $spef_file
 }
 

@@ -27,6 +27,7 @@ R10  bench_mutants         3         RTL bench       \-           \-        \-  
 R11  crossing_bounds       3         routed layout   \-           \-        \-          \-        \-   231.12 x 115.56  crossing bounds by register
 R12  pdn_m7_pins           3         routed layout   +20.0        0         +1.7        0         0    231.12 x 115.56  supply pins on M7, 13.12 um
 R13  clock_mux_duty_2      3         routed layout   +24.1        0         +9.4        \-        0    231.12 x 115.56  weak mux gates, BUFx2 (DR-01)
+R14  hold_plan             3         routed layout   +22.3        0         +6.95       0         0    231.12 x 115.56  hold on routed wires, 4,718 buffers
 ===  ====================  ========  ==============  ===========  ========  ==========  ========  ===  ===============  =============================
 
 The synthesis WNS of R02 is the synthesis tool's own ideal-clock estimate.
