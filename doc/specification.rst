@@ -907,7 +907,7 @@ of two buffers, beside the gate and beside each macro's clock pins, which
 reaches the macros ahead of the leaf tree under the same gate. Hold into a
 macro input is 50 ps, and the read data leaves the macro over 200 ps after the
 clock, so the paths out of the macros pay the skew. The macro clock pins count
-towards the 80 ps skew of their domain. On the routed layout of run R10 the
+towards the 80 ps skew of their domain. On the routed layout of run R14 the
 macros arrive 255 to 272 ps and the core flops up to 322 ps after clk_a
 (SS, late derates), a domain skew of 66.9 ps, and 263 hold buffers serve the
 2,000 macro inputs.
@@ -922,11 +922,11 @@ margin of 5 ps, and on extracted wires after detailed routing, with a margin
 of 2 ps. No hold is repaired on placement estimates, which put the core tree
 40 to 80 ps later than the routed wires. The flow's extraction uses the kit's
 RC rules, as sign-off does, and the port budgets are found again on the
-extracted wires. On run R10 the flow's final hold slack (8.0 ps at FF) was
+extracted wires. On run R14 the flow's final hold slack (8.0 ps at FF) was
 within 1.1 ps of sign-off's (6.95 ps). Hold repair may use the kit's hold
 delay cells (HB1xp67 to HB4xp67, LVT).
 
-The hold buffers of run R10 are counted below by the kind of endpoint that
+The hold buffers of run R14 are counted below by the kind of endpoint that
 their chain ends on and by where the worst path through it starts.
 
 =================================  ===========  ===========  ==============

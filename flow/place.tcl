@@ -21,9 +21,8 @@ estimate_parasitics -placement
 # Port buffers and design repair
 # ======================================================================
 
-buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 set_max_fanout $max_fanout [current_design]
-repair_design_with_test_ports
+repair_design_with_test_ports $port_buffer_cell
 
 # clk_scan is no clock in the functional modes, so buffering and repair treat it as data there.
 # Its cells come out again, since the clock tree stage builds the clk_scan feeds itself.

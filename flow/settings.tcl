@@ -286,15 +286,18 @@ proc read_mode_constraints {} {
 }
 
 # Every mode holds test_mode and scan_en by case analysis, at their pins or at the loads of
-# test_mode, so repair would leave their nets as they are. The cases are lifted for the repair
-# and the constraints read again after it.
-proc repair_design_with_test_ports {} {
+# test_mode, so port buffering and repair would leave their nets as they are. The cases are
+# lifted for the repair and the constraints read again after it.
+proc repair_design_with_test_ports {{buffer_cell ""}} {
     foreach sdc $::mode_sdc_files {
         set_mode [file rootname [file tail $sdc]]
         unset_case_analysis [get_ports [list $::scan_enable_port $::test_mode_port]]
         if {[info exists ::test_mode_loads] && [llength $::test_mode_loads] > 0} {
             unset_case_analysis $::test_mode_loads
         }
+    }
+    if {$buffer_cell ne ""} {
+        buffer_ports -inputs -outputs -buffer_cell $buffer_cell
     }
     repair_design
     read_mode_constraints

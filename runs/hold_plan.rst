@@ -12,8 +12,8 @@ Hold plan and gated flops in scan shift
 
 The layout of the current netlist (50,516 cells from synthesis) was built
 with ``make layout`` from the floorplan to the GDS, once with the flow as it
-stood (before) and once with the changes below (run R10). Both were timed by
-``signoff run signoff/zurna_dbe.toml --only slack,clocks,electrical``, and R10
+stood (before) and once with the changes below (run R14). Both were timed by
+``signoff run signoff/zurna_dbe.toml --only slack,clocks,electrical``, and R14
 by ``make checks`` on its final DEF, SPEF and netlist. The hold buffers of
 both layouts were counted by ``scripts/hold_buffers.tcl`` (the worst path
 through each buffer chain, every mode at SS and FF, on the flow's SPEF) and
@@ -73,7 +73,7 @@ The slacks below are sign-off's. The counts, area and utilization are the
 flow's, and the clock figures the project checks' (before: the flow's report).
 
 ==========================================  ============  ============
-Figure                                      Before        R10
+Figure                                      Before        R14
 ==========================================  ============  ============
 Hold buffers                                10,804        4,718
 Hold buffer area (um2)                      862.4         379.1
@@ -96,7 +96,7 @@ Skew, worst domain (skew check)             fails         66.9 ps
 Router violations                           0             0
 ==========================================  ============  ============
 
-The skew check gave on R10 (SS, late derates, the flow's SPEF)::
+The skew check gave on R14 (SS, late derates, the flow's SPEF)::
 
     rate_a      clk_a     tree      7391    255.5    322.4     66.9
     rate_a      clk_cfg   tree      2078    171.9    177.5      5.6
@@ -109,7 +109,7 @@ On global routes 1,379 endpoints missed hold and took 4,413 buffers. On the
 extracted wires no endpoint missed, but the repair padded 288 that met with
 little slack (249 buffers), which a margin just under 0 would leave out. The
 flow's final hold (8.0 ps at FF) was within 1.1 ps of sign-off's. All six
-project checks passed on R10.
+project checks passed on R14.
 
 Of the buffers left, 3,548 serve paths that bind in scan shift at FF. The
 configuration tree arrives about 46 ps ahead of the ungated core flops at FF
@@ -122,12 +122,12 @@ there, so many of those chains kept 50 ps or more after routing. The input
 ports (1,025 buffers) pay the lack of common-path credit between a port's
 reference register and its capturing flop.
 
-A whole ``signoff run signoff/zurna_dbe.toml --out build/so_final`` on R10
+A whole ``signoff run signoff/zurna_dbe.toml --out build/so_final`` on R14
 passed 27 checks and failed ``record`` alone, on the cell area (8,784 against
 9,160 um2), the wire length (386,453 against 399,731 um) and the exception
 count (31 against 30, since test_mode's loads are held by two case analyses).
 ``runs/signoff.csv`` now holds this run's figures. ``make checks`` passed all
-six checks on R10 and ``make checks-bad`` saw every check fail on its bad
+six checks on R14 and ``make checks-bad`` saw every check fail on its bad
 input.
 
 5 Not run
