@@ -19,6 +19,9 @@ include tools/synth.mk
 
 SIGNOFF_CONFIG ?= signoff/zurna_dbe.toml
 
+# --record renews runs/signoff.csv from the whole run
+SIGNOFF_FLAGS  ?=
+
 .PHONY: early-synth
 
 early-synth: $(SYNTH_NETLIST)
@@ -88,7 +91,7 @@ doc-picture: layout-picture
 # checks; each runs even when an earlier one fails.
 signoff: layout views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
 	$(MAKE) --no-print-directory equivalence-routed || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(LAYOUT_DIR)/final.def \
 	    CHECK_SPEF=$(LAYOUT_RESULTS)/8_finish.spef CHECK_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
