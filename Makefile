@@ -75,9 +75,10 @@ ci: tool-check
 
 .PHONY: doc-picture
 
-# doc/layout_placed.png is generated: the placed layout, scaled to 800 pixels
-doc-picture: layout-picture
-	convert $(LAYOUT_DIR)/zurna_dbe_layout.png -resize 800x -colors 64 doc/layout_placed.png
+# doc/layout_routed.png is generated: the routed layout's picture from the GDS merge, scaled to
+# 800 pixels
+doc-picture: $(LAYOUT_DIR)/final.gds
+	convert $(LAYOUT_DIR)/zurna_dbe_routed.png -resize 800x -colors 64 doc/layout_routed.png
 
 # ======================================================================
 # Whole sign-off

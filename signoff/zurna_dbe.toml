@@ -264,3 +264,17 @@ sources.VDD = [
     ["M7", 225.232, 46.980], ["M7", 225.232, 57.780], ["M7", 225.232, 68.580], ["M7", 225.232, 79.380],
     ["M7", 225.232, 90.180], ["M7", 225.232, 100.980], ["M7", 225.232, 111.780],
 ]
+
+# ----------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------
+# make views writes them from the routed layout; sign-off compares
+# the committed copies with the ones just built.
+
+[[rebuilt]]
+committed = "views/zurna_dbe.lef"
+built     = "build/views/zurna_dbe.lef"
+
+[[rebuilt]]
+committed = "views/zurna_dbe_*.lib"
+built     = "build/views/zurna_dbe_*.lib"

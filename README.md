@@ -11,7 +11,7 @@ block is flat, about 50,000 cells and 16 SRAM macros, with full scan and a
 glitch-free clock mux; it is signed off in three modes (`rate_a`, `rate_b`,
 `scan_shift`).
 
-![Placed layout](doc/layout_placed.png)
+![Routed layout](doc/layout_routed.png)
 
 The placed layout above (231 x 116 um; the routed one is in `runs/route_layout.png`) shows the four channel columns, ch0
 westmost, each between its two macro stacks, and the M5 straps over every
