@@ -57,10 +57,12 @@ branch gate and one buffer, so its load is small and fixed.
 
 Half of clk_a's period is only 0.59 ps above the shortest pulse that the
 block's registers accept at the mux output (470 ps). The block's own
-duty-cycle distortion from the clk_a pin to the mux output was 0.363 ps at
-most on the routed layout of run record "Clock mux duty cycle (DR-01)", so
-clk_a must reach the pin with each phase at least 470.363 ps long, within
-0.225 ps of half its period.
+duty-cycle distortion from the clk_a pin to the mux output is 0.227 ps at
+most on the final layout, at TT with maximum delays (run record "Switch test
+on the final layout"). clk_a must therefore reach the pin with each phase at
+least 470.227 ps long, within 0.361 ps of half its period. clk_b has far
+more room, and its phases at the mux output lie within 1.18 ps of its half
+period of 666.7 ps in the same run.
 
 2.2 Insertion delay
 -------------------
@@ -69,30 +71,35 @@ The port budgets of section 4 count from the mean arrival of each clock at
 the block's port registers. The chip balances its trees by treating each
 clock pin as a sink with that mean as its insertion delay, so that the
 neighbours' registers on the same clock are balanced to the block's port
-registers. The arrivals are listed below, from sign-off's clock check on the
-routed layout of run record "First whole sign-off of the routed GDS". The
-latest register comes from the project's own insertion and skew checks on
-the same layout.
+registers. The arrivals on the final layout are listed below. The means and
+spreads at the port registers come from sign-off's clock check, and the
+latest register and the skew over every register from the project's
+insertion and skew checks, all in run record "Release sign-off". The
+latest core registers are also given in run record "Insertion and rate
+match on the final layout".
 
-=========  ==========  ======================  ======================  ============  ========
-Clock      Mode        Mean at port registers  Spread of the port      Latest        Limit
-                       SS / TT / FF (ps)       registers, SS (ps)      register, SS  (ps)
-=========  ==========  ======================  ======================  ============  ========
-clk_a      rate_a      272.5 / 212.4 / 180.5   12.9 (at most 47.1)     308.8         350
-clk_b      rate_b      275.6 / 214.9 / 182.6   12.9 (at most 66.7)     311.3         350
-clk_tx     both rates  195.1 / 150.4 / 126.7   3.6 (at most 50.0)      215.6         350
-clk_cfg    both rates  167.8 / 127.3 / 105.7   2.9 (at most 250)       190.5
-clk_scan   scan_shift  332.8 / 259.2 / 219.7   13.2 (at most 500)      368.5
-=========  ==========  ======================  ======================  ============  ========
+=========  ==========  ======================  ======================  ============  ===========  ========
+Clock      Mode        Mean at port registers  Spread of the port      Latest        Skew, every  Limit
+                       SS / TT / FF (ps)       registers, SS (ps)      register, SS  register,    (ps)
+                                                                       (ps)          SS (ps)
+=========  ==========  ======================  ======================  ============  ===========  ========
+clk_a      rate_a      274.9 / 214.3 / 182.3   18.1 (at most 47.1)     317.7         64.9         350
+clk_b      rate_b      275.4 / 215.0 / 183.1   18.1 (at most 66.7)     317.9         64.9         350
+clk_tx     both rates  202.6 / 156.3 / 131.3   3.2 (at most 50.0)      222.7         5.5          350
+clk_cfg    both rates  143.6 / 108.6 / 90.3    2.4 (at most 250)       \-            5.1
+clk_scan   scan_shift  324.1 / 252.9 / 214.3   21.7 (at most 500)      368.1         64.9
+=========  ==========  ======================  ======================  ============  ===========  ========
+
+The skew limit is 80 ps in every domain. The skew check reports clk_cfg by
+its spread alone, over its 2,082 registers. The clk_scan figures cover all
+three trees that clk_scan feeds in scan shift (9,989 registers, 303.2 to
+368.1 ps), the registers behind the channel gates included.
 
 The two rates share every stage after the mux, and their mean arrivals at
-the core registers differ by 2.5 ps against a limit of 25 ps. In the other
-rate each of clk_a and clk_b clocks only the 13 flops of its mux branch, at
-about 36 ps at SS. The layout of run record "Clock mux duty cycle (DR-01)",
-which carries the clock mux fix, puts the latest core register at 322.3 ps
-in rate A and 325.7 ps in rate B, with the rates 3.4 ps apart. Every figure
-in this section will be taken again from the closing layout. The clk_scan
-figures leave out the 5,540 registers behind the channel gates (section 9).
+the core registers differ by 0.3 ps against a limit of 25 ps (299.9 ps in
+rate A, 300.1 ps in rate B). In the other rate each of clk_a and clk_b
+clocks only the 13 flops of its mux branch, at 30 to 31 ps at SS, which lie
+within 0.7 ps of each other.
 
 2.3 Stopped clocks
 ------------------
@@ -233,35 +240,49 @@ mux, and clk_tx at the middle of the north edge, above the transmit spine.
 The block has one supply, VDD with its ground VSS, and is signed off at SS
 with 0.63 V. Its grid has M1 and M2 rails along the rows, M5 and M6 straps
 over the core, M5 straps over every macro on the macro's M4 supply pins, and
-M7 straps on top. The M7 straps are the block's supply pins, VDD and VSS, at
-the pitch that the Zurna-DBE specification gives in section 12.3. The chip's
-grid must connect to every M7 strap of both nets, over the whole block,
-through its own straps above M7. The block's drop is judged with ideal
-supplies on all of those straps, so a strap left unconnected shifts its
-current onto its neighbours and voids that figure.
+M7 straps on top. The M7 straps are the block's supply pins, listed below in
+die coordinates.
+
+================  ==============================================
+Item              Value
+================  ==============================================
+Layer             M7, vertical
+Pins              17 pairs, VSS to the west of VDD in each pair
+Width             0.544 um
+Gap in a pair     0.096 um
+Pitch             13.12 um
+VSS pin centres   x = 14.672 + 13.12 k um, k = 0 to 16
+VDD pin centres   x = 15.312 + 13.12 k um, k = 0 to 16
+Extent in y       2.151 to 113.409 um
+================  ==============================================
+
+The chip's grid must cross every pin of both nets with M8 straps of the
+pin's own net, at most 10.8 um apart along the pin, each with V7 onto the
+pin. A pin left without a strap, or with its straps further apart, shifts
+its current onto its neighbours and voids the drop of section 6.2.
 
 6.2 IR drop
 -----------
 
 The block's own share of the drop is 3% of the supply per rail, 18.9 mV at
 0.63 V, at its supply pins. In a hierarchy the drops of the levels add, so
-the drop of the chip's grid from its bumps to the block's M7 straps comes on
+the drop of the chip's grid from its bumps to the block's M7 pins comes on
 top of the block's share, and the two together must fit the chip's limit.
-The static drop, with the power of the ``workload_a`` run of the testbench
-at SS, is listed below from sign-off's IR check on the routed layout of run
-record "First whole sign-off of the routed GDS", whose supply pins were
-still on M6.
+The static drop at SS, with the power of the ``workload_a`` run of the
+testbench, is listed below from sign-off's IR check in run record "Release
+sign-off". Each net is fed at the 187 points where M8 straps 10.8 um apart
+would land on its pins.
 
-======  ==============  ===========  ====================
-Rail    Drop            Limit        Power of the block
-======  ==============  ===========  ====================
-VDD     6.85 mV, 1.09%  18.9 mV, 3%  141.4 mW, of which
-VSS     6.38 mV, 1.01%  18.9 mV, 3%  114.4 mW in macros
-======  ==============  ===========  ====================
+======  ===============  ===========  ====================================  =============
+Rail    Drop             Limit        Worst instance                        Place (um)
+======  ===============  ===========  ====================================  =============
+VDD     14.7 mV, 2.33%   18.9 mV, 3%  ``u_ch0.u_estimator.u_pline_ram``     (59.0, 78.72)
+VSS     16.0 mV, 2.54%   18.9 mV, 3%  ``u_ch0.u_estimator.u_pline_ram``     (59.0, 78.72)
+======  ===============  ===========  ====================================  =============
 
 The macros' power is the kit's typical-only view plus the specification's
-allowance (section 12.3), so the power and the drop are estimates. Both will
-be taken again on the closing layout with the M7 supply pins.
+allowance (Zurna-DBE specification, section 12.3), about 114 mW of the
+block's total, so the power and the drop are estimates.
 
 7 Scan
 ======
@@ -269,10 +290,9 @@ be taken again on the closing layout with the M7 supply pins.
 Every flop is a mux-D scan flop, except the clock mux's flops and the reset
 synchronizers, and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``.
 Each chain stays within one clock domain and one channel gate. The chains
-are listed below with their lengths as stitched on the placed layout of run
-record "Placement with three taps per phase", which the scan check found
-unchanged on the routed layout of run record "First whole sign-off of the
-routed GDS".
+of the final layout are listed below with their lengths, which the scan
+check of run record "Release sign-off" confirmed with a shift through every
+chain.
 
 ==============  ===============================  ==============
 Chains          Flops                            Length (flops)
@@ -297,60 +317,69 @@ is signed off.
 8 Views
 =======
 
-The views below are built by ``make views`` into ``build/views/`` from the
-routed layout.
+The views below are written by ``make views`` into ``build/views/`` from the
+final layout. The LEF and the four Liberty files are also committed in
+``views/``, and sign-off rebuilds them and compares them with the committed
+copies.
 
-=========  ============================  ======================================================
-View       Modes and corners             Contents and use
-=========  ============================  ======================================================
-GDS        \-                            the merged layout, with the SRAM macros as empty cells,
-                                         since the kit has no layout of them
-LEF        \-                            outline, pins and M7 supply straps, obstructions on M1
-                                         to M7
-Liberty    rate_a and rate_b, SS and FF  the block as one cell in that mode, with the checks at
-                                         its inputs and the delays to its outputs against their
-                                         clock pins
-Netlist    \-                            flat Verilog of the routed layout, scan chains included
-SPEF       SS and FF                     parasitics of the routed layout, for flat timing with
-                                         the netlist
-SDC        rate_a, rate_b, scan_shift    one standalone file per mode: clocks, case analysis,
-                                         port budgets and the crossings' bounds
-=========  ============================  ======================================================
+=====================================  ============================  ======================================================
+File                                   Modes and corners             Contents and use
+=====================================  ============================  ======================================================
+``zurna_dbe.gds``                      \-                            the merged layout, with the SRAM macros as empty cells,
+                                                                     since the kit has no layout of them
+``zurna_dbe.lef``                      \-                            outline, pins and M7 supply pins, obstructions on M1
+                                                                     to M7
+``zurna_dbe_rate_{a,b}_{ss,ff}.lib``   rate_a and rate_b, SS and FF  the block as one cell in that mode, with the checks at
+                                                                     its inputs and the delays to its outputs against their
+                                                                     clock pins
+``zurna_dbe.v``                        \-                            flat Verilog of the final layout, scan chains included
+``zurna_dbe_{ss,ff}.spef``             SS and FF                     parasitics of the final layout, for flat timing with
+                                                                     the netlist
+``zurna_dbe_{mode}_{ss,ff}.sdc``       rate_a, rate_b, scan_shift,   one standalone file per mode and corner: clocks, case
+                                       SS and FF                     analysis, port budgets and the crossings' bounds
+=====================================  ============================  ======================================================
 
 For timing at the chip's level, the Liberty of the mode is read, SS for
 setup and FF for hold. The mode sets which clock runs the core, so rate A
 and rate B are separate views, and scan shift has none. Scan shift, and any
 check that must see inside the block, is timed flat with the netlist, the
-SPEF of the corner and the SDC of the mode. The timing views are written
-without the port drivers of section 4.2, which the chip's own cells replace.
-Every exception in the SDC is listed with its reason in the Zurna-DBE
-specification, section 16. Paths into and out of the SRAM macros rest on the
-kit's typical-only views, derated by 10%, and are estimates.
+SPEF of the corner and the SDC of that mode and corner. The SDCs are
+written per corner because the port budgets count from the mean arrival at
+the port registers (section 2.2), which differs by corner. The timing views
+are written without the port drivers of section 4.2, which the chip's own
+cells replace, and without derates, so the chip must apply its own 5% on
+the block as on its other cells. Every exception in the SDC is listed with
+its reason in the Zurna-DBE specification, section 16. The power in the
+Liberty files is an estimate.
 
 9 Open items
 ============
 
-The items below are still open, and every figure in them will change with
-the closing layout.
+Skew in scan shift, the supply pins on M7 and the clk_a duty cycle are
+closed on the final layout (sections 2 and 6). The items below stay open.
 
-============================  ===============================================  ==================================
-Item                          State                                            Figure and run
-============================  ===============================================  ==================================
-Supply pins on M7             The grid's top straps move from M6 to M7. The    drop 1.09% (VDD), 1.01% (VSS) on
-                              pitch is not fixed yet.                          M6, "First whole sign-off of the
-                                                                               routed GDS"
-Clock trees and hold repair   Being rebuilt, so every insertion and arrival    latest core register 322.3 ps (A),
-                              of section 2.2 will change.                      325.7 ps (B), "Clock mux duty
-                                                                               cycle (DR-01)"
-Skew in scan shift            The 5,540 registers behind the channel gates     worst measured skew 59.3 ps of
-                              have no clk_scan arrival, because the case       80 ps, "First whole sign-off of
-                              analysis holds every gate's test enable at 1.    the routed GDS"
-                              The case analysis moves to the test muxes, the
-                              clock mux and the reset bypasses.
-clk_a duty cycle              Sets the chip's allowance of section 2.1.        0.363 ps of the block's 0.5 ps,
-                                                                               "Clock mux duty cycle (DR-01)"
-Whole sign-off of the mux     Not yet recorded for the design with the clock   setup +18.0 ps, hold +12.1 ps,
-fix                           mux fix.                                         "Clock mux duty cycle (DR-01)"
-Views                         Not yet built from the closing layout.           \-
-Scan capture                  Not a signed-off mode.                           \-
-============================  ===============================================  ==================================
+=================================  ====================================================
+Item                               State
+=================================  ====================================================
+Reset and scan ports in the        The reset pins and the scan ports are bounded inside
+Liberty views                      the block only by maximum delays, which the model
+                                   writer drops, so the Liberty views leave them
+                                   unconstrained. The chip must time them flat (section
+                                   8) or bound them itself.
+SRAM views                         Paths into and out of the SRAM macros, the power and
+                                   the drop rest on the kit's typical-only views,
+                                   derated by 10%, so every figure of the views that
+                                   touches a macro is an estimate.
+Scan capture                       Not a signed-off mode. Only scan shift is timed.
+Via rule V6.M7.AUX.2               Sign-off's DRC deck reports 4,123 markers on the cuts
+                                   of the M6 to M7 via arrays (run record "Supply pins
+                                   on M7"). The rule belongs to a class that sign-off
+                                   does not judge, because stock blocks break it, and
+                                   it is not fixed.
+Mutant 101                         The read-back take condition of the tap receiver
+                                   survives. The copy that it takes differs from the
+                                   design's only after a rare reset sequence, and both
+                                   are valid ATAP results, so no test at the ports can
+                                   tell them apart (run record "Surviving mutants and
+                                   short rst_cfg_n pulses").
+=================================  ====================================================
