@@ -381,8 +381,9 @@ mux output, so the duty-cycle distortion from the clk_a pin to the mux output
 must stay within 0.5 ps at SS, TT and FF. The stages cancel as a chain, not in
 pairs. At SS the weak branch gate falls about 1.4 ps slower than it rises, the
 pin driver and ``u_nand_out`` add about 0.8 ps in the same sense, and
-``u_buf_out`` rises about 2 ps faster than it falls. The sum stays within
-0.4 ps at every corner (run record "Clock mux duty cycle at the tree root").
+``u_buf_out`` rises about 2 ps faster than it falls. On the final layout the
+sum is at most 0.227 ps, at TT with maximum delays, and the shortest pulse at
+the mux output is 470.361 ps (run record "Switch test on the final layout").
 It rests on the loads and input edges of these cells, which sets the rules
 below.
 
@@ -807,27 +808,22 @@ Chip connection        every pin, by M8 straps of its own net at most
 =====================  ==============================================
 
 The block is flat, so the whole IR-drop limit of 3% per rail applies to its own
-grid, and it is judged at SS: 18.9 mV at 0.63 V. Sign-off feeds each net over
-its M7 pins. The figures of the routed layout (sign-off run ``so_pdn``, run
-record "Supply pins on M7") are given below.
+grid, and it is judged at SS: 18.9 mV at 0.63 V. Sign-off feeds each net at
+the 187 points where the chip's M8 straps, 10.8 um apart, land on its M7
+pins. The figures of the final layout (run record "Release sign-off") are
+given below.
 
 ======  =========  ========  ====================================  =============
 Rail    Drop (mV)  Drop (%)  Worst instance                        Place (um)
 ======  =========  ========  ====================================  =============
-VDD     12.4       1.96      ``u_ch0.u_estimator.u_pline_ram``     (59.0, 78.72)
-VSS     13.1       2.08      ``u_ch0.u_estimator.u_pline_ram``     (59.0, 78.72)
+VDD     14.7       2.33      ``u_ch0.u_estimator.u_pline_ram``     (59.0, 78.72)
+VSS     16.0       2.54      ``u_ch0.u_estimator.u_pline_ram``     (59.0, 78.72)
 ======  =========  ========  ====================================  =============
 
 On both rails the worst instance is ch0's product-line register file in
-stack B, whose middle lies 4.6 um east of the nearest pair.
-
-Fed over the whole length of its pins, the grid shows only its own drop. Fed
-at points 10.8 um apart on every pin instead, as the chip's M8 straps would
-feed it, sign-off reads 14.7 mV (2.33%) on VDD and 16.0 mV (2.54%) on VSS, at
-the same register file (run ``so_pdn_points``, with the 187 points of each net
-given as its power sources). The flow's IR trial reads 25.9 mV with the points
-21.6 um apart, over the limit, so the chip's straps of each net must cross
-every pin at least every 10.8 um.
+stack B, whose middle lies 4.6 um east of the nearest pair. The flow's IR
+trial reads 25.9 mV with the points 21.6 um apart, over the limit, so the
+chip's straps of each net must cross every pin at least every 10.8 um.
 
 Sign-off adds the stated 2.5 mW per 64x64 and 1.0 mW per 256x64 to each
 macro's Liberty power. At 1.0625 GHz the Liberty power is about 5.7 mW per
@@ -863,43 +859,56 @@ Scan           clk_scan pin                 through ``u_nand_s``, ``u_tx_test_mu
 
 Insertion delay from clk_a or clk_b to the core flops is at most 350 ps, as in
 the modulator slices, and the two rates must agree within 25 ps. The core
-budget at SS is split by stage below.
+budget at SS is split by stage below, beside the rate A figures of the final
+layout (SS, extracted wires, late derates, run record "Insertion and rate
+match on the final layout"). The gate and leaf rows give the range over the
+four channels.
 
-=====================================================  ===========
-Core stage                                             Budget (ps)
-=====================================================  ===========
-clk_a or clk_b pin to the mux input                    15
-mux, NAND into NAND                                    35
-root buffer and trunk on M6 and M7 to the die centre   80
-trunk branch to the column centre                      35
-channel clock gate                                     50
-leaf tree under the gate                               110
-total, against 350                                     325
-=====================================================  ===========
+=====================================================  ===========  =============
+Core stage                                             Budget (ps)  Final (ps)
+=====================================================  ===========  =============
+clk_a or clk_b pin to the mux input                    10           6.0
+mux, NAND into NAND, and ``u_buf_out``                 70           64.1
+root buffer and trunk on M6 and M7 to the die centre   80           73.3
+trunk branch to the channel gate                       35           29.1 to 31.4
+channel clock gate                                     35           23.8 to 27.8
+leaf tree under the gate                               110          95.2 to 104.8
+total, against 350                                     340          305.6
+=====================================================  ===========  =============
+
+The mux stage holds ``u_buf_out`` and the weak branch gates that balance the
+clk_a duty cycle (section 7.1), and the pin and gate stages give it the time.
+The latest core register is an ungated flop at 317.7 ps in rate A and
+317.9 ps in rate B, with mean arrivals of 299.9 ps and 300.1 ps.
 
 Rates A and B share every stage after the mux, so they differ only by the
 route from their pin to the mux and by their branch NAND. That difference is
-budgeted at 10 ps. The ungated core flops (west and east bands, transport
-registers, channel control) have no gate in their path and are balanced to the
-gated leaves.
+budgeted at 10 ps, and is 0.3 ps at the mean on the final layout. The
+ungated core flops (west and east bands, transport registers, channel
+control) have no gate in their path and are balanced to the gated leaves.
 
 The transmit tree has at most 350 ps of insertion delay and is budgeted as
 below.
 
-=====================================================  ===========
-Transmit stage                                         Budget (ps)
-=====================================================  ===========
-clk_tx pin to the spine                                20
-test mux                                               35
-spine                                                  120
-leaves                                                 110
-total, against 350                                     285
-=====================================================  ===========
+=====================================================  ===========  ==========
+Transmit stage                                         Budget (ps)  Final (ps)
+=====================================================  ===========  ==========
+clk_tx pin through the test mux                        65           63.6
+spine                                                  120          \-
+leaves                                                 110          \-
+total, against 350                                     295          222.7
+=====================================================  ===========  ==========
+
+The final figures come from the same run record, which gives the transmit
+tree at its test mux output and at its latest register only.
 
 In scan shift, clk_scan reaches the core, transmit and configuration trees as
 one skew group. The transmit and configuration trees are balanced to the
 core's insertion, with matched clk_scan feeds, so that the skew stays within
-80 ps. The registers on port paths must lie within sign-off's window around
+80 ps. On the final layout the skew check measured every register in every
+mode, and the worst skew is 64.9 ps, on the clk_a tree in rate A, the clk_b
+tree in rate B and the 9,989 clk_scan registers of all three trees in scan
+shift (run record "Release sign-off"). The registers on port paths must lie within sign-off's window around
 their clock's mean arrival (for ASAP7, 5% of the period or 30 ps).
 
 The macros are clocked early by plan. Each channel gate drives a macro branch
@@ -907,10 +916,10 @@ of two buffers, beside the gate and beside each macro's clock pins, which
 reaches the macros ahead of the leaf tree under the same gate. Hold into a
 macro input is 50 ps, and the read data leaves the macro over 200 ps after the
 clock, so the paths out of the macros pay the skew. The macro clock pins count
-towards the 80 ps skew of their domain. On the routed layout of run R14 the
-macros arrive 255 to 272 ps and the core flops up to 322 ps after clk_a
-(SS, late derates), a domain skew of 66.9 ps, and 263 hold buffers serve the
-2,000 macro inputs.
+towards the 80 ps skew of their domain. On the final layout the 7,391 clock
+pins of the clk_a tree, macros included, arrive 252.8 to 317.7 ps after
+clk_a (SS, late derates), a domain skew of 64.9 ps (run record "Release
+sign-off").
 
 13.3 Hold margins
 -----------------
@@ -922,35 +931,34 @@ margin of 5 ps, and on extracted wires after detailed routing, with a margin
 of 2 ps. No hold is repaired on placement estimates, which put the core tree
 40 to 80 ps later than the routed wires. The flow's extraction uses the kit's
 RC rules, as sign-off does, and the port budgets are found again on the
-extracted wires. On run R14 the flow's final hold slack (8.0 ps at FF) was
-within 1.1 ps of sign-off's (6.95 ps). Hold repair may use the kit's hold
-delay cells (HB1xp67 to HB4xp67, LVT).
+extracted wires. Hold repair may use the kit's hold delay cells (HB1xp67 to
+HB4xp67, LVT). On the final layout sign-off's worst hold slack is +8.7 ps, at
+FF (run record "Release sign-off"), and the repair left the delay cells
+below.
 
-The hold buffers of run R14 are counted below by the kind of endpoint that
-their chain ends on and by where the worst path through it starts.
+==========  ===========
+Cell        Count
+==========  ===========
+HB1xp67     1,492
+HB2xp67     1,013
+HB3xp67     1,202
+HB4xp67     915
+all         4,622
+==========  ===========
 
-=================================  ===========  ===========  ==============
-Endpoint, start                    Chains       Buffers      Area (um2)
-=================================  ===========  ===========  ==============
-flop D, from a register            834          2,839        234.0
-flop D, from an input port         420          1,025        89.2
-macro input, from a register       261          263          15.4
-inner logic pin, from a register   223          335          24.6
-output port                        131          131          7.6
-scan input (SI)                    94           104          6.7
-inner logic pin, from a port       16           21           1.5
-all                                1,979        4,718        379.1
-=================================  ===========  ===========  ==============
-
-Of these, 3,548 serve paths that bind in scan shift at FF, most of them from
-the configuration tree into the ungated core flops (the tap and delay
-snapshots of each channel), since the configuration tree arrives about 46 ps
-ahead of the ungated core flops at FF. The input-port paths bind because a
-port budget counts from its reference register's early arrival without
-common-path credit, about 20 ps at FF.
+On the layout of run record "Hold plan and gated flops in scan shift" most
+hold buffers served paths that bind in scan shift at FF, from the
+configuration tree into the ungated core flops (the tap and delay snapshots
+of each channel), since the configuration tree arrived about 46 ps ahead of
+the ungated core flops at FF. The input-port paths bind because a port
+budget counts from its reference register's early arrival without
+common-path credit, about 20 ps at FF. The final layout's buffers were not
+sorted by endpoint again.
 
 The mux, the gates and the trees use LVT or SLVT cells. SLVT is kept under 25%
-of the cells, with 15% as the working target, and LVT is the main flavour. A
+of the cells, with 15% as the working target, and LVT is the main flavour. The
+final layout has 3,583 SLVT cells of 58,716 (6.1%, run record "Release
+sign-off"). A
 clock tree trial at SS on the first floorplan confirms these budgets before
 the RTL is frozen.
 
@@ -1220,8 +1228,11 @@ Case analysis on test_mode holds the test enables of the four channel gates
 synchronizer), and case analysis on scan_en holds the scan enables of the
 9,951 scan flops. Case analysis on a mux branch enable holds no endpoint,
 because it stops a clock at the mux rather than a data pin. Over the three
-modes sign-off counts 52 exceptions, and 5,604 excepted endpoints of 63,754
-timed endpoints.
+modes sign-off counts 53 exceptions on the final layout, and 5,604 excepted
+endpoints of 63,782 timed endpoints (run record "Release sign-off"). The
+count is one above the rows of the table, because in scan shift test_mode's
+loads are held by two case analyses, one at 1 and one at 0 behind its
+inverters.
 
 No exception is a multicycle path or a false path inside one clock, so none
 needs a proof of its own. Every false path is for hold alone, on a crossing
