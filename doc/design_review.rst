@@ -48,11 +48,13 @@ of the committed design.
        ``u_nand_out`` and the buffer are SLVT, chosen so that the rise and fall
        differences of the stages cancel from the clk_a pin to the buffer
        output. The distortion budget is 0.5 ps at SS, TT and FF.
-     - 200-switch netlist simulation, with delays at SS, TT and FF at 1 fs
-       resolution, measuring both phases at the buffer output: passes,
-       shortest pulse 470.209 ps and clk_a distortion up to 0.379 ps at TT;
-       rate A edges alone in the timer up to 0.187 ps (run record "Clock mux
-       duty cycle at the tree root")
+     - 200-switch netlist simulation of the final layout, with delays at SS,
+       TT and FF, minimum and maximum, at 1 fs resolution, measuring both
+       phases at the buffer output: passes in all six runs, shortest pulse
+       470.361 ps and clk_a distortion up to 0.227 ps at TT (run record
+       "Switch test on the final layout"). Rate A edges alone in the timer
+       up to 0.187 ps on an earlier layout (run record "Clock mux duty cycle
+       at the tree root")
    * - DR-02
      - The output RAM has no write mask, so a word is written only with its
        fourth sample, 6 cycles after the first, and read data return 2 cycles
@@ -82,8 +84,10 @@ of the committed design.
        through D at its own falling edge, the clock returns by a normal
        handover to rate A, and rst_core_n leaves the mux alone.
      - bench runs test=resets and test=reset_phases: pass. 200-switch netlist
-       simulation, with 60 rst_cfg_n and 40 rst_core_n pulses stepped through
-       the phases of a switch: passes at SS, TT and FF
+       simulation of the final layout, with rst_cfg_n and rst_core_n
+       asserted during 80 switches at delays stepped through the handover:
+       passes at SS, TT and FF (run record "Switch test on the final
+       layout")
    * - DR-05
      - In scan shift a core reset synchronizer left on clk_a drives every core
        flop, now on clk_scan, with 117.6 ps between the nearest edges, and
@@ -94,10 +98,11 @@ of the committed design.
      - test_mode holds every reset synchronizer output inactive, every clock
        mux flop is non-scan, and the crossings of scan shift are listed with
        their bounds.
-     - sign-off timing and crossing checks, scan_shift included: pass, slack
-       75 of 75 and crossings 17 of 17 (run record "First whole sign-off of the
-       routed GDS"). Scan shift simulation through every chain: passes, every
-       bit of the 16 chains back after exactly the chain length (same record)
+     - sign-off timing and crossing checks on the final layout, scan_shift
+       included: pass, worst setup +32.7 ps and hold +8.7 ps over every mode
+       and corner (run record "Release sign-off"). Scan shift simulation
+       through every chain: passes on the same layout, every bit of the 16
+       chains back after exactly the chain length (same record)
    * - DR-06
      - The mux (42 ps), a separate test mux (54 ps) and a channel gate (52 ps)
        cost about 148 ps at SS, and the far east flops lie about 274 um from a
@@ -111,8 +116,10 @@ of the committed design.
      - clock tree trial: 363.0 ps (rate A) and 365.7 ps (rate B), over the
        limit (run record "Placement with three taps per phase"), which moved
        the trunk to the gate row (run record "Core clock trunk on the gate
-       row"). Insertion script on the routed layout: passes, 322.3 ps and
-       325.7 ps at the latest flop, rate match 3.4 ps
+       row"). Insertion check on the final layout: passes, 317.7 ps (rate
+       A) and 317.9 ps (rate B) at the latest register, rate match 0.3 ps,
+       clk_tx 222.7 ps (run record "Insertion and rate match on the final
+       layout")
    * - DR-07
      - The products reach the residual 10 pipeline cycles after the weighting
        stage plus the decimators' group delay, about 16 cycles, where the plan
@@ -133,8 +140,10 @@ of the committed design.
      - Closed token handover: only the branch that holds the token can set its
        enable, and a reversed request passes the token back.
      - bench run test=rate_switch: passes. 200-switch netlist simulation, with
-       60 reversals and 40 stops and restarts of the target clock: passes at
-       SS, TT and FF, and both enables were never on together
+       40 reversals and 40 stops and restarts of the target clock: passes at
+       SS, TT and FF on the final layout, and both enables were never on
+       together outside the short rst_cfg_n pulses of DR-18 (run record
+       "Switch test on the final layout")
    * - DR-09
      - Sign-off adds the stated macro power to the Liberty power, giving 8.2 mW
        per 64x64 and 3.9 mW per 256x64, 114 mW in all where the plan counted 34
@@ -144,8 +153,9 @@ of the committed design.
        corner is SS.
      - IR-drop trial on the first floorplan: 13.0 mV (2.07%) on VDD and
        13.2 mV (2.09%) on VSS against 3% (run record "Placement with three
-       taps per phase"). Sign-off IR check: passes, 2 of 2 (run record "First
-       whole sign-off of the routed GDS")
+       taps per phase"). Sign-off IR check on the final layout, fed where
+       the chip's M8 straps land on the M7 pins: passes, 14.7 mV (2.33%) on
+       VDD and 16.0 mV (2.54%) on VSS (run record "Release sign-off")
    * - DR-10
      - clk_scan reaches three trees through three test muxes, about 190 ps to
        the configuration flops and at least 320 ps to the core. The spread of
@@ -153,12 +163,10 @@ of the committed design.
      - medium
      - The transmit and configuration trees are balanced to the core's
        insertion, with matched clk_scan feeds.
-     - skew script in scan_shift: fails. The 4,445 measured clk_scan sinks
-       are within 35.2 ps against 80 ps, but 5,540 flops behind the channel
-       gates are unmeasured, because the timer passes no clock edge through
-       an ICG whose test enable is held at 1. The miss is listed among the
-       open items. The flow's own clk_scan skew is 21.6 ps (run record "Core
-       clock trunk on the gate row")
+     - skew check on the final layout, every register measured in every
+       mode: passes, 64.9 ps against 80 ps in every mode. In scan shift the
+       9,989 clk_scan registers of all three trees, the gated flops
+       included, lie within 64.9 ps (run record "Release sign-off")
    * - DR-11
      - (7,000 + 5,618) / 0.52 gives 24,265 um2, a core of 220.3 by 110.2 um,
        while the planned 224 by 112 um is at 50.3%. Equal core margins around a
@@ -166,9 +174,10 @@ of the committed design.
      - medium
      - The die is 2:1, sized from the synthesized area at 52%, with east and
        west margins twice the north and south ones.
-     - floorplan check, also run in CI: passes, 52.66% utilization at the
-       floorplan, die 231.12 x 115.56 um, east and west margins 4.32 um
-       against 2.16 um north and south
+     - floorplan check, also run in CI: passes on the final layout, 52.44%
+       utilization at the floorplan of the frozen core of 222.48 x 111.24 um,
+       die 231.12 x 115.56 um, east and west margins 4.32 um against 2.16 um
+       north and south (run record "Release sign-off")
    * - DR-12
      - After power-up, or after a reset of only the core or only the register
        side, the core's configuration copy no longer matches the registers, and
@@ -237,6 +246,8 @@ of the committed design.
        length clears it (Zurna-DBE specification, section 8.3). Holding
        branch A's token reset for about 16 of its edges would cover shorter
        pulses if a system needs them.
-     - 200-switch netlist simulation, with 56 rst_cfg_n pulses of 0.4 to
-       48 ns, each followed by a reset of the minimum length: passes at SS,
-       TT and FF, with en_a alone on and normal handovers after every pulse
+     - 200-switch netlist simulation of the final layout, with 56 rst_cfg_n
+       pulses of 0.4 to 48 ns, each followed by a reset of the minimum
+       length: passes at SS, TT and FF, with one enable on and normal
+       handovers after every pulse in every run (run record "Switch test on
+       the final layout")
