@@ -28,11 +28,14 @@ R11  crossing_bounds       3         routed layout   \-           \-        \-  
 R12  pdn_m7_pins           3         routed layout   +20.0        0         +1.7        0         0    231.12 x 115.56  supply pins on M7, 13.12 um
 R13  clock_mux_duty_2      3         routed layout   +24.1        0         +9.4        \-        0    231.12 x 115.56  weak mux gates, BUFx2 (DR-01)
 R14  hold_plan             3         routed layout   +22.3        0         +6.95       0         0    231.12 x 115.56  hold on routed wires, 4,718 buffers
+R15  signoff_release       3         whole sign-off  +32.7        0         +8.7        0         0    231.12 x 115.56  SIGNOFF PASS, own checks pass
+R16  switch_test           3         routed layout   \-           \-        \-          \-        \-   231.12 x 115.56  no mux pulse under 470 ps
+R17  insertion_match       3         routed layout   \-           \-        \-          \-        \-   231.12 x 115.56  insertion 317.9 ps, match 0.3
 ===  ====================  ========  ==============  ===========  ========  ==========  ========  ===  ===============  =============================
 
 The synthesis WNS of R02 is the synthesis tool's own ideal-clock estimate.
 The hold figure of R05 is with ideal clocks before any tree. From R07 on the
 slacks are sign-off's, over every mode and corner, and the DRC count is the
-router's; R08's DRC deck found no marker either. R11 was placed with four
+router's; R08's DRC deck found no marker either. R13 was placed with four
 threads, and of sign-off it ran the design, bench, rtl, equiv, slack and
 electrical checks only.
