@@ -91,4 +91,5 @@ switch      PASS    shortest mux pulse 470.361 ps (470), clk_a distortion 0.227 
 4 Release run
 =============
 
-RELEASE_SECTION
+``signoff run signoff/zurna_dbe.toml --release`` was started on the same
+build once this run had ended.
