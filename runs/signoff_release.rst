@@ -91,5 +91,20 @@ switch      PASS    shortest mux pulse 470.361 ps (470), clk_a distortion 0.227 
 4 Release run
 =============
 
-``signoff run signoff/zurna_dbe.toml --release`` was started on the same
-build once this run had ended.
+``signoff run signoff/zurna_dbe.toml --release --out build/signoff_release``
+then ran on the same build in 19 minutes, with the renewed
+``runs/signoff.csv`` and an empty ``signoff/pending``. Its verdict::
+
+    PASS  rebuilt      5 of 5 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS zurna_dbe: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+5 Not checked
+=============
+
+The DRC deck ran on 58 of the die's 288 windows, and the markers in rule
+classes that sign-off does not judge were not looked at, those of
+V6.M7.AUX.2 on the M6 to M7 via cuts among them. Scan capture is not a
+signed-off mode. The Liberty models leave the reset and scan ports
+unconstrained, because the model writer drops set_max_delay bounds.
