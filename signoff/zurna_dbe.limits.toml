@@ -17,20 +17,6 @@ macro_mw = { fakeregfile_64x64 = 2.5, fakeram_256x64 = 1.0 }
 # Clocks, by mode. Hold uncertainty 8 ps, setup 3% of each period.
 
 [[timing.clock]]
-name = "clk_core*"
-modes = ["rate_a"]
-period_ns = 0.941176
-uncertainty_ns = [0.008, 0.028235]
-optional = true
-
-[[timing.clock]]
-name = "clk_core*"
-modes = ["rate_b"]
-period_ns = 1.333333
-uncertainty_ns = [0.008, 0.04]
-optional = true
-
-[[timing.clock]]
 name = "clk_a"
 modes = ["rate_a", "rate_b", "scan_shift"]
 period_ns = 0.941176
