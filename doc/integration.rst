@@ -371,11 +371,18 @@ SRAM views                         Paths into and out of the SRAM macros, the po
                                    derated by 10%, so every figure of the views that
                                    touches a macro is an estimate.
 Scan capture                       Not a signed-off mode. Only scan shift is timed.
-Via rule V6.M7.AUX.2               Sign-off's DRC deck reports 4,123 markers on the cuts
-                                   of the M6 to M7 via arrays (run record "Supply pins
-                                   on M7"). The rule belongs to a class that sign-off
-                                   does not judge, because stock blocks break it, and
-                                   it is not fixed.
+Via rule V6.M7.AUX.2               The rule asks for a V6 cut exactly as wide as its
+                                   M7, measured across the M7. The V6 cuts are 32 nm
+                                   squares, so every via under the 0.544 um M7 straps
+                                   breaks it, as the stock grid's V4 and V5 cuts under
+                                   the wider M5 and M6 straps break V4.M5.AUX.2 and
+                                   V5.M6.AUX.2. Sign-off's DRC deck runs on 58 of 288
+                                   windows a draw and does not judge this rule class,
+                                   because stock blocks break it. Three further draws
+                                   (seeds 2, 3 and 4) passed, with 12,138 V6.M7.AUX.2,
+                                   13,609 V5.M6.AUX.2 and 19,337 V4.M5.AUX.2 markers in
+                                   all, each on a via cut (run record "Mutant draws and
+                                   DRC draws after release 1.0").
 Mutant 101                         The read-back take condition of the tap receiver
                                    survives. The copy that it takes differs from the
                                    design's only after a rare reset sequence, and both
