@@ -13,6 +13,7 @@ module clock_switch_tb;
   localparam realtime MIN_PULSE = 0.470;
   localparam realtime CFG_RESET = 50.0;
   localparam realtime CORE_RESET = 40.0;
+  localparam realtime CLOCK_START = 1.0;
   localparam realtime DONE_LIMIT = 3000.0;
   localparam int      ROUNDS = 20;
 
@@ -28,9 +29,9 @@ module clock_switch_tb;
   logic         clk_tx = 1'b0;
   logic         clk_cfg = 1'b0;
   logic         clk_scan = 1'b0;
-  logic         rst_core_n = 1'b1;
-  logic         rst_tx_n = 1'b1;
-  logic         rst_cfg_n = 1'b1;
+  logic         rst_core_n = 1'b0;
+  logic         rst_tx_n = 1'b0;
+  logic         rst_cfg_n = 1'b0;
   logic [63:0]  mod_q = '0;
   logic [95:0]  mod_j = '0;
   logic [63:0]  smp_data;
@@ -45,8 +46,8 @@ module clock_switch_tb;
   logic [31:0]  cfg_rdata;
   logic [15:0]  scan_out;
 
-  logic    run_a = 1'b1;
-  logic    run_b = 1'b1;
+  logic    run_a = 1'b0;
+  logic    run_b = 1'b0;
   logic    rate = 1'b0;
   string   delays = "unnamed";
   int      errors = 0;
@@ -94,6 +95,14 @@ module clock_switch_tb;
   // ----------------------------------------------------------------
   // Clocks; clk_a and clk_b stop and start on request
   // ----------------------------------------------------------------
+  // The clocks start once the values set at time 0 have passed through the netlist, so that no
+  // first edge meets them.
+  initial begin
+    #(CLOCK_START);
+    run_a = 1'b1;
+    run_b = 1'b1;
+  end
+
   always begin
     if (run_a) #(HALF_A) clk_a = ~clk_a;
     else @(run_a);
@@ -104,14 +113,13 @@ module clock_switch_tb;
     else @(run_b);
   end
 
-  always #(HALF_TX)   clk_tx = ~clk_tx;
-  always #(HALF_CFG)  clk_cfg = ~clk_cfg;
-  always #(HALF_SCAN) clk_scan = ~clk_scan;
-
-  // traffic
-  always @(negedge clk_cfg) begin
-    mod_q <= {$urandom, $urandom};
-    mod_j <= {$urandom, $urandom, $urandom};
+  initial begin
+    #(CLOCK_START);
+    fork
+      forever #(HALF_TX) clk_tx = ~clk_tx;
+      forever #(HALF_CFG) clk_cfg = ~clk_cfg;
+      forever #(HALF_SCAN) clk_scan = ~clk_scan;
+    join
   end
 
   always @(posedge clk_cfg) begin
@@ -220,6 +228,11 @@ module clock_switch_tb;
   realtime short_length = 0.0;
   int      short_handovers = 0;
 
+  // While both enables are on, the core clock can carry pulses under its minimum (specification,
+  // section 8.3). Timing checks there are excused up to 2 ns after, when the data launched by the
+  // last such pulse has been taken.
+  localparam realtime EXCUSED_AFTER = 2.0;
+
   always @(enable_a or enable_b) begin
     if (enable_a === 1'b1 && enable_b === 1'b1) begin
       if (!both_on) begin
@@ -237,12 +250,80 @@ module clock_switch_tb;
     else if (both_on) begin
       both_on = 1'b0;
       if ($realtime - both_from > both_longest) both_longest = $realtime - both_from;
+      if (short_reset) begin
+        $display("SWITCH excused from %0.3f to %0.3f ns: both enables on after a short rst_cfg_n pulse", both_from,
+                 $realtime + EXCUSED_AFTER);
+      end
       if (short_reset && both_short <= 10) begin
         $display("SWITCH both enables on for %0.1f ps from %0.3f ns, after a %0.1f ns pulse with %0d handovers behind it",
                  ($realtime - both_from) * 1000.0, both_from, short_length, short_handovers);
       end
     end
   end
+
+  // ----------------------------------------------------------------
+  // Modulator codes
+  // ----------------------------------------------------------------
+  // The neighbour drives the codes from the clock that the mux passes, so they change within the
+  // west budget after each core edge at the port registers, and rest while the core clock is
+  // stopped. The window keeps 20 ps inside the budget, because the budget counts from the mean
+  // arrival at the port registers and the edge is taken at one of them.
+  localparam realtime CODE_HELD    = 0.060;
+  localparam realtime CODE_VALID_A = 0.356;
+  localparam realtime CODE_VALID_B = 0.513;
+
+  wire     west_clock = dut.\u_west.q_capture[0]$_DFF_P_ .CLK;
+  realtime code_delay;
+  int      code_changes [2] = '{0, 0};
+
+  always @(posedge west_clock) begin
+    realtime valid;
+    valid = 0.0;
+    if (west_clock === 1'b1 && enable_a === 1'b1 && enable_b === 1'b0) valid = CODE_VALID_A;
+    if (west_clock === 1'b1 && enable_a === 1'b0 && enable_b === 1'b1) valid = CODE_VALID_B;
+    if (valid > 0.0) begin
+      code_changes[valid == CODE_VALID_B]++;
+      code_delay = CODE_HELD + (valid - CODE_HELD) * ($urandom % 1024) / 1023.0;
+      mod_q <= #(code_delay) {$urandom, $urandom};
+      mod_j <= #(code_delay) {$urandom, $urandom, $urandom};
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Reset points
+  // ----------------------------------------------------------------
+  // An asserted reset reaches the synchronous resets of its domain untimed, 0.2 to 0.5 ns after
+  // the pin. An assertion is therefore moved off the edges of the domains that it clears:
+  // rst_cfg_n to 0.2 ns after a clk_cfg edge at the earliest and 0.7 ns before the next, and
+  // rst_core_n to a core edge at the port registers while the core clock runs.
+  localparam realtime CFG_CLEAR_AFTER  = 0.2;
+  localparam realtime CFG_CLEAR_BEFORE = 0.7;
+
+  realtime cfg_rise = 0.0;
+  int      moved_resets = 0;
+  realtime moved_most = 0.0;
+
+  always @(posedge clk_cfg) cfg_rise = $realtime;
+
+  function automatic logic cfg_clear();
+    return $realtime - cfg_rise >= CFG_CLEAR_AFTER && $realtime - cfg_rise <= 2.0 * HALF_CFG - CFG_CLEAR_BEFORE;
+  endfunction
+
+  task automatic clear_of_edges(input logic cfg, input logic core);
+    realtime start;
+    start = $realtime;
+    forever begin
+      while (cfg && !cfg_clear()) #(0.05);
+      if (core && (enable_a === 1'b1 || enable_b === 1'b1)) begin
+        @(posedge west_clock or negedge enable_a or negedge enable_b);
+      end
+      if (!cfg || cfg_clear()) break;
+    end
+    if ($realtime > start) begin
+      moved_resets++;
+      if ($realtime - start > moved_most) moved_most = $realtime - start;
+    end
+  endtask
 
   // ----------------------------------------------------------------
   // Register port
@@ -314,6 +395,7 @@ module clock_switch_tb;
   endtask
 
   task automatic cfg_reset();
+    clear_of_edges(1'b1, 1'b0);
     rst_cfg_n = 1'b0;
     #(CFG_RESET);
     rst_cfg_n = 1'b1;
@@ -344,6 +426,7 @@ module clock_switch_tb;
         wait (cfg_req === 1'b1);
         @(posedge clk_cfg);
         #(delay);
+        clear_of_edges(cfg, core);
         count_reset_phase(old_rate);
         fork
           if (cfg) cfg_reset();
@@ -360,12 +443,8 @@ module clock_switch_tb;
     if (!$value$plusargs("delays=%s", delays)) delays = "unnamed";
     reset_phase = '{0, 0, 0};
 
-    // power-on, all resets at once
-    #(1.0);
-    rst_core_n = 1'b0;
-    rst_cfg_n = 1'b0;
-    rst_tx_n = 1'b0;
-    #(CFG_RESET);
+    // power-on, all resets from time 0
+    #(CLOCK_START + CFG_RESET);
     rst_cfg_n = 1'b1;
     rst_tx_n = 1'b1;
     arm = 1'b1;
@@ -450,6 +529,7 @@ module clock_switch_tb;
         short_handovers = handovers;
         @(posedge clk_cfg);
         #(0.1 + 0.293 * length + 1.3 * handovers);
+        clear_of_edges(1'b1, 1'b0);
         rst_cfg_n = 1'b0;
         #(SHORT_LENGTHS[length]);
         rst_cfg_n = 1'b1;
@@ -481,6 +561,9 @@ module clock_switch_tb;
              plain, reversals, restarts, restart_reversals);
     $display("SWITCH resets during a switch: old clock at the output %0d, no clock %0d, new clock %0d",
              reset_phase[0], reset_phase[1], reset_phase[2]);
+    $display("SWITCH reset assertions moved off clock edges %0d, by up to %0.3f ns", moved_resets, moved_most);
+    $display("SWITCH code changes in rate A %0d, in rate B %0d", code_changes[0], code_changes[1]);
+    if (code_changes[0] == 0 || code_changes[1] == 0) errors++;
     $display("SWITCH shortest high pulse %0.4f ps, shortest low pulse %0.4f ps", shortest_level[1] * 1000.0,
              shortest_level[0] * 1000.0);
     for (int clock = 0; clock < 2; clock++) begin
