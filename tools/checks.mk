@@ -186,18 +186,30 @@ $(CHECK_SDF_DIR)/zurna_dbe_%.sdf: scripts/write_sdf.tcl constraints/rate_a.sdc $
 # wire resolved, since an entry left out would run at zero delay.
 CHECK_SDF_WHOLE = '^\[sdf\].*cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(\2 applied\); INTERCONNECT/PORT [0-9]+ \([0-9]+ applied, 0 unresolved\).*parse errors 0'
 
+# Every timing-check violation is written to LOG.violations, one line each, below a header. The
+# simulator's count line closes the log. A violation fails the run unless its instance is one of
+# the synchronizer stages listed in CHECK_SWITCH_STAGES.
+CHECK_SWITCH_STAGES  ?= tb/clock_switch_synchronizers.txt
+CHECK_TCHK_COUNT      = '^\[tchk\] timing checks \(report-only, unit (?P<unit>[0-9]+[fpn]s)\): (?P<violations>[0-9]+) violation\(s\) on (?P<instances>[0-9]+) instance\(s\)$$'
+CHECK_TCHK_HEADER     = '^t\tinstance\tcell\tcheck\tt_ref\tt_event\tlimit\tshort_by$$'
+CHECK_TCHK_LINE       = '^(?P<time>[0-9]+)\t(?P<instance>[^\t]+)\t[^\t]+\t\$$(?P<check>[a-z]+)\t[0-9]+\t[0-9]+\t-?[0-9]+\t-?[0-9]+$$'
+CHECK_SWITCH_JUDGE    = python3 scripts/check_switch.py --synchronizers $(CHECK_SWITCH_STAGES) --scope clock_switch_tb.dut \
+                        --count-line $(CHECK_TCHK_COUNT) --violation-header $(CHECK_TCHK_HEADER) \
+                        --violation-line $(CHECK_TCHK_LINE)
+
 check-switch: $(CHECK_CELLS) $(foreach corner,$(CHECK_CORNERS),$(CHECK_SDF_DIR)/zurna_dbe_$(corner).sdf)
 	@mkdir -p $(CHECK_SWITCH_OUT)
 	@for run in $(CHECK_SWITCH_RUNS); do \
 	    corner=$${run%:*}; delays=$${run#*:}; log=$(CHECK_SWITCH_OUT)/switch_$${corner}_$$delays.log; \
+	    rm -f $$log.violations; \
 	    { timeout $(CHECK_TIMEOUT_SIM) $(CHECK_SIM) -f $(CHECK_CELLS) $(CHECK_MACROS) $(CHECK_SWITCH_NETLIST) \
 	          tb/clock_switch_tb.sv --top clock_switch_tb --timescale-override 1ns/1fs \
 	          -sdf $$delays:clock_switch_tb.dut=$(CHECK_SWITCH_SDF_DIR)/zurna_dbe_$$corner.sdf \
-	          +delays=$${corner}_$$delays > $$log 2>&1; echo $$? > $$log.status; \
+	          -tchk_report $$log.violations +delays=$${corner}_$$delays > $$log 2>&1; echo $$? > $$log.status; \
 	      grep -Eq $(CHECK_SDF_WHOLE) $$log || { echo "switch: $$log: delays not wholly annotated"; echo 1 > $$log.status; }; \
 	    } & \
 	done; wait
-	@python3 scripts/check_switch.py --netlist $(CHECK_SWITCH_NETLIST) --layout $(CHECK_DEF) \
+	@$(CHECK_SWITCH_JUDGE) --netlist $(CHECK_SWITCH_NETLIST) --layout $(CHECK_DEF) \
 	    $(foreach run,$(CHECK_SWITCH_RUNS),$(CHECK_SWITCH_OUT)/switch_$(subst :,_,$(run)).log)
 
 # ======================================================================
@@ -215,6 +227,14 @@ define check_must_fail
 	if [ $$status -eq 0 ] || ! grep -q '^$(1) FAIL:' $(CHECK_BAD)/$(1).out; then \
 	    echo "checks-bad: $(1) did not fail on its bad input"; exit 1; fi
 endef
+
+# A switch run's own lines and made-up timing-check results: one violation on a listed
+# synchronizer stage must pass, and a violation elsewhere, an unparsed line or a missing count must
+# each fail.
+CHECK_BAD_SWITCH     = $(CHECK_BAD)/switch_checks
+CHECK_TCHK_BAD_HEAD  = t\tinstance\tcell\tcheck\tt_ref\tt_event\tlimit\tshort_by\n
+CHECK_TCHK_BAD_LINE  = 5000000000\tclock_switch_tb.dut.%s$$_DFF_P_\tSDFHx1_ASAP7_75t_L\t$$setup\t5000004000\t5000000000\t15000\t11000\n
+CHECK_TCHK_BAD_COUNT = [tchk] timing checks (report-only, unit 1fs): %s violation(s) on %s instance(s)\n
 
 # The good inputs must be there, or a check would fail for want of them.
 checks-bad: $(CHECK_CELLS) $(CHECK_CELLS_SCAN)
@@ -246,4 +266,24 @@ checks-bad: $(CHECK_CELLS) $(CHECK_CELLS_SCAN)
 	@test $$(grep -c '"DFFHQN' $(CHECK_BAD)/zurna_dbe_TT.sdf) -eq 2
 	$(call check_must_fail,switch,$(CHECK_SUBMAKE) check-switch CHECK_SWITCH_RUNS=TT:max \
 	    CHECK_SWITCH_NETLIST=$(CHECK_BAD)/zurna_dbe_TT.v CHECK_SWITCH_SDF_DIR=$(CHECK_BAD) CHECK_SWITCH_OUT=$(CHECK_BAD)/switch)
+	@for case in listed outside unparsed uncounted; do \
+	    log=$(CHECK_BAD_SWITCH)/$$case/switch_TT_max.log; mkdir -p $$(dirname $$log); \
+	    cp tests/cases/switch_run.log $$log; echo 0 > $$log.status; \
+	    printf '$(CHECK_TCHK_BAD_HEAD)' > $$log.violations; \
+	    printf '$(CHECK_TCHK_BAD_LINE)' u_drain_sync_a.sync_stage1 >> $$log.violations; \
+	done
+	@printf '$(CHECK_TCHK_BAD_LINE)' 'u_west.q_capture[0]' >> $(CHECK_BAD_SWITCH)/outside/switch_TT_max.log.violations
+	@printf '$(CHECK_TCHK_BAD_LINE)' 'u_west.q_capture[0]' | cut -f 1-5 >> $(CHECK_BAD_SWITCH)/unparsed/switch_TT_max.log.violations
+	@printf '$(CHECK_TCHK_BAD_COUNT)' 1 1 >> $(CHECK_BAD_SWITCH)/listed/switch_TT_max.log
+	@printf '$(CHECK_TCHK_BAD_COUNT)' 2 2 >> $(CHECK_BAD_SWITCH)/outside/switch_TT_max.log
+	@printf '$(CHECK_TCHK_BAD_COUNT)' 2 2 >> $(CHECK_BAD_SWITCH)/unparsed/switch_TT_max.log
+	@$(CHECK_SWITCH_JUDGE) --netlist $(CHECK_SWITCH_NETLIST) --layout $(CHECK_DEF) \
+	    $(CHECK_BAD_SWITCH)/listed/switch_TT_max.log > $(CHECK_BAD_SWITCH)/listed.out 2>&1 \
+	    || { cat $(CHECK_BAD_SWITCH)/listed.out; echo "checks-bad: switch failed a violation on a listed stage"; exit 1; }
+	$(call check_must_fail,switch,$(CHECK_SWITCH_JUDGE) --netlist $(CHECK_SWITCH_NETLIST) --layout $(CHECK_DEF) \
+	    $(CHECK_BAD_SWITCH)/outside/switch_TT_max.log)
+	$(call check_must_fail,switch,$(CHECK_SWITCH_JUDGE) --netlist $(CHECK_SWITCH_NETLIST) --layout $(CHECK_DEF) \
+	    $(CHECK_BAD_SWITCH)/unparsed/switch_TT_max.log)
+	$(call check_must_fail,switch,$(CHECK_SWITCH_JUDGE) --netlist $(CHECK_SWITCH_NETLIST) --layout $(CHECK_DEF) \
+	    $(CHECK_BAD_SWITCH)/uncounted/switch_TT_max.log)
 	@echo "checks-bad: every check failed on its bad input"
