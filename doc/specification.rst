@@ -532,6 +532,16 @@ Reset           Clears                           Minimum length         What the
 Resets can be asserted in any order and together. While a domain is in
 reset, no port behind it accepts a transfer.
 
+The assertion is not timed. A synchronizer's output falls 0.2 to 0.5 ns
+after its pin and reaches the synchronous resets of its domain without a
+clock, so a register that it clears takes the reset at the first edge after
+that. At an edge within that time the register can take either value, and the
+reset holds it at the next edge. The 200-switch netlist simulation therefore
+asserts rst_cfg_n at least 0.2 ns after a clk_cfg edge and 0.7 ns before the
+next, and rst_core_n at a core clock edge at the port registers, and its
+timing checks fail on any violation outside the listed synchronizer stages
+(section 15.3).
+
 8.2 A reset of one domain alone
 -------------------------------
 
@@ -1108,7 +1118,12 @@ Check                                            Covers
                                                  from each pulse to the end of that reset, after which
                                                  en_a alone must be on and the handovers to rate B and
                                                  back must complete. Both enables on together outside
-                                                 these pulses fails the run.
+                                                 these pulses fails the run. The modulator codes change
+                                                 within the west budget after each core edge. Every
+                                                 timing-check violation fails the run, except on the
+                                                 synchronizer stages listed with their crossings in
+                                                 tb/clock_switch_synchronizers.txt, and within 2 ns
+                                                 after both enables were on after a short pulse.
 Scan shift simulation                            shift through every chain
 Four-state reset simulation                      no control output unknown after reset
 Clock tree trial                                 the core and transmit budgets of section 13 at SS on the
