@@ -996,6 +996,99 @@ module zurna_dbe_tb;
       expect_atap(c, registers.taps[c], "after the first copy following rst_cfg_n");
   endtask
 
+  // Both resets released together: a copy marked current already holds the loaded taps. The
+  // wrong copy would show for a few clk_cfg cycles only, so each round reads a different channel
+  // first.
+  task automatic current_copy_after_release();
+    bit [31:0] status;
+    bit [31:0] value;
+    bit [3:0]  copy_seen;
+    int        channel;
+
+    for (int round = 0; round < 2; round++) begin
+      // Working taps unlike the TAP reset values
+      configure_all(6 + round);
+      load_taps(4'b1111);
+      wait_events_settled(1000);
+      wait_transfers(1000.0);
+      wait_ns(200.0);
+      for (int c = 0; c < 4; c++)
+        expect_atap(c, registers.taps[c], "before both resets");
+
+      rst_core_n = 1'b0;
+      core_asserted();
+      wait_ns(40.0);
+      rst_cfg_n = 1'b0;
+      wait_ns(50.0);
+      rst_core_n = 1'b1;
+      rst_cfg_n  = 1'b1;
+      registers.cfg_reset(log_edges);
+      core_released();
+      set_rate(0);
+
+      // Copies taken before the first configuration's load hold the old taps
+      copy_seen = '0;
+      for (int i = 0; i < 40; i++) begin
+        status_read(status);
+        for (int k = 0; k < 4; k++) begin
+          channel = (k + 2 * round) % 4;
+          if (status[8+channel]) begin
+            cfg_read(8'h20 * (channel + 1) + 8'h14, value);
+            copy_seen[channel] = 1'b1;
+            if ($signed(value) != registers.taps[channel][0])
+              fail($sformatf("channel %0d: STATUS %h marks the copy current, ATAP 0 reads %0d, the first configuration loads %0d",
+                             channel, status, $signed(value), registers.taps[channel][0]));
+          end
+        end
+      end
+      if (copy_seen != 4'hF)
+        fail($sformatf("STATUS never marked every copy current after both resets (%b)", copy_seen));
+      wait_runs(4'b1111, 8, registers.start_bound(0) + 200);
+      for (int c = 0; c < 4; c++)
+        expect_atap(c, registers.taps[c], "after both resets");
+    end
+  endtask
+
+  // Products of codes taken before an enable never reach the LMS
+  task automatic enable_on_stale_products();
+    int held [4][12];
+
+    // Longest product delay, its line full of nonzero products
+    for (int c = 0; c < 4; c++)
+      reg_write(8'h20 * (c + 1) + 3, 63);
+    wait_events_settled(1000);
+    wait_edges(200);
+    reg_write(ADDR_CONTROL, 32'h00);
+    wait_edges(150);
+
+    // Constant codes, so that every product taken after the enables is 0
+    for (int c = 0; c < 4; c++)
+      source[c] = SOURCE_DC;
+    wait_edges(100);
+    for (int c = 0; c < 4; c++)
+      read_atap_words(c, held[c]);
+
+    for (int c = 0; c < 4; c++) begin
+      reg_write(ADDR_CONTROL, registers.control | (32'h10 << c));
+      reg_write(8'h20 * (c + 1) + 4, 1);
+    end
+    wait_runs(4'b1111, 16, registers.start_bound(0) + 300);
+    wait_edges(200);
+    for (int c = 0; c < 4; c++)
+      reg_write(8'h20 * (c + 1) + 4, 0);
+    wait_events_settled(1000);
+    wait_transfers(1000.0);
+    wait_ns(200.0);
+    for (int c = 0; c < 4; c++)
+      expect_atap(c, held[c], "after adapting on constant codes since the enable");
+
+    for (int c = 0; c < 4; c++) begin
+      source[c] = SOURCE_RANDOM;
+      reg_write(8'h20 * (c + 1) + 3, 16);
+    end
+    wait_events_settled(1000);
+  endtask
+
   // Rate settled, then the core leaves reset
   task automatic start_core(input int target_rate);
     if (target_rate == 1)
@@ -1913,6 +2006,8 @@ module zurna_dbe_tb;
     wait_events_settled(1000);
     wait_runs(4'b1111, 16, 1000);
     check_all_registers("after all resets together");
+    current_copy_after_release();
+    $display("both resets released together: copies marked current compared with the loaded taps");
     tx_traffic = 1'b0;
     finish_test(4'b1111);
   endtask
@@ -2122,6 +2217,8 @@ module zurna_dbe_tb;
     core_reset_pulse(60.0);
     reg_write(ADDR_CONTROL, 32'hF0);
     wait_runs(4'b1111, 8, registers.start_bound(3) + 200);
+    enable_on_stale_products();
+    $display("enabled on constant codes while adapting: taps compared with those held before");
     finish_test(4'b1111);
   endtask
 
