@@ -14,11 +14,8 @@ The routed netlist of commit 638e4cf ran the clock switch testbench
 (``tb/clock_switch_tb.sv``) through ``make check-switch``, with the final
 DEF and its SPEF. The SDF was written at SS, TT and FF, and each corner ran
 once with its minimum and once with its maximum delays, at 1 fs, six runs
-side by side. Every cell and path of the SDF was applied::
-
-    [sdf] build/checks/sdf/final/zurna_dbe_SS.sdf (Min, scope clock_switch_tb.dut):
-    cells 57663/57663 matched (0 not found, 0 CELLTYPE mismatch); IOPATH 658423
-    (658423 applied); INTERCONNECT/PORT 160529 (160155 applied, 0 unresolved)
+side by side. Every cell and path of the SDF was applied, as the
+simulator's summary shows (tools/README.rst, section 4.5).
 
 The mux output is measured at ``u_clock_mux.u_buf_out/Y``, which drives the
 core tree's root. Traffic runs on every channel and on the transmit bus
@@ -152,16 +149,8 @@ Three causes account for every violation outside the synchronizer stages:
   ``out_phase`` at that edge. These registers stay in reset for at least two more edges, so no
   wrong value remains, but they cannot be listed as crossing stages.
 
-Lines of the TT run with minimum delays, one for each cause in turn::
-
-    105166007    clock_switch_tb.dut.u_west.q_capture[53]$_DFF_P_  SDFHx1_ASAP7_75t_L  $setup  105174896    105166007    10493  1604
-    644470       clock_switch_tb.dut.u_tx.north_data[128]$_DFF_P_  SDFHx1_ASAP7_75t_L  $setup  688266       644470       61252  17456
-    11807596788  clock_switch_tb.dut.u_regs.u_register_file.taps[204]$_DFFE_PP_  SDFHx1_ASAP7_75t_L  $setup  11807599627  11807596788  9112  6273
-    [tchk] timing checks (report-only, unit 1fs): 7027 violation(s) on 236 instance(s)
-
-The second line is of the SS run with minimum delays, and the columns are
-time, instance, cell, check, reference and data event times, limit and
-shortfall, all in fs.
+A violation line of each cause, from the TT and SS runs with minimum
+delays, is kept in tools/README.rst, section 4.5.
 
 4.2 Rule
 --------
@@ -242,12 +231,8 @@ Reset synchronizers of rst_cfg_n and rst_core_n    3       3       0       0    
 The channel enable, slip and rst_tx_n synchronizers and the core reset
 STATUS bit took no violation, since the run does not change the first two
 and asserts rst_tx_n only at power-on. Lines of the TT run with minimum
-delays and of the SS run with maximum delays::
-
-    18104250167  clock_switch_tb.dut.u_drain_sync_b.sync_stage1$_DFF_P_  SDFHx1_ASAP7_75t_L  $hold  18104250007  18104250167  1746  1586
-    20771096262  clock_switch_tb.dut.u_ch0.u_estimator.u_error_filter.g_phase[2].error[9]$_DFF_P_  SDFHx1_ASAP7_75t_L  $setup  20771115976  20771096262  19922  208
-    [tchk] timing checks (report-only, unit 1fs): 190 violation(s) on 21 instance(s)
-    SWITCH excused from 20768.942 to 20773.599 ns: both enables on after a short rst_cfg_n pulse
+delays and of the SS run with maximum delays are kept in tools/README.rst,
+section 4.5.
 
 The check's last line over the six runs::
 
