@@ -98,7 +98,8 @@
       "+test=resets",
       "+test=reset_phases +verilator+rand+reset+2 +verilator+seed+7",
       "+test=gating",
-      "+test=tx_bus"
+      "+test=tx_bus",
+      "+test=reset_release"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1040,6 +1040,12 @@ Run                                                              Covers
                                                                  disabled
 +test=tx_bus                                                     the transmit bus with random valid patterns, and rst_tx_n in
                                                                  mid-traffic
++test=reset_release                                              the first transfer accepted after each reset pin, released at
+                                                                 three phases of its clock and after earlier releases cut off,
+                                                                 STATUS[2] across rst_core_n, switch pending while the old
+                                                                 rate runs, cfg_rdata at 0 on write acknowledges, ignored
+                                                                 writes that start no transfer, and a copy that stays current
+                                                                 through a PDELAY transfer
 ===============================================================  ==============================================================
 
 A register read whose data holds an unknown bit fails the run. Every run

@@ -2247,6 +2247,358 @@ module zurna_dbe_tb;
   endtask
 
   // ==========================================================================
+  // Reset release at the exact edge
+  // ==========================================================================
+  real       cfg_rise_time   = 0.0;
+  real       cfg_period      = 0.0;
+  longint    cfg_rise_count  = 0;
+  bit        status_polling  = 1'b0;
+  bit        status_idle     = 1'b1;
+  longint    status_edges [$];
+  bit        status_reset [$];
+
+  always @(posedge clk_cfg) begin
+    cfg_period    = $realtime - cfg_rise_time;
+    cfg_rise_time = $realtime;
+    cfg_rise_count++;
+  end
+
+  // A write is acknowledged with cfg_rdata at 0, whatever the register held
+  task automatic write_checked(input bit [7:0] address, input bit [31:0] data, input string context_text);
+    bit [31:0] reply;
+    cfg_access(1'b1, address, data, reply);
+    if (reply != 0)
+      fail($sformatf("cfg_rdata %h at the acknowledge of a write to %02h %s, expected 0", reply, address,
+                     context_text));
+  endtask
+
+  // rst_tx_n released at a phase of clk_tx with tx_in_valid high at every edge. Before the release the
+  // synchronizer holds either long traffic or a release cut off after 'prior' edges.
+  task automatic tx_release(input real phase_ns, input int prior);
+    @(posedge clk_tx);
+    #(0.3);
+    rst_tx_n = 1'b0;
+    wait_ns(6.0);
+    if (prior > 0) begin
+      @(posedge clk_tx);
+      #(phase_ns);
+      rst_tx_n = 1'b1;
+      repeat (prior)
+        @(posedge clk_tx);
+      #(0.2);
+      rst_tx_n = 1'b0;
+      wait_ns(4.0);
+    end
+
+    @(posedge clk_tx);
+    #(phase_ns);
+    rst_tx_n = 1'b1;
+    for (int k = 1; k <= 6; k++) begin
+      @(posedge clk_tx);
+      #(0.25);
+      if (tx_out_valid !== (k >= 4))
+        fail($sformatf("tx_out_valid %b after clk_tx edge %0d from the rst_tx_n release (phase %0.2f ns, %0d edges before), expected %0b",
+                       tx_out_valid, k, phase_ns, prior, k >= 4));
+    end
+  endtask
+
+  // One request driven on the port directly, so that it can be presented in any cycle
+  task automatic cfg_present(input bit write, input bit [7:0] address, input bit [31:0] data);
+    cfg_req   = 1'b1;
+    cfg_we    = write;
+    cfg_addr  = address;
+    cfg_wdata = write ? data : $urandom;
+  endtask
+
+  task automatic cfg_withdraw();
+    cfg_req = 1'b0;
+    cfg_we  = 1'b0;
+  endtask
+
+  // rst_cfg_n released at a phase of clk_cfg. The request is presented in cycle 'cycle' after the
+  // release, or during the reset for cycle 0, and must be acknowledged after edge 3, or after the
+  // first edge that samples it if that comes later. Before the reset the port has carried traffic
+  // (prior 0), a request has been cut off by the pin (1), or a release has been cut off after one
+  // or two edges (2, 3).
+  task automatic cfg_release(input real phase_ns, input int cycle, input bit write, input int prior);
+    bit [7:0]  address;
+    bit [31:0] data;
+    real       asserted;
+    int        due;
+    bit        expected;
+    address = write ? 8'h43 : ADDR_ID;
+    data    = 32'(20 + 4 * cycle + prior);
+    due     = (cycle + 1 > 3) ? cycle + 1 : 3;
+
+    // State before the reset
+    case (prior)
+      0: begin
+        reg_check(ADDR_ID);
+        write_checked(8'h43, 32'(40 + cycle), "before rst_cfg_n");
+        @(posedge clk_cfg);
+        #(1.7);
+        rst_cfg_n = 1'b0;
+      end
+      1: begin
+        write_checked(8'h43, 32'(40 + cycle), "before rst_cfg_n");
+        @(negedge clk_cfg);
+        cfg_present(write, address, data);
+        #(2.0);
+        rst_cfg_n = 1'b0;
+      end
+      default: begin
+        @(posedge clk_cfg);
+        #(0.8);
+        rst_cfg_n = 1'b0;
+        wait_ns(55.0);
+        @(posedge clk_cfg);
+        #(phase_ns);
+        rst_cfg_n = 1'b1;
+        registers.cfg_reset(log_edges);
+        repeat (prior - 1)
+          @(posedge clk_cfg);
+        #(0.4);
+        rst_cfg_n = 1'b0;
+      end
+    endcase
+    asserted = $realtime;
+    registers.cfg_reset(log_edges);
+
+    // Held in reset: nothing performed or acknowledged
+    forever begin
+      @(posedge clk_cfg);
+      @(negedge clk_cfg);
+      if (cycle == 0 && !cfg_req)
+        cfg_present(write, address, data);
+      if (cfg_ack || cfg_rdata != 0)
+        fail($sformatf("cfg_ack %b, cfg_rdata %h during rst_cfg_n", cfg_ack, cfg_rdata));
+      if ($realtime - asserted > 52.0)
+        break;
+    end
+
+    @(posedge clk_cfg);
+    #(phase_ns);
+    rst_cfg_n = 1'b1;
+    registers.cfg_reset(log_edges);
+    for (int k = 1; k <= 6; k++) begin
+      @(posedge clk_cfg);
+      @(negedge clk_cfg);
+      expected = (k == due);
+      if (cfg_ack !== expected)
+        fail($sformatf("cfg_ack %b after clk_cfg edge %0d from the rst_cfg_n release (phase %0.1f ns, request in cycle %0d), expected %0b",
+                       cfg_ack, k, phase_ns, cycle, expected));
+      if (cfg_ack && cfg_rdata !== (write ? 32'h0 : 32'h5A44_4245))
+        fail($sformatf("cfg_rdata %h at the acknowledge after the rst_cfg_n release, %s", cfg_rdata,
+                       write ? "expected 0 for a write" : "expected the ID"));
+      if (cfg_ack && cfg_req) begin
+        cfg_withdraw();
+        last_ack_time = $realtime;
+        if (write)
+          registers.write(address, data, log_edges);
+      end
+      if (k == cycle)
+        cfg_present(write, address, data);
+    end
+    cfg_withdraw();
+    reg_check(8'h43, "after the first request following rst_cfg_n");
+  endtask
+
+  // Every STATUS read from the start of the poll, with the clk_cfg edge that performed it
+  task automatic status_poll();
+    bit [31:0] status;
+    status_idle = 1'b0;
+    while (status_polling) begin
+      status_read(status);
+      status_edges.push_back(cfg_rise_count);
+      status_reset.push_back(status[2]);
+    end
+    status_idle = 1'b1;
+  endtask
+
+  // rst_core_n released at a phase of the core clock (rate A) while STATUS is read back to back.
+  // A read shows the core in reset from the third clk_cfg edge after the pin falls, and out of it
+  // from the third clk_cfg edge after the second core edge of the release. The release is placed
+  // so that a clk_cfg edge falls between the first and the second core edge, and 'parity' puts a
+  // read on the second or the third clk_cfg edge after it, so that a release one core edge early
+  // or late shows. With 'prior' set, an earlier release is cut off after one core edge.
+  task automatic core_release(input real phase_ns, input int parity, input int prior);
+    real    straddled;
+    longint asserted_mark;
+    longint released_mark;
+    longint first_clear;
+    real    core_edge;
+    real    cfg_next;
+    bit     tied;
+    bit     expected;
+    status_edges.delete();
+    status_reset.delete();
+    status_polling = 1'b1;
+    fork
+      status_poll();
+    join_none
+    wait_ns(12.0);
+
+    rst_core_n = 1'b0;
+    core_asserted();
+    asserted_mark = cfg_rise_count;
+    if (prior > 0) begin
+      wait_ns(40.0);
+      @(posedge clk_a);
+      #(phase_ns);
+      rst_core_n = 1'b1;
+      mark_next  = 1'b1;
+      core_released();
+      repeat (prior)
+        @(posedge clk_a);
+      #(0.1);
+      rst_core_n = 1'b0;
+      core_asserted();
+    end
+    wait_ns(40.0);
+
+    // A clk_cfg edge of the chosen parity between the first two core edges
+    do begin
+      @(posedge clk_cfg);
+      #(0.001);
+    end while ((cfg_rise_count + 1 - status_edges[$] + parity) % 2 != 0);
+    straddled = cfg_rise_time + cfg_period;
+    do
+      @(posedge clk_a);
+    while ($realtime + 2.0 * period_a <= straddled);
+    #(phase_ns);
+    rst_core_n = 1'b1;
+    mark_next  = 1'b1;
+    core_released();
+    @(posedge clk_a);
+    @(posedge clk_a);
+    #(0.001);
+    core_edge     = $realtime - 0.001;
+    released_mark = cfg_rise_count;
+    tied = (core_edge - cfg_rise_time < 0.005);
+    @(posedge clk_cfg);
+    cfg_next = $realtime;
+    tied |= (cfg_next - core_edge < 0.005);
+    wait_ns(30.0);
+    status_polling = 1'b0;
+    wait (status_idle);
+
+    // An edge within 5 ps of the core edge may take either side
+    first_clear = -1;
+    foreach (status_edges[i]) begin
+      if (status_edges[i] < asserted_mark + 3)
+        continue;
+      if (tied && status_edges[i] >= released_mark + 2 && status_edges[i] <= released_mark + 4)
+        continue;
+      expected = (status_edges[i] < released_mark + 3);
+      if (status_reset[i] != expected)
+        fail($sformatf("STATUS[2] %0b read at clk_cfg edge %0d after the core's second edge of the rst_core_n release (phase %0.2f ns), expected %0b",
+                       status_reset[i], status_edges[i] - released_mark, phase_ns, expected));
+      if (!status_reset[i] && first_clear < 0)
+        first_clear = status_edges[i] - released_mark;
+    end
+    $display("rst_core_n released %0.2f ns after a core edge, %0d earlier release cut off: STATUS[2] first read 0 at clk_cfg edge %0d after the second core edge",
+             phase_ns, prior, first_clear);
+    wait_runs(4'b1111, 8, registers.start_bound(0) + 100);
+  endtask
+
+  // Earliest accepted transfer after each reset pin, and register-side STATUS cases
+  task automatic run_reset_release();
+    bit [31:0] status;
+    bit        seen_pending;
+    bit        seen_busy;
+    real       tx_phases   [3]  = '{0.05, 0.5, 0.9};
+    real       cfg_phases  [3]  = '{0.1, 2.5, 4.9};
+    int        cfg_cycles  [12] = '{0, 0, 0, 1, 1, 1, 2, 2, 2, 3, 3, 0};
+    int        cfg_priors  [12] = '{0, 1, 2, 3, 0, 2, 3, 0, 2, 3, 0, 1};
+    real       core_phases [3]  = '{0.05, 0.47, 0.89};
+    power_up(1'b0);
+
+    // Transmit bus
+    tx_valid_chance = 100;
+    tx_traffic      = 1'b1;
+    for (int prior = 0; prior < 3; prior++)
+      foreach (tx_phases[p]) begin
+        wait_ns(8.0);
+        tx_release(tx_phases[p], prior);
+      end
+    tx_traffic      = 1'b0;
+    tx_valid_chance = 50;
+    $display("rst_tx_n: first word passed is the one captured at the third clk_tx edge, at 3 phases after traffic and after releases cut off at 1 and 2 edges");
+
+    // Register port
+    for (int i = 0; i < 12; i++)
+      cfg_release(cfg_phases[i % 3], cfg_cycles[i], i % 2, cfg_priors[i]);
+    check_all_registers("after the rst_cfg_n releases");
+    $display("rst_cfg_n: first request performed at the third clk_cfg edge, at 3 phases and for requests in cycles 0 to 3");
+
+    // Switch pending while the core clock still runs at the other rate
+    for (int target = 1; target >= 0; target--) begin
+      reg_write(ADDR_CONTROL, 32'hF0 | target);
+      set_rate(target);
+      seen_pending = 1'b0;
+      for (int i = 0; i < 300; i++) begin
+        status_read(status);
+        if (status[0] != target[0] && !status[1])
+          fail($sformatf("STATUS %h: core clock at rate %s with CONTROL at %s, but no switch pending", status,
+                         status[0] ? "B" : "A", target ? "B" : "A"));
+        seen_pending |= status[1];
+        if (status[0] == target[0] && !status[1])
+          break;
+        if (i == 299)
+          fail($sformatf("STATUS %h: rate %s not reached", status, target ? "B" : "A"));
+      end
+      if (!seen_pending)
+        fail($sformatf("STATUS never showed the switch to rate %s pending", target ? "B" : "A"));
+    end
+
+    // Core
+    configure_all(6);
+    start_core(0);
+    wait_runs(4'b1111, 8, registers.start_bound(0) + 100);
+    for (int i = 0; i < 8; i++)
+      core_release(core_phases[i % 3], (i / 3) % 2, i / 6);
+
+    // Writes that change no register start no transfer
+    wait_transfers(1000.0);
+    wait_ns(200.0);
+    status_read(status);
+    if (status[11:8] != 4'hF)
+      fail($sformatf("STATUS %h: copies not current with the core settled", status));
+    for (int c = 0; c < 4; c++) begin
+      write_checked(8'h20 * (c + 1) + 8'h14 + 8'(c), 32'h5A5, "to ATAP");
+      write_checked(8'h20 * (c + 1) + 8'h05 + 8'(c % 3), 32'h7FF, "to an unmapped address");
+      for (int i = 0; i < 2; i++) begin
+        status_read(status);
+        if (status[7:4] != 0)
+          fail($sformatf("STATUS %h after writes to read-only and unmapped addresses of channel %0d", status, c));
+      end
+    end
+
+    // PDELAY moves no tap, so the copy stays current through its transfer. The writes are spaced
+    // by an odd and an even number of cycles, since a fault may depend on the launch interval.
+    for (int round = 0; round < 4; round++)
+      for (int c = 0; c < 4; c++) begin
+        repeat (round)
+          @(posedge clk_cfg);
+        write_checked(8'h20 * (c + 1) + 8'h03, 32'(20 + 4 * round + c), "to PDELAY");
+        seen_busy = 1'b0;
+        for (int i = 0; i < 40; i++) begin
+          status_read(status);
+          if (!status[8+c])
+            fail($sformatf("STATUS %h: copy of channel %0d not current during a PDELAY transfer", status, c));
+          seen_busy |= status[4+c];
+          if (seen_busy && status[7:4] == 0)
+            break;
+        end
+        if (!seen_busy)
+          fail($sformatf("STATUS never showed the PDELAY update of channel %0d in flight", c));
+      end
+
+    wait_runs(4'b1111, 8, 1000);
+    finish_test(4'b1111);
+  endtask
+
+  // ==========================================================================
   // Test selection and watchdog
   // ==========================================================================
   initial begin
@@ -2269,6 +2621,7 @@ module zurna_dbe_tb;
       "reset_phases": limit = 60000.0;
       "gating":       limit = 30000.0;
       "tx_bus":       limit = 10000.0;
+      "reset_release": limit = 20000.0;
       default:        limit = 10.0;
     endcase
     fork
@@ -2291,6 +2644,7 @@ module zurna_dbe_tb;
       "reset_phases": run_reset_phases();
       "gating":       run_gating();
       "tx_bus":       run_tx_bus();
+      "reset_release": run_reset_release();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
