@@ -99,7 +99,8 @@
       "+test=reset_phases +verilator+rand+reset+2 +verilator+seed+7",
       "+test=gating",
       "+test=tx_bus",
-      "+test=reset_release"
+      "+test=reset_release",
+      "+test=odelay_events"
     ]
   },
   "spec": "doc/specification.rst",

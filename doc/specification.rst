@@ -1030,14 +1030,16 @@ Run                                                              Covers
                                                                  that starts again
 +test=resets                                                     each reset alone in mid-traffic, an access in the first cycle
                                                                  after each reset ends, minimum-length resets alone and
-                                                                 together, and the ATAP reset check
+                                                                 together, the ATAP reset check, and ATAP copies marked current
+                                                                 after a joint release of rst_core_n and rst_cfg_n
 +test=reset_phases +verilator+rand+reset+2 +verilator+seed+7     minimum-length resets in every cycle of a transfer between
                                                                  clocks, from a random start state, then the ATAP reset check
 +test=gating                                                     a channel gated off and on, core reset with a channel
                                                                  disabled, decimation phase alignment and slip, and all four
                                                                  channels disabled while adapting, whose ATAP copies must hold
                                                                  still for 400 cycles and then return taps loaded while
-                                                                 disabled
+                                                                 disabled, and no LMS update from products taken before an
+                                                                 enable
 +test=tx_bus                                                     the transmit bus with random valid patterns, and rst_tx_n in
                                                                  mid-traffic
 +test=reset_release                                              the first transfer accepted after each reset pin, released at
@@ -1046,6 +1048,12 @@ Run                                                              Covers
                                                                  rate runs, cfg_rdata at 0 on write acknowledges, ignored
                                                                  writes that start no transfer, and a copy that stays current
                                                                  through a PDELAY transfer
++test=odelay_events                                              output delays of 1 to 4, 5 to 8, a RAM value and 1,023 samples
+                                                                 on every channel, rotated across core start, a channel
+                                                                 disabled and enabled, a configuration load, rst_core_n in
+                                                                 mid-traffic, slips at every sample position of a word and
+                                                                 rate switches with a stopped clock, with at least ODELAY + 48
+                                                                 samples compared after each event
 ===============================================================  ==============================================================
 
 A register read whose data holds an unknown bit fails the run. Every run

@@ -1388,6 +1388,318 @@ module zurna_dbe_tb;
     finish_test(4'b1111);
   endtask
 
+  // Output delay line events: samples compared per ODELAY class
+  localparam int ODELAY_CLASSES = 4;
+  localparam int ODELAY_MARGIN  = 48;    // samples compared after an event, beyond the delay
+
+  string odelay_class_name    [ODELAY_CLASSES] = '{"1 to 4", "5 to 8", "RAM", "1023"};
+  int    odelay_class_samples [ODELAY_CLASSES] = '{default: 0};
+  int    odelay_class_events  [ODELAY_CLASSES] = '{default: 0};
+  int    odelay_class_fewest  [ODELAY_CLASSES] = '{default: 1 << 30};
+  int    event_checked        [4];
+  int    event_runs           [4];
+  int    event_masked         [4];
+
+  function automatic int odelay_class(int odelay);
+    if (odelay == 0)
+      return -1;
+    if (odelay <= 4)
+      return 0;
+    if (odelay <= 8)
+      return 1;
+    if (odelay < 1023)
+      return 2;
+    return 3;
+  endfunction
+
+  function automatic void mark_event();
+    for (int c = 0; c < 4; c++) begin
+      event_checked[c] = checkers[c].samples_checked;
+      event_runs[c]    = checkers[c].runs;
+      event_masked[c]  = checkers[c].masked_samples;
+    end
+  endfunction
+
+  // Every channel compares enough samples with its programmed delays after the event. Without
+  // a restart the run goes on, and the samples must outlast the delay so that samples computed
+  // after the event leave the line too.
+  task automatic expect_after_event(input string event_name, input bit restart);
+    longint stop;
+    int     need [4];
+    int     seen [4];
+    int     limit;
+    int     class_index;
+    bit     done;
+    limit = 0;
+    for (int c = 0; c < 4; c++) begin
+      need[c] = restart ? ODELAY_MARGIN : registers.odelay[c] + ODELAY_MARGIN;
+      if (registers.start_bound(c) + 2 * need[c] + 200 > limit)
+        limit = registers.start_bound(c) + 2 * need[c] + 200;
+    end
+    stop = log_edges + limit;
+
+    forever begin
+      done = 1'b1;
+      for (int c = 0; c < 4; c++) begin
+        seen[c] = restart ? checkers[c].run_samples : checkers[c].samples_checked - event_checked[c];
+        if (!checkers[c].running(log_edges) || seen[c] < need[c] ||
+            !checkers[c].config_is(registers.qdelay[c], registers.jdelay[c], registers.odelay[c]))
+          done = 1'b0;
+      end
+      if (done || log_edges > stop)
+        break;
+      wait_edges(8);
+    end
+
+    for (int c = 0; c < 4; c++) begin
+      class_index = odelay_class(registers.odelay[c]);
+      if (restart && checkers[c].runs == event_runs[c])
+        fail($sformatf("channel %0d: no new run after the %s", c, event_name));
+      if (!restart && checkers[c].runs != event_runs[c])
+        fail($sformatf("channel %0d, ODELAY %0d: %0d new runs after the %s, expected none", c,
+                       registers.odelay[c], checkers[c].runs - event_runs[c], event_name));
+      if (!checkers[c].config_is(registers.qdelay[c], registers.jdelay[c], registers.odelay[c]))
+        fail($sformatf("channel %0d: samples after the %s do not use delays %0d/%0d/%0d", c, event_name,
+                       registers.qdelay[c], registers.jdelay[c], registers.odelay[c]));
+      if (seen[c] < need[c])
+        fail($sformatf("channel %0d, ODELAY %0d: %0d samples compared after the %s, expected at least %0d",
+                       c, registers.odelay[c], seen[c], event_name, need[c]));
+      if (class_index >= 0) begin
+        odelay_class_samples[class_index] += seen[c];
+        odelay_class_events[class_index]++;
+        if (seen[c] < odelay_class_fewest[class_index])
+          odelay_class_fewest[class_index] = seen[c];
+      end
+    end
+    $display("%s: ODELAY %0d/%0d/%0d/%0d, %0d/%0d/%0d/%0d samples compared after it", event_name,
+             registers.odelay[0], registers.odelay[1], registers.odelay[2], registers.odelay[3],
+             seen[0], seen[1], seen[2], seen[3]);
+  endtask
+
+  // A single clock stop costs every channel two or three samples
+  function automatic void expect_stop_loss(string event_name);
+    int lost;
+    for (int c = 0; c < 4; c++) begin
+      lost = checkers[c].masked_samples - event_masked[c];
+      if (lost < 2 || lost > 3)
+        fail($sformatf("channel %0d: %0d samples lost over the %s, expected 2 or 3", c, lost, event_name));
+    end
+  endfunction
+
+  // Position of the output stream in half samples: twice the samples of the run plus the edges
+  // since the last one
+  function automatic int stream_position(int channel);
+    return 2 * checkers[channel].run_samples + int'(log_edges - checkers[channel].last_valid_edge);
+  endfunction
+
+  // Slips until every channel with a delay has had its sample phase moved after each of the four
+  // samples of a word, counted from the first sample of its run. The first slip measures how far
+  // the stream moves from the write to the gap, and each later write waits for the clk_cfg
+  // cycle that puts its gap before a position not yet covered.
+  task automatic odelay_slips(input string event_name);
+    bit [3:0] positions [4];
+    int       slips;
+    int       index;
+    int       reference;
+    int       issued;
+    int       lead;
+    longint   slip_edge;
+    bit       covered;
+    slip_edges_seen = 0;
+    reference = 0;
+    for (int c = 3; c >= 0; c--) begin
+      positions[c] = '0;
+      checkers[c].slips_seen = 0;
+      if (registers.odelay[c] != 0)
+        reference = c;
+    end
+    mark_event();
+    slips   = 0;
+    lead    = -1;
+    covered = 1'b0;
+    while (!covered && slips < 16) begin
+      for (int wait_cycles = 0; wait_cycles < 8 && lead >= 0; wait_cycles++) begin
+        @(negedge clk_cfg);
+        if (!positions[reference][((stream_position(reference) + lead) / 2) % 4])
+          break;
+      end
+      for (int c = 0; c < 4; c++)
+        checkers[c].last_gap = 0;
+      issued = stream_position(reference);
+      reg_write(ADDR_COMMAND, 32'h1);
+      slips++;
+      wait_edges(40);
+      if (slip_edges_seen != slips) begin
+        fail($sformatf("%s: %0d slips written, the decimation phase moved %0d times", event_name, slips,
+                       slip_edges_seen));
+        break;
+      end
+
+      slip_edge = slip_cycle[slip_cycle.size() - 1] + OUTPUT_LATENCY;
+      covered   = 1'b1;
+      for (int c = 0; c < 4; c++) begin
+        if (checkers[c].last_gap != 3)
+          fail($sformatf("%s: channel %0d, %0d cycles between samples at a slip, expected 3", event_name, c,
+                         checkers[c].last_gap));
+        if (registers.odelay[c] == 0)
+          continue;
+        index = checkers[c].run_samples - int'((checkers[c].last_valid_edge - slip_edge) / 2) - 1;
+        positions[c][index % 4] = 1'b1;
+        if (positions[c] != 4'hF)
+          covered = 1'b0;
+        if (c == reference)
+          lead = 2 * index - issued;
+      end
+    end
+    expect_after_event(event_name, 1'b0);
+
+    if (!covered)
+      fail($sformatf("%s: slips after sample positions %b/%b/%b/%b of a word only", event_name, positions[0],
+                     positions[1], positions[2], positions[3]));
+    for (int c = 0; c < 4; c++)
+      if (checkers[c].slips_seen != slips)
+        fail($sformatf("%s: channel %0d moved %0d times for %0d slips", event_name, c, checkers[c].slips_seen,
+                       slips));
+    $display("%s: %0d slips, each seen once by every channel", event_name, slips);
+    registers.slips_pending = 0;
+    for (int c = 0; c < 4; c++)
+      checkers[c].slips_allowed = 0;
+  endtask
+
+  task automatic odelay_switch(input int target, input string event_name);
+    mark_event();
+    set_mode(MODE_OBSERVE);
+    reg_write(ADDR_CONTROL, (registers.control & 32'hF0) | 32'(target));
+    set_rate(target);
+    wait_rate(target);
+    expect_core_clock(target, 40);
+    set_mode(target == 1 ? MODE_B : MODE_A);
+    expect_after_event(event_name, 1'b0);
+    expect_stop_loss(event_name);
+  endtask
+
+  task automatic write_odelays(input int values [4]);
+    for (int c = 0; c < 4; c++)
+      reg_write(8'h20 * (c + 1) + 2, values[c]);
+  endtask
+
+  // Switches are found from changes at the sample pins. A channel with ODELAY above 0 changes
+  // smp_data once per sample, so while smp_valid is held low around a stop it leaves every
+  // other core edge unseen. One channel therefore runs at ODELAY 0 through each switch, and
+  // the three others cover the classes in turn.
+  task automatic zero_odelay(input int channel);
+    reg_write(8'h20 * (channel + 1) + 2, 0);
+    wait_config(channel, registers.qdelay[channel], registers.jdelay[channel], 0, 16,
+                registers.start_bound(channel) + 100, "before a switch");
+  endtask
+
+  // ODELAY per step and channel, rotated over the classes 1 to 4, 5 to 8, RAM and 1023
+  task automatic run_odelay_events();
+    int        plan [4][4] = '{'{3, 8, 37, 1023}, '{1023, 1, 8, 300}, '{516, 1023, 2, 6}, '{5, 775, 1023, 4}};
+    int        taps [12];
+    int        edges_before;
+    bit [31:0] status;
+    real       reset_start;
+    power_up(1'b0);
+    configure_all(6);
+    write_odelays(plan[0]);
+    mark_event();
+    start_core(0);
+    expect_after_event("core start", 1'b1);
+    odelay_slips("slips at rate A");
+
+    // Disabled, new delays and a load while off, enabled again
+    mark_event();
+    reg_write(ADDR_CONTROL, 32'h00);
+    wait_edges(100);
+    write_odelays(plan[1]);
+    for (int c = 0; c < 4; c += 2) begin
+      taps_for(c, -7, taps);
+      for (int i = 0; i < 4 * taps_count; i++)
+        reg_write(8'h20 * (c + 1) + 8'h08 + 8'(i), 32'(taps[i]));
+    end
+    load_taps(4'b0101);
+    wait_transfers(1000.0);
+    wait_edges(50);
+    reg_write(ADDR_CONTROL, 32'hF0);
+    expect_after_event("disable and enable", 1'b1);
+    odelay_slips("slips after the enable");
+
+    // A to B, then slips at rate B
+    zero_odelay(0);
+    odelay_switch(1, "switch to rate B");
+    odelay_slips("slips at rate B");
+
+    // Configuration load: delays, taps and a tap load together
+    mark_event();
+    reg_write(8'h40, 3);
+    reg_write(8'h61, 2);
+    for (int c = 0; c < 4; c++) begin
+      taps_for(c, 4 + c, taps);
+      for (int i = 0; i < 4 * taps_count; i++)
+        reg_write(8'h20 * (c + 1) + 8'h08 + 8'(i), 32'(taps[i]));
+    end
+    write_odelays(plan[2]);
+    load_taps(4'b1111);
+    expect_after_event("configuration load", 1'b1);
+    wait_events_settled(1000);
+    odelay_slips("slips after the load");
+
+    // B to A
+    zero_odelay(2);
+    odelay_switch(0, "switch to rate A");
+
+    // rst_core_n under traffic, with new delays written during the reset
+    mark_event();
+    reset_start = $realtime;
+    rst_core_n = 1'b0;
+    core_asserted();
+    write_odelays(plan[3]);
+    reg_write(8'h40, 0);
+    reg_write(8'h61, 0);
+    if ($realtime - reset_start < 40.0)
+      wait_ns(40.0 - ($realtime - reset_start));
+    rst_core_n = 1'b1;
+    mark_next  = 1'b1;
+    core_released();
+    expect_after_event("rst_core_n", 1'b1);
+    odelay_slips("slips after rst_core_n");
+
+    // Switch to a stopped clk_b, which starts again later
+    zero_odelay(0);
+    mark_event();
+    set_mode(MODE_OBSERVE);
+    run_b = 1'b0;
+    wait_ns(20.0);
+    reg_write(ADDR_CONTROL, 32'hF1);
+    set_rate(1);
+    wait_ns(60.0);
+    edges_before = core_edges_a + core_edges_b;
+    wait_ns(100.0);
+    if (core_edges_a + core_edges_b != edges_before)
+      fail($sformatf("%0d core edges while the target clock was stopped", core_edges_a + core_edges_b - edges_before));
+    status_read(status);
+    if (!status[1])
+      fail($sformatf("STATUS %h shows no pending switch with clk_b stopped", status));
+    run_b = 1'b1;
+    wait_rate(1);
+    expect_core_clock(1, 40);
+    set_mode(MODE_B);
+    expect_after_event("switch to a stopped clk_b", 1'b0);
+    expect_stop_loss("switch to a stopped clk_b");
+
+    // Back to A
+    odelay_switch(0, "switch back to rate A");
+
+    for (int k = 0; k < ODELAY_CLASSES; k++) begin
+      $display("ODELAY %s: %0d samples compared after %0d events, at least %0d after each", odelay_class_name[k],
+               odelay_class_samples[k], odelay_class_events[k], odelay_class_fewest[k]);
+      if (odelay_class_events[k] == 0)
+        fail($sformatf("ODELAY %s was never used", odelay_class_name[k]));
+    end
+    finish_test(4'b1111);
+  endtask
+
   // Every register, protocol cases and meeting requests
   task automatic run_registers();
     bit [31:0] status;
@@ -2611,18 +2923,19 @@ module zurna_dbe_tb;
       test_name = "workload_a";
     $display("test %s", test_name);
     case (test_name)
-      "workload_a":   limit = 30000.0;
-      "workload_b":   limit = 30000.0;
-      "delays":       limit = 60000.0;
-      "registers":    limit = 60000.0;
-      "lms":          limit = 60000.0;
-      "rate_switch":  limit = 30000.0;
-      "resets":       limit = 30000.0;
-      "reset_phases": limit = 60000.0;
-      "gating":       limit = 30000.0;
-      "tx_bus":       limit = 10000.0;
+      "workload_a":    limit = 30000.0;
+      "workload_b":    limit = 30000.0;
+      "delays":        limit = 60000.0;
+      "odelay_events": limit = 60000.0;
+      "registers":     limit = 60000.0;
+      "lms":           limit = 60000.0;
+      "rate_switch":   limit = 30000.0;
+      "resets":        limit = 30000.0;
+      "reset_phases":  limit = 60000.0;
+      "gating":        limit = 30000.0;
+      "tx_bus":        limit = 10000.0;
       "reset_release": limit = 20000.0;
-      default:        limit = 10.0;
+      default:         limit = 10.0;
     endcase
     fork
       begin
@@ -2634,16 +2947,17 @@ module zurna_dbe_tb;
       end
     join_none
     case (test_name)
-      "workload_a":   run_workload(0);
-      "workload_b":   run_workload(1);
-      "delays":       run_delays();
-      "registers":    run_registers();
-      "lms":          run_lms();
-      "rate_switch":  run_rate_switch();
-      "resets":       run_resets();
-      "reset_phases": run_reset_phases();
-      "gating":       run_gating();
-      "tx_bus":       run_tx_bus();
+      "workload_a":    run_workload(0);
+      "workload_b":    run_workload(1);
+      "delays":        run_delays();
+      "odelay_events": run_odelay_events();
+      "registers":     run_registers();
+      "lms":           run_lms();
+      "rate_switch":   run_rate_switch();
+      "resets":        run_resets();
+      "reset_phases":  run_reset_phases();
+      "gating":        run_gating();
+      "tx_bus":        run_tx_bus();
       "reset_release": run_reset_release();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
