@@ -21,9 +21,9 @@ as built. Every fix is now part of the Zurna-DBE specification.
 
 The findings are listed below with their severity, the fix, and the test or
 run that covers each, with its result. Results that name no record come from
-the run record "Surviving mutants and short rst_cfg_n pulses", which ran the
-testbench through sign-off and the project's own checks on the routed layout
-of the committed design.
+the run record "Release 1.1 sign-off", which ran the testbench through
+sign-off and the project's own checks on the routed layout of the release
+1.1 commit.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +64,9 @@ of the committed design.
      - high
      - Output delays of 1 to 4 samples come from a register chain, and the RAM
        serves 5 to 1,023.
-     - bench run test=delays: passes
+     - bench runs test=delays and test=odelay_events, the second with output
+       delays of 1 to 4, 5 to 8, a RAM value and 1,023 across every event that
+       breaks the two-cycle cadence: pass
    * - DR-03
      - A round trip between clk_cfg and the core takes about 36 ns, or 19
        output samples. Refreshing every register into the core reloads the taps
@@ -83,11 +85,13 @@ of the committed design.
      - The mux flops have no asynchronous reset. rst_cfg_n clears each enable
        through D at its own falling edge, the clock returns by a normal
        handover to rate A, and rst_core_n leaves the mux alone.
-     - bench runs test=resets and test=reset_phases: pass. 200-switch netlist
-       simulation of the final layout, with rst_cfg_n and rst_core_n
-       asserted during 80 switches at delays stepped through the handover:
-       passes at SS, TT and FF (run record "Switch test on the final
-       layout")
+     - bench runs test=resets, test=reset_phases and test=reset_release, the
+       last with the first transfer after each reset pin at the exact edge:
+       pass. 200-switch netlist simulation of the final layout, with
+       rst_cfg_n and rst_core_n asserted during 80 switches at delays
+       stepped through the handover and every timing-check violation off
+       the listed synchronizer stages failing the run: passes at SS, TT and
+       FF (run record "Switch test on the final layout")
    * - DR-05
      - In scan shift a core reset synchronizer left on clk_a drives every core
        flop, now on clk_scan, with 117.6 ps between the nearest edges, and
@@ -139,7 +143,8 @@ of the committed design.
      - medium
      - Closed token handover: only the branch that holds the token can set its
        enable, and a reversed request passes the token back.
-     - bench run test=rate_switch: passes. 200-switch netlist simulation, with
+     - bench runs test=rate_switch and test=odelay_events: pass. 200-switch
+       netlist simulation, with
        40 reversals and 40 stops and restarts of the target clock: passes at
        SS, TT and FF on the final layout, and both enables were never on
        together outside the short rst_cfg_n pulses of DR-18 (run record
@@ -186,7 +191,9 @@ of the committed design.
      - After either reset ends, the register side waits for each channel's
        acknowledge to be low and resends that channel's whole configuration.
        The core holds the channel in reset until it arrives.
-     - bench run test=resets: passes
+     - bench run test=resets, with a joint release of rst_core_n and
+       rst_cfg_n after which every copy marked current must hold the first
+       configuration's taps: passes
    * - DR-13
      - A second configuration write that arrives during a handshake either
        disappears or changes the data that the core is still copying.
@@ -201,8 +208,9 @@ of the committed design.
      - high
      - Every channel gate is forced open during core reset, and the channel
        reset is held for enough gated edges.
-     - bench run test=gating: passes, with a core reset while a channel is
-       disabled and working taps held by closed gates
+     - bench runs test=gating and test=odelay_events: pass, with a core reset
+       while a channel is disabled, working taps held by closed gates, and
+       channels disabled and enabled again under output delays
    * - DR-15
      - An enable that is cleared through D at its own falling edge cannot be
        cleared while its clock is stopped, so a reset or a switch away from a
@@ -220,8 +228,9 @@ of the committed design.
      - One global decimation phase on the ungated core clock sets the output
        cycles, every channel starts on it, and the slip bit of COMMAND moves it
        by one cycle for multichip alignment.
-     - bench run test=gating: passes, three slips each moving every channel
-       by one cycle
+     - bench runs test=gating and test=odelay_events: pass, with three slips
+       in the first and 26 in the second, each moving every channel by
+       exactly one cycle
    * - DR-17
      - While the core clock is stopped, during a rate switch or while
        rst_cfg_n holds the mux, the east output register keeps its last
@@ -233,8 +242,9 @@ of the committed design.
        five more falling edges. The flags, each through its own synchronizer
        on the core clock, clear smp_valid at the output register before the
        clock stops.
-     - bench runs test=rate_switch, test=resets and test=reset_phases, which
-       check that smp_valid is low while the core clock is stopped: pass
+     - bench runs test=rate_switch, test=resets, test=reset_phases and
+       test=odelay_events, which check that smp_valid is low while the core
+       clock is stopped: pass
    * - DR-18
      - A pulse of rst_cfg_n of a few ns, far below the specification's 50 ns,
        can let branch A take the token while branch B is still draining, so

@@ -1,0 +1,169 @@
+..
+   ------------------------------------------------------------------
+   mutant_draws.rst   Fresh mutant draws and DRC draws after release 1.0
+   ------------------------------------------------------------------
+
+=============================================
+Mutant draws and DRC draws after release 1.0
+=============================================
+
+1 Runs
+======
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+more in control logic. The recorded draw (no ``--seed``) passed at release
+1.0 with 30 of 30 and 19 of 20. Three other draws, seeds 7, 11 and 13, were
+run on the RTL and testbench of release 1.0 with
+``signoff run signoff/zurna_dbe.toml --only mutants --seed N``, each on four
+cores in about 3.5 minutes. Each passed the bars of 85% and 70%, but left
+survivors that the recorded draw does not show. The testbench then gained
+the runs odelay_events and reset_release and checks in the resets and
+gating runs, and the three draws were repeated on the final testbench
+(section 4). Seeds 23 and 29 were chosen before any run of them and were
+run once, after the testbench was final (section 5). The RTL did not change.
+
+2 Draws on the release 1.0 testbench
+====================================
+
+The scores as the check gave them are listed below.
+
+====  ==========  ===========  ===================================================
+Seed  All         Control      Survivors
+====  ==========  ===========  ===================================================
+7     27 of 30    17 of 20     3, 18, 24 (all); 93, 102, 109 (control)
+11    29 of 30    18 of 20     24 (all); 93, 95 (control)
+13    26 of 30    17 of 20     8, 9, 15, 22 (all); 91, 100, 107 (control)
+====  ==========  ===========  ===================================================
+
+3 Survivors and the tests that answer them
+==========================================
+
+Each survivor is listed below with what it changes and the test that now
+catches it, or the reason why no port can show it. The tests were derived
+from the Zurna-DBE specification and the interface document; the RTL was
+read only to find why a mutant survived.
+
+=========  ===========================================  ==============================================================
+Mutant     Change                                       Verdict
+=========  ===========================================  ==============================================================
+7/3        ``u_ctrl0.configured`` stuck at 1 in the     Caught by the resets run. After a joint release of
+           quiet count (dbe_channel_ctrl.sv:193)        ``rst_core_n`` and ``rst_cfg_n``, every ATAP copy that
+                                                        STATUS[11:8] marks current must hold the taps of the first
+                                                        configuration. The mutant marks an old copy current.
+7/18       ``u_reset_tx.sync_stage1`` never reset       Caught by reset_release. tx_in_valid is held high from the
+           (dbe_reset_sync.sv:13)                       release, and the first word passed must be the one captured
+                                                        at the third clk_tx edge (interface, section 6).
+7/24       ``!cfg_we`` stuck at 1 in ``read_hold``      Caught by reset_release: cfg_rdata must be 0 on every write
+           (dbe_register_port.sv:73)                    acknowledge.
+7/93       ``u_ctrl1.accept`` stuck at 1 in the PDELAY  Survives. PDELAY reaches the core copy at the first core edge
+           copy (dbe_channel_ctrl.sv:95)                after the snapshot is launched, about two edges before the
+                                                        rest. Only the first LMS update after a change can use the
+                                                        products of the neighbouring cycle. The specification lets a
+                                                        PDELAY change apply from the cycle in which the core copy is
+                                                        updated, within 150 ns, so no test from the documents can
+                                                        fix that cycle.
+7/102      ``read_returning || read_ready`` inverted    Caught by odelay_events.
+           (dbe_output_delay.sv:105)
+7/109      bit 3 of ``product_fill + 1`` stuck at 1     Caught by the gating run. With PDELAY 63, the channels are
+           (dbe_estimator.sv:90)                        disabled, the codes made constant, and each channel enabled
+                                                        with ADAPT set. Every product after the enable is 0, so
+                                                        ATAP must not move (specification, section 3.3).
+11/24      ``ram_enable`` of channel 1's output RAM     Survives, power only. An idle read can change the RAM output
+           stuck at 1 (dbe_ram_256x64.sv:12)            only while a returned word waits for a sample 4 or more
+                                                        cycles after its trigger. A running channel's samples are 2
+                                                        cycles apart, or 3 across a slip (section 7.5), and a
+                                                        disabled channel's clock is stopped.
+11/93      ``!read_capture`` stuck at 0 in              Survives for the same reason. read_ready is set only after
+           ``read_ready`` (dbe_output_delay.sv:105)     such a gap.
+11/95      ``tap_hit`` stuck at 1                       Caught by reset_release: writes to ATAP and to the unmapped
+           (dbe_register_file.sv:62)                    offsets 5 to 7 must leave STATUS[7:4] at 0.
+13/8       ``sent_adapt`` value inverted                Caught by reset_release: STATUS[8 + c] must stay 1 through a
+           (dbe_config_sender.sv:78)                    PDELAY transfer, with writes 0 to 3 cycles apart.
+13/9       ``use_ram`` stuck at 1 in ``read_request``   Survives. With ODELAY 1 to 4 the RAM is read but never
+           (dbe_output_delay.sv:66)                     written, and the read word serves only ODELAY 5 and up. A
+                                                        change of ODELAY restarts the channel, which reloads the
+                                                        word before its first valid sample.
+13/15      slot counter reset value 0 becomes 16        Survives. Every address of the code and product lines comes
+           (dbe_estimator.sv:69)                        from the slot counter, and 16 is even, so each read after a
+                                                        start returns the word written after that start. Only words
+                                                        from before the start move, and every sample that depends on
+                                                        them is invalid (section 5).
+13/22      ``rate_on_seen[0]`` stuck at 1 (STATUS)      Caught by reset_release: while the core clock still runs at
+           (dbe_register_port.sv:112)                   the old rate, STATUS[1] must show the switch pending.
+13/91      ``read_returning`` stuck at 1                Caught by odelay_events.
+           (dbe_output_delay.sv:105)
+13/100     ``start_count[2]`` inverted in the count     Survives, equivalent at the ports. From 8 the count runs 8,
+           (dbe_channel_ctrl.sv:133)                    11, 14, 9, 12, 7, 2, 5, 0 and is nonzero for exactly eight
+                                                        steps, as the design's 8 to 0. Only ``start_count != 0`` is
+                                                        used.
+13/107     ``read_ready`` inverted                      Caught by odelay_events.
+           (dbe_output_delay.sv:100)
+=========  ===========================================  ==============================================================
+
+The reasons for 11/24 and 11/93 were also checked in simulation, on a copy
+of the RTL that is not kept: no run of the testbench set ``read_ready``,
+no gap of 4 cycles between samples occurred, and 104 gaps of 3 occurred in
+odelay_events. The same copy with 93 or 24 on every channel passed
+odelay_events. The reason for 13/15 rests on the argument above and was not
+simulated.
+
+4 Draws on the final testbench
+==============================
+
+The three draws were repeated on the final testbench, in a clean clone of
+commit f6a77ae, each on two cores in 4.5 to 6 minutes. The ten caught
+survivors of section 3 failed the runs named there, as ``mutants.csv``
+gives them, and the five argued ones survived.
+
+====  ==========  ===========  ==========================  =====================
+Seed  All         Control      Survivors                   Before (section 2)
+====  ==========  ===========  ==========================  =====================
+7     30 of 30    19 of 20     93 (control)                27 of 30, 17 of 20
+11    29 of 30    19 of 20     24 (all); 93 (control)      29 of 30, 18 of 20
+13    28 of 30    19 of 20     9, 15 (all); 100 (control)  26 of 30, 17 of 20
+====  ==========  ===========  ==========================  =====================
+
+The recorded draw passed in the release 1.1 sign-off with 30 of 30 and 19 of
+20, its survivor being mutant 101 of the run record "Surviving mutants and
+short rst_cfg_n pulses".
+
+5 New draws
+===========
+
+RESULTS_NEW
+
+6 DRC draws
+===========
+
+The DRC deck of the sign-off command runs on 58 of the die's 288 windows,
+and ``--seed`` draws others. ``signoff run signoff/zurna_dbe.toml --only drc
+--seed N`` ran on the release 1.0 layout (clean build of commit 638e4cf) with
+seeds 2, 3 and 4, one core each, in 37 to 40 minutes. Each passed
+(``PASS  drc  3 of 3 items passed``), and its markers in the rule classes
+that sign-off does not judge are counted below for the three via rules.
+
+====  ============  ============  ============
+Seed  V4.M5.AUX.2   V5.M6.AUX.2   V6.M7.AUX.2
+====  ============  ============  ============
+2     6,422         4,680         3,724
+3     6,490         4,322         4,396
+4     6,425         4,607         4,018
+All   19,337        13,609        12,138
+====  ============  ============  ============
+
+Each rule asks for a cut exactly as wide as the metal above it, measured
+across that metal. Every V6.M7.AUX.2 marker is a 32 nm square, the size of a
+V6 cut, and every V4.M5.AUX.2 marker a 24 nm square. A cut under a supply
+strap wider than itself breaks the rule, so the M7 straps of 0.544 um break
+it at every V6 cut, as the stock grid's M5 and M6 straps do at V4 and V5.
+
+7 Not checked
+=============
+
+The new draws measure the testbench on mutants that it was not written
+against, but five mutants in 250 is a small sample. Mutant 7/93 can be seen
+at the ports in principle, in the first LMS update after a PDELAY change; the
+testbench does not fix that cycle because the documents do not. Around a
+rate switch the testbench finds core edges from changes of smp_valid and
+smp_data, so odelay_events keeps one channel at ODELAY 0 during each switch,
+and the other three cover the delay classes in turn.
