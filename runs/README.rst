@@ -31,6 +31,9 @@ R14  hold_plan             3         routed layout   +22.3        0         +6.9
 R15  signoff_release       3         whole sign-off  +32.7        0         +8.7        0         0    231.12 x 115.56  SIGNOFF PASS, own checks pass
 R16  switch_test           3         routed layout   \-           \-        \-          \-        \-   231.12 x 115.56  no mux pulse under 470 ps
 R17  insertion_match       3         routed layout   \-           \-        \-          \-        \-   231.12 x 115.56  insertion 317.9 ps, match 0.3
+R18  mutant_draws          3         RTL bench       \-           \-        \-          \-        \-   \-               10 survivors caught, 5 argued
+R19  switch_timing_checks  3         routed layout   \-           \-        \-          \-        \-   231.12 x 115.56  timing checks judged
+R20  signoff_release_1_1   3         whole sign-off  +32.7        0         +8.7        0         0    231.12 x 115.56  SIGNOFF PASS, release 1.1
 ===  ====================  ========  ==============  ===========  ========  ==========  ========  ===  ===============  =============================
 
 The synthesis WNS of R02 is the synthesis tool's own ideal-clock estimate.

@@ -130,7 +130,55 @@ short rst_cfg_n pulses".
 5 New draws
 ===========
 
-RESULTS_NEW
+Seeds 23 and 29 were run once, in the same clone, after the testbench was
+final, each on three cores in 3 to 4 minutes. No test was written or changed
+after them. Their scores as the check gave them are listed below.
+
+====  ==========  ===========  ==========================================
+Seed  All         Control      Survivors
+====  ==========  ===========  ==========================================
+23    29 of 30    17 of 20     11 (all); 92, 93, 106 (control)
+29    27 of 30    17 of 20     9, 25, 27 (all); 90, 91, 93 (control)
+====  ==========  ===========  ==========================================
+
+Both pass the bars. The draws set aside mutant 90 (seed 23, control) and 22
+(seed 29, all) by the check's own rule, as changing only a RAM's idle pins,
+and seed 29 proved one control mutant equivalent. The survivors are listed
+below as the check named them. They were not answered, and only 29/25 and
+29/91 were looked at.
+
+=========  ===============================================================
+Mutant     Change
+=========  ===============================================================
+23/11      ``span[1]`` inverted in ``span == 1`` of channel 3's jitter code
+           line (dbe_code_delay.sv:64)
+23/92      ``!load_pending && !tap_load`` stuck at 1 in channel 1's
+           ``applied_generation`` (dbe_channel_ctrl.sv:206)
+23/93      ``take`` inverted as the condition of channel 3's ATAP copy
+           (dbe_tap_receiver.sv:55)
+23/106     ``launch`` stuck at 1 as the condition of channel 0's snapshot
+           (dbe_config_sender.sv:67)
+29/9       ``y_valid`` inverted in ``y_valid && delay_reached`` of channel
+           2's output delay fill state (dbe_output_delay.sv:139)
+29/25      ``ram_write`` of channel 0's output RAM stuck at 1
+           (dbe_ram_256x64.sv:12)
+29/27      ``sum[2]`` stuck at 0 in a carry compare of channel 1's error
+           filter tree (dbe_error_filter.sv:115)
+29/90      ``!configured_next`` stuck at 0 in channel 2's
+           ``hold_reset_next`` (dbe_channel_ctrl.sv:141)
+29/91      ``use_ram`` stuck at 1 in channel 2's ``read_request``
+           (dbe_output_delay.sv:66), the change of 13/9 in another draw
+29/93      ``owner_b`` stuck at 1 in ``~owner_b`` of the clock mux's
+           ``stop_b`` (dbe_clock_mux.sv:139)
+=========  ===============================================================
+
+29/91 is the change argued for 13/9 in section 3. 29/25 turns every read of
+the output RAM into a write of the word being assembled. The macro returns
+the word that a write replaces, so the read data stay right, and each word
+is read only once, before its next regular write, so the corrupted word is
+never read. The other eight were not analysed, and some of them may show a
+gap in the testbench (23/93 and 23/106 change what the register port takes
+or sends).
 
 6 DRC draws
 ===========
@@ -160,8 +208,8 @@ it at every V6 cut, as the stock grid's M5 and M6 straps do at V4 and V5.
 7 Not checked
 =============
 
-The new draws measure the testbench on mutants that it was not written
-against, but five mutants in 250 is a small sample. Mutant 7/93 can be seen
+The new draws measure the testbench on 100 mutants that it was not written
+against, and eight of their survivors were not analysed. Mutant 7/93 can be seen
 at the ports in principle, in the first LMS update after a PDELAY change; the
 testbench does not fix that cycle because the documents do not. Around a
 rate switch the testbench finds core edges from changes of smp_valid and
