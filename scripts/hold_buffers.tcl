@@ -47,17 +47,22 @@ foreach corner {ss ff} {
 # Hold buffer chains and the pins they end on
 # ======================================================================
 
-# Repair names its hold buffers hold<N>; a chain is followed to the first pin that is no such buffer.
+# Repair names its hold buffers hold<N> and may also resize a port buffer to a delay cell. A chain
+# is followed to the first pin that is neither.
+proc is_hold_cell {inst} {
+    return [expr {[regexp {^hold[0-9]+$} [$inst getName]] || [string match HB* [[$inst getMaster] getName]]}]
+}
+
 set block [ord::get_db_block]
 set chains [dict create]
 foreach inst [$block getInsts] {
-    if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+    if {![is_hold_cell $inst]} {
         continue
     }
     set driver_net [[$inst findITerm A] getNet]
     set upstream 0
     foreach iterm [$driver_net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT" && [regexp {^hold[0-9]+$} [[$iterm getInst] getName]]} {
+        if {[$iterm getIoType] eq "OUTPUT" && [is_hold_cell [$iterm getInst]]} {
             set upstream 1
         }
     }
@@ -79,7 +84,7 @@ foreach inst [$block getInsts] {
                 continue
             }
             set load [$iterm getInst]
-            if {[regexp {^hold[0-9]+$} [$load getName]]} {
+            if {[is_hold_cell $load]} {
                 incr count
                 set master [$load getMaster]
                 set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
@@ -102,7 +107,7 @@ foreach inst [$block getInsts] {
 set out [open $out_file w]
 puts $out "# mode $mode"
 puts $out "# layout [file tail $def_file], SPEF [file tail $spef_file]"
-puts $out "# head buffers area_um2 sink kind corner slack_ps from_clock to_clock start"
+puts $out "# head buffers area_um2 sink kind corner slack_ps from_clock to_clock start startpoint endpoint"
 dict for {head info} $chains {
     lassign $info count area sinks
     foreach sink $sinks {
@@ -128,19 +133,31 @@ dict for {head info} $chains {
             set side [expr {$kind in {output logic} ? "-through" : "-to"}]
             set paths [find_timing_paths -path_delay min $side $pin -corner $corner -group_path_count 1]
             if {[llength $paths] == 0} {
-                puts $out [format "%s %d %.4f %s %s %s none - - -" $head $count $area $sink $kind $corner]
+                puts $out [format "%s %d %.4f %s %s %s none - - - - -" $head $count $area $sink $kind $corner]
                 continue
             }
             set path [lindex $paths 0]
             set from [get_property $path startpoint_clock]
             set to [get_property $path endpoint_clock]
-            set start [expr {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]] ? "port" : "register"}]
-            puts $out [format "%s %d %.4f %s %s %s %.2f %s %s %s" $head $count $area $sink $kind $corner \
+            set startpoint [get_full_name [get_property $path startpoint]]
+            set start [expr {[llength [get_ports -quiet $startpoint]] ? "port" : "register"}]
+            set endpoint [get_full_name [get_property $path endpoint]]
+            puts $out [format "%s %d %.4f %s %s %s %.2f %s %s %s %s %s" $head $count $area $sink $kind $corner \
                 [get_property $path slack] [expr {$from eq "" ? "-" : [get_name $from]}] \
-                [expr {$to eq "" ? "-" : [get_name $to]}] $start]
+                [expr {$to eq "" ? "-" : [get_name $to]}] $start $startpoint $endpoint]
         }
     }
 }
-puts $out "# end [dict size $chains]"
+set delay_cells 0
+set cells 0
+foreach inst [$block getInsts] {
+    if {[is_hold_cell $inst]} {
+        incr cells
+        if {[string match HB* [[$inst getMaster] getName]]} {
+            incr delay_cells
+        }
+    }
+}
+puts $out "# end [dict size $chains] chains, $cells cells, $delay_cells delay cells"
 close $out
 puts "hold_buffers: $mode, [dict size $chains] chains"
