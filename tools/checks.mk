@@ -287,3 +287,24 @@ checks-bad: $(CHECK_CELLS) $(CHECK_CELLS_SCAN)
 	$(call check_must_fail,switch,$(CHECK_SWITCH_JUDGE) --netlist $(CHECK_SWITCH_NETLIST) --layout $(CHECK_DEF) \
 	    $(CHECK_BAD_SWITCH)/uncounted/switch_TT_max.log)
 	@echo "checks-bad: every check failed on its bad input"
+
+# ======================================================================
+# Hold cells by scene, clock pair, endpoint and sender
+# ======================================================================
+
+CHECK_HOLD        = $(CHECKS_DIR)/hold/$(CHECK_TAG)
+CHECK_HOLD_MODES  = $(basename $(notdir $(wildcard constraints/*.sdc)))
+
+.PHONY: hold-cells
+
+$(CHECK_HOLD)/%.txt: scripts/hold_buffers.tcl constraints/%.sdc $(CHECK_CONSTRAINTS) $(CHECK_LAYOUT_FILES)
+	@mkdir -p $(@D)
+	@test -f "$(CHECK_SPEF)" || { echo "hold cells FAIL: no SPEF given (CHECK_SPEF)"; exit 1; }
+	@env $(CHECK_STA_ENV) CHECK_SDC=constraints/$*.sdc CHECK_OUT=$@.new \
+	    timeout $(CHECK_TIMEOUT_STA) $(CHECK_STA) scripts/hold_buffers.tcl > $(@D)/$*.log 2>&1 \
+	    || { tail -20 $(@D)/$*.log; echo "hold cells FAIL: $* did not finish, see $(@D)/$*.log"; exit 1; }
+	@mv $@.new $@
+
+hold-cells: $(foreach mode,$(CHECK_HOLD_MODES),$(CHECK_HOLD)/$(mode).txt)
+	@python3 scripts/hold_summary.py $^ > $(CHECK_HOLD)/summary.txt
+	@head -1 $(CHECK_HOLD)/summary.txt
