@@ -15,7 +15,7 @@ array set clock_table {
 }
 
 set mode_clocks {clk_a clk_b clk_tx clk_cfg}
-if {$mode eq "scan_shift"} {
+if {$mode in {scan_shift scan_capture}} {
   lappend mode_clocks clk_scan
 }
 

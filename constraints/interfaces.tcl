@@ -56,7 +56,7 @@ set_output_delay {*}$outside -min $cfg_output_min $replies
 # ----------------------------------------------------------------
 # South, scan
 # ----------------------------------------------------------------
-if {$mode eq "scan_shift"} {
+if {$mode in {scan_shift scan_capture}} {
   set outside [at_mean_arrival clk_scan]
   set_input_delay  {*}$outside -max $scan_input_max  [get_ports {scan_en test_mode scan_in[*]}]
   set_input_delay  {*}$outside -min $scan_input_min  [get_ports {scan_en test_mode scan_in[*]}]

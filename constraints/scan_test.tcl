@@ -1,33 +1,35 @@
 # ----------------------------------------------------------------
-# scan_shift.sdc   Scan shift mode, every scan flop on clk_scan
+# scan_test.tcl   Scan test constraints shared by shift and capture
 # ----------------------------------------------------------------
 
-set mode       scan_shift
 set core_clock clk_scan
 set tx_clock   clk_scan
 set cfg_clock  clk_scan
 
 # ----------------------------------------------------------------
-# Port budgets (ps)
+# Tester timing (ps)
 # ----------------------------------------------------------------
-# The tester drives every input 3.0 ns after the clk_scan edge and
-# samples every output 3.0 ns before the next one.
-set code_input_max    3000.0
-set code_input_min       0.0
-set sample_output_max 3000.0
-set sample_output_min    0.0
-set tx_input_max      3000.0
-set tx_input_min         0.0
-set tx_output_max     3000.0
-set tx_output_min        0.0
-set cfg_input_max     3000.0
-set cfg_input_min        0.0
-set cfg_output_max    3000.0
-set cfg_output_min       0.0
-set scan_input_max    3000.0
-set scan_input_min       0.0
-set scan_output_max   3000.0
-set scan_output_min      0.0
+# Interface document, section 4.3: at the clk_scan pin, every input
+# changes 3.0 ns after a rising edge and every output is strobed 3.0 ns
+# before one, each within 0.5 ns. The budgets count from the port
+# registers' mean arrival, which lies up to 0.5 ns after the pin edge.
+set tester_drive         3000.0
+set tester_strobe        3000.0
+set tester_skew           500.0
+set scan_insertion_most   500.0
+
+set tester_input_max  [expr {$tester_drive + $tester_skew}]
+set tester_input_min  [expr {$tester_drive - $tester_skew - $scan_insertion_most}]
+set tester_output_max [expr {$tester_strobe + $tester_skew + $scan_insertion_most}]
+set tester_output_min [expr {$tester_strobe - $tester_skew}]
+foreach ports {code tx cfg scan} {
+  set ${ports}_input_max  $tester_input_max
+  set ${ports}_input_min  $tester_input_min
+}
+foreach ports {sample tx cfg scan} {
+  set ${ports}_output_max $tester_output_max
+  set ${ports}_output_min $tester_output_min
+}
 
 set constraints [file dirname [info script]]
 source [file join $constraints clocks.tcl]
@@ -35,8 +37,11 @@ source [file join $constraints clocks.tcl]
 # ----------------------------------------------------------------
 # Case analysis
 # ----------------------------------------------------------------
-# Shift: every scan flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds every scan flop on its scan input. Capture leaves scan_en to the tester, so that its
+# paths to the SE pins are timed and both inputs of every scan flop are checked.
+if {$scan_enable ne "free"} {
+  set_case_analysis $scan_enable [get_ports scan_en]
+}
 
 # Scan test: test_mode is held at 1 at its loads, not at its pin, because the timer passes no
 # rising edge through a clock gate whose SE pin is held at 1. The four gates' SE pins stay free,

@@ -176,13 +176,16 @@ both rates  cfg_req, cfg_we,     clk_cfg    valid 2.75 ns after the edge, held 0
             cfg_addr, cfg_wdata
 both rates  cfg_ack, cfg_rdata   clk_cfg    2.75 ns from pin to its register         valid 2.25 ns after the edge,
                                                                                      held 0 ps
-scan_shift  every input          clk_scan   valid 3.0 ns after the edge, held 0 ps   7.0 ns from pin to register
-scan_shift  every output         clk_scan   3.0 ns from pin to the tester's strobe   valid 7.0 ns after the edge,
-                                                                                     held 0 ps
+scan test   every input          clk_scan   valid 3.5 ns after the edge, held 2.0   6.5 ns from pin to register
+                                            ns
+scan test   every output         clk_scan   4.0 ns from pin to the tester's strobe   valid 6.0 ns after the edge,
+                                                                                     held 2.5 ns
 ==========  ===================  =========  =======================================  ============================
 
-In scan shift every data port is timed to clk_scan, the functional ones
-included. ``test_mode`` is static for the whole of a mode, and ``scan_en``
+In scan test (``scan_shift`` and ``scan_capture``) every data port is timed
+to clk_scan, the functional ones included, with the tester timing of the
+Zurna-DBE interface, section 7, counted from the port registers' mean
+arrival. ``test_mode`` is static for the whole of a mode, and ``scan_en``
 must be held at 0 outside scan test. The reset pins are asynchronous, and
 inside the block their paths to the synchronizers are bounded at one period
 of the destination clock.

@@ -41,9 +41,9 @@ cfg_wdata        in    32     clk_cfg   as cfg_req
 cfg_ack          out   1      clk_cfg   due 2.75 ns before the edge, held 0 ps
 cfg_rdata        out   32     clk_cfg   as cfg_ack
 test_mode        in    1      static    held for the whole mode
-scan_en          in    1      clk_scan  valid 3.0 ns after the edge, held 0 ps
-scan_in          in    16     clk_scan  as scan_en
-scan_out         out   16     clk_scan  due 3.0 ns before the edge, held 0 ps
+scan_en          in    1      clk_scan  as in section 7
+scan_in          in    16     clk_scan  as in section 7
+scan_out         out   16     clk_scan  as in section 7
 ===============  ====  =====  ========  =============================================
 
 The core ports carry four channels. The bit fields are given below for
@@ -318,3 +318,27 @@ the first two edges after the restart, so no sample is taken twice.
 lost at each stop, and more when two stops follow closely (Zurna-DBE
 specification, section 7.2). In scan test, test_mode holds every reset
 synchronizer inactive, so the reset pins have no effect.
+
+7 Scan test timing
+==================
+
+In scan test ``test_mode`` is 1, clk_scan runs at 10 ns and every data port
+is timed to it, the functional ports included. The tester's timing at the
+block's pins is given below, each time counted from the rising clk_scan edge
+at the clk_scan pin.
+
+=========================  ===============================================
+Tester event               Time
+=========================  ===============================================
+Every input changes        3.0 ns after the edge, within 0.5 ns
+Every output is strobed    3.0 ns before the next edge, within 0.5 ns
+``scan_en`` changes        as every input, one cycle ahead of the capture
+                           edge and back after it
+=========================  ===============================================
+
+The block's port budgets count from the mean arrival of clk_scan at its port
+registers, which lies up to 0.5 ns after the pin edge (Zurna-DBE
+specification, section 13.2). An input may therefore change between 2.0 ns
+and 3.5 ns after that arrival, and an output must be valid 4.0 ns before the
+next one and may change 2.5 ns before it at the earliest. Both scan modes,
+``scan_shift`` and ``scan_capture``, are timed with these budgets.

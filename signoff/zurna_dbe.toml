@@ -31,6 +31,10 @@ sdc  = ["constraints/rate_b.sdc"]
 name = "scan_shift"
 sdc  = ["constraints/scan_shift.sdc"]
 
+[[mode]]
+name = "scan_capture"
+sdc  = ["constraints/scan_capture.sdc"]
+
 # ----------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------
@@ -56,13 +60,15 @@ name    = "*"
 driver  = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
-# In scan shift the tester drives every input 3.0 ns after the clk_scan
-# edge and samples every output 3.0 ns before the next one.
+# In scan test the tester drives every input 3.0 ns after the clk_scan
+# pin's edge and strobes every output 3.0 ns before the next one, each
+# within 0.5 ns, and the port registers' mean arrival lies up to 0.5 ns
+# after the pin's edge (interface document, section 4.3).
 [[timing.port]]
 name      = "*"
-modes     = ["scan_shift"]
-input_ns  = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+modes     = ["scan_shift", "scan_capture"]
+input_ns  = [2.0, 3.5]
+output_ns = [2.5, 4.0]
 
 # ----------------------------------------------------------------
 # Structure
@@ -90,12 +96,12 @@ reason = "the chains are stitched after global placement; the functional compari
 # ----------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------
-# Entries limited to scan shift come first in that mode.
+# Entries limited to scan test come first in those modes.
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_core_n", "rst_tx_n", "rst_cfg_n"]
-modes  = ["scan_shift"]
+modes  = ["scan_shift", "scan_capture"]
 reason = "test_mode holds every reset synchronizer output inactive in scan shift, so a reset pin reaches its synchronizer and the clock mux's reset synchronizers alone"
 
 [[crossing]]
