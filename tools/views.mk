@@ -19,7 +19,7 @@ VIEWS_WORK         = $(VIEWS_DIR)/work
 VIEWS_PLATFORM    ?= $(or $(LAYOUT_PLATFORM),$(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7)
 VIEWS_SDC_DIR     ?= $(dir $(or $(LAYOUT_SDC),constraints/rate_a.sdc))
 VIEWS_MODEL_MODES  = rate_a rate_b
-VIEWS_SDC_MODES    = rate_a rate_b scan_shift
+VIEWS_SDC_MODES    = rate_a rate_b scan_shift scan_capture
 VIEWS_CORNERS      = ss ff
 
 # Each session holds one corner and times on one thread for the most part.
