@@ -178,22 +178,47 @@ proc remove_chain_buffer {inst} {
 
 # In scan shift, clk_scan reaches the core through the clock mux and the transmit and
 # configuration trees through their test muxes. Delay buffers ahead of each test mux's scan
-# input bring those two trees' mean arrival to the core's. A chain that came out too long
-# (the wires of a later stage are faster) loses buffers from its far end.
+# input set each tree's arrival. The transmit tree exchanges no data with the core and is set to
+# the core's mean at SS. The configuration tree sends the snapshots to the ungated channel
+# control, and the delay cells speed up more from SS to FF than the core tree, so it is set as
+# late against the ungated flops at SS as it is early at FF.
+proc scan_feed_error {which groups} {
+    set ss [dict get $groups scan_shift_ss]
+    if {$which eq "tx"} {
+        return [expr {[mean_of [dict get $ss {clk_scan flop tx}]] - [mean_of [dict get $ss {clk_scan flop core}]]}]
+    }
+    set ff [dict get $groups scan_shift_ff]
+    return [expr {[mean_of [dict get $ss {clk_scan flop cfg}]] - [mean_of [dict get $ss {clk_scan flop ungated}]] \
+        + [mean_of [dict get $ff {clk_scan flop cfg}]] - [mean_of [dict get $ff {clk_scan flop ungated}]]}]
+}
+
+proc scan_feed_groups {} {
+    set sinks [clock_sinks]
+    set groups [dict create]
+    foreach scene {scan_shift_ss scan_shift_ff} {
+        dict set groups $scene [clock_groups $sinks scan_shift $scene]
+    }
+    return $groups
+}
+
+# Arrival at a test mux's scan input, summed over the scenes that the tree's error sums.
+proc scan_feed_arrival {which pin} {
+    set scenes [expr {$which eq "tx" ? "scan_shift_ss" : "scan_shift_ss scan_shift_ff"}]
+    return [tcl::mathop::+ {*}[lmap scene $scenes {clock_arrival $pin clk_scan $scene}]]
+}
+
+# A chain that came out too long (the wires of a later stage are faster) loses buffers from its
+# far end.
 proc balance_scan_feeds {file_name estimate} {
     set block [ord::get_db_block]
-    set scene scan_shift_ss
-    set groups [clock_groups [clock_sinks] scan_shift $scene]
-    set core [mean_of [dict get $groups {clk_scan flop core}]]
+    set groups [scan_feed_groups]
     set report [open $file_name w]
-    puts $report [format "%-12s %10s %10s %10s %8s" tree "mean ps" "target ps" "feed ps" buffers]
-    puts $report [format "%-12s %10.1f" core $core]
+    puts $report [format "%-12s %10s %10s %8s" tree "error ps" "moved ps" buffers]
 
     foreach which {tx cfg} {
-        set mean [mean_of [dict get $groups [list clk_scan flop $which]]]
+        set error [scan_feed_error $which $groups]
         set scan_pin [get_pins u_${which}_test_mux?u_nand_scan/A]
-        set start [clock_arrival $scan_pin clk_scan $scene]
-        set target [expr {$start + $core - $mean}]
+        set start [scan_feed_arrival $which $scan_pin]
         set mux_box [[$block findInst [get_full_name [get_cells -of_objects $scan_pin]]] getBBox]
         set mux_x [expr {[$mux_box xMin] / 1000.0}]
         set mux_y [expr {[$mux_box yMin] / 1000.0}]
@@ -202,15 +227,16 @@ proc balance_scan_feeds {file_name estimate} {
             expr {[string match clk_scan_delay_${which}* [$inst getName]] ? [$inst getName] : [continue]}
         }]]
         set arrival $start
-        set step $::scan_delay_step
+        set step [expr {$which eq "tx" ? $::scan_delay_step : 1.6 * $::scan_delay_step}]
         for {set round 0} {$round < $::scan_delay_most} {incr round} {
-            if {$arrival < $target - $step / 2.0} {
+            set now [expr {$error + $arrival - $start}]
+            if {$now < -$step / 2.0} {
                 set buffer [insert_buffer -buffer_cell $::scan_delay_cell -load_pins [list [get_full_name $scan_pin]] \
                     -location [list [expr {$mux_x - 1.0 - [llength $chain] * 0.5}] $mux_y] \
                     -buffer_name clk_scan_delay_${which} -net_name clk_scan_delay_${which}]
                 set_dont_touch $buffer
                 lappend chain [get_name $buffer]
-            } elseif {$arrival > $target + $step / 2.0 && [llength $chain] > 0} {
+            } elseif {$now > $step / 2.0 && [llength $chain] > 0} {
                 remove_chain_buffer [$block findInst [lindex $chain 0]]
                 set chain [lrange $chain 1 end]
             } else {
@@ -218,32 +244,28 @@ proc balance_scan_feeds {file_name estimate} {
             }
             estimate_parasitics $estimate
             set last $arrival
-            set arrival [clock_arrival $scan_pin clk_scan $scene]
+            set arrival [scan_feed_arrival $which $scan_pin]
             if {abs($arrival - $last) > 1.0} {
                 set step [expr {abs($arrival - $last)}]
             }
         }
-        puts $report [format "%-12s %10.1f %10.1f %10.1f %8d" $which $mean [expr {$mean + $arrival - $start}] \
-            [expr {$arrival - $start}] [llength $chain]]
+        puts $report [format "%-12s %10.1f %10.1f %8d" $which $error [expr {$arrival - $start}] [llength $chain]]
     }
     close $report
 }
 
 # On extracted wires the core tree reads faster than on global routes, so the transmit and
 # configuration trees then arrive late in scan shift. Buffers come off the far end of each delay
-# chain until the tree is within half a buffer of the core. Returns the nets that need new wires.
+# chain until the tree's error is within half a buffer. Returns the nets that need new wires.
 proc trim_scan_feeds {file_name} {
     set block [ord::get_db_block]
-    set scene scan_shift_ss
-    set groups [clock_groups [clock_sinks] scan_shift $scene]
-    set core [mean_of [dict get $groups {clk_scan flop core}]]
+    set groups [scan_feed_groups]
     set report [open $file_name w]
-    puts $report [format "%-12s %10s %10s %8s %8s" tree "mean ps" "step ps" removed left]
-    puts $report [format "%-12s %10.1f" core $core]
+    puts $report [format "%-12s %10s %10s %8s %8s" tree "error ps" "step ps" removed left]
 
     set touched {}
     foreach which {tx cfg} {
-        set mean [mean_of [dict get $groups [list clk_scan flop $which]]]
+        set error [scan_feed_error $which $groups]
         set chain [lsort -dictionary [lmap inst [$block getInsts] {
             expr {[string match clk_scan_delay_${which}* [$inst getName]] ? [$inst getName] : [continue]}
         }]]
@@ -252,9 +274,9 @@ proc trim_scan_feeds {file_name} {
         if {[llength $chain] > 0} {
             set scan_pin [get_pins u_${which}_test_mux?u_nand_scan/A]
             set chain_in [get_pins [lindex $chain 0]/A]
-            set step [expr {([clock_arrival $scan_pin clk_scan $scene] - [clock_arrival $chain_in clk_scan $scene]) \
+            set step [expr {([scan_feed_arrival $which $scan_pin] - [scan_feed_arrival $which $chain_in]) \
                 / [llength $chain]}]
-            set count [expr {min([llength $chain], max(0, int(floor(($mean - $core) / $step + 0.5))))}]
+            set count [expr {min([llength $chain], max(0, int(floor($error / $step + 0.5))))}]
         }
         for {set index 0} {$index < $count} {incr index} {
             set inst [$block findInst [lindex $chain $index]]
@@ -264,7 +286,7 @@ proc trim_scan_feeds {file_name} {
             }
             remove_chain_buffer $inst
         }
-        puts $report [format "%-12s %10.1f %10.1f %8d %8d" $which $mean $step $count [expr {[llength $chain] - $count}]]
+        puts $report [format "%-12s %10.1f %10.1f %8d %8d" $which $error $step $count [expr {[llength $chain] - $count}]]
     }
     close $report
     return $touched

@@ -31,8 +31,11 @@ estimate_parasitics -global_routing
 # ======================================================================
 
 # The trunk's routed wires are faster than placement foretold, so the scan feeds are trimmed again
-# and the port budgets found anew from the new mean arrivals.
+# and the port budgets found anew from the new mean arrivals. The first pass measures the feed
+# nets it changes without routes, so a second one follows on their new routes.
 balance_scan_feeds $reports_dir/route_scan_feeds.rpt -global_routing
+reroute_changes
+balance_scan_feeds $reports_dir/route_scan_feeds_2.rpt -global_routing
 reroute_changes
 read_mode_constraints
 estimate_parasitics -global_routing
@@ -120,7 +123,8 @@ if {[llength $touched] > 0} {
 # ======================================================================
 
 # The cells in place are locked, so that only the new buffers move and every other net keeps its
-# wires. The nets on the new buffers' pins are routed again.
+# wires. Hold buffers that the paths no longer need come out first. The nets that lost a buffer
+# and the nets on the new buffers' pins are routed again.
 read_extracted_parasitics $results_dir/7_route_hold.spef
 set block [ord::get_db_block]
 set locked {}
@@ -132,12 +136,12 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+set rerouted [recover_hold_buffers $hold_recovery_margin $reports_dir/route_hold_recovery.rpt]
 repair_hold $hold_margin_final
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-set rerouted {}
 foreach inst [$block getInsts] {
     if {[info exists existing([$inst getName])]} {
         continue

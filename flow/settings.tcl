@@ -245,6 +245,11 @@ set setup_margin             0.0
 set hold_margin              5.0
 set hold_margin_final        2.0
 
+# A hold buffer is taken out on extracted wires only where its paths keep this much without it,
+# above the final margin, since the nets it leaves are extracted again afterwards.
+set hold_recovery_margin     4.0
+set hold_recovery_setup_guard 30.0
+
 # Clock nets are routed on M6 and M7 from the tree on.
 set clock_estimate_layer     M6
 
@@ -307,6 +312,124 @@ proc repair_hold {margin} {
     unset_dont_use $::hold_cells
     repair_timing -hold -hold_margin $margin
     set_dont_use $::hold_cells
+}
+
+# Earliest arrival of a rise and of a fall at a pin in one scene
+proc min_arrivals {pin scene} {
+    with_output_to_variable text {
+        report_arrival -scene $scene -digits 3 $pin
+    }
+    if {![regexp {\) r ([-0-9.]+):[-0-9.]+ f ([-0-9.]+):} $text -> rise fall]} {
+        return ""
+    }
+    return [list $rise $fall]
+}
+
+# Hold slack of the worst path through a pin in one scene, or "" where none passes
+proc min_slack_through {pin scene} {
+    with_output_to_variable text {
+        report_checks -path_delay min -through $pin -scene $scene -format end
+    }
+    if {![regexp {([-0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} {
+        return ""
+    }
+    return $slack
+}
+
+# Hold repair on global routes pads against wires and clocks that move by the last stage, so
+# many chains end far above the margin. A hold buffer comes out where every path through it keeps
+# the margin in every scene without its delay there. Buffers are taken one at a time, so each
+# decision sees the ones before it. Returns the nets whose loads moved.
+proc recover_hold_buffers {margin file_name} {
+    set block [ord::get_db_block]
+    set scenes [lmap scene [sta::scenes] {$scene name}]
+    set names [lsort -dictionary [lmap inst [$block getInsts] {
+        expr {[regexp {^hold[0-9]+$} [$inst getName]] ? [$inst getName] : [continue]}
+    }]]
+    set report [open $file_name w]
+    puts $report [format "%-14s %-22s %8s %8s %-16s" buffer cell delay slack scene]
+    set touched {}
+    set removed 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        set input [get_pins $name/A]
+        set output [get_pins $name/Y]
+        set keep 0
+        set worst ""
+
+        # A buffer that drives a port stays, so that the port keeps its net
+        if {[llength [[[$inst findITerm Y] getNet] getBTerms]] > 0} {
+            continue
+        }
+
+        # The driver takes the buffer's loads, which slows its other paths
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+        if {$driver ne "" && [get_property $driver slack_max] < $::hold_recovery_setup_guard} {
+            continue
+        }
+        foreach scene $scenes {
+            set slack [min_slack_through $output $scene]
+            set before [min_arrivals $input $scene]
+            set after [min_arrivals $output $scene]
+            if {$slack eq "" || $before eq "" || $after eq ""} {
+                continue
+            }
+            set delay [expr {max([lindex $after 0] - [lindex $before 0], [lindex $after 1] - [lindex $before 1])}]
+            if {$slack - $delay < $margin} {
+                set keep 1
+                break
+            }
+            if {$worst eq "" || $slack - $delay < [lindex $worst 1] - [lindex $worst 0]} {
+                set worst [list $delay $slack $scene]
+            }
+        }
+        if {$keep || $worst eq ""} {
+            continue
+        }
+        set net_name [[[$inst findITerm A] getNet] getName]
+        if {$net_name ni $touched} {
+            lappend touched $net_name
+        }
+        puts $report [format "%-14s %-22s %8.1f %8.1f %-16s" $name [[$inst getMaster] getName] {*}$worst]
+        remove_chain_buffer $inst
+        incr removed
+    }
+    puts $report "removed $removed of [llength $names]"
+
+    # Repair also turned port buffers into delay cells. Each goes back to the port buffer cell
+    # where its paths keep the margin in every scene and the cell is no narrower, since the cells
+    # around it stay where they are.
+    set restored 0
+    set ports 0
+    set port_width [[[ord::get_db] findMaster $::port_buffer_cell] getWidth]
+    foreach inst [$block getInsts] {
+        if {![regexp {^(input|output)[0-9]+$} [$inst getName]] || ![string match HB* [[$inst getMaster] getName]]
+            || [[$inst getMaster] getWidth] < $port_width} {
+            continue
+        }
+        incr ports
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        replace_cell $name $::port_buffer_cell
+        foreach scene $scenes {
+            set slack [min_slack_through [get_pins $name/Y] $scene]
+            if {$slack ne "" && $slack < $margin} {
+                replace_cell $name $master
+                break
+            }
+        }
+        if {[[$inst getMaster] getName] eq $::port_buffer_cell} {
+            incr restored
+            puts $report [format "%-14s %-22s -> %s" $name $master $::port_buffer_cell]
+        }
+    }
+    puts $report "port buffers restored $restored of $ports"
+    close $report
+    # A net whose driver came out later has gone, and its loads are on the driver's input net
+    return [lmap net_name $touched {
+        set net [$block findNet $net_name]
+        expr {$net ne "NULL" ? $net : [continue]}
+    }]
 }
 
 # Worst and total negative slack of every scene, setup and hold, in a table
