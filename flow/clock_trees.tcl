@@ -181,15 +181,17 @@ proc remove_chain_buffer {inst} {
 # input set each tree's arrival. The transmit tree exchanges no data with the core and is set to
 # the core's mean at SS. The configuration tree sends the snapshots to the ungated channel
 # control, and the delay cells speed up more from SS to FF than the core tree, so it is set as
-# late against the ungated flops at SS as it is early at FF.
-proc scan_feed_error {which groups} {
+# late against the ungated flops at SS as it is early at FF. It is never set more than
+# scan_feed_late_most after them at SS, where the macros' early clock pins bound the skew.
+proc scan_feed_error {which groups {moved_ss 0.0} {moved_ff 0.0}} {
     set ss [dict get $groups scan_shift_ss]
     if {$which eq "tx"} {
-        return [expr {[mean_of [dict get $ss {clk_scan flop tx}]] - [mean_of [dict get $ss {clk_scan flop core}]]}]
+        return [expr {[mean_of [dict get $ss {clk_scan flop tx}]] + $moved_ss - [mean_of [dict get $ss {clk_scan flop core}]]}]
     }
     set ff [dict get $groups scan_shift_ff]
-    return [expr {[mean_of [dict get $ss {clk_scan flop cfg}]] - [mean_of [dict get $ss {clk_scan flop ungated}]] \
-        + [mean_of [dict get $ff {clk_scan flop cfg}]] - [mean_of [dict get $ff {clk_scan flop ungated}]]}]
+    set late_ss [expr {[mean_of [dict get $ss {clk_scan flop cfg}]] + $moved_ss - [mean_of [dict get $ss {clk_scan flop ungated}]]}]
+    set late_ff [expr {[mean_of [dict get $ff {clk_scan flop cfg}]] + $moved_ff - [mean_of [dict get $ff {clk_scan flop ungated}]]}]
+    return [expr {max($late_ss + $late_ff, $late_ss - $::scan_feed_late_most)}]
 }
 
 proc scan_feed_groups {} {
@@ -201,10 +203,9 @@ proc scan_feed_groups {} {
     return $groups
 }
 
-# Arrival at a test mux's scan input, summed over the scenes that the tree's error sums.
-proc scan_feed_arrival {which pin} {
-    set scenes [expr {$which eq "tx" ? "scan_shift_ss" : "scan_shift_ss scan_shift_ff"}]
-    return [tcl::mathop::+ {*}[lmap scene $scenes {clock_arrival $pin clk_scan $scene}]]
+# Arrival at a pin at SS and at FF
+proc scan_feed_arrival {pin} {
+    return [lmap scene {scan_shift_ss scan_shift_ff} {clock_arrival $pin clk_scan $scene}]
 }
 
 # A chain that came out too long (the wires of a later stage are faster) loses buffers from its
@@ -213,12 +214,12 @@ proc balance_scan_feeds {file_name estimate} {
     set block [ord::get_db_block]
     set groups [scan_feed_groups]
     set report [open $file_name w]
-    puts $report [format "%-12s %10s %10s %8s" tree "error ps" "moved ps" buffers]
+    puts $report [format "%-12s %10s %10s %8s" tree "error ps" "after ps" buffers]
 
     foreach which {tx cfg} {
         set error [scan_feed_error $which $groups]
         set scan_pin [get_pins u_${which}_test_mux?u_nand_scan/A]
-        set start [scan_feed_arrival $which $scan_pin]
+        lassign [scan_feed_arrival $scan_pin] start_ss start_ff
         set mux_box [[$block findInst [get_full_name [get_cells -of_objects $scan_pin]]] getBBox]
         set mux_x [expr {[$mux_box xMin] / 1000.0}]
         set mux_y [expr {[$mux_box yMin] / 1000.0}]
@@ -226,10 +227,9 @@ proc balance_scan_feeds {file_name estimate} {
         set chain [lsort -dictionary [lmap inst [$block getInsts] {
             expr {[string match clk_scan_delay_${which}* [$inst getName]] ? [$inst getName] : [continue]}
         }]]
-        set arrival $start
-        set step [expr {$which eq "tx" ? $::scan_delay_step : 1.6 * $::scan_delay_step}]
+        set now $error
+        set step $::scan_delay_step
         for {set round 0} {$round < $::scan_delay_most} {incr round} {
-            set now [expr {$error + $arrival - $start}]
             if {$now < -$step / 2.0} {
                 set buffer [insert_buffer -buffer_cell $::scan_delay_cell -load_pins [list [get_full_name $scan_pin]] \
                     -location [list [expr {$mux_x - 1.0 - [llength $chain] * 0.5}] $mux_y] \
@@ -243,13 +243,14 @@ proc balance_scan_feeds {file_name estimate} {
                 break
             }
             estimate_parasitics $estimate
-            set last $arrival
-            set arrival [scan_feed_arrival $which $scan_pin]
-            if {abs($arrival - $last) > 1.0} {
-                set step [expr {abs($arrival - $last)}]
+            set last $now
+            lassign [scan_feed_arrival $scan_pin] arrival_ss arrival_ff
+            set now [scan_feed_error $which $groups [expr {$arrival_ss - $start_ss}] [expr {$arrival_ff - $start_ff}]]
+            if {abs($now - $last) > 1.0} {
+                set step [expr {abs($now - $last)}]
             }
         }
-        puts $report [format "%-12s %10.1f %10.1f %8d" $which $error [expr {$arrival - $start}] [llength $chain]]
+        puts $report [format "%-12s %10.1f %10.1f %8d" $which $error $now [llength $chain]]
     }
     close $report
 }
@@ -274,9 +275,12 @@ proc trim_scan_feeds {file_name} {
         if {[llength $chain] > 0} {
             set scan_pin [get_pins u_${which}_test_mux?u_nand_scan/A]
             set chain_in [get_pins [lindex $chain 0]/A]
-            set step [expr {([scan_feed_arrival $which $scan_pin] - [scan_feed_arrival $which $chain_in]) \
-                / [llength $chain]}]
-            set count [expr {min([llength $chain], max(0, int(floor($error / $step + 0.5))))}]
+            lassign [scan_feed_arrival $scan_pin] end_ss end_ff
+            lassign [scan_feed_arrival $chain_in] begin_ss begin_ff
+            set length [llength $chain]
+            set step [expr {$error - [scan_feed_error $which $groups \
+                [expr {($begin_ss - $end_ss) / $length}] [expr {($begin_ff - $end_ff) / $length}]]}]
+            set count [expr {min($length, max(0, int(floor($error / $step + 0.5))))}]
         }
         for {set index 0} {$index < $count} {incr index} {
             set inst [$block findInst [lindex $chain $index]]

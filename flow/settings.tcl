@@ -467,6 +467,7 @@ set min_trunk_routing_layer  M6
 set scan_delay_cell          BUFx2_ASAP7_75t_L
 set scan_delay_step          15.0
 set scan_delay_most          40
+set scan_feed_late_most      10.0
 
 # ======================================================================
 # Routing
