@@ -132,15 +132,18 @@ foreach inst [$block getInsts] {
     set existing([$inst getName]) 1
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
-        lappend locked $inst
+        lappend locked [$inst getName]
     }
 }
 global_route -start_incremental
 set rerouted [recover_hold_buffers $hold_recovery_margin $reports_dir/route_hold_recovery.rpt]
 repair_hold $hold_margin_final
 detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus PLACED
+    }
 }
 foreach inst [$block getInsts] {
     if {[info exists existing([$inst getName])]} {

@@ -243,12 +243,14 @@ set setup_margin             0.0
 # Hold is repaired on global routes and again on extracted wires, which read within a few ps of
 # sign-off's. Placement estimates put the core trunk about 40 ps late, so no hold is repaired then.
 set hold_margin              5.0
-set hold_margin_final        2.0
 
-# A hold buffer is taken out on extracted wires only where its paths keep this much without it,
-# above the final margin, since the nets it leaves are extracted again afterwards.
-set hold_recovery_margin     4.0
+# On extracted wires a hold buffer comes out only where its paths keep 5 ps without it, and the
+# hold plan run read the flow's extracted hold within 1.1 ps of sign-off's. With a margin of 0 or
+# more the repair also pads every endpoint that meets by a few ps, which would put the buffers
+# back, so the final repair runs just under 0 and mends only paths that miss.
+set hold_recovery_margin     5.0
 set hold_recovery_setup_guard 30.0
+set hold_margin_final        -0.001
 
 # Clock nets are routed on M6 and M7 from the tree on.
 set clock_estimate_layer     M6
