@@ -54,7 +54,7 @@ clk_a      941.176      28.24 ps           mux branch A, core in rate A
 clk_b      1333.333     40.00 ps           mux branch B, core in rate B
 clk_tx     1000         30 ps              transmit bus
 clk_cfg    5000         150 ps             register port and register file
-clk_scan   10000        300 ps             every scan flop, in scan shift
+clk_scan   10000        300 ps             every scan flop, in scan test
 =========  ===========  =================  ==================================
 
 clk_a and clk_b are the sampling PLLs' outputs divided by four, and are
@@ -65,7 +65,7 @@ named ``clk_core_a`` or ``clk_core_b``.
 2.2 Modes and case analysis
 ---------------------------
 
-One layout is signed off in the three modes below, each set by case analysis
+One layout is signed off in the four modes below, each set by case analysis
 on the listed pins.
 
 ============  ==========================================  =====================
@@ -78,6 +78,8 @@ rate_b        test_mode = 0, scan_en = 0, enable input    clk_b (core), clk_tx,
 scan_shift    scan_en = 1, test_mode = 1 at every load    clk_scan at every scan
               but the SE pins of the four channel gates   flop, clk_a and clk_b
                                                           at the mux flops
+scan_capture  test_mode as in scan_shift, scan_en free    as in scan_shift
+              with the tester's input budget
 ============  ==========================================  =====================
 
 In ``scan_shift`` test_mode is held at its loads rather than at its pin: the
@@ -88,6 +90,16 @@ a clock gate whose SE pin is held at 1, and the gated flops would then go
 untimed. The loads are found by following test_mode's buffer tree, so the
 constraint holds on every netlist from synthesis on. test_mode takes the
 scan input budget in that mode.
+
+``scan_capture`` times the capture cycles of scan test. The kit's scan flop
+has conditional setup and hold arcs on D and SI beside unconditional ones,
+and its SE pin has checks of its own. With scan_en held at 1, scan shift
+times every D pin through the unconditional arcs, with every tree on
+clk_scan, but no arc conditioned on SE at 0 and no path from scan_en to
+the SE pins. Capture leaves scan_en to the tester (Zurna-DBE interface,
+section 7), so that every arc of D, SI and SE is timed and the scan
+enables' tree is checked against the tester's timing. Every other case
+analysis, clock and budget is that of scan shift.
 
 In ``scan_shift`` clk_a and clk_b are still created, because the clock mux's
 own flops (all non-scan) stay on them. Every reset synchronizer output is held
@@ -1169,8 +1181,10 @@ File                  Contents
 ====================  ==========================================================
 ``rate_a.sdc``        rate A: core on clk_a, budgets of rate A, case analysis
 ``rate_b.sdc``        rate B: core on clk_b, budgets of rate B, case analysis
-``scan_shift.sdc``    scan shift: every domain on clk_scan, tester budgets, case
-                      analysis
+``scan_shift.sdc``    scan shift: scan_en at 1
+``scan_capture.sdc``  scan capture: scan_en left to the tester
+``scan_test.tcl``     both scan modes: every domain on clk_scan, the tester's
+                      budgets, test_mode's case analysis
 ``clocks.tcl``        clocks and uncertainty of section 2.1, derates
 ``interfaces.tcl``    port drivers and loads, port budgets, the chain ends in the
                       functional modes
