@@ -222,6 +222,9 @@ clock_tree_synthesis -clk_nets $clock_nets -buf_list $clock_tree_buffers -root_b
     -max_skew $clock_tree_skew
 detailed_placement
 
+source [file join $flow_dir scan_order.tcl]
+order_scan_chains $reports_dir/cts_scan_order.rpt
+
 # ======================================================================
 # Macro clock pins on the register tree
 # ======================================================================

@@ -142,6 +142,9 @@ dict for {group chains} $scan_chains {
         set chain [lindex $chains $part]
         set first [expr {$part * $total / $parts}]
         set last  [expr {($part + 1) * $total / $parts - 1}]
+        if {$last - $first + 1 > $scan_chain_limit} {
+            error "scan_stitch: chain $chain of $group would hold [expr {$last - $first + 1}] flops"
+        }
         set order [serpentine [lrange $members $first $last]]
 
         set previous [port_net $scan_in_port\[$chain\]]

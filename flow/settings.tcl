@@ -147,16 +147,17 @@ set scan_out_port            scan_out
 set scan_strip_width         12.0
 set scan_avoid_last          {*sync_stage1*}
 
-# Chain numbers by clock domain and gate: 3 a channel, 2 transmit, 1 configuration, 1 ungated core.
+# Chain numbers by clock domain and gate, each group split into chains of at most 700 flops
 set scan_chains              {
-    channel0 {0 1 2}
-    channel1 {3 4 5}
-    channel2 {6 7 8}
-    channel3 {9 10 11}
-    transmit {12 13}
-    config   {14}
-    core     {15}
+    channel0 {0 1}
+    channel1 {2 3}
+    channel2 {4 5}
+    channel3 {6 7}
+    transmit {8 9}
+    config   {10 11 12}
+    core     {13 14 15}
 }
+set scan_chain_limit         700
 
 # ======================================================================
 # Placement
