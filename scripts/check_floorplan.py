@@ -282,8 +282,60 @@ def check(floorplan, placed, settings, pin_sides, pin_counts, sizes):
     return faults, notes
 
 
+SCAN_CHAINS = 16
+SCAN_LONGEST = 700
+BUFFER = re.compile(r'^(BUF|INV|CKINV|HB)')
+
+
+def scan_loads(placed, net, depth=0):
+    """Elements whose scan input a net reaches, through buffers and inverters that repair added:
+    a scan flop's SI, or the mux ahead of a flop with a reset."""
+    found = []
+    for component, pin in placed.nets.get(net, []):
+        if component == 'PIN':
+            continue
+        master = placed.components[component][0]
+        if pin == 'SI' and master.startswith('SDF'):
+            found.append(component)
+        elif pin == 'A2' and component.endswith('_scan_mux'):
+            found.append(component[:-len('_scan_mux')])
+        elif pin == 'A' and BUFFER.match(master) and depth < 16:
+            found += scan_loads(placed, placed.pin_net.get((component, 'Y')), depth + 1)
+    return found
+
+
+def reaches_port(placed, net, port, depth=0):
+    for component, pin in placed.nets.get(net, []):
+        if (component, pin) == ('PIN', port):
+            return True
+        if component != 'PIN' and pin == 'A' and BUFFER.match(placed.components[component][0]) \
+                and depth < 16 and reaches_port(placed, placed.pin_net.get((component, 'Y')), port, depth + 1):
+            return True
+    return False
+
+
+def walk_chain(placed, chain, seen=None):
+    """Flops from scan_in[chain] on, whether the walk ended at scan_out[chain], and repeats."""
+    seen = set() if seen is None else seen
+    net = placed.pin_net.get(('PIN', 'scan_in[%d]' % chain))
+    flops, repeats = [], []
+    while net is not None:
+        if reaches_port(placed, net, 'scan_out[%d]' % chain):
+            return flops, True, repeats
+        loads = scan_loads(placed, net)
+        if len(loads) != 1:
+            break
+        if loads[0] in seen:
+            repeats.append(loads[0])
+            break
+        seen.add(loads[0])
+        flops.append(loads[0])
+        net = placed.pin_net.get((loads[0], 'QN'))
+    return flops, False, repeats
+
+
 def check_scan(placed, settings, notes):
-    """Follows each chain from scan_in to scan_out and holds it to one clock group."""
+    """Follows each chain from scan_in to scan_out, holds it to its clock group and its length."""
     faults = []
     components = placed.components
 
@@ -304,7 +356,7 @@ def check_scan(placed, settings, notes):
             component, master = driver(net)
             if component is None:
                 return 'port'
-            if re.match(r'^(BUF|INV|CKINV|HB)', master):
+            if BUFFER.match(master):
                 net = placed.pin_net.get((component, 'A'))
                 continue
             gate = re.match(r'^u_gate([0-3])[./]', component)
@@ -317,65 +369,32 @@ def check_scan(placed, settings, notes):
             return 'other:' + component
         return 'too deep'
 
-    # the elements whose scan input a net reaches, through buffers and inverters that repair added:
-    # a scan flop's SI, or the mux ahead of a flop with a reset
-    def scan_loads(net, depth=0):
-        found = []
-        for component, pin in placed.nets.get(net, []):
-            if component == 'PIN':
-                continue
-            master = components[component][0]
-            if pin == 'SI' and master.startswith('SDF'):
-                found.append(component)
-            elif pin == 'A2' and component.endswith('_scan_mux'):
-                found.append(component[:-len('_scan_mux')])
-            elif pin == 'A' and re.match(r'^(BUF|INV|CKINV|HB)', master) and depth < 16:
-                found += scan_loads(placed.pin_net.get((component, 'Y')), depth + 1)
-        return found
-
-    def reaches_port(net, port, depth=0):
-        for component, pin in placed.nets.get(net, []):
-            if (component, pin) == ('PIN', port):
-                return True
-            if component != 'PIN' and pin == 'A' and re.match(r'^(BUF|INV|CKINV|HB)', components[component][0]) \
-                    and depth < 16 and reaches_port(placed.pin_net.get((component, 'Y')), port, depth + 1):
-                return True
-        return False
-
     chain_group = {}
     for group, chains in settings['scan_chains'].items():
         for chain in chains:
+            if chain in chain_group:
+                faults.append('the settings give scan chain %d to %s and %s' % (chain, chain_group[chain], group))
             chain_group[chain] = group
+    if sorted(chain_group) != list(range(SCAN_CHAINS)):
+        faults.append('the settings assign scan chains %s, not 0 to %d'
+                      % (' '.join(str(n) for n in sorted(chain_group)), SCAN_CHAINS - 1))
     scan_flops = {name for name, (master, _) in components.items() if master.startswith('SDF')}
     scan_flops |= {name[:-len('_scan_mux')] for name in components if name.endswith('_scan_mux')}
     seen = set()
     lengths = []
-    for chain in sorted(chain_group):
-        net = placed.pin_net.get(('PIN', 'scan_in[%d]' % chain))
-        length = 0
-        groups = set()
-        ended = False
-        while net is not None:
-            if reaches_port(net, 'scan_out[%d]' % chain):
-                ended = True
-                break
-            loads = scan_loads(net)
-            if len(loads) != 1:
-                break
-            flop = loads[0]
-            if flop in seen:
-                faults.append('scan chain %d runs into %s a second time' % (chain, flop))
-                break
-            seen.add(flop)
-            groups.add(clock_group(flop))
-            length += 1
-            net = placed.pin_net.get((flop, 'QN'))
-        if not ended or length == 0:
+    for chain in range(SCAN_CHAINS):
+        flops, ended, repeats = walk_chain(placed, chain, seen)
+        for flop in repeats:
+            faults.append('scan chain %d runs into %s a second time' % (chain, flop))
+        if not ended or not flops:
             faults.append('scan chain %d does not run from scan_in[%d] to scan_out[%d]' % (chain, chain, chain))
-        if groups != {chain_group[chain]}:
+        if len(flops) > SCAN_LONGEST:
+            faults.append('scan chain %d holds %d flops, more than %d' % (chain, len(flops), SCAN_LONGEST))
+        groups = {clock_group(flop) for flop in flops}
+        if chain in chain_group and groups != {chain_group[chain]}:
             faults.append('scan chain %d crosses clock groups %s, the plan has %s'
                           % (chain, sorted(groups), chain_group[chain]))
-        lengths.append(length)
+        lengths.append(len(flops))
     missing = scan_flops - seen
     if missing:
         faults.append('%d scan flops are in no chain, such as %s' % (len(missing), sorted(missing)[0]))
@@ -400,6 +419,67 @@ def rotated_copy(path):
     return name
 
 
+def join_chains(placed, first):
+    """Runs chain first on into chain first + 1 and out at scan_out[first]: the first flop of
+    the second chain moves onto the last QN net of the first, and the two scan outputs swap."""
+    second = first + 1
+    flops, ended, _ = walk_chain(placed, first)
+    following, _, _ = walk_chain(placed, second)
+    if not ended or not following:
+        sys.exit('check_floorplan: scan chains %d and %d cannot be joined' % (first, second))
+    tail = placed.pin_net[(flops[-1], 'QN')]
+    head = placed.pin_net[(following[0], 'SI')]
+    placed.nets[head].remove((following[0], 'SI'))
+    placed.nets[tail].append((following[0], 'SI'))
+    placed.pin_net[(following[0], 'SI')] = tail
+    out_first, out_second = ('PIN', 'scan_out[%d]' % first), ('PIN', 'scan_out[%d]' % second)
+    net_first, net_second = placed.pin_net[out_first], placed.pin_net[out_second]
+    swap = {out_first: out_second, out_second: out_first}
+    for net in (net_first, net_second):
+        placed.nets[net] = [swap.get(term, term) for term in placed.nets[net]]
+    placed.pin_net[out_first], placed.pin_net[out_second] = net_second, net_first
+    return len(flops) + len(following)
+
+
+def self_test(floorplan, placed_path, settings, pin_sides, pin_counts, sizes):
+    """Bad inputs that must each raise their own fault: a turned macro, two chains joined into one
+    too long, and a transmit and a core chain swapped in the settings."""
+    cases = []
+    bad = rotated_copy(placed_path)
+    try:
+        faults, _ = check(floorplan, Def(bad), settings, pin_sides, pin_counts, sizes)
+    finally:
+        os.remove(bad)
+    cases.append(('a turned macro', 'rotated', faults))
+
+    placed = Def(placed_path)
+    faults = check_scan(placed, settings, [])
+    if faults:
+        print('check_floorplan: FAIL, the good layout has scan faults: %s' % faults[0])
+        return 1
+    first = settings['scan_chains']['config'][0]
+    length = join_chains(placed, first)
+    faults = check_scan(placed, settings, [])
+    cases.append(('chains %d and %d joined (%d flops)' % (first, first + 1, length), 'more than', faults))
+
+    transmit, core = settings['scan_chains']['transmit'][0], settings['scan_chains']['core'][0]
+    swap = {transmit: core, core: transmit}
+    swapped = dict(settings, scan_chains={group: [swap.get(chain, chain) for chain in chains]
+                                          for group, chains in settings['scan_chains'].items()})
+    faults = check_scan(Def(placed_path), swapped, [])
+    cases.append(('chains %d and %d swapped in the settings' % (transmit, core), 'crosses clock groups', faults))
+
+    status = 0
+    for what, word, faults in cases:
+        caught = [fault for fault in faults if word in fault]
+        if caught:
+            print('check_floorplan: %s is caught: %s' % (what, caught[0]))
+        else:
+            print('check_floorplan: FAIL, %s went unseen' % what)
+            status = 1
+    return status
+
+
 def main():
     parser = argparse.ArgumentParser(description='Holds the layout to its floorplan and scan targets.')
     parser.add_argument('--floorplan', required=True, help='DEF after the floorplan stage')
@@ -408,7 +488,7 @@ def main():
     parser.add_argument('--pin-order', required=True)
     parser.add_argument('--lef-dir', required=True)
     parser.add_argument('--self-test', action='store_true',
-                        help='check a copy with one macro turned, which must fail')
+                        help='check bad copies of the layout and settings, each of which must fail')
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -417,16 +497,7 @@ def main():
     floorplan = Def(arguments.floorplan)
 
     if arguments.self_test:
-        bad = rotated_copy(arguments.placed)
-        try:
-            faults, _ = check(floorplan, Def(bad), settings, pin_sides, pin_counts, sizes)
-        finally:
-            os.remove(bad)
-        if not any('rotated' in fault for fault in faults):
-            print('check_floorplan: FAIL, a turned macro went unseen')
-            return 1
-        print('check_floorplan: a turned macro is caught: %s' % next(f for f in faults if 'rotated' in f))
-        return 0
+        return self_test(floorplan, arguments.placed, settings, pin_sides, pin_counts, sizes)
 
     faults, notes = check(floorplan, Def(arguments.placed), settings, pin_sides, pin_counts, sizes)
     for note in notes:

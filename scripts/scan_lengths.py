@@ -9,6 +9,7 @@ import re
 import sys
 
 CHAINS = 16
+LONGEST = 700
 ROW = re.compile(r"^(\d+)\s+(\w+)\s+(\d+)\s+(\S+)\s+(\S+)$")
 
 
@@ -36,6 +37,9 @@ def main():
         chain, length = int(match.group(1)), int(match.group(3))
         if chain in lengths:
             print(f"scan FAIL: {path}:{number}: chain {chain} listed twice")
+            return 1
+        if length > LONGEST:
+            print(f"scan FAIL: {path}:{number}: chain {chain} holds {length} flops, more than {LONGEST}")
             return 1
         lengths[chain] = length
     if sorted(lengths) != list(range(CHAINS)):
