@@ -104,7 +104,7 @@ $(eval $(call LAYOUT_STAGE,cts_rate_b,flow/cts_report.tcl,\
     $(LAYOUT_REPORTS)/cts_rate_b.rpt,SDC_FILE=$(abspath $(LAYOUT_SDC_B)) CTS_MODE=rate_b))
 
 $(eval $(call LAYOUT_STAGE,6_cts,flow/cts.tcl,\
-    flow/cts.tcl $(LAYOUT_LATE_INPUTS),$(LAYOUT_RESULTS)/5_place.odb,,$(LAYOUT_MODE_ENV)))
+    flow/cts.tcl flow/scan_order.tcl $(LAYOUT_LATE_INPUTS),$(LAYOUT_RESULTS)/5_place.odb,,$(LAYOUT_MODE_ENV)))
 $(eval $(call LAYOUT_STAGE,7_route,flow/route.tcl,\
     flow/route.tcl $(LAYOUT_LATE_INPUTS),$(LAYOUT_RESULTS)/6_cts.odb,,$(LAYOUT_MODE_ENV)))
 $(eval $(call LAYOUT_STAGE,8_finish,flow/finish.tcl,\
