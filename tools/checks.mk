@@ -253,6 +253,12 @@ checks-bad: $(CHECK_CELLS) $(CHECK_CELLS_SCAN)
 	@awk 'NR > 1 && $$1 == 3 { $$3 = $$3 + 1 } { print }' $(CHECK_CHAINS) > $(CHECK_BAD)/scan_chains.rpt
 	$(call check_must_fail,scan,$(CHECK_SUBMAKE) check-scan \
 	    CHECK_CHAINS=$(CHECK_BAD)/scan_chains.rpt CHECK_SCAN_OUT=$(CHECK_BAD)/scan)
+	@awk 'NR > 1 && $$1 == 12 { $$3 = 701 } { print }' $(CHECK_CHAINS) > $(CHECK_BAD)/scan_chains_701.rpt
+	$(call check_must_fail,scan,$(CHECK_SUBMAKE) check-scan \
+	    CHECK_CHAINS=$(CHECK_BAD)/scan_chains_701.rpt CHECK_SCAN_OUT=$(CHECK_BAD)/scan_701)
+	@awk 'NR > 1 && $$1 == 12 { $$3 = 700 } { print }' $(CHECK_CHAINS) > $(CHECK_BAD)/scan_chains_700.rpt
+	@python3 scripts/scan_lengths.py $(CHECK_BAD)/scan_chains_700.rpt --out $(CHECK_BAD)/lengths_700.hex \
+	    || { echo "checks-bad: scan refused a chain of 700 flops"; exit 1; }
 	@sed "s/^\(\s*\)out_phase <= 1'b0;/\1out_phase <= out_phase;/" rtl/zurna_dbe.sv > $(CHECK_BAD)/zurna_dbe.sv
 	@test $$(grep -c "out_phase <= out_phase;" $(CHECK_BAD)/zurna_dbe.sv) -eq 2
 	$(call check_must_fail,xstate,$(CHECK_SUBMAKE) check-xstate \
