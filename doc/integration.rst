@@ -289,30 +289,31 @@ block's total, so the power and the drop are estimates.
 
 Every flop is a mux-D scan flop, except the clock mux's flops and the reset
 synchronizers, and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``.
-Each chain stays within one clock domain and one channel gate. The chains
-of the final layout are listed below with their lengths, which the scan
-check of run record "Release sign-off" confirmed with a shift through every
-chain.
+Each chain stays within one clock domain and one channel gate and holds at
+most 700 flops. The chains are listed below with their lengths from a
+placement and clock tree trial of the layout, on whose netlist the scan
+check shifted through every chain. The release run will give the final
+figures.
 
 ==============  ===============================  ==============
 Chains          Flops                            Length (flops)
 ==============  ===============================  ==============
-3c to 3c+2      channel c, behind its gate       459 or 460
-12              transmit stage 1                 257
-13              transmit stage 2                 257
-14              register port and register file  2,076
-15              ungated core flops               1,849
+2c and 2c+1     channel c, behind its gate       689
+8               transmit stage 2                 257
+9               transmit stage 1                 257
+10 to 12        register port and register file  693, 693, 694
+13 to 15        ungated core flops               616, 616, 617
 ==============  ===============================  ==============
 
 Scan test holds ``test_mode`` at 1 throughout. It passes clk_scan through
 the clock mux and both test muxes to every scan flop and holds every reset
 synchronizer inactive. ``scan_en`` at 1 shifts, and the tester drives and
 strobes the scan ports as in section 4.1. A load takes as many clk_scan
-cycles as the longest chain, 2,076, or 20.8 us at 10 ns. ASAP7's scan flop
-has only an inverting output, so the chains invert between flops and the
-expected values follow the netlist view. The RTL ties ``scan_out`` low, and
-only the netlist carries the chains. Scan shift is the only test mode that
-is signed off.
+cycles as the longest chain, 694 in the trial, or 6.9 us at 10 ns. ASAP7's
+scan flop has only an inverting output, so the chains invert between flops
+and the expected values follow the netlist view. The RTL ties ``scan_out``
+low, and only the netlist carries the chains. Scan shift is the only test
+mode that is signed off.
 
 8 Views
 =======

@@ -981,24 +981,35 @@ must never change an enable during test. The reset synchronizers need an
 asynchronous reset, which no ASAP7 scan flop has. Each chain stays within one
 clock domain and one channel gate, so no chain needs a lockup latch. The 16
 chains are assigned below, chain i running from ``scan_in[i]`` to
-``scan_out[i]``.
+``scan_out[i]``. No chain may hold more than 700 flops.
 
 ==============  ===============================  ================================================
 Chains          Clock in scan shift              Flops
 ==============  ===============================  ================================================
-3c to 3c+2      channel c gated clock            channel c (chains 0 to 11)
-12              clk_tx through its test mux      transmit stage 1
-13              clk_tx through its test mux      transmit stage 2
-14              clk_cfg through its test mux     register port, register file, register ends of
+2c and 2c+1     channel c gated clock            channel c (chains 0 to 7)
+8               clk_tx through its test mux      transmit stage 2
+9               clk_tx through its test mux      transmit stage 1
+10 to 12        clk_cfg through its test mux     register port, register file, register ends of
                                                  the handshakes
-15              ungated core clock               west and east bands, transport registers,
+13 to 15        ungated core clock               west and east bands, transport registers,
                                                  channel control, decimation phase
 ==============  ===============================  ================================================
 
-The chains are stitched by location after global placement. ASAP7's SDFH has
-only a QN output, so the chains invert between flops. scan_en and test_mode
-get buffer trees. In the RTL ``scan_out`` is tied low, and the flow connects
-it.
+The members of each chain are chosen after global placement: the flops of a
+group are split by height into as many equal parts as the group has chains,
+the lowest part going to the lowest chain number. Once the clock trees are
+built, each chain is ordered again with the same members. Its flops are
+grouped by the leaf clock net that clocks them, the groups follow each other
+in a serpentine of their centres from west to east, and within a group the
+flops follow each other by location. Consecutive flops therefore share a
+leaf buffer except where the chain passes to the next group, so that most
+shift paths launch and capture on the same leaf and the hops stay short.
+Falling-edge flops come first in a chain, and no chain ends on the first
+stage of a synchronizer.
+
+ASAP7's SDFH has only a QN output, so the chains invert between flops.
+scan_en and test_mode get buffer trees. In the RTL ``scan_out`` is tied low,
+and the flow connects it.
 
 15 Verification plan
 ====================
