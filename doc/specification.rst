@@ -506,11 +506,13 @@ Reset           Clears                           Minimum length         What the
 ``rst_core_n``  channels, core configuration     40 ns, with the core   2 core edges of synchronizer, 1 for the gate
                 copies, core ends of the         clock running          enables to force every channel gate open and
                 handshakes, decimation phase                            8 gated edges of channel reset, 11 cycles or
-                                                                        14.7 ns in rate B. The register side sees the
-                                                                        core reset through a 2-flop synchronizer on
-                                                                        clk_cfg, which takes up to 3 clk_cfg periods
-                                                                        (15 ns), and must see it to resend the
-                                                                        configurations. 40 ns covers both with margin.
+                                                                        14.7 ns in rate B. The register side must see
+                                                                        the core reset to resend the configurations,
+                                                                        and STATUS[2] rises at the second rising
+                                                                        clk_cfg edge after the pin falls, or at the
+                                                                        third if the first stage resolves late, 15 ns
+                                                                        at most (section 8.2). 40 ns covers both with
+                                                                        margin.
 ``rst_cfg_n``   register file to defaults, rate  50 ns, with clk_a,     On clk_cfg, 2 edges of synchronizer and 1 to
                 to A, mux enables and token,     clk_b and clk_cfg      load the defaults and drop every handshake
                 register ends of the handshakes  running                request, up to 20 ns with the pin's phase,
@@ -551,6 +553,22 @@ transmit bus is unaffected. When the reset ends, the register side resends
 every channel's configuration, and each channel stays in reset until its own
 configuration arrives. The working taps then take the programmed values and
 the channel starts.
+
+STATUS[2] shows the core reset as the register side sees it, through a 2-flop
+synchronizer on clk_cfg, and a read samples it at the clk_cfg edge that
+performs the read. The bit rises at the second rising clk_cfg edge after
+rst_core_n falls. The core synchronizer releases the core at the second core
+clock edge after the pin rises, and the bit falls at the second rising
+clk_cfg edge after that core edge, so the read performed at the third clk_cfg
+edge after it is the first to return 0. A first stage that resolves late
+delays its synchronizer by one edge of its own clock, and a clk_cfg edge that
+coincides with the core edge can fall on either side of it. Two or three core
+periods are shorter than one clk_cfg period in both rates, so either no
+clk_cfg edge or one lies between the pin's rise and the core's release,
+depending on the phase of the core clock. Counted from the pin, the first read
+of 0 therefore comes at the third or the fourth rising clk_cfg edge, and one
+edge later if the register side's first stage resolves late. The testbench
+run ``reset_release`` counts from the core's release edge.
 
 ``rst_cfg_n`` alone returns every register to its reset value and the rate to
 A. The core clock stops for the reset and restarts at rate A, and smp_valid is

@@ -176,11 +176,122 @@ Mutant     Change
 the output RAM into a write of the word being assembled. The macro returns
 the word that a write replaces, so the read data stay right, and each word
 is read only once, before its next regular write, so the corrupted word is
-never read. The other eight were not analysed, and some of them may show a
-gap in the testbench (23/93 and 23/106 change what the register port takes
-or sends).
+never read. The other eight are analysed in section 6.
 
-6 DRC draws
+6 Survivors of the new draws
+============================
+
+Both draws were run again with ``--seed 23`` and ``--seed 29`` and ``-j 3``
+on three cores, in 400 s and 436 s, and gave the scores and survivors of
+section 5. Each of the eight survivors that section 5 left open was read
+against the RTL, the specification and the interface document. Four are
+gaps in the testbench, and four cannot be seen at the ports.
+
+=========  ===========================================  ==============================================================
+Mutant     Change                                       Verdict
+=========  ===========================================  ==============================================================
+23/11      ``span[1]`` inverted in ``span == 1`` of     Gap. The jitter line's span is JDELAY + 2, so the mutant
+           channel 3's jitter code line                 matches span 3 and takes the codes of JDELAY 1 from the first
+           (dbe_code_delay.sv:64)                       register, two cycles early. The delays run gives JDELAY 1 to
+                                                        channels 0 to 2 only. A delays run with each short delay, 0 to
+                                                        3 on both lines, on every channel would catch it.
+23/92      ``!load_pending && !tap_load`` stuck at 1    Gap. A copy taken between the accept of a load and the load
+           in channel 1's ``applied_generation``        itself carries the new generation, so STATUS[5] clears while
+           (dbe_channel_ctrl.sv:206)                    ATAP still holds the taps from before the load (STATUS[9] is
+                                                        0). Copies and accepts both fall at the third core edge after
+                                                        a clk_cfg edge, so the window is hit only when the load waits
+                                                        for a channel start. The missing test carries a load and a
+                                                        QDELAY change in one transfer, with ADAPT at 0, launches it in
+                                                        each clk_cfg cycle of the read-back loop and reads STATUS and
+                                                        ATAP in turn. Once STATUS[5] reads 0, the next ATAP read must
+                                                        return the loaded tap.
+23/93      ``take`` inverted as the condition of        Argued. The receiver copies the core's held copy at every
+           channel 3's ATAP copy                        clk_cfg edge except the take, so ATAP can show a newer copy up
+           (dbe_tap_receiver.sv:55)                     to one read-back handshake before the flags that describe it.
+                                                        Every change of the working taps is preceded on the register
+                                                        side by a flag that marks the copy not current (the load
+                                                        request at the COMMAND write, the generation at the launch of
+                                                        an ADAPT change, the first copy after rst_core_n). Each word
+                                                        read is therefore a whole copy of recent taps, and a copy
+                                                        marked current holds the working taps, as for mutant 101 of
+                                                        "Surviving mutants and short rst_cfg_n pulses". The mutant
+                                                        does break the crossing's qualification, which only a
+                                                        structural check of the crossing can show.
+23/106     ``launch`` stuck at 1 as the condition of    Gap. The snapshot and its load flag follow the registers in
+           channel 0's snapshot                         every clk_cfg cycle. With the core clock running the core
+           (dbe_config_sender.sv:67)                    takes the snapshot within three core edges, before the next
+                                                        clk_cfg edge. With the core clock stopped the load flag falls
+                                                        one clk_cfg cycle after the launch, so the load is lost. The
+                                                        missing test programs new taps, switches to a stopped clk_b,
+                                                        writes a load command while STATUS[1] is 1 and restarts clk_b.
+                                                        The samples must then follow the new taps, and ATAP must
+                                                        return them.
+29/9       ``y_valid`` inverted in ``y_valid &&         Argued, equivalent. read_count holds 2 from the event that set
+           delay_reached`` of channel 2's fill state    it (or from the channel reset for ODELAY 0) until the next
+           (dbe_output_delay.sv:139)                    event. Events are at least two cycles apart, because a slip
+                                                        holds the phase low, and the first comes more than ten cycles
+                                                        after the channel reset. The mutant sets the fill flag in the
+                                                        empty cycle before the event at which the design sets it, and
+                                                        smp_valid at that event already follows delay_reached.
+29/27      ``sum[2]`` stuck at 0 in ``sum[8:0] >        Argued, equivalent. The compare changes only where sum[8:0] +
+           ~carry[8:0]`` of channel 1's phase 0 tree    carry[8:0] is 512 to 515 with sum[2] set. Bits 2 to 0 of the
+           (dbe_error_filter.sv:115)                    tree's carry word are 0 for every input, so in that range
+                                                        sum[2:0] is 0 to 3. A SAT proof of the error filter with
+                                                        ERR_TAPS 3, with every product, held product and tap free,
+                                                        showed both facts for phase 0.
+29/90      ``!configured_next`` stuck at 0 in channel   Gap. Channel 2 leaves reset with the core instead of with its
+           2's ``hold_reset_next``                      first configuration and runs on the defaults until it arrives.
+           (dbe_channel_ctrl.sv:141)                    After rst_core_n alone the configuration arrives 13 to 17 core
+                                                        edges after the release, long before a sample. When rst_core_n
+                                                        is released 10 ns before rst_cfg_n, it arrives 30 to 34 edges
+                                                        after, and the early run's first sample can pass before the
+                                                        start clears it. The resets run makes that release with
+                                                        constant codes, where the early sample equals the expected
+                                                        one. The missing test sweeps the same release over the core
+                                                        clock phase with code traffic and the sample check on, and
+                                                        requires smp_valid to stay 0 until the channel's first valid
+                                                        sample after its configuration.
+29/93      ``owner_b`` stuck at 1 in ``~owner_b`` of    Argued. stop_b acts only while en_b is on or in reset, and
+           the clock mux's ``stop_b``                   reset_b stays in it. en_b rises only while branch B owns the
+           (dbe_clock_mux.sv:139)                       token, B's token flag holds while en_b is on, and A hands the
+                                                        token over only while it owns it, so B keeps the token while
+                                                        en_b is on. Only an rst_cfg_n pulse under the minimum length
+                                                        (specification, section 8.3) can break that, and then the
+                                                        reset of CONTROL.rate to A sets stop_b two falling clk_b edges
+                                                        later.
+=========  ===========================================  ==============================================================
+
+The four gaps were shown in simulation, on a copy of the RTL and testbench
+that is not kept, built in Verilator 5.046. Each mutant was switched on in
+its own instance only, and each missing test was written as a run of that
+copy. The results are listed below, each from one run of the design and one
+of the mutant.
+
+=======  ================================================  ===============================  ===============================
+Mutant   Run on the copy                                   Design                           Mutant
+=======  ================================================  ===============================  ===============================
+23/11    delays, channel columns of the plan rotated so    BENCH PASS                       41 sample mismatches on
+         that channel 3 gets JDELAY 1                                                       channel 3
+23/92    60 loads with a QDELAY change, launch stepped     no old tap read                  old tap read after STATUS[5]
+         over six clk_cfg cycles                                                            cleared in 5 of 60
+23/106   load command of channel 0 with clk_b stopped      BENCH PASS                       41 sample mismatches on
+                                                                                            channel 0
+29/90    12 releases of rst_core_n 10 ns before            first smp_valid[2] 73 to 77      smp_valid[2] at 35 edges in
+         rst_cfg_n, phase stepped by 0.41 ns               core edges after the release     5 of 12
+=======  ================================================  ===============================  ===============================
+
+The read-back loop takes six clk_cfg cycles, so loads written a fixed number
+of cycles apart kept one phase to it, and the 23/92 run steps the launch by
+whole clk_cfg cycles. With the same steps and no QDELAY change the mutant
+read no old tap in 60 loads, as the window above predicts. The rule that
+23/92 breaks is not written down. The interface document ties STATUS[7:4] to
+transfers in flight, not to the ATAP copy, although the testbench already
+expects a fresh copy once STATUS[7:4] reads 0.
+
+Survivors now stand at 11, 92 and 106 (gaps) and 93 (argued) for seed 23,
+and 90 (gap) and 9, 25, 27, 91 and 93 (argued) for seed 29.
+
+7 DRC draws
 ===========
 
 The DRC deck of the sign-off command runs on 58 of the die's 288 windows,
@@ -205,13 +316,16 @@ V6 cut, and every V4.M5.AUX.2 marker a 24 nm square. A cut under a supply
 strap wider than itself breaks the rule, so the M7 straps of 0.544 um break
 it at every V6 cut, as the stock grid's M5 and M6 straps do at V4 and V5.
 
-7 Not checked
+8 Not checked
 =============
 
 The new draws measure the testbench on 100 mutants that it was not written
-against, and eight of their survivors were not analysed. Mutant 7/93 can be seen
-at the ports in principle, in the first LMS update after a PDELAY change; the
-testbench does not fix that cycle because the documents do not. Around a
+against. Four of their survivors show gaps in the testbench (section 6), and
+no test was added for them, so the testbench still misses those faults. The
+arguments for 23/93, 29/9 and 29/93 were not simulated, and the proof for
+29/27 covers phase 0 of the error filter, where the mutant lies. Mutant 7/93
+can be seen at the ports in principle, in the first LMS update after a PDELAY
+change; the testbench does not fix that cycle because the documents do not. Around a
 rate switch the testbench finds core edges from changes of smp_valid and
 smp_data, so odelay_events keeps one channel at ODELAY 0 during each switch,
 and the other three cover the delay classes in turn.

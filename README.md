@@ -48,8 +48,8 @@ Mutant scores of the sign-off command's check, all and control (run record
 | seed 7 | 27/30, 17/20 | 30/30, 19/20 | 93, argued |
 | seed 11 | 29/30, 18/20 | 29/30, 19/20 | 24 and 93, argued |
 | seed 13 | 26/30, 17/20 | 28/30, 19/20 | 9, 15 and 100, argued |
-| seed 23, new | \- | 29/30, 17/20 | 11, 92, 93, 106, not analysed |
-| seed 29, new | \- | 27/30, 17/20 | 9, 25, 27, 90, 91, 93; 25 and 91 argued, the rest not analysed |
+| seed 23, new | \- | 29/30, 17/20 | 11, 92 and 106, gaps; 93, argued |
+| seed 29, new | \- | 27/30, 17/20 | 90, gap; 9, 25, 27, 91 and 93, argued |
 
 Seeds 23 and 29 were run once on the final testbench, which was not
 written against them.
@@ -58,7 +58,11 @@ The following limitations remain:
 - The SRAM views are typical only, so their paths, power and IR drop are estimates.
 - The Liberty models leave the reset and scan ports unconstrained.
 - Scan capture is not a signed-off mode.
-- Eight survivors of the new draws were not analysed, and may show gaps in the testbench.
+- The testbench misses four faults that survived the new draws, each shown in a simulation of a copy that is not kept (run record "Mutant draws and DRC draws after release 1.0", section 6). No test was added for them.
+  - 23/11 takes the wrong jitter codes at JDELAY 1 on channel 3, and the delays run never gives channel 3 JDELAY 1. Each short delay of both lines on every channel would catch it.
+  - 23/106 loses a load command written while the core clock is stopped, which no run does. A load during a switch to a stopped clk_b, followed by a check of the samples and ATAP, would catch it.
+  - 23/92 clears STATUS[4 + c] before the ATAP copy follows a load that also starts the channel. STATUS and ATAP read in turn after such a load would catch it, although the interface document does not yet state that rule.
+  - 29/90 lets a channel leave reset before its configuration arrives, and the resets run releases rst_core_n 10 ns before rst_cfg_n with constant codes only. The same release with code traffic, with smp_valid held to 0 until the first sample after the configuration, would catch it.
 - The switch run keeps reset assertions 0.5 ns or more from the edges of the domains they clear, and does not model a metastable first stage.
 - Around a rate switch the testbench keeps one channel at ODELAY 0, because it finds core edges from the outputs there.
 
