@@ -14,7 +14,12 @@ recomputing its area, pin, timing, clock and power budgets across boundaries
 and corners, and keeping only faults that could be shown with a failing case.
 Findings DR-01 to DR-11 come from the first reading and DR-12 to DR-16 from a
 second one. DR-17 and DR-18 were found by reading and simulating the design
-as built. Every fix is now part of the Zurna-DBE specification.
+as built. DR-19 to DR-26 come from a reading of the release 1.2 change
+(scan chains of at most 700 flops, the scan clock feeds balanced across
+corners, scan capture timing, the tester's timing and the recovery of hold
+buffers) against the requirements and the specification alone, before the
+change's first layout. Every fix is now part of the Zurna-DBE
+specification.
 
 2 Findings
 ==========
@@ -261,3 +266,83 @@ sign-off and the project's own checks on the routed layout of the release
        length: passes at SS, TT and FF, with one enable on and normal
        handovers after every pulse in every run (run record "Switch test on
        the final layout")
+   * - DR-19
+     - The planned scan capture mode held scan_en at 0 and changed nothing
+       else. The kit's scan flop has unconditional setup and hold arcs on D
+       and SI that are never smaller than its conditional ones, so every D
+       and SI slack of that mode equals scan shift's, and the path from
+       scan_en to the 9,955 SE pins, which switches between shift and capture
+       2.0 to 3.5 ns after an edge, was timed in no mode.
+     - medium
+     - ``scan_capture`` leaves scan_en to the tester with the scan input
+       budget and keeps scan shift's case analysis on test_mode (Zurna-DBE
+       specification, section 2.2).
+     - sign-off of release 1.2 in four modes: scan_en's paths to the SE
+       pins timed in scan_capture at SS and FF
+   * - DR-20
+     - The specification counted 9,951 scan enables held by case analysis,
+       where the release 1.1 netlist has 9,955 scan flops, each with its SE
+       pin on scan_en's buffer tree (408 nets).
+     - low
+     - The exception counts of section 16.2 are taken again from the release
+       1.2 layout.
+     - sign-off's exceptions check on release 1.2
+   * - DR-21
+     - The macros' clock pins arrive first in the clk_scan group (down to
+       about 301 ps at SS). A configuration tree set 10 ps after the ungated
+       core flops at SS, with the core tree's late spread, would put its
+       latest pin at up to 386 ps, 85 ps after the earliest macro pin.
+     - medium
+     - The configuration feed is set at most 10 ps after the ungated flops'
+       mean at SS. Its own tree spreads by under 8 ps, so its latest pin
+       stays within the group's spread.
+     - skew check and sign-off's clocks check on release 1.2
+   * - DR-22
+     - With the configuration tree later at SS, the reverse paths into it
+       (584 adapted-tap copies and 8 handshake bits, real paths in scan
+       test) lose about 30 ps of hold slack at SS, which the plan did not
+       count.
+     - medium
+     - Counted: the hold cell sort of release 1.2 charges every chain to
+       its binding scene and groups, these paths included. Feeding the
+       configuration test mux from the core trunk, for common-path credit,
+       was left for a later change.
+     - hold cell sort of release 1.2 (run record "Hold cells and scan
+       chains")
+   * - DR-23
+     - The tester budgets were derived at the clk_scan pin, but every port
+       budget counts from the mean clock arrival at the port registers,
+       which lies up to 0.36 ns after the pin edge at SS. An input may then
+       change 2.14 ns after the registers' edge, not 2.5 ns.
+     - low
+     - The constraints count up to 0.5 ns of clk_scan insertion: inputs
+       2.0 to 3.5 ns, outputs 2.5 to 4.0 ns (Zurna-DBE interface, section
+       7).
+     - sign-off's port budget check on release 1.2
+   * - DR-24
+     - The plan put tx_in_data's missing common-path credit at 21 ps at FF
+       from the scan-mode arrival of the transmit tree. In rate A its latest
+       register is at about 141 ps at FF, so the derates cost about 14 ps.
+     - low
+     - The figure is corrected in the hold section of the specification.
+     - rate_a FF hold on the tx_in_data paths, release 1.2
+   * - DR-25
+     - Hold buffers removed one by one, each judged alone, can together
+       take a path below 0 (an HB4 and an HB1 in series on a path with 41 ps
+       of slack), and the driver that takes a removed buffer's loads slows
+       its other paths by up to 27 ps at SS.
+     - low
+     - The recovery decides one buffer at a time on the timing left by the
+       removals before it, keeps every buffer whose driver has under 30 ps
+       of setup slack, and is followed by a hold repair, routing, extraction
+       and sign-off.
+     - route stage reports and sign-off of release 1.2
+   * - DR-26
+     - A chain cannot start and end near the south edge where its pins lie
+       when its whole group sits in the north band (transmit stage 1, the
+       northmost configuration chain).
+     - low
+     - Each chain is ordered in a serpentine of strips, so that it leaves
+       and returns at its southmost leaf cluster. The scan ports' nets are
+       as long as the group's distance from the south edge, at 10 ns.
+     - floorplan and scan check in CI, scan shift check on release 1.2
