@@ -485,7 +485,21 @@ set rcx_rules                $platform_dir/rcx_patterns.rules
 # Extracts the routed wires and hands them to the timer through a SPEF file. The port budgets
 # are found again on the extracted wires, as sign-off finds them, and the file is read once more
 # because the constraints set the port loads anew.
+# The technology LEF gives the cut layers no resistance, so the vias would extract as shorts and
+# the clock trunks on M6 and M7 read about 6 ps early at FF against sign-off. The cut layers take
+# the kit's via resistances from its RC script before every extraction.
+proc apply_via_resistance {} {
+    set file [open $::rc_script]
+    set text [read $file]
+    close $file
+    set tech [ord::get_db_tech]
+    foreach {line via kilohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $text] {
+        [$tech findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+    }
+}
+
 proc read_extracted_parasitics {spef_file} {
+    apply_via_resistance
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::rcx_rules
     write_spef $spef_file
