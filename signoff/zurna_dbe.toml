@@ -35,6 +35,28 @@ sdc  = ["constraints/scan_shift.sdc"]
 name = "scan_capture"
 sdc  = ["constraints/scan_capture.sdc"]
 
+# The specification's limits name three modes. Scan capture runs the
+# clocks of scan shift, with the periods and uncertainties of the
+# specification, section 2.1.
+
+[[timing.clock]]
+name = "clk_a"
+modes = ["scan_capture"]
+period_ns = 0.941176
+uncertainty_ns = [0.008, 0.028235]
+
+[[timing.clock]]
+name = "clk_b"
+modes = ["scan_capture"]
+period_ns = 1.333333
+uncertainty_ns = [0.008, 0.04]
+
+[[timing.clock]]
+name = "clk_scan"
+modes = ["scan_capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
 # ----------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------
