@@ -485,9 +485,8 @@ set rcx_rules                $platform_dir/rcx_patterns.rules
 # Extracts the routed wires and hands them to the timer through a SPEF file. The port budgets
 # are found again on the extracted wires, as sign-off finds them, and the file is read once more
 # because the constraints set the port loads anew.
-# The technology LEF gives the cut layers no resistance, so the vias would extract as shorts and
-# the clock trunks on M6 and M7 read about 6 ps early at FF against sign-off. The cut layers take
-# the kit's via resistances from its RC script before every extraction.
+# The technology LEF gives the cut layers no resistance, so they take the kit's via resistances
+# from its RC script before every extraction.
 proc apply_via_resistance {} {
     set file [open $::rc_script]
     set text [read $file]
@@ -498,11 +497,20 @@ proc apply_via_resistance {} {
     }
 }
 
+# The routed layout is extracted by OpenROAD from a DEF, as sign-off extracts it. The layout tool's
+# own extraction read the core trunk on M6 and M7 6 ps early at FF against sign-off's, with or
+# without the via resistances, and 176 scan-shift hold ends that it passed missed in sign-off.
+proc extract_routed {spef_file} {
+    set def_file [file rootname $spef_file].extract.def
+    write_def $def_file
+    exec env EXTRACT_DEF=$def_file EXTRACT_SPEF=$spef_file \
+        openroad -no_init -no_splash -exit [file join $::flow_dir extract.tcl] \
+        >& [file rootname $spef_file].extract.log
+    file delete $def_file
+}
+
 proc read_extracted_parasitics {spef_file} {
-    apply_via_resistance
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::rcx_rules
-    write_spef $spef_file
+    extract_routed $spef_file
     read_spef $spef_file
     read_mode_constraints
     read_spef $spef_file
