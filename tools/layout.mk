@@ -44,7 +44,7 @@ LAYOUT_ENV = DESIGN_NAME=$(LAYOUT_DESIGN) \
 
 # The stages from placement on read every mode's constraints.
 LAYOUT_MODE_ENV = MODE_SDC_FILES="$(abspath $(LAYOUT_MODE_SDCS))"
-LAYOUT_LATE_INPUTS = $(LAYOUT_COMMON) flow/clock_trees.tcl $(LAYOUT_CONSTRAINTS) $(LAYOUT_SDC_B) $(LAYOUT_SDC_SCAN) $(LAYOUT_SDC_CAPTURE)
+LAYOUT_LATE_INPUTS = $(LAYOUT_COMMON) flow/clock_trees.tcl flow/extract.tcl $(LAYOUT_CONSTRAINTS) $(LAYOUT_SDC_B) $(LAYOUT_SDC_SCAN) $(LAYOUT_SDC_CAPTURE)
 
 # A warning that an SDC object was not found means a constraint matched nothing.
 LAYOUT_SDC_MISS = '\[WARNING STA-[0-9]+\].*not found'

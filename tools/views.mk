@@ -87,7 +87,7 @@ $(VIEWS_BASE).v: $(VIEWS_DEF)
 # Extracted wires, LEF abstract
 # ======================================================================
 
-$(VIEWS_BASE)_%.spef: flow/views_spef.tcl $(VIEWS_INPUTS)
+$(VIEWS_BASE)_%.spef: flow/views_spef.tcl flow/extract.tcl $(VIEWS_INPUTS)
 	$(call views_session,spef_$*,flow/views_spef.tcl,VIEWS_SPEF=$(abspath $@))
 
 $(VIEWS_BASE).lef: flow/views_lef.tcl $(VIEWS_INPUTS)
