@@ -176,9 +176,8 @@ both rates  cfg_req, cfg_we,     clk_cfg    valid 2.75 ns after the edge, held 0
             cfg_addr, cfg_wdata
 both rates  cfg_ack, cfg_rdata   clk_cfg    2.75 ns from pin to its register         valid 2.25 ns after the edge,
                                                                                      held 0 ps
-scan test   every input          clk_scan   valid 3.5 ns after the edge, held 2.0   6.5 ns from pin to register
-                                            ns
-scan test   every output         clk_scan   4.0 ns from pin to the tester's strobe   valid 6.0 ns after the edge,
+scan test   every input          clk_scan   valid 3.5 ns after the edge, held 2 ns  6.5 ns from pin to register
+scan test   every output         clk_scan   4.0 ns from pin to the strobe            valid 6.0 ns after the edge,
                                                                                      held 2.5 ns
 ==========  ===================  =========  =======================================  ============================
 
@@ -293,10 +292,9 @@ block's total, so the power and the drop are estimates.
 Every flop is a mux-D scan flop, except the clock mux's flops and the reset
 synchronizers, and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``.
 Each chain stays within one clock domain and one channel gate and holds at
-most 700 flops. The chains are listed below with their lengths from a
-placement and clock tree trial of the layout, on whose netlist the scan
-check shifted through every chain. The release run will give the final
-figures.
+most 700 flops. The chains of the final layout are listed below with their
+lengths, which the scan check of run record "Release 1.2 sign-off"
+confirmed with a shift through every chain.
 
 ==============  ===============================  ==============
 Chains          Flops                            Length (flops)
@@ -310,13 +308,14 @@ Chains          Flops                            Length (flops)
 
 Scan test holds ``test_mode`` at 1 throughout. It passes clk_scan through
 the clock mux and both test muxes to every scan flop and holds every reset
-synchronizer inactive. ``scan_en`` at 1 shifts, and the tester drives and
-strobes the scan ports as in section 4.1. A load takes as many clk_scan
-cycles as the longest chain, 694 in the trial, or 6.9 us at 10 ns. ASAP7's
-scan flop has only an inverting output, so the chains invert between flops
-and the expected values follow the netlist view. The RTL ties ``scan_out``
-low, and only the netlist carries the chains. Scan shift is the only test
-mode that is signed off.
+synchronizer inactive. ``scan_en`` at 1 shifts and at 0 captures, and the
+tester drives and strobes every port as in section 4.1 and the Zurna-DBE
+interface, section 7. A load takes as many clk_scan cycles as the longest
+chain, 694, or 6.9 us at 10 ns, where release 1.1 took 2,080. ASAP7's scan
+flop has only an inverting output, so the chains invert between flops and
+the expected values follow the netlist view. The RTL ties ``scan_out`` low,
+and only the netlist carries the chains. Both scan modes, ``scan_shift``
+and ``scan_capture``, are signed off.
 
 8 Views
 =======

@@ -942,9 +942,17 @@ total, against 350                                     295          222.7
 The final figures come from the same run record, which gives the transmit
 tree at its test mux output and at its latest register only.
 
-In scan shift, clk_scan reaches the core, transmit and configuration trees as
-one skew group. The transmit and configuration trees are balanced to the
-core's insertion, with matched clk_scan feeds, so that the skew stays within
+In scan test, clk_scan reaches the core, transmit and configuration trees as
+one skew group, and each test mux's clk_scan feed carries a chain of BUFx2
+delay cells. The transmit tree exchanges no data with the core, and its
+mean arrival is set to the core's at SS. The configuration tree sends the
+snapshots to the ungated channel control, and its delay cells speed up more
+from SS to FF than the core tree, whose trunk delay lies largely in its
+wires. Its feed is therefore set so that the tree is as late against the
+ungated core flops at SS as it is early at FF, and never more than 10 ps
+late at SS, because the macros' clock pins are the earliest of the group
+(design review DR-21). The feeds are balanced after the tree, twice on
+global routes and trimmed on extracted wires, so that the skew stays within
 80 ps. On the final layout the skew check measured every register in every
 mode, and the worst skew is 64.9 ps, on the clk_a tree in rate A, the clk_b
 tree in rate B and the 9,989 clk_scan registers of all three trees in scan
@@ -1237,64 +1245,67 @@ endpoints. Case analysis matches no path, and its count, from the timing
 session of the same run record, is the timing endpoints that it holds
 constant.
 
-===============================================  ====================================================  ======  ======  ==========
-Exception                                        Reason                                                rate_a  rate_b  scan_shift
-===============================================  ====================================================  ======  ======  ==========
-Case analysis, test_mode = 0                     functional mode: the test muxes and mux branch S      4       4       \-
+===============================================  ====================================================  ======  ======  ==========  ============
+Exception                                        Reason                                                rate_a  rate_b  scan_shift  scan_capture
+===============================================  ====================================================  ======  ======  ==========  ============
+Case analysis, test_mode = 0                     functional mode: the test muxes and mux branch S      4       4       \-          \-
                                                  pass no clk_scan, the resets act
-Case analysis, scan_en = 0                       functional mode: every scan flop takes its D input    9,951   9,951   \-
-Case analysis, ``u_clock_mux.u_nand_b/B`` = 0    branch B held off, so clk_a alone reaches the core    0       \-      \-
-Case analysis, ``u_clock_mux.u_nand_a/B`` = 0    branch A held off, so clk_b alone reaches the core    \-      0       \-
-Case analysis, test_mode = 1                     scan test: clk_scan through every test mux and        \-      \-      5
+Case analysis, scan_en = 0                       functional mode: every scan flop takes its D input    9,951   9,951   \-          \-
+Case analysis, ``u_clock_mux.u_nand_b/B`` = 0    branch B held off, so clk_a alone reaches the core    0       \-      \-          \-
+Case analysis, ``u_clock_mux.u_nand_a/B`` = 0    branch A held off, so clk_b alone reaches the core    \-      0       \-          \-
+Case analysis, test_mode = 1                     scan test: clk_scan through every test mux and        \-      \-      5           5
                                                  branch S, reset synchronizers bypassed
-Case analysis, scan_en = 1                       shift: every scan flop takes its scan input           \-      \-      9,951
-Rate request to clk_a, and hold false path       CONTROL.rate into the select synchronizer of          1       1       1
+Case analysis, scan_en = 1                       shift: every scan flop takes its scan input           \-      \-      9,951       \-
+Rate request to clk_a, and hold false path       CONTROL.rate into the select synchronizer of          1       1       1           1
                                                  branch A
-Rate request to clk_b, and hold false path       CONTROL.rate into the select synchronizer of          1       1       1
+Rate request to clk_b, and hold false path       CONTROL.rate into the select synchronizer of          1       1       1           1
                                                  branch B
-Token of branch B to clk_a, and hold false path  toggle into the token synchronizer of branch A        1       1       1
-Token of branch A to clk_b, and hold false path  toggle into the token synchronizer of branch B        1       1       1
-Drain flag A to the core clock, and hold false   into its own synchronizer on the core clock, timed    \-      1       1
+Token of branch B to clk_a, and hold false path  toggle into the token synchronizer of branch A        1       1       1           1
+Token of branch A to clk_b, and hold false path  toggle into the token synchronizer of branch B        1       1       1           1
+Drain flag A to the core clock, and hold false   into its own synchronizer on the core clock, timed    \-      1       1           1
 path                                             on clk_a in rate A
-Drain flag B to the core clock, and hold false   into its own synchronizer on the core clock, timed    1       \-      1
+Drain flag B to the core clock, and hold false   into its own synchronizer on the core clock, timed    1       \-      1           1
 path                                             on clk_b in rate B
-Channel enables to the core clock, and hold      into the enable synchronizer of each channel          4       4       \-
+Channel enables to the core clock, and hold      into the enable synchronizer of each channel          4       4       \-          \-
 false path
-Slip toggle to the core clock, and hold false    into the slip synchronizer                            1       1       \-
+Slip toggle to the core clock, and hold false    into the slip synchronizer                            1       1       \-          \-
 path
-Configuration requests to the core clock, and    each channel's request into its synchronizer          4       4       \-
+Configuration requests to the core clock, and    each channel's request into its synchronizer          4       4       \-          \-
 hold false path
-Configuration snapshots to the core clock, and   held while the request is high, taken only after      740     740     \-
+Configuration snapshots to the core clock, and   held while the request is high, taken only after      740     740     \-          \-
 hold false path                                  the synchronized request
-Read-back acknowledges to the core clock, and    each channel's acknowledge into its synchronizer      4       4       \-
+Read-back acknowledges to the core clock, and    each channel's acknowledge into its synchronizer      4       4       \-          \-
 hold false path
-STATUS rate bit A to the register clock, and     enable of branch A into its STATUS synchronizer       1       1       1
+STATUS rate bit A to the register clock, and     enable of branch A into its STATUS synchronizer       1       1       1           1
 hold false path
-STATUS rate bit B to the register clock, and     enable of branch B into its STATUS synchronizer       1       1       1
+STATUS rate bit B to the register clock, and     enable of branch B into its STATUS synchronizer       1       1       1           1
 hold false path
-Core reset to the register clock, and hold       STATUS core-in-reset bit into its synchronizer        1       1       \-
+Core reset to the register clock, and hold       STATUS core-in-reset bit into its synchronizer        1       1       \-          \-
 false path
-Configuration acknowledges to the register       each channel's acknowledge into its synchronizer      4       4       \-
+Configuration acknowledges to the register       each channel's acknowledge into its synchronizer      4       4       \-          \-
 clock, and hold false path
-Read-back requests to the register clock, and    each channel's request into its synchronizer          4       4       \-
+Read-back requests to the register clock, and    each channel's request into its synchronizer          4       4       \-          \-
 hold false path
-Adapted-tap copies to the register clock, and    held while the request is high, taken only after      584     584     \-
+Adapted-tap copies to the register clock, and    held while the request is high, taken only after      584     584     \-          \-
 hold false path                                  the synchronized request
-rst_core_n to the core clock                     into the core reset synchronizer                      2       2       2
-rst_tx_n to the transmit clock                   into the transmit reset synchronizer                  2       2       2
-rst_cfg_n to the register clock                  into the register port reset synchronizer             2       2       2
-rst_cfg_n to clk_a                               into the falling-edge reset synchronizer of branch A  1       1       1
-rst_cfg_n to clk_b                               into the falling-edge reset synchronizer of branch B  1       1       1
-Hold false path from the reset pins              no removal check, the synchronizers retime the        8       8       8
+rst_core_n to the core clock                     into the core reset synchronizer                      2       2       2           2
+rst_tx_n to the transmit clock                   into the transmit reset synchronizer                  2       2       2           2
+rst_cfg_n to the register clock                  into the register port reset synchronizer             2       2       2           2
+rst_cfg_n to clk_a                               into the falling-edge reset synchronizer of branch A  1       1       1           1
+rst_cfg_n to clk_b                               into the falling-edge reset synchronizer of branch B  1       1       1           1
+Hold false path from the reset pins              no removal check, the synchronizers retime the        8       8       8           8
                                                  release
-scan_in to each domain's clock                   with scan_en = 0 no chain head takes its scan input   16      16      \-
-Each domain's clock to scan_out                  a chain tail carries no meaning outside scan test     16      16      \-
-Hold false path from scan_in                     chain heads unused in the functional modes            16      16      \-
-Hold false path to scan_out                      chain tails unused in the functional modes            16      16      \-
-===============================================  ====================================================  ======  ======  ==========
+scan_in to each domain's clock                   with scan_en = 0 no chain head takes its scan input   16      16      \-          \-
+Each domain's clock to scan_out                  a chain tail carries no meaning outside scan test     16      16      \-          \-
+Hold false path from scan_in                     chain heads unused in the functional modes            16      16      \-          \-
+Hold false path to scan_out                      chain tails unused in the functional modes            16      16      \-          \-
+===============================================  ====================================================  ======  ======  ==========  ============
 
-In scan shift the register port and the core share clk_scan, so the
-crossings between them do not exist in that mode and carry no exception.
+The scan_capture column was not counted separately. Both scan modes read
+the same constraints apart from the case analysis on scan_en, so its counts
+are scan shift's without that row. In scan test the register port and the
+core share clk_scan, so the crossings between them do not exist in those
+modes and carry no exception.
 Case analysis on test_mode holds the test enables of the four channel gates
 (and in scan shift also the first stage of the register side's core-reset
 synchronizer), and case analysis on scan_en holds the scan enables of the
