@@ -176,7 +176,7 @@ both rates  cfg_req, cfg_we,     clk_cfg    valid 2.75 ns after the edge, held 0
             cfg_addr, cfg_wdata
 both rates  cfg_ack, cfg_rdata   clk_cfg    2.75 ns from pin to its register         valid 2.25 ns after the edge,
                                                                                      held 0 ps
-scan test   every input          clk_scan   valid 3.5 ns after the edge, held 2 ns  6.5 ns from pin to register
+scan test   every input          clk_scan   valid 3.5 ns after the edge, held 2 ns   6.5 ns from pin to register
 scan test   every output         clk_scan   4.0 ns from pin to the strobe            valid 6.0 ns after the edge,
                                                                                      held 2.5 ns
 ==========  ===================  =========  =======================================  ============================
