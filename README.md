@@ -140,7 +140,10 @@ scan, the SPEF at SS and FF, Liberty timing models of `rate_a` and `rate_b` at
 SS and FF, and a standalone SDC of each mode at each corner. The LEF is
 compared with the agreed pin order, each model with the block's own timing of
 its ports at the same corner, each SDC with the mode's own constraints and the
-GDS with the DEF. Each of these checks was seen to fail on a bad input
+GDS with the DEF. `make lef-release` compares the built LEF with that of
+release 1.0, taken from its sign-off commit 638e4cf (`scripts/compare_lef.py`),
+and requires the same outline, pins, pin layers, shapes to 1 nm and pin order
+on each edge. Each of these checks was seen to fail on a bad input
 (`make views-bad`). The LEF and the four Liberty models are committed in
 `views/`, and sign-off compares them with the rebuilt ones. How the chip team
 reads and connects the block is given in `doc/integration.rst`.
