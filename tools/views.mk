@@ -51,7 +51,7 @@ VIEWS_FILES     = $(VIEWS_BASE).gds $(VIEWS_BASE).lef $(VIEWS_BASE).v \
 VIEWS_PASSES    = $(VIEWS_WORK)/lef.pass $(VIEWS_WORK)/gds.pass \
     $(foreach view,$(VIEWS_LIBERTY) $(VIEWS_SDCS),$(VIEWS_WORK)/$(notdir $(view)).pass)
 
-.PHONY: views views-clean views-bad views-tool-check
+.PHONY: views views-clean views-bad views-tool-check lef-release lef-release-bad
 
 views: $(VIEWS_FILES) $(VIEWS_PASSES)
 	@echo "views: $(words $(VIEWS_FILES)) views in $(VIEWS_DIR), $(words $(VIEWS_PASSES)) checks passed"
@@ -176,22 +176,61 @@ endef
 $(foreach mode,$(VIEWS_SDC_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call VIEWS_SDC_CHECK,$(mode),$(corner)))))
 
 # ======================================================================
+# Release LEF: outline, pins, pin layers and pin order of release 1.0
+# ======================================================================
+
+# Sign-off commit of release 1.0, read by hash because tags can move
+VIEWS_RELEASE_COMMIT = 638e4cf
+VIEWS_RELEASE_LEF    = $(VIEWS_WORK)/$(VIEWS_DESIGN)_$(VIEWS_RELEASE_COMMIT).lef
+VIEWS_COMPARE_LEF    = python3 scripts/compare_lef.py --reference $(VIEWS_RELEASE_LEF) --macro $(VIEWS_DESIGN) --lef $(1)
+
+$(VIEWS_RELEASE_LEF):
+	@mkdir -p $(@D)
+	@git show $(VIEWS_RELEASE_COMMIT):views/$(VIEWS_DESIGN).lef > $@.tmp \
+	    || { rm -f $@.tmp; echo "lef release FAIL: views/$(VIEWS_DESIGN).lef of $(VIEWS_RELEASE_COMMIT) not read"; exit 1; }
+	@mv $@.tmp $@
+
+lef-release: $(VIEWS_BASE).lef $(VIEWS_RELEASE_LEF) scripts/compare_lef.py
+	@$(call VIEWS_COMPARE_LEF,$<)
+
+# ======================================================================
 # Bad inputs: each check must fail on its own
 # ======================================================================
 
 VIEWS_BAD = $(VIEWS_WORK)/bad
 
+views_blank :=
+views_space := $(views_blank) $(views_blank)
+
 # $(1) check, $(2) command that must fail with the check's own FAIL line
 define views_must_fail
 	@echo "===== bad input for $(1)"
-	@( $(2) ) > $(VIEWS_BAD)/$(1).out 2>&1; status=$$?; cat $(VIEWS_BAD)/$(1).out; \
-	if [ $$status -eq 0 ] || ! grep -q '^$(1) FAIL:' $(VIEWS_BAD)/$(1).out; then \
+	@( $(2) ) > $(VIEWS_BAD)/$(subst $(views_space),_,$(1)).out 2>&1; status=$$?; \
+	cat $(VIEWS_BAD)/$(subst $(views_space),_,$(1)).out; \
+	if [ $$status -eq 0 ] || ! grep -q '^$(1) FAIL:' $(VIEWS_BAD)/$(subst $(views_space),_,$(1)).out; then \
 	    echo "views-bad: $(1) did not fail on its bad input"; exit 1; fi
 endef
 
+# The release LEF with its first signal pin moved by 0.072 um, and with the shapes of its
+# first two signal pins swapped.
+lef-release-bad: $(VIEWS_RELEASE_LEF) scripts/compare_lef.py
+	@mkdir -p $(VIEWS_BAD)
+	@awk '/^  PIN / { moving = 0 } $$1 == "USE" && $$2 == "SIGNAL" { moving = 1 } \
+	    moving && $$1 == "RECT" && !done { $$2 += 0.072; $$4 += 0.072; done = 1 } { print }' \
+	    $(VIEWS_RELEASE_LEF) > $(VIEWS_BAD)/release_moved_pin.lef
+	@test "$$(diff $(VIEWS_RELEASE_LEF) $(VIEWS_BAD)/release_moved_pin.lef | grep -c "^> *RECT ")" -eq 1
+	$(call views_must_fail,lef release,$(call VIEWS_COMPARE_LEF,$(VIEWS_BAD)/release_moved_pin.lef))
+	@awk '{ line[NR] = $$0 } $$1 == "PIN" { signal = 0 } $$1 == "USE" && $$2 == "SIGNAL" { signal = ++pins } \
+	    signal && signal <= 2 && $$1 == "RECT" && !(signal in rect) { rect[signal] = NR } \
+	    END { swap = line[rect[1]]; line[rect[1]] = line[rect[2]]; line[rect[2]] = swap; \
+	    for (n = 1; n <= NR; n++) print line[n] }' $(VIEWS_RELEASE_LEF) > $(VIEWS_BAD)/release_swapped_pins.lef
+	@test "$$(diff $(VIEWS_RELEASE_LEF) $(VIEWS_BAD)/release_swapped_pins.lef | grep -c "^> *RECT ")" -eq 2
+	$(call views_must_fail,lef release,$(call VIEWS_COMPARE_LEF,$(VIEWS_BAD)/release_swapped_pins.lef))
+
 # A LEF with its first signal pin one track off; the fast rate_a model and SDC taken as the
-# slow ones; a DEF whose first signal pin lies one track off the GDS's.
-views-bad: $(VIEWS_FILES)
+# slow ones; a DEF whose first signal pin lies one track off the GDS's. The release LEF
+# check runs on its own bad copies.
+views-bad: $(VIEWS_FILES) lef-release-bad
 	@mkdir -p $(VIEWS_BAD)
 	@awk '/^  PIN / { moving = 0 } $$1 == "USE" && $$2 == "SIGNAL" { moving = 1 } \
 	    moving && $$1 == "RECT" && !done { $$2 += 0.048; $$4 += 0.048; done = 1 } { print }' \
