@@ -254,15 +254,14 @@ def main():
         print('lef release FAIL: no signal pin of the reference reaches an edge')
         return 1
 
-    # Supply straps lie inside the outline, which may be laid out again, so their
-    # shapes are listed in their own count and do not fail the check.
+    # The chip's straps land on the supply pins, so a moved supply shape fails too
     listed = faults['macro'] + faults['pins'] + faults['order']
     for fault in listed[:arguments.show]:
         print('lef release: %s' % fault)
     for fault in faults['supply'][:arguments.show]:
         print('lef release: supply shape moved: %s' % fault)
     width, height = reference['size']
-    if listed:
+    if listed or faults['supply']:
         print('lef release FAIL: %d macro, %d pin and %d edge order differences (%d supply shapes moved) in %s against %s'
               % (len(faults['macro']), len(faults['pins']), len(faults['order']), len(faults['supply']),
                  arguments.lef, arguments.reference))
