@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join $flow_dir clock_trees.tcl]
 
-load_stage_scenes 7_route
+load_stage_scenes 7_eco
 set ::clock_tree_built 1
 read_mode_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_trunk_routing_layer-$max_routing_layer
