@@ -50,7 +50,7 @@ LAYOUT_LATE_INPUTS = $(LAYOUT_COMMON) flow/clock_trees.tcl flow/extract.tcl $(LA
 LAYOUT_SDC_MISS = '\[WARNING STA-[0-9]+\].*not found'
 
 .PHONY: floorplan scan-swap pdn scan-stitch place cts-trial ir-trial cts route finish gds layout \
-    layout-picture layout-check layout-ci layout-early layout-clean layout-tool-check layout-force
+    layout-picture layout-check layout-ci layout-early layout-clean layout-tool-check layout-force eco
 
 # ======================================================================
 # Stage rule
@@ -108,8 +108,10 @@ $(eval $(call LAYOUT_STAGE,6_cts,flow/cts.tcl,\
     flow/cts.tcl flow/scan_order.tcl $(LAYOUT_LATE_INPUTS),$(LAYOUT_RESULTS)/5_place.odb,,$(LAYOUT_MODE_ENV)))
 $(eval $(call LAYOUT_STAGE,7_route,flow/route.tcl,\
     flow/route.tcl $(LAYOUT_LATE_INPUTS),$(LAYOUT_RESULTS)/6_cts.odb,,$(LAYOUT_MODE_ENV)))
+$(eval $(call LAYOUT_STAGE,7_eco,flow/eco.tcl,\
+    flow/eco.tcl $(LAYOUT_LATE_INPUTS),$(LAYOUT_RESULTS)/7_route.odb,,$(LAYOUT_MODE_ENV)))
 $(eval $(call LAYOUT_STAGE,8_finish,flow/finish.tcl,\
-    flow/finish.tcl $(LAYOUT_LATE_INPUTS),$(LAYOUT_RESULTS)/7_route.odb,,$(LAYOUT_MODE_ENV)))
+    flow/finish.tcl $(LAYOUT_LATE_INPUTS),$(LAYOUT_RESULTS)/7_eco.odb,,$(LAYOUT_MODE_ENV)))
 
 floorplan:   $(LAYOUT_RESULTS)/1_floorplan.odb
 scan-swap:   $(LAYOUT_RESULTS)/2_scan_swap.odb
@@ -119,6 +121,7 @@ place:       $(LAYOUT_RESULTS)/5_place.odb
 cts-trial:   $(LAYOUT_REPORTS)/cts_rate_a.rpt $(LAYOUT_REPORTS)/cts_rate_b.rpt
 ir-trial:    $(LAYOUT_REPORTS)/ir_trial.rpt
 cts:         $(LAYOUT_RESULTS)/6_cts.odb
+eco:         $(LAYOUT_RESULTS)/7_eco.odb
 route:       $(LAYOUT_RESULTS)/7_route.odb
 finish:      $(LAYOUT_RESULTS)/8_finish.odb
 gds:         $(LAYOUT_DIR)/final.gds
