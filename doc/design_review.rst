@@ -277,8 +277,10 @@ sign-off and the project's own checks on the routed layout of the release
      - ``scan_capture`` leaves scan_en to the tester with the scan input
        budget and keeps scan shift's case analysis on test_mode (Zurna-DBE
        specification, section 2.2).
-     - sign-off of release 1.2 in four modes: scan_en's paths to the SE
-       pins timed in scan_capture at SS and FF
+     - sign-off of release 1.2 in four modes: scan_capture timed 30,827
+       endpoints against scan shift's 20,872 on the R21a layout, and passed
+       at SS and FF on the release layout (run record "Release 1.2
+       sign-off")
    * - DR-20
      - The specification counted 9,951 scan enables held by case analysis,
        where the release 1.1 netlist has 9,955 scan flops, each with its SE
@@ -286,7 +288,8 @@ sign-off and the project's own checks on the routed layout of the release
      - low
      - The exception counts of section 16.2 are taken again from the release
        1.2 layout.
-     - sign-off's exceptions check on release 1.2
+     - sign-off's exceptions check on release 1.2: pass, 53 exceptions,
+       5,636 excepted endpoints
    * - DR-21
      - The macros' clock pins arrive first in the clk_scan group (down to
        about 301 ps at SS). A configuration tree set 10 ps after the ungated
@@ -296,7 +299,8 @@ sign-off and the project's own checks on the routed layout of the release
      - The configuration feed is set at most 10 ps after the ungated flops'
        mean at SS. Its own tree spreads by under 8 ps, so its latest pin
        stays within the group's spread.
-     - skew check and sign-off's clocks check on release 1.2
+     - skew check and sign-off's clocks check on release 1.2: pass, worst
+       68.7 ps in scan shift
    * - DR-22
      - With the configuration tree later at SS, the reverse paths into it
        (584 adapted-tap copies and 8 handshake bits, real paths in scan
@@ -307,8 +311,8 @@ sign-off and the project's own checks on the routed layout of the release
        its binding scene and groups, these paths included. Feeding the
        configuration test mux from the core trunk, for common-path credit,
        was left for a later change.
-     - hold cell sort of release 1.2 (run record "Hold cells and scan
-       chains")
+     - hold cell sort of release 1.2: 8 cells on these paths (run record
+       "Hold cells, scan chains and scan capture")
    * - DR-23
      - The tester budgets were derived at the clk_scan pin, but every port
        budget counts from the mean clock arrival at the port registers,
@@ -318,14 +322,15 @@ sign-off and the project's own checks on the routed layout of the release
      - The constraints count up to 0.5 ns of clk_scan insertion: inputs
        2.0 to 3.5 ns, outputs 2.5 to 4.0 ns (Zurna-DBE interface, section
        7).
-     - sign-off's port budget check on release 1.2
+     - sign-off's sdc check on release 1.2: pass, 42 of 42
    * - DR-24
      - The plan put tx_in_data's missing common-path credit at 21 ps at FF
        from the scan-mode arrival of the transmit tree. In rate A its latest
        register is at about 141 ps at FF, so the derates cost about 14 ps.
      - low
      - The figure is corrected in the hold section of the specification.
-     - rate_a FF hold on the tx_in_data paths, release 1.2
+     - rate_a FF hold on the tx_in_data paths, release 1.2: +2.7 ps with
+       325 cells, 1.3 a port
    * - DR-25
      - Hold buffers removed one by one, each judged alone, can together
        take a path below 0 (an HB4 and an HB1 in series on a path with 41 ps
@@ -336,7 +341,8 @@ sign-off and the project's own checks on the routed layout of the release
        removals before it, keeps every buffer whose driver has under 30 ps
        of setup slack, and is followed by a hold repair, routing, extraction
        and sign-off.
-     - route stage reports and sign-off of release 1.2
+     - route stage reports and sign-off of release 1.2: the recovery took
+       1,291 buffers out and sign-off's setup is +24.7 ps
    * - DR-26
      - A chain cannot start and end near the south edge where its pins lie
        when its whole group sits in the north band (transmit stage 1, the
@@ -345,4 +351,5 @@ sign-off and the project's own checks on the routed layout of the release
      - Each chain is ordered in a serpentine of strips, so that it leaves
        and returns at its southmost leaf cluster. The scan ports' nets are
        as long as the group's distance from the south edge, at 10 ns.
-     - floorplan and scan check in CI, scan shift check on release 1.2
+     - floorplan and scan check in CI, scan shift check on release 1.2:
+       16 chains pass

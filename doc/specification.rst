@@ -975,37 +975,55 @@ sign-off").
 Hold is checked at SS and FF in every mode with the 8 ps hold uncertainty of
 section 2.1. The layout flow repairs hold only on wires that read close to
 sign-off's: on global routes, once the clk_scan feeds are balanced, with a
-margin of 5 ps, and on extracted wires after detailed routing, with a margin
-of 2 ps. No hold is repaired on placement estimates, which put the core tree
-40 to 80 ps later than the routed wires. The flow's extraction uses the kit's
-RC rules, as sign-off does, and the port budgets are found again on the
-extracted wires. Hold repair may use the kit's hold delay cells (HB1xp67 to
-HB4xp67, LVT). On the final layout sign-off's worst hold slack is +8.7 ps, at
-FF (run record "Release sign-off"), and the repair left the delay cells
-below.
+margin of 5 ps, and on extracted wires after detailed routing. No hold is
+repaired on placement estimates, which put the core tree 40 to 80 ps later
+than the routed wires. The routed layout is extracted by OpenROAD from a
+DEF with the kit's RC rules and via resistances, as sign-off extracts it,
+and the port budgets are found again on the extracted wires. Hold repair may
+use the kit's hold delay cells (HB1xp67 to HB4xp67, LVT).
 
-==========  ===========
-Cell        Count
-==========  ===========
-HB1xp67     1,492
-HB2xp67     1,013
-HB3xp67     1,202
-HB4xp67     915
-all         4,622
-==========  ===========
+Repair on global routes pads against wires and clocks that still move, so on
+extracted wires every hold buffer whose paths keep 5 ps in every mode and
+corner without it is taken out, one at a time on the timing that the
+earlier removals left, unless its driver has under 30 ps of setup slack.
+Port buffers that repair turned into delay cells go back to BUFx2 where the
+paths allow it. The final repair then runs with a margin just under 0, so
+that it mends only paths that miss. A last ECO stage on the routed layout
+puts a delay cell ahead of every endpoint that an input port reaches with
+under 6 ps of hold slack in any mode and corner, because the flow finds the
+port budgets' reference arrivals with every scene loaded and sign-off one
+corner at a time (3.8 ps apart on the code inputs of the first release 1.2
+layout). On the final layout sign-off's worst hold slack is +2.2 ps, in scan shift and scan capture at FF (run
+record "Release 1.2 sign-off"), and the layout holds the hold cells below:
+the kit's delay cells and the buffers that hold repair named as its own,
+counted by ``make hold-cells``. Release 1.0's count is that of its rebuild
+at release 1.1.
 
-On the layout of run record "Hold plan and gated flops in scan shift" most
-hold buffers served paths that bind in scan shift at FF, from the
-configuration tree into the ungated core flops (the tap and delay snapshots
-of each channel), since the configuration tree arrived about 46 ps ahead of
-the ungated core flops at FF. The input-port paths bind because a port
-budget counts from its reference register's early arrival without
-common-path credit, about 20 ps at FF. The final layout's buffers were not
-sorted by endpoint again.
+==========  ===========  ===========
+Cell        Release 1.0  Release 1.2
+==========  ===========  ===========
+HB1xp67     1,492        848
+HB2xp67     1,013        629
+HB3xp67     1,202        298
+HB4xp67     915          216
+buffers     57           46
+all         4,679        2,037
+==========  ===========  ===========
+
+The sort of run record "Hold cells, scan chains and scan capture" found
+three causes in release 1.1, each answered here. The configuration tree
+arrived 37 ps ahead of the ungated channel control at FF and the snapshots
+into it paid that gap, which the feed balance of section 13.2 narrows. The
+scan budgets took 0 as the earliest change of every port, which the
+tester's timing replaces (Zurna-DBE interface, section 7). The transmit
+inputs pay the lack of common-path credit between a port's reference
+register and its capturing flop, about 14 ps at FF in rate A, against the
+specification's input -min of 0. That cost stays, and the recovery takes
+out only what lies beyond it.
 
 The mux, the gates and the trees use LVT or SLVT cells. SLVT is kept under 25%
 of the cells, with 15% as the working target, and LVT is the main flavour. The
-final layout has 3,583 SLVT cells of 58,716 (6.1%, run record "Release
+final layout has 3,262 SLVT cells of 56,422 (5.8%, run record "Release 1.2
 sign-off"). A
 clock tree trial at SS on the first floorplan confirms these budgets before
 the RTL is frozen.
@@ -1043,7 +1061,12 @@ flops follow each other by location. Consecutive flops therefore share a
 leaf buffer except where the chain passes to the next group, so that most
 shift paths launch and capture on the same leaf and the hops stay short.
 Falling-edge flops come first in a chain, and no chain ends on the first
-stage of a synchronizer.
+stage of a synchronizer. On the final layout the channel chains hold 689
+flops each, the transmit chains 257, the register port chains 693 to 694
+and the ungated core chains 616 to 617, so a load takes 694 shift cycles
+against 2,080 in release 1.1. 338 of the 9,955 shift hops change leaf net,
+against 2,502 when the chains were stitched by location alone (run record
+"Hold cells, scan chains and scan capture").
 
 ASAP7's SDFH has only a QN output, so the chains invert between flops.
 scan_en and test_mode get buffer trees. In the RTL ``scan_out`` is tied low,

@@ -34,6 +34,8 @@ R17  insertion_match       3         routed layout   \-           \-        \-  
 R18  mutant_draws          3         RTL bench       \-           \-        \-          \-        \-   \-               10 survivors caught, 5 argued
 R19  switch_timing_checks  3         routed layout   \-           \-        \-          \-        \-   231.12 x 115.56  timing checks judged
 R20  signoff_release_1_1   3         whole sign-off  +32.7        0         +8.7        0         0    231.12 x 115.56  SIGNOFF PASS, release 1.1
+R21  hold_cells_chains     3         routed layout   \-           \-        -0.37       0         0    231.12 x 115.56  hold ECO, chains of 694
+R22  signoff_release_1_2   3         whole sign-off  +24.7        0         +2.2        0         0    231.12 x 115.56  SIGNOFF PASS, release 1.2
 ===  ====================  ========  ==============  ===========  ========  ==========  ========  ===  ===============  =============================
 
 The synthesis WNS of R02 is the synthesis tool's own ideal-clock estimate.
