@@ -193,6 +193,6 @@ and the 200-switch gate-level run with delays at SS, TT and FF
 
 The project needs the installed sign-off command `signoff` (only its
 SIGNOFF PASS counts as signed off), the ASAP7 kit of the flow scripts
-(`$FLOW_HOME/platforms/asap7`), OpenROAD for pictures, Verilator, Python 3
+(`$FLOW_HOME/platforms/asap7`), OpenROAD for pictures and the extraction of the routed layout, Verilator, Python 3
 and ImageMagick for the README picture. The synthesis, layout, simulation
 and equivalence tools, with their versions, are listed in `tools/README.rst`.
