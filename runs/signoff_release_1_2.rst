@@ -87,7 +87,9 @@ alone: ``SIGNOFF FAIL zurna_dbe (not signed off): 29 passed; failed:
 record``, with the cell area, timed endpoints and excepted endpoints off the
 recorded figures. The lock was compared (``PASS  lock  3 of 3 items``).
 The release run was started again at 63a24ac, which commits the renewed
-figures, on the same build. That run had not ended when this record was written.
+figures, on the same build. It gave ``SIGNOFF PASS zurna_dbe: 30 passed; not applicable: frozen, antenna,
+levels, faults``, with the lock and the record checks among the passes, in
+59 minutes.
 
 The DRC deck ran with two unused seeds on the release layout, one core
 each, in 69 minutes: both passed (``PASS  drc  3 of 3 items passed``). The
