@@ -97,3 +97,33 @@ signoff: layout views
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(LAYOUT_DIR)/final.def \
 	    CHECK_SPEF=$(LAYOUT_RESULTS)/8_finish.spef CHECK_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
 	exit $$status
+
+# ======================================================================
+# Rebuilt release against its record
+# ======================================================================
+
+.PHONY: release-compare release-compare-bad
+
+# After make signoff: the sign-off figures against runs/signoff.csv at its six
+# digits and, with COMPARE_BUILD set to the release's own build folder, every
+# figure of that build's sign-off report and its final DEF and GDS byte for byte.
+COMPARE_BUILD  ?=
+COMPARE_REPORT  = build/signoff_full/report.json
+COMPARE_RUN     = python3 scripts/compare_release.py --report $(COMPARE_REPORT) --record $(1) \
+    $(if $(COMPARE_BUILD),--reference-report $(COMPARE_BUILD)/signoff_full/report.json \
+    --same $(LAYOUT_DIR)/final.def $(COMPARE_BUILD)/layout/final.def \
+    --same $(LAYOUT_DIR)/final.gds $(COMPARE_BUILD)/layout/final.gds)
+
+release-compare:
+	@$(call COMPARE_RUN,runs/signoff.csv)
+
+# The record with its hold slack one digit off must fail.
+release-compare-bad:
+	@mkdir -p build/compare_bad
+	@sed 's/^\(zurna_dbe,hold_slack_ns,\)\(.*\)$$/\1\29/' runs/signoff.csv > build/compare_bad/signoff.csv
+	@test "$$(diff runs/signoff.csv build/compare_bad/signoff.csv | grep -c '^>')" -eq 1
+	@( $(call COMPARE_RUN,build/compare_bad/signoff.csv) ) > build/compare_bad/compare.out 2>&1; status=$$?; \
+	cat build/compare_bad/compare.out; \
+	if [ $$status -eq 0 ] || ! grep -q '^compare FAIL:' build/compare_bad/compare.out; then \
+	    echo "release-compare-bad: the comparison did not fail on its bad record"; exit 1; fi
+	@echo "release-compare-bad: the comparison failed on its bad record"
