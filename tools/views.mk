@@ -18,7 +18,7 @@ VIEWS_DIR         ?= build/views
 VIEWS_WORK         = $(VIEWS_DIR)/work
 VIEWS_PLATFORM    ?= $(or $(LAYOUT_PLATFORM),$(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7)
 VIEWS_SDC_DIR     ?= $(dir $(or $(LAYOUT_SDC),constraints/rate_a.sdc))
-VIEWS_MODEL_MODES  = rate_a rate_b
+VIEWS_MODEL_MODES  = rate_a rate_b scan_shift scan_capture
 VIEWS_SDC_MODES    = rate_a rate_b scan_shift scan_capture
 VIEWS_CORNERS      = ss ff
 
@@ -202,12 +202,13 @@ VIEWS_BAD = $(VIEWS_WORK)/bad
 views_blank :=
 views_space := $(views_blank) $(views_blank)
 
-# $(1) check, $(2) command that must fail with the check's own FAIL line
+# $(1) check, $(2) command that must fail with the check's own FAIL line, $(3) words that the
+# FAIL line must hold, if any
 define views_must_fail
 	@echo "===== bad input for $(1)"
 	@( $(2) ) > $(VIEWS_BAD)/$(subst $(views_space),_,$(1)).out 2>&1; status=$$?; \
 	cat $(VIEWS_BAD)/$(subst $(views_space),_,$(1)).out; \
-	if [ $$status -eq 0 ] || ! grep -q '^$(1) FAIL:' $(VIEWS_BAD)/$(subst $(views_space),_,$(1)).out; then \
+	if [ $$status -eq 0 ] || ! grep -q '^$(1) FAIL:.*$(3)' $(VIEWS_BAD)/$(subst $(views_space),_,$(1)).out; then \
 	    echo "views-bad: $(1) did not fail on its bad input"; exit 1; fi
 endef
 
@@ -227,9 +228,18 @@ lef-release-bad: $(VIEWS_RELEASE_LEF) scripts/compare_lef.py
 	@test "$$(diff $(VIEWS_RELEASE_LEF) $(VIEWS_BAD)/release_swapped_pins.lef | grep -c "^> *RECT ")" -eq 2
 	$(call views_must_fail,lef release,$(call VIEWS_COMPARE_LEF,$(VIEWS_BAD)/release_swapped_pins.lef))
 
-# A LEF with its first signal pin one track off; the fast rate_a model and SDC taken as the
-# slow ones; a DEF whose first signal pin lies one track off the GDS's. The release LEF
-# check runs on its own bad copies.
+# A copy of model $(3) as $(4), without the timing groups of pin $(1) that hold $(2)
+views_drop_arcs = awk -v opening='pin("$(1)")' -v held='$(2)' '/^ *pin\(/ { inside = index($$0, opening) > 0 } \
+    inside && /^ *timing\(\) \{/ { group = 1; text = ""; depth = 0 } \
+    group { text = text $$0 "\n"; depth += gsub(/\{/, "{") - gsub(/\}/, "}"); \
+        if (depth == 0) { group = 0; if (text !~ held) printf "%s", text } next } \
+    { print }' $(3) > $(4)
+
+# Bad inputs: a LEF with its first signal pin one track off, the fast rate_a and scan_shift
+# models and the fast rate_a SDC taken as the slow ones, the slow rate_a model with a setup
+# arc on rst_core_n, the slow scan_shift model without the clock tree paths of clk_scan, the
+# slow scan_capture model without the arcs of scan_en, and a DEF whose first signal pin lies
+# one track off the GDS's. The release LEF check runs on its own bad copies.
 views-bad: $(VIEWS_FILES) lef-release-bad
 	@mkdir -p $(VIEWS_BAD)
 	@awk '/^  PIN / { moving = 0 } $$1 == "USE" && $$2 == "SIGNAL" { moving = 1 } \
@@ -237,7 +247,19 @@ views-bad: $(VIEWS_FILES) lef-release-bad
 	    $(VIEWS_BASE).lef > $(VIEWS_BAD)/moved_pin.lef
 	@test "$$(diff $(VIEWS_BASE).lef $(VIEWS_BAD)/moved_pin.lef | grep -c "^> *RECT ")" -eq 1
 	$(call views_must_fail,lef,$(call VIEWS_CHECK_LEF,$(VIEWS_BAD)/moved_pin.lef,$(VIEWS_BAD)/lef_pins.txt,$(VIEWS_DEF)))
-	$(call views_must_fail,liberty,$(call VIEWS_CHECK_LIBERTY,$(VIEWS_BASE)_rate_a_ff.lib,rate_a,ss,$(VIEWS_BAD)/liberty))
+	$(call views_must_fail,liberty,$(call VIEWS_CHECK_LIBERTY,$(VIEWS_BASE)_rate_a_ff.lib,rate_a,ss,$(VIEWS_BAD)/liberty),differ)
+	$(call views_must_fail,liberty,$(call VIEWS_CHECK_LIBERTY,$(VIEWS_BASE)_scan_shift_ff.lib,scan_shift,ss,$(VIEWS_BAD)/liberty_scan),differ)
+	@awk '{ print } /^ *pin\("rst_core_n"\) \{/ { print "      timing() {\n        related_pin : \"clk_a\";"; \
+	    print "        timing_type : setup_rising;\n        rise_constraint(scalar) {\n          values(\"-80.0\");"; \
+	    print "        }\n      }" }' $(VIEWS_BASE)_rate_a_ss.lib > $(VIEWS_BAD)/reset_arc.lib
+	@test "$$(diff $(VIEWS_BASE)_rate_a_ss.lib $(VIEWS_BAD)/reset_arc.lib | grep -c "timing_type : setup_rising")" -eq 1
+	$(call views_must_fail,liberty,$(call VIEWS_CHECK_LIBERTY,$(VIEWS_BAD)/reset_arc.lib,rate_a,ss,$(VIEWS_BAD)/liberty_reset),rst_core_n)
+	@$(call views_drop_arcs,clk_scan,clock_tree_path,$(VIEWS_BASE)_scan_shift_ss.lib,$(VIEWS_BAD)/no_tree.lib)
+	@test "$$(diff $(VIEWS_BASE)_scan_shift_ss.lib $(VIEWS_BAD)/no_tree.lib | grep -c "timing_type : m.._clock_tree_path")" -eq 2
+	$(call views_must_fail,liberty,$(call VIEWS_CHECK_LIBERTY,$(VIEWS_BAD)/no_tree.lib,scan_shift,ss,$(VIEWS_BAD)/liberty_tree),clk_scan)
+	@$(call views_drop_arcs,scan_en,timing_type,$(VIEWS_BASE)_scan_capture_ss.lib,$(VIEWS_BAD)/no_scan_en.lib)
+	@test "$$(diff $(VIEWS_BASE)_scan_capture_ss.lib $(VIEWS_BAD)/no_scan_en.lib | grep -c "timing_type : ")" -eq 2
+	$(call views_must_fail,liberty,$(call VIEWS_CHECK_LIBERTY,$(VIEWS_BAD)/no_scan_en.lib,scan_capture,ss,$(VIEWS_BAD)/liberty_scan_en),scan_en)
 	$(call views_must_fail,sdc,$(call VIEWS_CHECK_SDC,$(VIEWS_BASE)_rate_a_ff.sdc,rate_a,ss,$(VIEWS_BAD)/sdc))
 	@awk '/^PINS / { pins = 1 } pins && /^ *- / { moving = /USE SIGNAL/ } \
 	    moving && /PLACED|FIXED/ && !done { sub(/\( [0-9]+ /, "( " $$4 + 48 " "); done = 1 } \
