@@ -147,6 +147,15 @@ transfer before then (Zurna-DBE interface, section 6). In scan test
 ``test_mode`` holds every reset synchronizer inactive, and the reset pins
 have no effect.
 
+Inside the block, the path from each reset pin to its synchronizer is
+bounded at one period of the synchronizer's clock, counted from the pin
+without clock latency, and has no hold or removal check. ``rst_cfg_n`` is
+bounded in the same way to the falling-edge synchronizer in each branch of
+the clock mux. The bound covers only the block's own wires, and the block's
+sign-off closes it in every mode. The synchronizers retime the release, so
+neither recovery nor removal time is required of the chip's reset source,
+and the Liberty views carry no arc on the reset pins (section 8.2).
+
 4 Port timing
 =============
 
@@ -320,8 +329,11 @@ and ``scan_capture``, are signed off.
 8 Views
 =======
 
+8.1 Files
+---------
+
 The views below are written by ``make views`` into ``build/views/`` from the
-final layout. The LEF and the four Liberty files are also committed in
+final layout. The LEF and the eight Liberty files are also committed in
 ``views/``, and sign-off rebuilds them and compares them with the committed
 copies.
 
@@ -332,28 +344,94 @@ File                                   Modes and corners             Contents an
                                                                      since the kit has no layout of them
 ``zurna_dbe.lef``                      \-                            outline, pins and M7 supply pins, obstructions on M1
                                                                      to M7
-``zurna_dbe_rate_{a,b}_{ss,ff}.lib``   rate_a and rate_b, SS and FF  the block as one cell in that mode, with the checks at
-                                                                     its inputs and the delays to its outputs against their
+``zurna_dbe_{mode}_{ss,ff}.lib``       rate_a, rate_b, scan_shift,   the block as one cell in that mode, with the checks at
+                                       scan_capture, SS and FF       its inputs and the delays to its outputs against their
                                                                      clock pins
 ``zurna_dbe.v``                        \-                            flat Verilog of the final layout, scan chains included
 ``zurna_dbe_{ss,ff}.spef``             SS and FF                     parasitics of the final layout, for flat timing with
                                                                      the netlist
 ``zurna_dbe_{mode}_{ss,ff}.sdc``       rate_a, rate_b, scan_shift,   one standalone file per mode and corner: clocks, case
-                                       SS and FF                     analysis, port budgets and the crossings' bounds
+                                       scan_capture, SS and FF       analysis, port budgets and the crossings' bounds
 =====================================  ============================  ======================================================
 
-For timing at the chip's level, the Liberty of the mode is read, SS for
-setup and FF for hold. The mode sets which clock runs the core, so rate A
-and rate B are separate views, and scan shift has none. Scan shift, and any
-check that must see inside the block, is timed flat with the netlist, the
-SPEF of the corner and the SDC of that mode and corner. The SDCs are
-written per corner because the port budgets count from the mean arrival at
-the port registers (section 2.2), which differs by corner. The timing views
-are written without the port drivers of section 4.2, which the chip's own
-cells replace, and without derates, so the chip must apply its own 5% on
-the block as on its other cells. Every exception in the SDC is listed with
-its reason in the Zurna-DBE specification, section 16. The power in the
-Liberty files is an estimate.
+For timing at the chip's level, the Liberty file of the mode is read, SS for
+setup and FF for hold. The mode sets which clock runs the core and which
+clocks reach the port registers, so each mode is a separate view. Scan test
+is timed with ``scan_shift`` for the shift cycles and ``scan_capture`` for
+the capture cycles. Any check that must see inside the block is timed flat
+with the netlist, the SPEF of the corner and the SDC of that mode and
+corner. The SDCs are written per corner because the port budgets count from
+the mean arrival at the port registers (section 2.2), which differs by
+corner. The timing views are written without the port drivers of section
+4.2, which the chip's own cells replace, and without derates, so the chip
+must apply its own 5% on the block as on its other cells. Every exception in
+the SDC is listed with its reason in the Zurna-DBE specification, section
+16. The power in the Liberty files is an estimate.
+
+8.2 Pins of the timing models
+-----------------------------
+
+Each input pin carries the setup and hold arcs that its mode's constraints
+give it through a port budget, or no arc at all. Each output carries its
+clock-to-output delays. The arcs of every pin group are listed below by
+model. The core clock is clk_a in ``rate_a`` and clk_b in ``rate_b``.
+
+===============================  ===============================  ==========================  ==========================
+Pins                             rate_a, rate_b                   scan_shift                  scan_capture
+===============================  ===============================  ==========================  ==========================
+clk_a, clk_b                     tree insertion, minimum period   as in the rates, for the    as in scan_shift
+                                 and pulse width. The clock of    clock mux's flops only
+                                 the other rate reaches only its
+                                 branch of the clock mux
+clk_tx, clk_cfg                  tree insertion, minimum period   none                        none
+                                 and pulse width
+clk_scan                         none                             tree insertion, minimum     as in scan_shift
+                                                                  period and pulse width
+mod_q, mod_j                     setup and hold to the core       setup and hold to clk_scan  setup and hold to clk_scan
+                                 clock
+tx_in_data, tx_in_valid          setup and hold to clk_tx         setup and hold to clk_scan  setup and hold to clk_scan
+cfg_req, cfg_we, cfg_addr,       setup and hold to clk_cfg        setup and hold to clk_scan  setup and hold to clk_scan
+cfg_wdata[11:0]
+cfg_wdata[31:12]                 none, never read                 none, never read            none, never read
+scan_in                          none                             setup and hold to clk_scan  setup and hold to clk_scan
+scan_en                          none, held at 0                  none, held at 1             setup and hold to clk_scan
+test_mode                        none, held at 0                  setup and hold to clk_scan  setup and hold to clk_scan
+rst_core_n, rst_tx_n, rst_cfg_n  none                             none                        none
+smp_data, smp_valid              delay from the core clock        delay from clk_scan         delay from clk_scan
+tx_out_data, tx_out_valid        delay from clk_tx                delay from clk_scan         delay from clk_scan
+cfg_ack, cfg_rdata               delay from clk_cfg               delay from clk_scan         delay from clk_scan
+scan_out                         delay from the clock of its      delay from clk_scan         delay from clk_scan
+                                 chain's domain
+===============================  ===============================  ==========================  ==========================
+
+The pins without an arc have these reasons:
+
+- ``test_mode`` is static in every mode. The functional modes hold it at 0
+  at the pin, so it has no arc there. The scan modes hold it at 1 at its
+  loads, apart from the test enables of the four channel clock gates, so
+  its only arcs are the checks at those gates against clk_scan.
+- ``scan_en`` is held at 0 in the functional modes and at 1 in
+  ``scan_shift``. Only ``scan_capture`` leaves it to the tester, and times
+  it at every scan flop.
+- The reset pins have no port budget in any mode. Section 3 gives the
+  reason.
+- ``scan_in`` has no port budget in the functional modes. With scan_en at 0
+  no chain head takes it, and the block bounds its wires to the chain heads
+  at one period of their clock, with no hold check.
+- clk_tx and clk_cfg reach no register in scan test, where every test mux
+  passes clk_scan. clk_scan is no clock in the functional modes.
+
+The reset pins, and scan_in in the functional modes, are bounded by a
+one-period maximum delay from the pin and have no port budget. The model
+writer ignores such a bound and writes each of these paths as a setup arc
+against the clock edge and its tree's insertion, the recovery checks at the
+reset synchronizers included. Those arcs would ask the chip for a timing
+that the block does not need, so ``flow/views_model.tcl`` deletes every arc
+of the reset pins in every model, and of scan_in in the functional models,
+and stops if a pin that it names is missing. The functional models keep the
+scan_out delays, because a delay places no requirement on the chip. The
+block bounds scan_out at one period with no hold check in those modes, so
+the chip may leave it untimed there.
 
 9 Open items
 ============
@@ -364,16 +442,10 @@ closed on the final layout (sections 2 and 6). The items below stay open.
 =================================  ====================================================
 Item                               State
 =================================  ====================================================
-Reset and scan ports in the        The reset pins and the scan ports are bounded inside
-Liberty views                      the block only by maximum delays, which the model
-                                   writer drops, so the Liberty views leave them
-                                   unconstrained. The chip must time them flat (section
-                                   8) or bound them itself.
 SRAM views                         Paths into and out of the SRAM macros, the power and
                                    the drop rest on the kit's typical-only views,
                                    derated by 10%, so every figure of the views that
                                    touches a macro is an estimate.
-Scan capture                       Not a signed-off mode. Only scan shift is timed.
 Via rule V6.M7.AUX.2               The rule asks for a V6 cut exactly as wide as its
                                    M7, measured across the M7. The V6 cuts are 32 nm
                                    squares, so every via under the 0.544 um M7 straps

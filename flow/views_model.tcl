@@ -86,7 +86,107 @@ dict for {name power} $clock_power {
 set model_file [open $liberty_out.new]
 set model [read $model_file]
 close $model_file
-regsub {^/\* generated-by:[^\n]*\*/\n} $model "/* [file tail $liberty_out]   Timing model of $design_name, mode $view_mode at [string toupper $view_corner].\n   Written by make views from the routed layout. Generated, do not edit. */\n" model
+
+# ======================================================================
+# Pins without arcs
+# ======================================================================
+
+# The reset pins, and the chain heads in the functional modes, are bounded
+# inside the block by a one-period maximum delay with no hold. The model
+# writer turns that bound into a setup arc at the clock edge, which would
+# ask the chip for a timing that the block does not need. Their timing
+# groups are deleted from the written model.
+set bound_patterns {rst_core_n rst_tx_n rst_cfg_n}
+if {$view_mode in {rate_a rate_b}} {
+    lappend bound_patterns {scan_in[*]}
+}
+
+# Index of the brace that closes the group opened at $at
+proc group_end {text at} {
+    set depth 0
+    while {[regexp -indices -start $at {[{}]} $text match]} {
+        set at [lindex $match 0]
+        if {[string index $text $at] eq "\{"} {
+            incr depth
+        } else {
+            incr depth -1
+        }
+        if {$depth == 0} {
+            return $at
+        }
+        incr at
+    }
+    error "views: unbalanced braces in the model"
+}
+
+set dropped {}
+foreach pattern $bound_patterns {
+    set ports [get_ports -quiet $pattern]
+    if {[llength $ports] == 0} {
+        error "views: no port matches $pattern"
+    }
+    foreach port $ports {
+        set pin_name [get_name $port]
+        set opening "pin(\"$pin_name\") \{"
+        set start [string first $opening $model]
+        if {$start < 0} {
+            error "views: the model has no pin $pin_name"
+        }
+        set end [group_end $model [expr {$start + [string length $opening] - 1}]]
+        set pin_text [string range $model $start $end]
+        while {[regexp -indices {\n[ \t]*timing\(\) \{} $pin_text match]} {
+            set pin_text [string replace $pin_text [lindex $match 0] [group_end $pin_text [lindex $match 1]]]
+            dict incr dropped $pin_name
+        }
+        set model [string replace $model $start $end $pin_text]
+    }
+}
+puts "views: arcs dropped: [expr {[dict size $dropped] ? $dropped : {none}}]"
+
+# ======================================================================
+# Header
+# ======================================================================
+
+switch $view_mode {
+    rate_a - rate_b {
+        set notes {
+   test_mode is static, held at 0 by case analysis, and scan_en is held at 0
+   by case analysis, so neither has an arc. The chain heads scan_in are
+   bounded inside the block only, since no scan flop takes them with
+   scan_en at 0, and carry no arc. scan_out keeps its clock-to-output arcs,
+   which the chip need not time.
+   The reset pins carry no arc. Each is asserted asynchronously and released
+   through a 2-flop synchronizer, the block closes the one-period bound from
+   the pin to that synchronizer, and the chip's reset source needs no
+   recovery or removal time.}
+    }
+    scan_shift - scan_capture {
+        set notes {
+   test_mode is static at 1, held at its loads by case analysis, and is
+   timed to clk_scan only at the channel clock gates' test enables.}
+        if {$view_mode eq "scan_shift"} {
+            append notes {
+   scan_en is held at 1 by case analysis and has no arc.}
+        } else {
+            append notes {
+   scan_en is left to the tester and is timed to clk_scan at every scan flop.}
+        }
+        append notes {
+   clk_tx and clk_cfg reach no register in scan test, and clk_a and clk_b
+   only the clock mux's flops.
+   The reset pins carry no arc. They have no effect in scan test, where
+   test_mode holds every reset synchronizer output inactive, and the block
+   closes the one-period bound from each pin to its synchronizer.}
+    }
+    default {
+        error "views: no model notes for mode $view_mode"
+    }
+}
+set header "/* [file tail $liberty_out]   Timing model of $design_name, mode $view_mode at [string toupper $view_corner].\n"
+append header "   Written by make views from the routed layout. Generated, do not edit.\n$notes */\n"
+if {![regsub {^/\* generated-by:[^\n]*\*/\n} $model [string map {\\ \\\\ & \\&} $header] model]} {
+    error "views: the model has no generated-by line"
+}
 
 set marker "timing_model_type : extracted;"
 set at [string first $marker $model]

@@ -17,6 +17,7 @@ from check_floorplan import read_settings  # noqa: E402
 # Agreement asked of every compared figure
 RELATIVE = 0.01
 ABSOLUTE_PS = 1.0
+MISSES_SHOWN = 20
 
 # Port-level commands that the model's wrapper takes over from the block's SDC.
 # Case analysis, exceptions and derates on inner cells stay behind, since the
@@ -90,7 +91,8 @@ def netlist_ports(path, top):
     return declarations
 
 
-def read_timing(path, with_power=True):
+def read_timing(path, with_power=True, reached=None):
+    """Port slacks and loads, and the power. reached, if given, takes each clock's register count."""
     slacks, power = {}, None
     for number, line in enumerate(open(path), 1):
         fields = line.rstrip('\n').split('\t')
@@ -98,6 +100,9 @@ def read_timing(path, with_power=True):
             slacks[fields[1]] = (fields[2], number_or_none(fields[3]), number_or_none(fields[4]), float(fields[5]))
         elif fields[0] == 'power' and len(fields) == 5:
             power = [float(v) for v in fields[1:]]
+        elif fields[0] == 'clock' and len(fields) == 3 and fields[2].isdigit():
+            if reached is not None:
+                reached[fields[1]] = int(fields[2])
         else:
             raise ValueError('%s:%d: unparsed line: %s' % (path, number, line.strip()))
     if with_power and power is None:
@@ -125,6 +130,22 @@ def clock_insertions(path, ports):
         if len(values) == 2:
             found[port] = (values['min'], values['max'])
     return found
+
+
+def pins_with_arcs(path):
+    """Names of the model's pins and buses that hold a timing group."""
+    text = open(path).read()
+    found = set()
+    openings = list(re.finditer(r'\n\s*(pin|bus)\("([^"]+)"\)\s*\{', text))
+    for number, opening in enumerate(openings):
+        end = openings[number + 1].start() if number + 1 < len(openings) else len(text)
+        if re.search(r'\btiming\(\)\s*\{', text[opening.end():end]):
+            found.add(opening.group(2))
+    return found
+
+
+def bus_name(port):
+    return re.sub(r'\[\d+\]$', '', port)
 
 
 def number_or_none(text):
@@ -164,16 +185,17 @@ def macro_added_power(limits, netlist):
 # ======================================================================
 
 
-def compare(flat, model, periods, delays, count):
-    """Rows (port, check, clock, flat, model, port time, verdict) of the worst ports of each kind."""
+def compare(flat, model, periods, delays):
+    """Rows (port, check, clock, flat, model, port time, allowed, verdict, rank in its bus) of every port check."""
     rows = []
     groups = {}
     for (port, kind, side), (clock, delay) in delays.items():
         if port not in flat or flat[port][1 if side == 'max' else 2] is None:
             continue
-        groups.setdefault((kind, side, clock), []).append((flat[port][1 if side == 'max' else 2], port, delay))
-    for (kind, side, clock), entries in sorted(groups.items()):
-        for flat_slack, port, delay in sorted(entries)[:count]:
+        groups.setdefault((kind, side, clock, bus_name(port)), []).append(
+            (flat[port][1 if side == 'max' else 2], port, delay))
+    for (kind, side, clock, bus), entries in sorted(groups.items()):
+        for rank, (flat_slack, port, delay) in enumerate(sorted(entries)):
             model_slack = model.get(port, (None, None, None))[1 if side == 'max' else 2]
             period = periods.get(clock, 0.0)
             # the port's own time: setup or hold at an input, clock to output at an output
@@ -181,8 +203,29 @@ def compare(flat, model, periods, delays, count):
             allowed = max(ABSOLUTE_PS, RELATIVE * abs(own))
             good = model_slack is not None and abs(model_slack - flat_slack) <= allowed
             rows.append((port, '%s %s' % (kind, 'setup' if side == 'max' else 'hold'), clock,
-                         flat_slack, model_slack, own, allowed, good))
+                         flat_slack, model_slack, own, allowed, good, rank))
     return rows
+
+
+def timed_apart(flat, model, delays):
+    """Count of port checks timed in both, and those that block or model alone times."""
+    both, apart = 0, []
+    for (port, kind, side) in sorted(delays):
+        index = 1 if side == 'max' else 2
+        in_block = port in flat and flat[port][index] is not None
+        in_model = port in model and model[port][index] is not None
+        if in_block and in_model:
+            both += 1
+        elif in_block or in_model:
+            apart.append('%s %s %s only in the %s' % (port, kind, 'setup' if side == 'max' else 'hold',
+                                                     'block' if in_block else 'model'))
+    return both, apart
+
+
+def without_delay(flat, delays, clock_ports):
+    """Inputs that are no clock source and have no port delay."""
+    return sorted(port for port, fields in flat.items() if fields[0] == 'input' and port not in clock_ports
+                  and not any((port, 'input', side) in delays for side in ('max', 'min')))
 
 
 def main():
@@ -199,7 +242,7 @@ def main():
     parser.add_argument('--out', required=True)
     parser.add_argument('--block-timer', required=True, help='command that times the routed database')
     parser.add_argument('--timer', default='sta -no_init -no_splash -exit', help='command that times the model')
-    parser.add_argument('--ports', type=int, default=3, help='worst ports compared in each group')
+    parser.add_argument('--ports', type=int, default=3, help='worst ports shown of each bus and check')
     parser.add_argument('--timeout', type=int, default=900)
     arguments = parser.parse_args()
     name = os.path.basename(arguments.model)
@@ -214,9 +257,12 @@ def main():
         activity = read_settings(arguments.settings)['data_activity']
         commands = sdc_commands(arguments.sdc)
         periods, delays = port_constraints(commands)
-        clock_ports = sorted({port for command in commands if command.startswith('create_clock')
-                              for port in re.findall(r'\[get_ports\s+\{([^}]*)\}\]', command)})
+        clock_sources = {re.search(r'-name\s+(\S+)', command).group(1):
+                         re.findall(r'\[get_ports\s+\{([^}]*)\}\]', command)
+                         for command in commands if command.startswith('create_clock')}
+        clock_ports = sorted({port for ports in clock_sources.values() for port in ports})
         insertions = clock_insertions(arguments.model, clock_ports)
+        arcs = pins_with_arcs(arguments.model)
         if not delays:
             raise ValueError('%s sets no port delays' % arguments.sdc)
 
@@ -252,20 +298,29 @@ def main():
             'CHECK_LIBRARIES': model_list, 'CHECK_DESIGN': wrapper, 'CHECK_TOP': 'model_top',
             'CHECK_SPEF': '', 'CHECK_SDC': wrapper_sdc, 'CHECK_ACTIVITY': activity, 'CHECK_OUT': model_out},
             os.path.join(arguments.out, 'model.log'), arguments.timeout)
-        flat, flat_power = read_timing(flat_out)
+        reached = {}
+        flat, flat_power = read_timing(flat_out, reached=reached)
         model, model_power = read_timing(model_out)
         added = macro_added_power(arguments.limits, arguments.netlist)
     except (OSError, ValueError, KeyError, RuntimeError, subprocess.TimeoutExpired) as error:
         print('liberty FAIL: %s: %s' % (name, error))
         return 1
 
-    rows = compare(flat, model, periods, delays, arguments.ports)
-    print('liberty: %s against the block with SPEF, worst %d ports of each group (ps)' % (name, arguments.ports))
+    # every port check is compared; the worst of each bus and every miss are shown
+    rows = compare(flat, model, periods, delays)
+    print('liberty: %s against the block with SPEF, the worst %d ports of each bus and the first %d misses (ps)'
+          % (name, arguments.ports, MISSES_SHOWN))
     print('%-18s %-14s %-8s %10s %10s %10s %8s' % ('port', 'check', 'clock', 'block', 'model', 'own time', 'allowed'))
-    for port, check, clock, flat_slack, model_slack, own, allowed, good in rows:
-        print('%-18s %-14s %-8s %10.2f %10s %10.2f %8.2f%s' % (
-            port, check, clock, flat_slack, '-' if model_slack is None else '%.2f' % model_slack,
-            own, allowed, '' if good else '   <- differs'))
+    shown_misses = 0
+    for port, check, clock, flat_slack, model_slack, own, allowed, good, rank in rows:
+        if rank < arguments.ports or (not good and shown_misses < MISSES_SHOWN):
+            shown_misses += 0 if good else 1
+            print('%-18s %-14s %-8s %10.2f %10s %10.2f %8.2f%s' % (
+                port, check, clock, flat_slack, '-' if model_slack is None else '%.2f' % model_slack,
+                own, allowed, '' if good else '   <- differs'))
+    differences = [(abs(row[4] - row[3]), row[0], row[1]) for row in rows if row[4] is not None]
+    if differences:
+        print('liberty: largest difference %.2f ps, %s %s' % max(differences))
 
     # total power: the block at its Liberty power with the macros' added power, and the model
     block_total = flat_power[3] + added
@@ -283,15 +338,47 @@ def main():
     print('liberty: %d input capacitances compared, worst %s %.4f fF in the model against %.4f fF'
           % (len(loads), worst[1], worst[3], worst[2]))
 
-    # clock pins: each clock of the mode with its tree's insertion
+    # every port check of the block in the model, and no other
+    both, apart = timed_apart(flat, model, delays)
+    print('liberty: %d port checks timed in both, %d in one only%s' % (
+        both, len(apart), ''.join('\n  %s' % entry for entry in apart[:MISSES_SHOWN])))
+
+    # inputs without a port delay (bounds, case analysis, clocks of other modes) carry no arc
+    bare = without_delay(flat, delays, clock_ports)
+    least = {}
+    for port in bare:
+        slacks = [slack for slack in (least.get(bus_name(port)), flat[port][1]) if slack is not None]
+        least[bus_name(port)] = min(slacks) if slacks else None
+    print('liberty: inputs without a port delay, and their least setup slack in the block (ps): %s' % ', '.join(
+        '%s %s' % (bus, '-' if slack is None else '%.1f' % slack) for bus, slack in sorted(least.items())))
+    stray = sorted(pin for pin in arcs if pin in bare or (pin not in flat and any(bus_name(port) == pin
+                                                                                for port in bare)))
+
+    # clock pins: a tree path exactly where the clock reaches registers in the block
     print('liberty: clock insertion at the first slew, rising (ps): %s' % ', '.join(
         '%s %.1f to %.1f' % (port, low, high) for port, (low, high) in sorted(insertions.items())))
-    no_insertion = [port for port in clock_ports if port not in insertions]
+    idle = sorted(port for clock, ports in clock_sources.items() if reached.get(clock, 0) == 0 for port in ports)
+    if idle:
+        print('liberty: clocks that reach no register in this mode: %s' % ', '.join(idle))
+    no_insertion = [port for port in clock_ports if port not in insertions and port not in idle]
+    idle_insertion = [port for port in idle if port in insertions]
+    unknown = sorted(clock for clock in clock_sources if clock not in reached)
 
-    misses = [row for row in rows if not row[-1]]
+    misses = [row for row in rows if not row[7]]
     kinds = {row[1] for row in rows}
-    if no_insertion:
-        print('liberty FAIL: %s: clock pins without a clock tree path: %s' % (name, ', '.join(no_insertion)))
+    if unknown:
+        print('liberty FAIL: %s: the block\'s timing gives no register count for %s' % (name, ', '.join(unknown)))
+        return 1
+    if no_insertion or idle_insertion:
+        print('liberty FAIL: %s: clock pins without a clock tree path: %s; with one but no register: %s' % (
+            name, ', '.join(no_insertion) or 'none', ', '.join(idle_insertion) or 'none'))
+        return 1
+    if stray:
+        print('liberty FAIL: %s: arcs on inputs without a port delay: %s' % (name, ', '.join(stray)))
+        return 1
+    if apart:
+        print('liberty FAIL: %s: %d port checks timed in one of block and model only: %s' % (
+            name, len(apart), ', '.join(apart[:8]) + (' ...' if len(apart) > 8 else '')))
         return 1
     if len(kinds) < 4:
         print('liberty FAIL: %s: only %s compared' % (name, sorted(kinds)))
@@ -304,8 +391,9 @@ def main():
             name, len(misses), len(rows), len(load_misses),
             '' if power_good else ', and the power differs by more than 1%'))
         return 1
-    print('liberty PASS: %s: %d port figures within 1%% or 1 ps, %d input capacitances and the power within 1%%'
-          % (name, len(rows), len(loads)))
+    print('liberty PASS: %s: %d port figures within 1%% or 1 ps, %d port checks in both, no arc on %d inputs'
+          ' without a port delay, %d input capacitances and the power within 1%%'
+          % (name, len(rows), both, len(bare), len(loads)))
     return 0
 
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# port_timing.tcl   Slack and load at every port, and the power
+# port_timing.tcl   Slack and load at every port, clocks, power
 # ----------------------------------------------------------------------
 
 set libraries_file $::env(CHECK_LIBRARIES)
@@ -53,6 +53,20 @@ set out [open $out_file.new w]
 foreach port [concat [all_inputs] [all_outputs]] {
     puts $out [format "port\t%s\t%s\t%s\t%s\t%s" [get_full_name $port] [get_property $port direction] \
         [get_property $port slack_max] [get_property $port slack_min] [port_capacitance $port]]
+}
+
+# Register clock pins that each clock reaches
+set reached [dict create]
+foreach clock [all_clocks] {
+    dict set reached [get_name $clock] 0
+}
+foreach pin [all_registers -clock_pins] {
+    foreach clock [get_property $pin clocks] {
+        dict incr reached [get_name $clock]
+    }
+}
+dict for {name count} $reached {
+    puts $out [format "clock\t%s\t%d" $name $count]
 }
 
 if {$activity ne ""} {
