@@ -172,7 +172,8 @@ Bits     Meaning
 [1]      switch pending: the core clock does not yet run at the rate in CONTROL
 [2]      core in reset, as seen on the register side
 [7:4]    bit 4 + c: a configuration update or load of channel c is in flight or
-         pending
+         pending, or channel c's ATAP copy was taken before the core applied
+         its last tap load or ADAPT change (section 4)
 [11:8]   bit 8 + c: channel c's ATAP copy is current, because it was taken while
          ADAPT was 0 and after the last tap load
 =======  =============================================================================
@@ -192,6 +193,13 @@ cycles, which includes the channel's start and refill).
 Channel enables cross separately, through a synchronizer, and take effect a
 few core cycles after the write. A load command is never lost, and several
 load commands before one transfer merge into one load.
+
+After a load command or a change of ADAPT, STATUS bit 4 + c stays 1 until
+channel c's ATAP copy was taken after the core applied it. This holds also
+when the load waits for a channel start that the same transfer causes (a
+QDELAY, JDELAY or ODELAY change). With ADAPT at 0, once a STATUS read after a
+load command returns bit 4 + c at 0, every later ATAP read of channel c
+returns the loaded taps until the next load command.
 
 5 Requests that meet
 ====================
@@ -230,6 +238,11 @@ states that the order is free.
    * - A switch to a stopped clock
      - The core clock stays stopped until the target runs, with STATUS[1] at 1.
        The old clock must run until STATUS shows the switch complete.
+   * - A channel register write or load command while the core clock is
+       stopped
+     - The port works normally, and STATUS[4 + c] stays 1. The transfer waits
+       for the core clock, and once it runs again the core copy ends equal to
+       the registers and the load is performed.
    * - A delay changed under traffic
      - A change of QDELAY, JDELAY or ODELAY starts the channel again, and
        smp_valid stays low until its samples are valid (Zurna-DBE

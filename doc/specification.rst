@@ -546,6 +546,14 @@ Reset           Clears                           Minimum length         What the
 Resets can be asserted in any order and together. While a domain is in
 reset, no port behind it accepts a transfer.
 
+When ``rst_core_n`` ends before ``rst_cfg_n``, the register side sends the
+configurations only after its own release, so the first snapshot is
+launched at the third rising clk_cfg edge after ``rst_cfg_n`` rises at the
+earliest (section 6). Every channel stays in reset until its own
+configuration arrives. smp_valid therefore stays 0 until the channel's first
+valid sample after that arrival, and no code taken in before that clk_cfg
+edge contributes to a valid sample.
+
 The assertion is not timed. A synchronizer's output falls 0.2 to 0.5 ns
 after its pin and reaches the synchronous resets of its domain without a
 clock, so a register that it clears takes the reset at the first edge after
@@ -1091,19 +1099,27 @@ Run                                                              Covers
                                                                  cycles_per_sample (at most 2.0) and FIGURE latency_cycles
                                                                  (at most 24), and the activity for power
 +test=workload_b                                                 the same in rate B
-+test=delays                                                     input delays of 0, 1, 2, 3, 126 and 127 cycles; output
-                                                                 delays of 0 to 5 and 1,023 samples
-+test=registers                                                  reads and writes of every register, and the requests that
-                                                                 meet, as listed in the interface document
++test=delays                                                     input delays of 0 to 3 cycles on both lines of every
+                                                                 channel and of 126 and 127 cycles, output delays of 0 to 5
+                                                                 and 1,023 samples
++test=registers                                                  reads and writes of every register, the requests that meet,
+                                                                 as listed in the interface document, and STATUS and ATAP
+                                                                 read in turn after 48 loads that start their channel, the
+                                                                 launch stepped over twelve clk_cfg cycles
 +test=lms                                                        LMS convergence on the plant of section 15.2, with unrelated
                                                                  register writes during adaptation and a tap load while
                                                                  adapting
-+test=rate_switch                                                switches under traffic, reversals, and a stopped target clock
-                                                                 that starts again
++test=rate_switch                                                switches under traffic, reversals, a stopped target clock
+                                                                 that starts again, and a load command written while the core
+                                                                 clock waits for a stopped clk_b, then checked in the samples
+                                                                 and ATAP
 +test=resets                                                     each reset alone in mid-traffic, an access in the first cycle
                                                                  after each reset ends, minimum-length resets alone and
-                                                                 together, the ATAP reset check, and ATAP copies marked current
-                                                                 after a joint release of rst_core_n and rst_cfg_n
+                                                                 together, the ATAP reset check, ATAP copies marked current
+                                                                 after a joint release of rst_core_n and rst_cfg_n, and
+                                                                 rst_core_n released 10 ns before rst_cfg_n under traffic at
+                                                                 twelve phases, with no valid sample before the configuration
+                                                                 arrives (section 8.1)
 +test=reset_phases +verilator+rand+reset+2 +verilator+seed+7     minimum-length resets in every cycle of a transfer between
                                                                  clocks, from a random start state, then the ATAP reset check
 +test=gating                                                     a channel gated off and on, core reset with a channel

@@ -1049,6 +1049,44 @@ module zurna_dbe_tb;
     end
   endtask
 
+  // rst_core_n released 10 ns before rst_cfg_n under traffic, stepped by 0.41 ns over clk_cfg and
+  // the core clock. No configuration leaves the register side before the third clk_cfg edge after
+  // rst_cfg_n rises, so the channels count as released there: a valid sample before it, or one
+  // built from codes taken in before it, fails, and each channel starts exactly one run.
+  task automatic core_before_cfg_release();
+    int runs_before [4];
+    set_mode(MODE_A);
+    for (int step = 0; step < 12; step++) begin
+      wait_runs(4'b1111, 8, registers.start_bound(0) + 200);
+      for (int c = 0; c < 4; c++)
+        runs_before[c] = checkers[c].runs;
+
+      rst_core_n = 1'b0;
+      core_asserted();
+      wait_ns(40.0);
+      rst_cfg_n = 1'b0;
+      wait_ns(40.0);
+      @(posedge clk_cfg);
+      #(1.0 + 0.41 * step);
+      rst_core_n = 1'b1;
+      wait_ns(10.0);
+      rst_cfg_n = 1'b1;
+      registers.cfg_reset(log_edges);
+      set_rate(0);
+      repeat (3)
+        @(posedge clk_cfg);
+      core_released();
+
+      wait_rate(0);
+      wait_runs(4'b1111, 16, registers.start_bound(0) + 200);
+      for (int c = 0; c < 4; c++)
+        if (checkers[c].runs != runs_before[c] + 1)
+          fail($sformatf("channel %0d: %0d runs of valid samples after rst_core_n released before rst_cfg_n (step %0d), expected 1",
+                         c, checkers[c].runs - runs_before[c], step));
+    end
+    $display("rst_core_n released before rst_cfg_n under traffic at 12 phases: one run per channel, no sample before the configuration");
+  endtask
+
   // Products of codes taken before an enable never reach the LMS
   task automatic enable_on_stale_products();
     int held [4][12];
@@ -1358,15 +1396,19 @@ module zurna_dbe_tb;
 
   // Input and output delay lines under traffic
   task automatic run_delays();
-    int plan_q [4][4] = '{'{1, 2, 3, 0}, '{126, 127, 127, 126}, '{0, 127, 0, 3}, '{2, 0, 1, 127}};
-    int plan_j [4][4] = '{'{0, 3, 1, 2}, '{127, 126, 127, 126}, '{127, 0, 0, 126}, '{1, 1, 2, 0}};
-    int plan_o [4][4] = '{'{1, 2, 3, 0}, '{4, 5, 0, 1}, '{1023, 2, 1023, 5}, '{6, 1023, 517, 1023}};
+    // Phases 4 to 7 give every channel each delay of 0 to 3 on both lines
+    int plan_q [8][4] = '{'{1, 2, 3, 0}, '{126, 127, 127, 126}, '{0, 127, 0, 3}, '{2, 0, 1, 127},
+                          '{0, 1, 2, 3}, '{1, 2, 3, 0}, '{2, 3, 0, 1}, '{3, 0, 1, 2}};
+    int plan_j [8][4] = '{'{0, 3, 1, 2}, '{127, 126, 127, 126}, '{127, 0, 0, 126}, '{1, 1, 2, 0},
+                          '{1, 0, 3, 2}, '{2, 1, 0, 3}, '{3, 2, 1, 0}, '{0, 3, 2, 1}};
+    int plan_o [8][4] = '{'{1, 2, 3, 0}, '{4, 5, 0, 1}, '{1023, 2, 1023, 5}, '{6, 1023, 517, 1023},
+                          '{2, 0, 1, 3}, '{0, 3, 2, 1}, '{1, 2, 3, 0}, '{3, 1, 0, 2}};
     power_up(1'b0);
     configure_all(11);
     start_core(0);
     wait_runs(4'b1111, 8, registers.start_bound(0) + 100);
 
-    for (int phase = 0; phase < 4; phase++) begin
+    for (int phase = 0; phase < 8; phase++) begin
       int longest;
       longest = 0;
       for (int c = 0; c < 4; c++) begin
@@ -1927,6 +1969,8 @@ module zurna_dbe_tb;
 
     for (int c = 0; c < 4; c++)
       reg_write(8'h20 * (c + 1) + 3, 16);
+    wait_events_settled(1000);
+    load_with_start();
 
     // Unmapped addresses and the full map with the core running
     check_all_registers("with the core running");
@@ -2166,6 +2210,45 @@ module zurna_dbe_tb;
     expect_core_clock(target, 60);
     $display("32 random switch requests ended at rate %s", target ? "B" : "A");
 
+    // Load command while the core clock waits for a stopped clk_b
+    reg_write(ADDR_CONTROL, 32'hF0);
+    set_rate(0);
+    wait_rate(0);
+    expect_core_clock(0, 40);
+    for (int c = 0; c < 4; c++) begin
+      taps_for(c, -3 - c, taps);
+      for (int i = 0; i < 4 * taps_count; i++)
+        reg_write(8'h20 * (c + 1) + 8'h08 + 8'(i), 32'(taps[i]));
+    end
+    wait_transfers(1000.0);
+    run_b = 1'b0;
+    wait_ns(20.0);
+    reg_write(ADDR_CONTROL, 32'hF1);
+    set_rate(1);
+    wait_ns(60.0);
+    a_before = core_edges_a + core_edges_b;
+    status_read(status);
+    if (!status[1])
+      fail($sformatf("STATUS %h shows no pending switch with clk_b stopped", status));
+    load_taps(4'b1111);
+    for (int i = 0; i < 20; i++) begin
+      status_read(status);
+      if (!status[1] || status[7:4] != 4'hF)
+        fail($sformatf("STATUS %h with the core clock stopped: switch and loads should both show pending", status));
+    end
+    if (core_edges_a + core_edges_b != a_before)
+      fail($sformatf("%0d core edges while the target clock was stopped", core_edges_a + core_edges_b - a_before));
+    run_b = 1'b1;
+    wait_rate(1);
+    expect_core_clock(1, 60);
+    wait_events_settled(1000);
+    wait_transfers(1000.0);
+    wait_ns(200.0);
+    for (int c = 0; c < 4; c++)
+      expect_atap(c, registers.taps[c], "after a load written while the core clock was stopped");
+    wait_runs(4'b1111, 16, 400);
+    $display("load command with the core clock stopped: taken once clk_b ran, samples and ATAP follow it");
+
     // Final rate A
     reg_write(ADDR_CONTROL, 32'hF0);
     set_rate(0);
@@ -2320,6 +2403,7 @@ module zurna_dbe_tb;
     check_all_registers("after all resets together");
     current_copy_after_release();
     $display("both resets released together: copies marked current compared with the loaded taps");
+    core_before_cfg_release();
     tx_traffic = 1'b0;
     finish_test(4'b1111);
   endtask
@@ -2811,6 +2895,63 @@ module zurna_dbe_tb;
     $display("rst_core_n released %0.2f ns after a core edge, %0d earlier release cut off: STATUS[2] first read 0 at clk_cfg edge %0d after the second core edge",
              phase_ns, prior, first_clear);
     wait_runs(4'b1111, 8, registers.start_bound(0) + 100);
+  endtask
+
+  // A load in the transfer that starts the channel, with ADAPT at 0. STATUS and ATAP are read in
+  // turn, and once STATUS[4 + c] reads 0 every ATAP word must hold the loaded taps. A copy is taken
+  // once per read-back loop of about six clk_cfg cycles, so each channel's writes start at each
+  // of twelve clk_cfg cycles counted from a fixed edge. A wait of a fixed count would not do,
+  // because each trial ends a fixed time after its own launch.
+  task automatic load_with_start();
+    bit [31:0] status;
+    bit [31:0] value;
+    bit [7:0]  base;
+    int        channel;
+    int        step;
+    int        qdelay;
+    int        old_tap;
+    int        working [12];
+    bit        cleared;
+    for (int trial = 0; trial < 48; trial++) begin
+      channel = trial % 4;
+      step    = (trial / 4) % 12;
+      qdelay  = 1 + (trial / 4) % 2;
+      base    = 8'h20 * (channel + 1);
+      checkers[channel].current_taps(working);
+      old_tap = working[0];
+      do begin
+        @(posedge clk_cfg);
+        #0.001;
+      end while (cfg_rise_count % 12 != step);
+
+      // The tap write starts a transfer, so that the delay and the load go out together in the next
+      reg_write(base + 8'h08, 32'(-1000 + 41 * trial));
+      reg_write(base + 8'h00, qdelay);
+      load_taps(4'b0001 << channel);
+
+      cleared = 1'b0;
+      for (int i = 0; i < 40 && !cleared; i++) begin
+        status_read(status);
+        if (!status[4+channel]) begin
+          cleared = 1'b1;
+        end else begin
+          cfg_read(base + 8'h14, value);
+          registers.check_masked(base + 8'h14, value);
+          if ($signed(value) != old_tap && $signed(value) != registers.taps[channel][0])
+            fail($sformatf("channel %0d: ATAP 0 reads %0d during a load, neither the old tap %0d nor the loaded %0d",
+                           channel, $signed(value), old_tap, registers.taps[channel][0]));
+        end
+      end
+      if (!cleared)
+        fail($sformatf("STATUS %h: load of channel %0d still in flight after 40 reads", status, channel));
+      expect_atap(channel, registers.taps[channel],
+                  $sformatf("after STATUS[%0d] read 0 following a load that started the channel (step %0d)",
+                            4 + channel, step));
+      wait_config(channel, qdelay, registers.jdelay[channel], registers.odelay[channel], 4,
+                  registers.start_bound(channel) + 100, "after a load that started the channel");
+      wait_events_settled(1000);
+    end
+    $display("load with a channel start: ATAP held the loaded taps once STATUS cleared, 12 launch steps on each channel");
   endtask
 
   // Earliest accepted transfer after each reset pin, and register-side STATUS cases
