@@ -1277,24 +1277,24 @@ destination clock. A crossing's bound starts at the registers that launch
 that crossing, and a false path for hold on the same paths goes with it, so
 a path between two clocks from any other register stays timed at the clock
 edges and shows as a violation. The exceptions of each mode are listed below with the
-endpoints that each one matches at SS, as sign-off counts them on the routed
-layout of run record "Crossing exceptions by launching register". A row that
-names a false path for hold stands for two exceptions that match the same
-endpoints. Case analysis matches no path, and its count, from the timing
-session of the same run record, is the timing endpoints that it holds
-constant.
+endpoints that each one matches at SS, as sign-off counts them on the release
+1.2 layout (run record "Release 1.2 sign-off", section 6). A row that names a
+false path for hold stands for two exceptions that match the same endpoints.
+Case analysis matches no path, and its count is the register and port
+endpoints that it alone holds constant, from the timing session of the same
+section.
 
 ===============================================  ====================================================  ======  ======  ==========  ============
 Exception                                        Reason                                                rate_a  rate_b  scan_shift  scan_capture
 ===============================================  ====================================================  ======  ======  ==========  ============
 Case analysis, test_mode = 0                     functional mode: the test muxes and mux branch S      4       4       \-          \-
                                                  pass no clk_scan, the resets act
-Case analysis, scan_en = 0                       functional mode: every scan flop takes its D input    9,951   9,951   \-          \-
+Case analysis, scan_en = 0                       functional mode: every scan flop takes its D input    9,955   9,955   \-          \-
 Case analysis, ``u_clock_mux.u_nand_b/B`` = 0    branch B held off, so clk_a alone reaches the core    0       \-      \-          \-
 Case analysis, ``u_clock_mux.u_nand_a/B`` = 0    branch A held off, so clk_b alone reaches the core    \-      0       \-          \-
-Case analysis, test_mode = 1                     scan test: clk_scan through every test mux and        \-      \-      5           5
+Case analysis, test_mode = 1                     scan test: clk_scan through every test mux and        \-      \-      1           1
                                                  branch S, reset synchronizers bypassed
-Case analysis, scan_en = 1                       shift: every scan flop takes its scan input           \-      \-      9,951       \-
+Case analysis, scan_en = 1                       shift: every scan flop takes its scan input           \-      \-      9,955       \-
 Rate request to clk_a, and hold false path       CONTROL.rate into the select synchronizer of          1       1       1           1
                                                  branch A
 Rate request to clk_b, and hold false path       CONTROL.rate into the select synchronizer of          1       1       1           1
@@ -1340,20 +1340,26 @@ Hold false path from scan_in                     chain heads unused in the funct
 Hold false path to scan_out                      chain tails unused in the functional modes            16      16      \-          \-
 ===============================================  ====================================================  ======  ======  ==========  ============
 
-The scan_capture column was not counted separately. Both scan modes read
-the same constraints apart from the case analysis on scan_en, so its counts
-are scan shift's without that row. In scan test the register port and the
-core share clk_scan, so the crossings between them do not exist in those
-modes and carry no exception.
-Case analysis on test_mode holds the test enables of the four channel gates
-(and in scan shift also the first stage of the register side's core-reset
-synchronizer), and case analysis on scan_en holds the scan enables of the
-9,951 scan flops. Case analysis on a mux branch enable holds no endpoint,
-because it stops a clock at the mux rather than a data pin. Over the three
-modes sign-off counts 53 exceptions on the final layout, and 5,604 excepted
-endpoints of 63,782 timed endpoints (run record "Release sign-off"). The
-count is one above the rows of the table, because in scan shift test_mode's
-loads are held by two case analyses, one at 1 and one at 0 behind its
+The scan_capture column was counted by the sign-off run of release 1.2 and
+the timing session of its run record ("Release 1.2 sign-off", section 6),
+like the other three. Each exception of scan capture matches the same
+endpoints as in scan shift. The two scan modes differ only in the row of
+scan_en, which scan capture leaves to the tester, so that the paths from
+scan_en to the SE pins are timed there. In scan test the register port and
+the core share clk_scan, so the crossings between them do not exist in
+those modes and carry no exception.
+
+In the functional modes, case analysis on test_mode holds the test enables
+of the four channel gates. In scan test it is set at test_mode's loads
+rather than at its pin and leaves those enables free, so in both scan modes
+it holds one endpoint, the first stage of the register side's core-reset
+synchronizer. Case analysis on scan_en holds the scan enables of the 9,955
+scan flops. Case analysis on a mux branch enable holds no endpoint, because
+it stops a clock at the mux rather than a data pin. Over the four modes
+sign-off counts 53 exceptions on the release 1.2 layout, and 5,636 excepted
+endpoints of 94,999 timed endpoints, 32 of them in scan capture. The count
+is one above the rows of the table, because in both scan modes the loads of
+test_mode are held by two case analyses, one at 1 and one at 0 behind its
 inverters.
 
 No exception is a multicycle path or a false path inside one clock, so none

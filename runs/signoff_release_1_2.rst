@@ -124,7 +124,57 @@ in the sort of its rebuild); release 1.2 has 1,991 and 46. Release 1.0's
 chain report lists 2,080 flops in its register port chain, where the
 documents gave 2,076.
 
-6 Not run or left open
+6 Exceptions of every mode
+==========================
+
+The exception table of the specification (section 16.2) was counted again
+on this layout. For every mode at SS, sign-off's timing check lists the
+endpoints that each exception matches, and those of the ``make signoff``
+run of section 2 were read back for the four modes. Every exception of
+scan_capture matched the same endpoints as in scan_shift: the eight
+crossings left in scan test, one endpoint each with its false path for
+hold, the three reset pins into their synchronizers (two endpoints each),
+rst_cfg_n into the two mux branches (one each) and the false path for hold
+from the reset pins (eight). That is 32 excepted endpoints in each scan mode
+and 2,786 in each rate mode, which add to sign-off's 5,636.
+
+Case analysis matches no path. The endpoints that each one holds were
+counted by ``scripts/case_endpoints.tcl``, a timing session on the final
+DEF at SS with one mode's constraints::
+
+    env PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 CHECK_DEF=build/layout/final.def \
+        CHECK_SDC=constraints/scan_capture.sdc CHECK_OUT=scan_capture.txt \
+        openroad -no_init -no_splash -exit scripts/case_endpoints.tcl
+
+The session lifts every case analysis of the mode, sets all but one row's
+again after a timing update, and lists the register, clock gate, macro and
+port endpoints that are no longer constant. The clock-gating checks on the
+NAND gates of the clock muxes are not counted. The four sessions took 3 to
+5 minutes each, two at a time on two cores.
+
+==============================  ======  ======  ==========  ============
+Case analysis                   rate_a  rate_b  scan_shift  scan_capture
+==============================  ======  ======  ==========  ============
+test_mode                       4       4       1           1
+scan_en                         9,955   9,955   9,955       \-
+enable input of a mux branch    0       0       \-          \-
+==============================  ======  ======  ==========  ============
+
+The four are the channel gates' SE pins. In scan test, test_mode is held at
+its loads, which leaves those pins free, and the one endpoint held is the D
+pin of ``u_regs.u_core_reset_sync.sync_stage1``::
+
+    mode scan_capture: 1 endpoints held constant by its case analysis
+    case test_mode = 1, with its loads behind inverters at 0: 1 endpoints held by it alone
+      u_regs.u_core_reset_sync.sync_stage1$_SDFF_PP0_/D
+
+The specification had given 5 for test_mode in scan shift and 9,951 for
+scan_en, both from the layout and constraints of run record "Crossing
+exceptions by launching register", from before scan test held test_mode at
+its loads. The netlists of release 1.1 and 1.2 both hold 9,955 scan flops
+(design review DR-20). Why 9,951 were counted then was not traced.
+
+7 Not run or left open
 ======================
 
 - The hold margin fell from +8.7 to +2.2 ps. The ECO keeps 6 ps only on
@@ -135,7 +185,8 @@ documents gave 2,076.
   (run record "Hold cells, scan chains and scan capture"). Feeding the
   configuration test mux's clk_scan from the core trunk, for common-path
   credit, was not tried.
-- The 200-switch run's 2,309 timing-check violations on the listed stages
-  were not compared stage by stage with release 1.1's 937.
-- The scan_capture column of the specification's exception table was not
-  counted separately.
+- The 200-switch run's 2,309 timing-check violations were compared with
+  release 1.1's 937 afterwards, in run record "Timing checks of the
+  200-switch simulation", section 6.
+- The case analysis counts of section 6 come from a timing session of the
+  project's own, not from sign-off.
