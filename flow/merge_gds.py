@@ -73,7 +73,10 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-layout.write(out)
+# No time stamps, so that a rebuild of the same layout gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"merge_gds: wrote {out} with {len(placed)} cell types")
 
 # ======================================================================
