@@ -106,13 +106,14 @@ signoff: layout views
 
 # After make signoff: the sign-off figures against runs/signoff.csv at its six
 # digits and, with COMPARE_BUILD set to the release's own build folder, every
-# figure of that build's sign-off report and its final DEF and GDS byte for byte.
+# figure of that build's sign-off report, its final DEF byte for byte and its
+# GDS apart from the time stamps, which the GDS merge wrote before release 1.3.
 COMPARE_BUILD  ?=
 COMPARE_REPORT  = build/signoff_full/report.json
 COMPARE_RUN     = python3 scripts/compare_release.py --report $(COMPARE_REPORT) --record $(1) \
     $(if $(COMPARE_BUILD),--reference-report $(COMPARE_BUILD)/signoff_full/report.json \
     --same $(LAYOUT_DIR)/final.def $(COMPARE_BUILD)/layout/final.def \
-    --same $(LAYOUT_DIR)/final.gds $(COMPARE_BUILD)/layout/final.gds)
+    --same-gds $(LAYOUT_DIR)/final.gds $(COMPARE_BUILD)/layout/final.gds)
 
 release-compare:
 	@$(call COMPARE_RUN,runs/signoff.csv)

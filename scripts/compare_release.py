@@ -7,6 +7,7 @@ import argparse
 import csv
 import hashlib
 import json
+import struct
 import sys
 
 # runs/signoff.csv holds each figure to six significant digits.
@@ -39,6 +40,36 @@ def digest(path):
     except OSError as error:
         fail('%s not read (%s)' % (path, error))
     return hasher.hexdigest()
+
+
+# GDS records whose data are the time of writing: BGNLIB and BGNSTR
+GDS_TIME_RECORDS = (0x01, 0x05)
+
+
+def gds_digest(path):
+    """Digest of a GDS stream with its time stamps cleared; a broken record is an error."""
+    try:
+        with open(path, 'rb') as handle:
+            data = bytearray(handle.read())
+    except OSError as error:
+        fail('%s not read (%s)' % (path, error))
+    at = 0
+    stamps = 0
+    while at < len(data):
+        if at + 4 > len(data):
+            fail('%s: record header cut off at byte %d' % (path, at))
+        length, record = struct.unpack('>HB', bytes(data[at:at + 3]))
+        if length < 4 or at + length > len(data):
+            fail('%s: record of %d bytes at byte %d' % (path, length, at))
+        if record in GDS_TIME_RECORDS:
+            data[at + 4:at + length] = bytes(length - 4)
+            stamps += 1
+        at += length
+        if record == 0x04:  # ENDLIB
+            break
+    if stamps == 0:
+        fail('%s: no library or structure record' % path)
+    return hashlib.sha256(data[:at]).hexdigest()
 
 
 # ======================================================================
@@ -85,11 +116,11 @@ def compare_reports(figures, reference, ignored):
     return len((set(figures) | set(reference)) - set(ignored)), differences
 
 
-def compare_files(pairs):
+def compare_files(pairs, reader=digest, kind='file'):
     differences = []
     for rebuilt, reference in pairs:
-        same = digest(rebuilt) == digest(reference)
-        print('file    %-60s %s' % (rebuilt, 'same' if same else 'DIFFERENT'))
+        same = reader(rebuilt) == reader(reference)
+        print('%-7s %-60s %s' % (kind, rebuilt, 'same' if same else 'DIFFERENT'))
         if not same:
             differences.append('%s differs from %s' % (rebuilt, reference))
     return differences
@@ -109,6 +140,8 @@ def main():
                         help='report figures that are run times')
     parser.add_argument('--same', nargs=2, action='append', default=[], metavar=('REBUILT', 'REFERENCE'),
                         help='files that must be equal byte for byte')
+    parser.add_argument('--same-gds', nargs=2, action='append', default=[], metavar=('REBUILT', 'REFERENCE'),
+                        help='GDS files that must be equal apart from their time stamps')
     args = parser.parse_args()
 
     verdict, figures = read_figures(args.report)
@@ -121,7 +154,8 @@ def main():
         differences += more
         compared += ', %d report figures' % count
     differences += compare_files(args.same)
-    compared += ', %d files' % len(args.same)
+    differences += compare_files(args.same_gds, gds_digest, 'gds')
+    compared += ', %d files' % (len(args.same) + len(args.same_gds))
 
     if differences:
         for difference in differences:
