@@ -194,6 +194,13 @@ Channel enables cross separately, through a synchronizer, and take effect a
 few core cycles after the write. A load command is never lost, and several
 load commands before one transfer merge into one load.
 
+A load command loads the taps that channel c's tap registers hold at the
+command, if STATUS bit 4 + c reads 0 before it. This holds also while the
+core clock is stopped and the load waits for it. Taps written after the
+command are sent in a later transfer and take effect at the next load. If a
+transfer of channel c is still in flight at the command, the load goes with
+the next transfer and loads the taps as they are when that transfer starts.
+
 After a load command or a change of ADAPT, STATUS bit 4 + c stays 1 until
 channel c's ATAP copy was taken after the core applied it. This holds also
 when the load waits for a channel start that the same transfer causes (a
@@ -242,7 +249,8 @@ states that the order is free.
        stopped
      - The port works normally, and STATUS[4 + c] stays 1. The transfer waits
        for the core clock, and once it runs again the core copy ends equal to
-       the registers and the load is performed.
+       the registers and the load is performed with the taps of the command
+       (section 4), even if new taps were written while it waited.
    * - A delay changed under traffic
      - A change of QDELAY, JDELAY or ODELAY starts the channel again, and
        smp_valid stays low until its samples are valid (Zurna-DBE

@@ -1111,8 +1111,8 @@ Run                                                              Covers
                                                                  adapting
 +test=rate_switch                                                switches under traffic, reversals, a stopped target clock
                                                                  that starts again, and a load command written while the core
-                                                                 clock waits for a stopped clk_b, then checked in the samples
-                                                                 and ATAP
+                                                                 clock waits for a stopped clk_b, with new taps written after
+                                                                 it, then checked in the samples and ATAP
 +test=resets                                                     each reset alone in mid-traffic, an access in the first cycle
                                                                  after each reset ends, minimum-length resets alone and
                                                                  together, the ATAP reset check, ATAP copies marked current

@@ -48,9 +48,10 @@ Mutant     Rule                                                        Stated in
 23/11      q(n) and j(n) follow the codes by exactly QDELAY and        Zurna-DBE specification, sections 3.1 and 9
            JDELAY cycles, for every value from 0 to 127                (already stated)
 23/106     A load command is never lost. A channel register write or   Zurna-DBE interface, section 4 (already
-           load command while the core clock is stopped waits for      stated) and section 5, new row "A channel
-           the clock, and the load is performed once it runs again.    register write or load command while the
-                                                                       core clock is stopped"
+           load command while the core clock is stopped waits for      stated, and a new paragraph on the taps
+           the clock, and the load is performed once it runs again,    that a load takes) and section 5, new row
+           with the taps held at the command if no transfer was in     "A channel register write or load command
+           flight. Taps written later wait for the next load.          while the core clock is stopped"
 23/92      After a load command or an ADAPT change, STATUS[4 + c]      Zurna-DBE interface, section 3.3 (row
            stays 1 until the ATAP copy was taken after the core        [7:4] extended) and section 4 (new
            applied it, also when the load waits for a channel start    paragraph)
@@ -81,9 +82,10 @@ Mutant     Run           Drives and checks
                          channel model, and each phase needs 24 exact samples with the new delays.
 23/106     rate_switch   New taps on every channel, then a switch to rate B with clk_b stopped. While
                          STATUS[1] reads 1 a load command for all four channels is written, and 20 STATUS
-                         reads must show the switch and all four loads pending, with no core edge. Once
-                         clk_b runs, the samples are compared with the loaded taps and every ATAP word
-                         must read them.
+                         reads must show the switch and all four loads pending, with no core edge. New
+                         taps are then written on every channel while the load waits. Once clk_b runs,
+                         the samples are compared with the taps of the command and every ATAP word must
+                         read them. A second load then brings the new taps, in the samples and ATAP.
 23/92      registers     48 trials, 12 on each channel, with ADAPT at 0. A write of TAP w[0][0] starts a
                          transfer, and a QDELAY change and a load command follow during it, so that one
                          transfer carries both. STATUS and ATAP 0 are then read in turn, and each ATAP read
@@ -133,6 +135,7 @@ Mutant   Run           Errors        First failing line
 23/11    delays        1,647         ``channel 3: sample 4012 at edge 6288, expected 1786 (delays 1/0/0) or 3
                                      other hypotheses``
 23/106   rate_switch   300           ``channel 0: sample -7365 at edge 2448, expected -7339 (delays 0/0/0)``
+                                     (first form, mutant planted as in section 4.1)
 23/92    registers     2             ``channel 1: ATAP 0 reads -467 after STATUS[5] read 0 following a load
                                      that started the channel (step 4), expected -303``
 29/90    resets        12            ``channel 2: first valid sample at edge 20071 depends on codes taken
@@ -149,6 +152,41 @@ load. For 29/90 both checks fail at steps 0 to 3, 10 and 11, each with the
 line ``channel 2: 2 runs of valid samples after rst_core_n released before
 rst_cfg_n (step k), expected 1``. At the other six steps the configuration
 arrives before the early run's first sample, and the mutant cannot be seen.
+
+4.1 The sign-off command's 23/106
+---------------------------------
+
+The planted copies above changed the condition of the whole launch block.
+For 23/106 that also made the load flag follow the registers, so the load
+was lost. The sign-off command plants the mutant in the snapshot alone and
+leaves the load flag on its launch condition. The seed 23 draw, run again
+on the testbench of this section's first form
+(``--only mutants --seed 23 -j 3``, 501 s), caught 23/11 in the delays
+run and 23/92 in the registers run, and 23/106 survived.
+
+With that mutant the snapshot follows the registers while its request
+waits for the core. It holds the same values unless a channel register is
+written during the wait, which the first form of the test did not do. The
+rule was therefore stated in full in the interface document (section 4:
+a load takes the taps held at the command when no transfer is in flight,
+and later taps wait for the next load), and the test gained the writes of
+new taps during the wait, the check of the command's taps after the clock
+runs again, and a second load of the new taps.
+
+The command's mutant, planted by hand in channel 0's sender only (the
+snapshot register enabled in every cycle, the load flag unchanged), in a
+copy that is not kept, failed the extended test. On the unchanged RTL every
+run passed (``PASS  bench  19 of 19 items passed``, 94 s on three cores).
+
+=======  ============  ============  ========================================================================
+Mutant   Run           Errors        First failing line
+=======  ============  ============  ========================================================================
+23/106   rate_switch   291           ``channel 0: sample -6870 at edge 2334, expected -6867 (delays 0/0/0) or
+                                     4 other hypotheses``
+=======  ============  ============  ========================================================================
+
+The draws of seeds 23 and 29 run again on the final testbench are given in
+section 7.
 
 5 Bench time
 ============
@@ -217,9 +255,14 @@ are as they were.
 
 The two new draws use seeds 37 and 41. Neither was drawn before: the
 earlier draws are the recorded one (no seed) and seeds 7, 11, 13, 23 and 29.
-Both seeds are named here, and committed, before either draw is run. Each is
-run once, on the final testbench, with
-``signoff run signoff/zurna_dbe.toml --only mutants --seed N -j 3``.
+Both seeds were named here, and committed, before either draw was run. Each
+was run once with ``signoff run signoff/zurna_dbe.toml --only mutants --seed
+N -j 3``, on the testbench of commit 7d7ef76. The 23/106 test was extended
+after them (section 4.1), so they are not draws on the final testbench.
+
+The draws on the final testbench use seeds 43 and 47, which were never
+drawn before either. They are named here, and committed, before either draw
+is run, and each is run once in the same way.
 
 8 Not checked
 =============

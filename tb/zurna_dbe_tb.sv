@@ -2131,6 +2131,7 @@ module zurna_dbe_tb;
     int        a_before;
     int        target;
     int        taps [12];
+    int        loaded [4][12];
     power_up(1'b0);
     configure_all(5);
     taps_for(1, 5, taps);
@@ -2236,6 +2237,15 @@ module zurna_dbe_tb;
       if (!status[1] || status[7:4] != 4'hF)
         fail($sformatf("STATUS %h with the core clock stopped: switch and loads should both show pending", status));
     end
+
+    // New taps written after the command, while the load still waits for the core: the load
+    // keeps the taps of the command, and the new ones wait for the next load
+    for (int c = 0; c < 4; c++) begin
+      loaded[c] = registers.taps[c];
+      taps_for(c, 2 + c, taps);
+      for (int i = 0; i < 4 * taps_count; i++)
+        reg_write(8'h20 * (c + 1) + 8'h08 + 8'(i), 32'(taps[i]));
+    end
     if (core_edges_a + core_edges_b != a_before)
       fail($sformatf("%0d core edges while the target clock was stopped", core_edges_a + core_edges_b - a_before));
     run_b = 1'b1;
@@ -2245,9 +2255,18 @@ module zurna_dbe_tb;
     wait_transfers(1000.0);
     wait_ns(200.0);
     for (int c = 0; c < 4; c++)
-      expect_atap(c, registers.taps[c], "after a load written while the core clock was stopped");
+      expect_atap(c, loaded[c], "after a load written while the core clock was stopped, taps written later");
     wait_runs(4'b1111, 16, 400);
-    $display("load command with the core clock stopped: taken once clk_b ran, samples and ATAP follow it");
+    $display("load command with the core clock stopped: taken once clk_b ran with the taps of the command, samples and ATAP follow it");
+
+    // The later taps on the next load
+    load_taps(4'b1111);
+    wait_events_settled(1000);
+    wait_transfers(1000.0);
+    wait_ns(200.0);
+    for (int c = 0; c < 4; c++)
+      expect_atap(c, registers.taps[c], "after the next load");
+    wait_runs(4'b1111, 16, 400);
 
     // Final rate A
     reg_write(ADDR_CONTROL, 32'hF0);
