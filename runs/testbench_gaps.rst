@@ -199,16 +199,21 @@ unchanged.
 Testbench    Options                                All runs (s)  Check (s)  Longest run, simulated time
 ===========  =====================================  ============  =========  =============================
 release 1.2  ``--only bench``                       4.68          79         odelay_events, 30 us (60 us)
-final        ``--only bench``                       4.80          74         registers, 41 us (60 us)
-final        ``--only lock,design,bench,coverage``  6.62          138        registers, 41 us (60 us)
+first form   ``--only bench``                       4.80          74         registers, 41 us (60 us)
+first form   ``--only lock,design,bench,coverage``  6.62          138        registers, 41 us (60 us)
+final        ``--only bench``, three cores          5.27          94         registers, 41 us (60 us)
 ===========  =====================================  ============  =========  =============================
+
+The first form is the testbench of commit 7d7ef76, the final one that of
+commit 2c0bcdf, with the 23/106 test of section 4.1. Coverage of the final
+testbench is judged by the sign-off run of release 1.3.
 
 The last row shares its two cores with the coverage build, which runs
 beside the bench. The registers run went from 29 to 41 us of simulated
 time, the resets run from 21 to 23 us (30 us watchdog), the rate_switch run
 from 4 to 6 us and the delays run from 9 to 10 us.
 
-The final check gave:
+The check of the first form gave:
 
 .. code-block:: text
 
@@ -222,12 +227,12 @@ with lines at 100% (466 of 466) and branches at 100% (168 of 168).
 6 Changes against release 1.2
 =============================
 
-``git diff --stat 1e362be -- tb tests/cases design.json`` gives:
+``git diff --stat 1e362be -- tb tests/cases design.json`` at commit 2c0bcdf gives:
 
 .. code-block:: text
 
-    tb/zurna_dbe_tb.sv | 149 +++++++++++++++++++++++++++++++++++++++++++++++++++--
-    1 file changed, 145 insertions(+), 4 deletions(-)
+    tb/zurna_dbe_tb.sv | 168 +++++++++++++++++++++++++++++++++++++++++++++++++++--
+    1 file changed, 164 insertions(+), 4 deletions(-)
 
 ``tests/cases/``, ``tb/dbe_tb_pkg.sv`` and the bench list of
 ``design.json`` are unchanged. The four removed lines are the delay plans of
@@ -240,7 +245,8 @@ Run           Added                                                           Ta
 ============  ==============================================================  ===========================
 delays        phases 4 to 7 of the delay plan, before the reference vectors   ``run_delays``
 rate_switch   a load command while the core clock waits for a stopped clk_b,  ``run_rate_switch``
-              placed before the final return to rate A
+              new taps written during the wait, and a second load, placed
+              before the final return to rate A
 registers     48 loads that start their channel, before the last full-map     ``load_with_start``
               read
 resets        12 releases of rst_core_n 10 ns before rst_cfg_n under          ``core_before_cfg_release``
