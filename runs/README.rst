@@ -36,6 +36,8 @@ R19  switch_timing_checks  3         routed layout   \-           \-        \-  
 R20  signoff_release_1_1   3         whole sign-off  +32.7        0         +8.7        0         0    231.12 x 115.56  SIGNOFF PASS, release 1.1
 R21  hold_cells_chains     3         routed layout   \-           \-        -0.37       0         0    231.12 x 115.56  hold ECO, chains of 694
 R22  signoff_release_1_2   3         whole sign-off  +24.7        0         +2.2        0         0    231.12 x 115.56  SIGNOFF PASS, release 1.2
+R23  testbench_gaps        3         RTL bench       \-           \-        \-          \-        \-   \-               four gaps caught, 23/106 redone
+R24  rebuild_release_1_2   3         whole sign-off  +24.7        0         +2.2        0         0    231.12 x 115.56  1.2 rebuilt equal, GDS stamps
 ===  ====================  ========  ==============  ===========  ========  ==========  ========  ===  ===============  =============================
 
 The synthesis WNS of R02 is the synthesis tool's own ideal-clock estimate.
