@@ -597,6 +597,17 @@ Mutant   Verdict      Run
 The survivors left are those argued in run record "Mutant draws and DRC
 draws after release 1.0", sections 5 and 6.
 
+7.4 Recorded draw
+-----------------
+
+The recorded draw (no seed) on the final testbench, in the function step of
+CI on a clean clone of commit 72f1003 (``--only
+lock,design,bench,coverage,mutants``, 285 s), scored 30 of 30 (100%) and 19
+of 20 (95%), above the bars of 85% and 70%. Its one survivor is control
+mutant 101, argued in run record "Mutant draws and DRC draws after release
+1.0". Coverage stayed at 100% of lines and branches, and the bench took
+5.7 s of the 40 s budget.
+
 8 Not checked
 =============
 

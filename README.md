@@ -145,7 +145,9 @@ sign-off check, the routed netlist's equivalence proof, then the project's
 own checks; `make signoff SIGNOFF_FLAGS=--record` also renews
 `runs/signoff.csv`), `make checks`, `make insertion-stages`,
 `make doc-picture`, `make vectors` (regenerates `tests/cases/` from the
-model).
+model), `make release-compare` (after `make signoff`, the figures against
+`runs/signoff.csv` and, with `COMPARE_BUILD` set to another build folder,
+every sign-off figure, the final DEF and the GDS against that build's).
 
 The hand-off views are the merged GDS, a LEF abstract, the final netlist with
 scan, the SPEF at SS and FF, Liberty timing models and standalone SDCs of
@@ -183,7 +185,7 @@ and the 200-switch gate-level run with delays at SS, TT and FF
 | `model/` | bit-exact Python reference model, LMS demonstration, vector generator |
 | `tb/` | self-checking top-level testbench |
 | `tests/cases/` | vectors written by the model |
-| `constraints/` | SDC for `rate_a`, `rate_b`, `scan_shift` |
+| `constraints/` | SDC for `rate_a`, `rate_b`, `scan_shift`, `scan_capture`, and the scripts they share |
 | `flow/` | layout scripts, one per stage, and the agreed pin order |
 | `scripts/` | the project's own checks, those of the hand-off views among them |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
@@ -194,6 +196,6 @@ and the 200-switch gate-level run with delays at SS, TT and FF
 
 The project needs the installed sign-off command `signoff` (only its
 SIGNOFF PASS counts as signed off), the ASAP7 kit of the flow scripts
-(`$FLOW_HOME/platforms/asap7`), OpenROAD for pictures and the extraction of the routed layout, Verilator, Python 3
+(`$FLOW_HOME/platforms/asap7`), OpenROAD for pictures, the extraction of the routed layout and the case-analysis count of the exception table (`scripts/case_endpoints.tcl`), Verilator, Python 3
 and ImageMagick for the README picture. The synthesis, layout, simulation
 and equivalence tools, with their versions, are listed in `tools/README.rst`.
