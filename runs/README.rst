@@ -38,6 +38,7 @@ R21  hold_cells_chains     3         routed layout   \-           \-        -0.3
 R22  signoff_release_1_2   3         whole sign-off  +24.7        0         +2.2        0         0    231.12 x 115.56  SIGNOFF PASS, release 1.2
 R23  testbench_gaps        3         RTL bench       \-           \-        \-          \-        \-   \-               four gaps caught, 23/106 redone
 R24  rebuild_release_1_2   3         whole sign-off  +24.7        0         +2.2        0         0    231.12 x 115.56  1.2 rebuilt equal, GDS stamps
+R25  signoff_release_1_3   3         whole sign-off  +24.7        0         +2.2        0         0    231.12 x 115.56  SIGNOFF PASS, release 1.3
 ===  ====================  ========  ==============  ===========  ========  ==========  ========  ===  ===============  =============================
 
 The synthesis WNS of R02 is the synthesis tool's own ideal-clock estimate.
