@@ -14,6 +14,13 @@ array set clock_table {
   clk_scan   {  10000.000   300.000   8.000 }
 }
 
+# The rate A speed grade (specification, section 17) runs clk_a at 1.125 GHz
+# with setup uncertainty at 3% of that period; every other clock, budget and
+# derate is the base grade's.
+if {$mode eq "rate_a_fast"} {
+  set clock_table(clk_a) {    888.889    26.667   8.000 }
+}
+
 set mode_clocks {clk_a clk_b clk_tx clk_cfg}
 if {$mode in {scan_shift scan_capture}} {
   lappend mode_clocks clk_scan

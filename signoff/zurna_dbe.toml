@@ -35,6 +35,10 @@ sdc  = ["constraints/scan_shift.sdc"]
 name = "scan_capture"
 sdc  = ["constraints/scan_capture.sdc"]
 
+[[mode]]
+name = "rate_a_fast"
+sdc  = ["constraints/rate_a_fast.sdc"]
+
 # The specification's limits name three modes. Scan capture runs the
 # clocks of scan shift, with the periods and uncertainties of the
 # specification, section 2.1.
@@ -56,6 +60,57 @@ name = "clk_scan"
 modes = ["scan_capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# The rate A speed grade (specification, section 17): rate A with clk_a at
+# 1.125 GHz and its setup uncertainty at 3% of that period; clk_b, clk_tx,
+# clk_cfg and every port budget in picoseconds as in rate A. These are the
+# grade's targets.
+
+[[timing.clock]]
+name = "clk_a"
+modes = ["rate_a_fast"]
+period_ns = 0.888889
+uncertainty_ns = [0.008, 0.026667]
+
+[[timing.clock]]
+name = "clk_b"
+modes = ["rate_a_fast"]
+period_ns = 1.333333
+uncertainty_ns = [0.008, 0.04]
+
+[[timing.clock]]
+name = "clk_tx"
+modes = ["rate_a_fast"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.03]
+
+[[timing.clock]]
+name = "clk_cfg"
+modes = ["rate_a_fast"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.15]
+
+[[timing.port]]
+name = "mod_*"
+modes = ["rate_a_fast"]
+input_ns = [0.040, 0.376]      # modulator codes, clk_a
+
+[[timing.port]]
+name = "smp_*"
+modes = ["rate_a_fast"]
+output_ns = [-0.030, 0.470]    # samples, clk_a
+
+[[timing.port]]
+name = "tx_*"
+modes = ["rate_a_fast"]
+input_ns = [0.0, 0.450]        # transmit bus, clk_tx
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["rate_a_fast"]
+input_ns = [0.0, 2.75]         # register port, clk_cfg
+output_ns = [0.0, 2.75]
 
 # ----------------------------------------------------------------
 # Macros
