@@ -6,7 +6,7 @@
 # laypnr and leaves an ODB and a DEF in $(LAYOUT_DIR)/results. A stage
 # runs again only when the content of one of its inputs changes: its
 # .inputs file holds their sums and is rewritten only when they differ.
-# From placement on, every stage times all three modes at SS and FF.
+# From placement on, every stage times all five modes at SS and FF.
 
 # ======================================================================
 # Settings
@@ -19,7 +19,8 @@ LAYOUT_SDC      ?= constraints/rate_a.sdc
 LAYOUT_SDC_B    ?= constraints/rate_b.sdc
 LAYOUT_SDC_SCAN ?= constraints/scan_shift.sdc
 LAYOUT_SDC_CAPTURE ?= constraints/scan_capture.sdc
-LAYOUT_MODE_SDCS = $(LAYOUT_SDC) $(LAYOUT_SDC_B) $(LAYOUT_SDC_SCAN) $(LAYOUT_SDC_CAPTURE)
+LAYOUT_SDC_FAST ?= constraints/rate_a_fast.sdc
+LAYOUT_MODE_SDCS = $(LAYOUT_SDC) $(LAYOUT_SDC_B) $(LAYOUT_SDC_SCAN) $(LAYOUT_SDC_CAPTURE) $(LAYOUT_SDC_FAST)
 LAYOUT_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 LAYOUT_TOOLCHECK = laypnr openroad klayout python3 sha256sum
 
@@ -44,7 +45,7 @@ LAYOUT_ENV = DESIGN_NAME=$(LAYOUT_DESIGN) \
 
 # The stages from placement on read every mode's constraints.
 LAYOUT_MODE_ENV = MODE_SDC_FILES="$(abspath $(LAYOUT_MODE_SDCS))"
-LAYOUT_LATE_INPUTS = $(LAYOUT_COMMON) flow/clock_trees.tcl flow/extract.tcl $(LAYOUT_CONSTRAINTS) $(LAYOUT_SDC_B) $(LAYOUT_SDC_SCAN) $(LAYOUT_SDC_CAPTURE)
+LAYOUT_LATE_INPUTS = $(LAYOUT_COMMON) flow/clock_trees.tcl flow/extract.tcl $(LAYOUT_CONSTRAINTS) $(LAYOUT_SDC_B) $(LAYOUT_SDC_SCAN) $(LAYOUT_SDC_CAPTURE) $(LAYOUT_SDC_FAST)
 
 # A warning that an SDC object was not found means a constraint matched nothing.
 LAYOUT_SDC_MISS = '\[WARNING STA-[0-9]+\].*not found'
@@ -90,7 +91,7 @@ $(eval $(call LAYOUT_STAGE,3_pdn,flow/pdn.tcl,\
 $(eval $(call LAYOUT_STAGE,4_scan_stitch,flow/scan_stitch.tcl,\
     flow/scan_stitch.tcl $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS),$(LAYOUT_RESULTS)/3_pdn.odb))
 $(eval $(call LAYOUT_STAGE,5_place,flow/place.tcl,\
-    flow/place.tcl $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT_SDC_B) $(LAYOUT_SDC_SCAN) $(LAYOUT_SDC_CAPTURE),\
+    flow/place.tcl $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT_SDC_B) $(LAYOUT_SDC_SCAN) $(LAYOUT_SDC_CAPTURE) $(LAYOUT_SDC_FAST),\
     $(LAYOUT_RESULTS)/4_scan_stitch.odb,,$(LAYOUT_MODE_ENV)))
 $(eval $(call LAYOUT_STAGE,6_cts_trial,flow/cts_trial.tcl,\
     flow/cts_trial.tcl $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS) $(LAYOUT_SDC_B),$(LAYOUT_RESULTS)/5_place.odb))
