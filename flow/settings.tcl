@@ -239,7 +239,10 @@ proc snap {value grid} {
 
 set fast_libs                [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
 set mode_sdc_files           [expr {[info exists ::env(MODE_SDC_FILES)] ? $::env(MODE_SDC_FILES) : [list $sdc_file]}]
-set setup_margin             0.0
+# The rate A speed grade meets its clock by a few ps, and the global-route estimate moved the
+# worst setup path by up to 11 ps against the extracted wires in release 1.3, so repair after
+# the tree keeps a small margin.
+set setup_margin             5.0
 
 # Hold is repaired on global routes and again on extracted wires, which read within a few ps of
 # sign-off's. Placement estimates put the core trunk about 40 ps late, so no hold is repaired then.
