@@ -97,7 +97,7 @@ close $model_file
 # ask the chip for a timing that the block does not need. Their timing
 # groups are deleted from the written model.
 set bound_patterns {rst_core_n rst_tx_n rst_cfg_n}
-if {$view_mode in {rate_a rate_b}} {
+if {$view_mode in {rate_a rate_a_fast rate_b}} {
     lappend bound_patterns {scan_in[*]}
 }
 
@@ -148,7 +148,7 @@ puts "views: arcs dropped: [expr {[dict size $dropped] ? $dropped : {none}}]"
 # ======================================================================
 
 switch $view_mode {
-    rate_a - rate_b {
+    rate_a - rate_a_fast - rate_b {
         set notes {
    test_mode is static, held at 0 by case analysis, and scan_en is held at 0
    by case analysis, so neither has an arc. The chain heads scan_in are
@@ -159,6 +159,11 @@ switch $view_mode {
    through a 2-flop synchronizer, the block closes the one-period bound from
    the pin to that synchronizer, and the chip's reset source needs no
    recovery or removal time.}
+        if {$view_mode eq "rate_a_fast"} {
+            append notes [format {
+   This is the rate A speed grade, with clk_a at %.3f ps. Every other
+   clock and every port budget is that of rate_a.} [get_property [get_clocks clk_a] period]]
+        }
     }
     scan_shift - scan_capture {
         set notes {

@@ -73,6 +73,25 @@ def port_constraints(commands):
     return periods, delays
 
 
+def header_mode(path, pattern):
+    """Mode that a generated file names in its first line."""
+    with open(path) as handle:
+        match = re.search(pattern, handle.readline())
+    if not match:
+        raise ValueError('%s names no mode in its first line' % path)
+    return match.group(1)
+
+
+def setup_uncertainties(commands):
+    """{clock: setup uncertainty} of the SDC."""
+    found = {}
+    for command in commands:
+        match = re.match(r'set_clock_uncertainty\s+-setup\s+(\S+)\s+(?:\[get_clocks\s+\{)?([^\s{}\[\]]+)', command)
+        if match:
+            found[match.group(2)] = float(match.group(1))
+    return found
+
+
 def netlist_ports(path, top):
     """Declarations of the top module's ports, as written in the netlist."""
     declarations, inside = [], False
@@ -255,8 +274,16 @@ def main():
             if not os.path.isfile(path):
                 raise ValueError('missing %s' % path)
         activity = read_settings(arguments.settings)['data_activity']
+
+        # The grades of one mode share every delay and port check arc, so only the constraints tell
+        # their models apart. A model is checked under its own mode's constraints alone.
+        mode = header_mode(arguments.model, r'Timing model of \S+, mode (\S+) at ')
+        constraints_mode = header_mode(arguments.sdc, r'^#\s+\S+\s+Mode (\S+) at ')
+        if constraints_mode != mode:
+            raise ValueError('a model of mode %s under the constraints of mode %s' % (mode, constraints_mode))
         commands = sdc_commands(arguments.sdc)
         periods, delays = port_constraints(commands)
+        uncertainties = setup_uncertainties(commands)
         clock_sources = {re.search(r'-name\s+(\S+)', command).group(1):
                          re.findall(r'\[get_ports\s+\{([^}]*)\}\]', command)
                          for command in commands if command.startswith('create_clock')}
@@ -308,6 +335,10 @@ def main():
 
     # every port check is compared; the worst of each bus and every miss are shown
     rows = compare(flat, model, periods, delays)
+    print('liberty: %s under the constraints of mode %s, clock period and setup uncertainty (ps): %s' % (
+        name, mode, ', '.join('%s %.3f %s' % (clock, period, '-' if clock not in uncertainties
+                                               else '%.3f' % uncertainties[clock])
+                              for clock, period in sorted(periods.items()))))
     print('liberty: %s against the block with SPEF, the worst %d ports of each bus and the first %d misses (ps)'
           % (name, arguments.ports, MISSES_SHOWN))
     print('%-18s %-14s %-8s %10s %10s %10s %8s' % ('port', 'check', 'clock', 'block', 'model', 'own time', 'allowed'))
@@ -387,8 +418,9 @@ def main():
         print('liberty FAIL: %s: no input capacitance compared' % name)
         return 1
     if misses or load_misses or not power_good:
-        print('liberty FAIL: %s: %d of %d port figures differ, %d input capacitances differ%s' % (
-            name, len(misses), len(rows), len(load_misses),
+        buses = sorted({bus_name(row[0]) for row in misses})
+        print('liberty FAIL: %s: %d of %d port figures differ%s, %d input capacitances differ%s' % (
+            name, len(misses), len(rows), ' (%s)' % ', '.join(buses) if buses else '', len(load_misses),
             '' if power_good else ', and the power differs by more than 1%'))
         return 1
     print('liberty PASS: %s: %d port figures within 1%% or 1 ps, %d port checks in both, no arc on %d inputs'
