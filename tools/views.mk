@@ -18,8 +18,8 @@ VIEWS_DIR         ?= build/views
 VIEWS_WORK         = $(VIEWS_DIR)/work
 VIEWS_PLATFORM    ?= $(or $(LAYOUT_PLATFORM),$(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7)
 VIEWS_SDC_DIR     ?= $(dir $(or $(LAYOUT_SDC),constraints/rate_a.sdc))
-VIEWS_MODEL_MODES  = rate_a rate_b scan_shift scan_capture
-VIEWS_SDC_MODES    = rate_a rate_b scan_shift scan_capture
+VIEWS_MODEL_MODES  = rate_a rate_a_fast rate_b scan_shift scan_capture
+VIEWS_SDC_MODES    = rate_a rate_a_fast rate_b scan_shift scan_capture
 VIEWS_CORNERS      = ss ff
 
 # Each session holds one corner and times on one thread for the most part.
@@ -97,14 +97,15 @@ $(VIEWS_BASE).lef: flow/views_lef.tcl $(VIEWS_INPUTS)
 # Timing models and standalone SDCs, one session each
 # ======================================================================
 
-# $(1) mode, $(2) corner
+# $(1) mode, $(2) corner. The outputs are named in full, since an abspath of $$@ would be taken
+# before make sets $@ and would prefix the current folder to an absolute VIEWS_DIR.
 define VIEWS_TIMING
 $(VIEWS_BASE)_$(1)_$(2).lib: flow/views_model.tcl flow/views_timing.tcl $(VIEWS_SDC_DIR)$(1).sdc \
         $(VIEWS_CONSTRAINTS) $(VIEWS_INPUTS) $(VIEWS_BASE)_$(2).spef
 	$$(call views_session,model_$(1)_$(2),flow/views_model.tcl,VIEWS_MODE=$(1) VIEWS_CORNER=$(2) \
 	    VIEWS_MODE_SDC=$(abspath $(VIEWS_SDC_DIR)$(1).sdc) VIEWS_SPEF=$(abspath $(VIEWS_BASE)_$(2).spef) \
-	    VIEWS_SDC_OUT=$(abspath $(VIEWS_WORK)/$(1)_$(2)_model.sdc) VIEWS_LIBERTY=$(abspath $$@) \
-	    VIEWS_LIBRARIES=$(abspath $(VIEWS_WORK)/libraries_$(2).txt))
+	    VIEWS_SDC_OUT=$(abspath $(VIEWS_WORK)/$(1)_$(2)_model.sdc) \
+	    VIEWS_LIBERTY=$(abspath $(VIEWS_BASE)_$(1)_$(2).lib) VIEWS_LIBRARIES=$(abspath $(VIEWS_WORK)/libraries_$(2).txt))
 endef
 
 define VIEWS_SDC
@@ -112,7 +113,7 @@ $(VIEWS_BASE)_$(1)_$(2).sdc: flow/views_timing.tcl $(VIEWS_SDC_DIR)$(1).sdc $(VI
         $(VIEWS_INPUTS) $(VIEWS_BASE)_$(2).spef
 	$$(call views_session,sdc_$(1)_$(2),flow/views_timing.tcl,VIEWS_MODE=$(1) VIEWS_CORNER=$(2) \
 	    VIEWS_MODE_SDC=$(abspath $(VIEWS_SDC_DIR)$(1).sdc) VIEWS_SPEF=$(abspath $(VIEWS_BASE)_$(2).spef) \
-	    VIEWS_SDC_OUT=$(abspath $$@) VIEWS_LIBRARIES=$(abspath $(VIEWS_WORK)/libraries_$(2).txt))
+	    VIEWS_SDC_OUT=$(abspath $(VIEWS_BASE)_$(1)_$(2).sdc) VIEWS_LIBRARIES=$(abspath $(VIEWS_WORK)/libraries_$(2).txt))
 endef
 
 $(foreach mode,$(VIEWS_MODEL_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call VIEWS_TIMING,$(mode),$(corner)))))
@@ -235,11 +236,27 @@ views_drop_arcs = awk -v opening='pin("$(1)")' -v held='$(2)' '/^ *pin\(/ { insi
         if (depth == 0) { group = 0; if (text !~ held) printf "%s", text } next } \
     { print }' $(3) > $(4)
 
+# A copy of model $(3) as $(4) whose clock-to-output delays at the smp_ pins are earlier by the
+# setup time that clk_a of model SDC $(1) leaves over that of model SDC $(2)
+views_grade_samples = awk 'FNR == 1 { file++ } \
+    file <= 2 && $$1 == "create_clock" && $$3 == "clk_a" { room[file] += $$5 } \
+    file <= 2 && $$1 == "set_clock_uncertainty" && $$2 == "-setup" && $$4 == "clk_a" { room[file] -= $$3 } \
+    file <= 2 { next } \
+    FNR == 1 { shift = room[1] - room[2]; if (shift <= 0) exit 1 } \
+    /^ *pin\(/ { inside = index($$0, "pin(\"smp_") > 0 } \
+    inside && /^ *cell_(rise|fall)\(/ { table = 1; print; next } \
+    table && /^ *\}/ { table = 0 } \
+    table { line = $$0; text = ""; while (match(line, /-?[0-9]+(\.[0-9]+)?/)) { \
+        text = text substr(line, 1, RSTART - 1) sprintf("%.2f", substr(line, RSTART, RLENGTH) - shift); \
+        line = substr(line, RSTART + RLENGTH) } $$0 = text line } \
+    { print }' $(1) $(2) $(3) > $(4)
+
 # Bad inputs: a LEF with its first signal pin one track off, the fast rate_a and scan_shift
 # models and the fast rate_a SDC taken as the slow ones, the slow rate_a model with a setup
 # arc on rst_core_n, the slow scan_shift model without the clock tree paths of clk_scan, the
-# slow scan_capture model without the arcs of scan_en, and a DEF whose first signal pin lies
-# one track off the GDS's. The release LEF check runs on its own bad copies.
+# slow scan_capture model without the arcs of scan_en, the slow rate_a_fast model under the
+# constraints of rate_a and with the smp_ output checks of rate_a, and a DEF whose first
+# signal pin lies one track off the GDS's. The release LEF check runs on its own bad copies.
 views-bad: $(VIEWS_FILES) lef-release-bad
 	@mkdir -p $(VIEWS_BAD)
 	@awk '/^  PIN / { moving = 0 } $$1 == "USE" && $$2 == "SIGNAL" { moving = 1 } \
@@ -260,6 +277,10 @@ views-bad: $(VIEWS_FILES) lef-release-bad
 	@$(call views_drop_arcs,scan_en,timing_type,$(VIEWS_BASE)_scan_capture_ss.lib,$(VIEWS_BAD)/no_scan_en.lib)
 	@test "$$(diff $(VIEWS_BASE)_scan_capture_ss.lib $(VIEWS_BAD)/no_scan_en.lib | grep -c "timing_type : ")" -eq 2
 	$(call views_must_fail,liberty,$(call VIEWS_CHECK_LIBERTY,$(VIEWS_BAD)/no_scan_en.lib,scan_capture,ss,$(VIEWS_BAD)/liberty_scan_en),scan_en)
+	$(call views_must_fail,liberty,$(call VIEWS_CHECK_LIBERTY,$(VIEWS_BASE)_rate_a_fast_ss.lib,rate_a,ss,$(VIEWS_BAD)/liberty_grade),constraints of mode rate_a$$)
+	@$(call views_grade_samples,$(VIEWS_WORK)/rate_a_ss_model.sdc,$(VIEWS_WORK)/rate_a_fast_ss_model.sdc,$(VIEWS_BASE)_rate_a_fast_ss.lib,$(VIEWS_BAD)/grade_samples.lib)
+	@test "$$(diff $(VIEWS_BASE)_rate_a_fast_ss.lib $(VIEWS_BAD)/grade_samples.lib | grep -c '^> ')" -gt 0
+	$(call views_must_fail,liberty,$(call VIEWS_CHECK_LIBERTY,$(VIEWS_BAD)/grade_samples.lib,rate_a_fast,ss,$(VIEWS_BAD)/liberty_grade_samples),differ (smp_data. smp_valid))
 	$(call views_must_fail,sdc,$(call VIEWS_CHECK_SDC,$(VIEWS_BASE)_rate_a_ff.sdc,rate_a,ss,$(VIEWS_BAD)/sdc))
 	@awk '/^PINS / { pins = 1 } pins && /^ *- / { moving = /USE SIGNAL/ } \
 	    moving && /PLACED|FIXED/ && !done { sub(/\( [0-9]+ /, "( " $$4 + 48 " "); done = 1 } \
