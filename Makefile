@@ -99,6 +99,30 @@ signoff: layout views
 	exit $$status
 
 # ======================================================================
+# Speed grade power and static IR drop
+# ======================================================================
+
+.PHONY: grade-power grade-power-bad
+
+# The sign-off command runs its workload at the base grade's clk_a, so the speed grade's power
+# and drop are estimated from that run's figures (scripts/grade_power.py states the method).
+GRADE_REPORT ?= build/signoff_full/report.json
+
+grade-power:
+	@python3 scripts/grade_power.py $(GRADE_REPORT)
+
+# A report whose drop is 2.9% at the base grade must fail at the speed grade.
+grade-power-bad:
+	@mkdir -p build/grade_bad
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["ir_drop_pct"] = 2.9; \
+	    json.dump(report, open(sys.argv[2], "w"))' $(GRADE_REPORT) build/grade_bad/report.json
+	@if python3 scripts/grade_power.py build/grade_bad/report.json > build/grade_bad/out.txt 2>&1 \
+	    || ! grep -q '^grade power FAIL:' build/grade_bad/out.txt; then \
+	    cat build/grade_bad/out.txt; echo "grade-power-bad: the estimate did not fail on its bad report"; exit 1; fi
+	@cat build/grade_bad/out.txt
+	@echo "grade-power-bad: the estimate failed on its bad report"
+
+# ======================================================================
 # Rebuilt release against its record
 # ======================================================================
 
