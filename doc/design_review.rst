@@ -18,8 +18,21 @@ as built. DR-19 to DR-26 come from a reading of the release 1.2 change
 (scan chains of at most 700 flops, the scan clock feeds balanced across
 corners, scan capture timing, the tester's timing and the recovery of hold
 buffers) against the requirements and the specification alone, before the
-change's first layout. Every fix is now part of the Zurna-DBE
-specification.
+change's first layout. DR-27 to DR-30 come from a reading of the release 1.4
+plan, the rate A speed grade at 1.125 GHz, by a reader with no part in it,
+against the requirements and the figures of release 1.3. That reading also
+worked the cases below and found no fault in them:
+
+- the output path, 392.2 ps from the clk_a edge, about 369 ps after the
+  late derate and the port registers' spread;
+- the input path, 486.2 ps;
+- the port-register window, 44.4 ps against a spread of 18.1 ps;
+- the static drop at the fast clock, about 17.8 mV against 18.9 mV;
+- the crossing bounds, which are one period of the destination clock and
+  so follow the period;
+- insertion and skew, which the grade takes from the same tree as rate_a.
+
+Every fix is now part of the Zurna-DBE specification.
 
 2 Findings
 ==========
@@ -28,7 +41,8 @@ The findings are listed below with their severity, the fix, and the test or
 run that covers each, with its result. Results that name no record come from
 the run record "Release 1.1 sign-off", which ran the testbench through
 sign-off and the project's own checks on the routed layout of the release
-1.1 commit.
+1.1 commit. The covers of DR-27 on name the runs on the release 1.4 layout
+that close them.
 
 .. list-table::
    :header-rows: 1
@@ -353,3 +367,45 @@ sign-off and the project's own checks on the routed layout of the release
        as long as the group's distance from the south edge, at 10 ns.
      - floorplan and scan check in CI, scan shift check on release 1.2:
        16 chains pass
+   * - DR-27
+     - Release 1.2's hold-cell recovery held power and cell area at release
+       1.0's 140.8 mW and 8,687.6 um2, and the README still lists that rule.
+       A layout at 142.0 mW and 8,750 um2 meets the grade's bound of 5% and
+       breaks that rule.
+     - low
+     - The rule belonged to that recovery. The grade states its own bound,
+       147.2 mW and 8,923.5 um2 at the base grade, which replaces it in the
+       specification (section 17.6) and the README.
+     - sign-off's power and cell area figures of the release run against
+       the bound: to be run on the release 1.4 layout
+   * - DR-28
+     - Spare cells of 1% are about 560 cells with tied inputs and open
+       outputs, none serving the function. Spare scan flops outside the
+       chains need an exception that the scan section of the specification
+       does not allow.
+     - low
+     - No spare cells. A later change is an ECO that places new cells in the
+       free sites (Zurna-DBE specification, section 17.5).
+     - floorplan and scan check in CI, and the chain report with every scan
+       flop in a chain: to be run on the release 1.4 layout
+   * - DR-29
+     - Channel c's chains hold 689 flops each against a limit of 700 on
+       fixed pins. A retiming cut that holds two products instead of their
+       sum in each of four phases adds about 88 flops a channel and gives
+       chains of 733 flops.
+     - high
+     - An RTL change adds at most 22 flops to a channel, so the chains stay
+       within 700 (Zurna-DBE specification, section 17.5).
+     - scan check's chain lengths: to be run on the release 1.4 layout
+   * - DR-30
+     - At 1.125 GHz the half period is 444.444 ps, so a limit of 444 ps
+       leaves 0.444 ps. If the block takes all of it, a clk_a phase 0.2 ps
+       short, which the base grade accepts, gives 444.444 - 0.2 - 0.283 =
+       443.961 ps and fails.
+     - high
+     - The block's distortion budget is 0.35 ps at the grade, and the
+       integration notes give the clk_a pin's shortest phase, 444.35 ps
+       (Zurna-DBE specification, section 17.4).
+     - 200-switch netlist simulation at 1.125 GHz at SS, TT and FF, with the
+       distortion against 0.35 ps: open, to be run on the release 1.4
+       layout

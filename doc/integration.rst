@@ -51,18 +51,42 @@ clk_cfg    5000         clock of the register bus               cfg_*
 clk_scan   10000        tester's shift clock                    every data port in scan shift
 =========  ===========  ======================================  =====================================
 
+At the rate A speed grade PLL A runs at 4.5 GHz, and clk_a reaches the
+block at 1.125 GHz (888.889 ps). The grade is a speed bin of the same
+silicon, timed as a fifth mode, ``rate_a_fast``, with rate A's ports and
+case analysis (Zurna-DBE specification, section 17). Every other clock is as
+listed above.
+
 clk_a and clk_b must both reach the block in both rates, because the clock
 mux runs its own flops on each of them. Each of the two pins drives only its
 branch gate and one buffer, so its load is small and fixed.
 
 Half of clk_a's period is only 0.59 ps above the shortest pulse that the
 block's registers accept at the mux output (470 ps). The block's own
-duty-cycle distortion from the clk_a pin to the mux output is 0.227 ps at
-most on the final layout, at TT with maximum delays (run record "Switch test
-on the final layout"). clk_a must therefore reach the pin with each phase at
-least 470.227 ps long, within 0.361 ps of half its period. clk_b has far
-more room, and its phases at the mux output lie within 1.18 ps of its half
-period of 666.7 ps in the same run.
+duty-cycle distortion from the clk_a pin to the mux output is 0.283 ps at
+most on the release 1.3 layout, at TT with maximum delays (run record
+"Release 1.3 sign-off"). clk_a must therefore reach the pin with each phase
+at least 470.283 ps long, within 0.305 ps of half its period. clk_b has far
+more room, and its phases at the mux output lay within 1.18 ps of its half
+period of 666.7 ps in the switch run of run record "Switch test on the final
+layout".
+
+At the speed grade the half period is 444.444 ps and the shortest pulse at
+the mux output is 444 ps. The block's distortion is budgeted at 0.35 ps, so
+clk_a must reach the pin with each phase at least 444.35 ps long, within
+0.094 ps of half its period. The grade's distortion is measured on the
+release 1.4 layout, and until then the budget stands in for it. The phases
+that each grade asks of the clk_a pin are compared below.
+
+==================================  ==========  ===========
+Item                                rate_a      rate_a_fast
+==================================  ==========  ===========
+Half period of clk_a                470.588 ps  444.444 ps
+Shortest pulse at the mux output    470 ps      444 ps
+Block's distortion                  0.283 ps    0.35 ps
+                                    (measured)  (budget)
+Shortest phase at the clk_a pin     470.283 ps  444.35 ps
+==================================  ==========  ===========
 
 2.2 Insertion delay
 -------------------
@@ -100,6 +124,14 @@ the core registers differ by 0.3 ps against a limit of 25 ps (299.9 ps in
 rate A, 300.1 ps in rate B). In the other rate each of clk_a and clk_b
 clocks only the 13 flops of its mux branch, at 30 to 31 ps at SS, which lie
 within 0.7 ps of each other.
+
+``rate_a_fast`` runs clk_a through the tree of ``rate_a`` with the same case
+analysis, so on one layout its arrivals equal those of rate_a. Its port
+registers must lie within 44.4 ps (5% of 888.889 ps) around their mean,
+where rate_a allows 47.1 ps. The insertion, rate match and skew limits are
+those of rate_a, and the rate match covers rate_a, rate_a_fast and rate_b.
+The figures of the release 1.4 layout are to be measured by sign-off's
+clock check and the project's insertion and skew checks.
 
 2.3 Stopped clocks
 ------------------
@@ -168,27 +200,38 @@ the neighbour, and the block's side is the rest of the period, from which
 the block also pays its setup uncertainty of 3% of the period. The budgets
 of each mode are listed below.
 
-==========  ===================  =========  =======================================  ============================
-Mode        Ports                Clock      Neighbour's side                         Block's side
-==========  ===================  =========  =======================================  ============================
-rate_a      mod_q, mod_j         clk_a      valid 376 ps after the edge, held 40 ps  565.2 ps from pin to register
-rate_a      smp_data, smp_valid  clk_a      470 ps from pin to its register          valid 471.2 ps after the
-                                                                                     edge, held 30 ps
-rate_b      mod_q, mod_j         clk_b      valid 533 ps after the edge, held 40 ps  800.3 ps from pin to register
-rate_b      smp_data, smp_valid  clk_b      667 ps from pin to its register          valid 666.3 ps after the
-                                                                                     edge, held 30 ps
-both rates  tx_in_data,          clk_tx     valid 450 ps after the edge, held 0 ps   550 ps from pin to register
-            tx_in_valid
-both rates  tx_out_data,         clk_tx     450 ps from pin to its register          valid 550 ps after the edge,
-            tx_out_valid                                                             held 0 ps
-both rates  cfg_req, cfg_we,     clk_cfg    valid 2.75 ns after the edge, held 0 ps  2.25 ns from pin to register
-            cfg_addr, cfg_wdata
-both rates  cfg_ack, cfg_rdata   clk_cfg    2.75 ns from pin to its register         valid 2.25 ns after the edge,
-                                                                                     held 0 ps
-scan test   every input          clk_scan   valid 3.5 ns after the edge, held 2 ns   6.5 ns from pin to register
-scan test   every output         clk_scan   4.0 ns from pin to the strobe            valid 6.0 ns after the edge,
-                                                                                     held 2.5 ns
-==========  ===================  =========  =======================================  ============================
+===========  ===================  =========  =======================================  ============================
+Mode         Ports                Clock      Neighbour's side                         Block's side
+===========  ===================  =========  =======================================  ============================
+rate_a       mod_q, mod_j         clk_a      valid 376 ps after the edge, held 40 ps  565.2 ps from pin to register
+rate_a       smp_data, smp_valid  clk_a      470 ps from pin to its register          valid 471.2 ps after the
+                                                                                      edge, held 30 ps
+rate_a_fast  mod_q, mod_j         clk_a      valid 376 ps after the edge, held 40 ps  512.9 ps from pin to register
+rate_a_fast  smp_data, smp_valid  clk_a      470 ps from pin to its register          valid 418.9 ps after the
+                                                                                      edge, held 30 ps
+rate_b       mod_q, mod_j         clk_b      valid 533 ps after the edge, held 40 ps  800.3 ps from pin to register
+rate_b       smp_data, smp_valid  clk_b      667 ps from pin to its register          valid 666.3 ps after the
+                                                                                      edge, held 30 ps
+rate modes   tx_in_data,          clk_tx     valid 450 ps after the edge, held 0 ps   550 ps from pin to register
+             tx_in_valid
+rate modes   tx_out_data,         clk_tx     450 ps from pin to its register          valid 550 ps after the edge,
+             tx_out_valid                                                             held 0 ps
+rate modes   cfg_req, cfg_we,     clk_cfg    valid 2.75 ns after the edge, held 0 ps  2.25 ns from pin to register
+             cfg_addr, cfg_wdata
+rate modes   cfg_ack, cfg_rdata   clk_cfg    2.75 ns from pin to its register         valid 2.25 ns after the edge,
+                                                                                      held 0 ps
+scan test    every input          clk_scan   valid 3.5 ns after the edge, held 2 ns   6.5 ns from pin to register
+scan test    every output         clk_scan   4.0 ns from pin to the strobe            valid 6.0 ns after the edge,
+                                                                                      held 2.5 ns
+===========  ===================  =========  =======================================  ============================
+
+At the speed grade (``rate_a_fast``) the neighbour's budgets stay in
+picoseconds, because the modulator slices and the sample consumer keep their
+own clock-to-output delay and setup time, and the block's side shrinks with
+the period of 888.889 ps. After its setup uncertainty of 26.67 ps the block
+keeps 486.2 ps for the code inputs and 392.2 ps for the sample outputs. The
+transmit bus and the register port keep the budgets of the other rate
+modes.
 
 In scan test (``scan_shift`` and ``scan_capture``) every data port is timed
 to clk_scan, the functional ones included, with the tester timing of the
@@ -295,6 +338,10 @@ The macros' power is the kit's typical-only view plus the specification's
 allowance (Zurna-DBE specification, section 12.3), about 114 mW of the
 block's total, so the power and the drop are estimates.
 
+The same share of 3% per rail holds at the speed grade. Its drop at
+1.125 GHz is to be measured on the release 1.4 layout, and an estimate
+puts it at about 17.8 mV.
+
 7 Scan
 ======
 
@@ -333,8 +380,8 @@ and ``scan_capture``, are signed off.
 ---------
 
 The views below are written by ``make views`` into ``build/views/`` from the
-final layout. The LEF and the eight Liberty files are also committed in
-``views/``, and sign-off rebuilds them and compares them with the committed
+final layout. The LEF and the Liberty files of every mode are also
+committed in ``views/``, and sign-off rebuilds them and compares them with the committed
 copies.
 
 =====================================  ============================  ======================================================
@@ -344,20 +391,24 @@ File                                   Modes and corners             Contents an
                                                                      since the kit has no layout of them
 ``zurna_dbe.lef``                      \-                            outline, pins and M7 supply pins, obstructions on M1
                                                                      to M7
-``zurna_dbe_{mode}_{ss,ff}.lib``       rate_a, rate_b, scan_shift,   the block as one cell in that mode, with the checks at
-                                       scan_capture, SS and FF       its inputs and the delays to its outputs against their
-                                                                     clock pins
+``zurna_dbe_{mode}_{ss,ff}.lib``       rate_a, rate_a_fast, rate_b,  the block as one cell in that mode, with the checks at
+                                       scan_shift, scan_capture, SS  its inputs and the delays to its outputs against their
+                                       and FF                        clock pins
 ``zurna_dbe.v``                        \-                            flat Verilog of the final layout, scan chains included
 ``zurna_dbe_{ss,ff}.spef``             SS and FF                     parasitics of the final layout, for flat timing with
                                                                      the netlist
-``zurna_dbe_{mode}_{ss,ff}.sdc``       rate_a, rate_b, scan_shift,   one standalone file per mode and corner: clocks, case
-                                       scan_capture, SS and FF       analysis, port budgets and the crossings' bounds
+``zurna_dbe_{mode}_{ss,ff}.sdc``       rate_a, rate_a_fast, rate_b,  one standalone file per mode and corner: clocks, case
+                                       scan_shift, scan_capture, SS  analysis, port budgets and the crossings' bounds
+                                       and FF
 =====================================  ============================  ======================================================
 
 For timing at the chip's level, the Liberty file of the mode is read, SS for
 setup and FF for hold. The mode sets which clock runs the core and which
-clocks reach the port registers, so each mode is a separate view. Scan test
-is timed with ``scan_shift`` for the shift cycles and ``scan_capture`` for
+clocks reach the port registers, so each mode is a separate view. The
+speed grade is timed with its own models, ``zurna_dbe_rate_a_fast_ss.lib``
+and ``zurna_dbe_rate_a_fast_ff.lib``, which the views add beside the eight
+of release 1.3, and a part of the base grade with those of ``rate_a``. Scan
+test is timed with ``scan_shift`` for the shift cycles and ``scan_capture`` for
 the capture cycles. Any check that must see inside the block is timed flat
 with the netlist, the SPEF of the corner and the SDC of that mode and
 corner. The SDCs are written per corner because the port budgets count from
@@ -374,10 +425,12 @@ the SDC is listed with its reason in the Zurna-DBE specification, section
 Each input pin carries the setup and hold arcs that its mode's constraints
 give it through a port budget, or no arc at all. Each output carries its
 clock-to-output delays. The arcs of every pin group are listed below by
-model. The core clock is clk_a in ``rate_a`` and clk_b in ``rate_b``.
+model. The core clock is clk_a in ``rate_a`` and ``rate_a_fast`` and clk_b
+in ``rate_b``. The grade's models have the arcs of ``rate_a`` on the same
+pins.
 
 ===============================  ===============================  ==========================  ==========================
-Pins                             rate_a, rate_b                   scan_shift                  scan_capture
+Pins                             rate_a, rate_a_fast, rate_b      scan_shift                  scan_capture
 ===============================  ===============================  ==========================  ==========================
 clk_a, clk_b                     tree insertion, minimum period   as in the rates, for the    as in scan_shift
                                  and pulse width. The clock of    clock mux's flops only
@@ -436,12 +489,18 @@ the chip may leave it untimed there.
 9 Open items
 ============
 
-Skew in scan shift, the supply pins on M7 and the clk_a duty cycle are
-closed on the final layout (sections 2 and 6). The items below stay open.
+Skew in scan shift, the supply pins on M7 and the clk_a duty cycle of the
+base grade are closed on the final layout (sections 2 and 6). The items
+below stay open.
 
 =================================  ====================================================
 Item                               State
 =================================  ====================================================
+Rate A speed grade                 The arrivals, the clk_a distortion at 1.125 GHz,
+                                   the power and the drop of ``rate_a_fast`` are to be
+                                   measured on the release 1.4 layout. Until then
+                                   the clk_a phase of section 2.1 rests on the
+                                   grade's 0.35 ps budget.
 SRAM views                         Paths into and out of the SRAM macros, the power and
                                    the drop rest on the kit's typical-only views,
                                    derated by 10%, so every figure of the views that

@@ -33,7 +33,8 @@ Channels            4, identical, one column each, ch0 westmost
 Memories            12 ``fakeregfile_64x64`` and 4 ``fakeram_256x64``
 Sizing parameter    ``ERR_TAPS``, error-filter taps per phase (section 11)
 Kit and corners     ASAP7, setup at SS 0.63 V 100 C, hold at SS and FF
-Modes               ``rate_a``, ``rate_b`` and ``scan_shift`` on one layout
+Modes               ``rate_a``, ``rate_a_fast``, ``rate_b``, ``scan_shift`` and
+                    ``scan_capture``, on one layout
 ==================  ======================================================
 
 2 Clocks and modes
@@ -58,14 +59,16 @@ clk_scan   10000        300 ps             every scan flop, in scan test
 =========  ===========  =================  ==================================
 
 clk_a and clk_b are the sampling PLLs' outputs divided by four, and are
-asynchronous to each other. clk_tx, clk_cfg and clk_scan are asynchronous to
-every other clock. A generated clock on the mux output, where one is used, is
-named ``clk_core_a`` or ``clk_core_b``.
+asynchronous to each other. At the rate A speed grade (section 17) PLL A runs
+at 4.5 GHz, so clk_a has a period of 888.889 ps and 26.67 ps of setup
+uncertainty, and every other clock is as listed. clk_tx, clk_cfg and clk_scan
+are asynchronous to every other clock. A generated clock on the mux output,
+where one is used, is named ``clk_core_a`` or ``clk_core_b``.
 
 2.2 Modes and case analysis
 ---------------------------
 
-One layout is signed off in the four modes below, each set by case analysis
+One layout is signed off in the five modes below, each set by case analysis
 on the listed pins.
 
 ============  ==========================================  =====================
@@ -73,6 +76,8 @@ Mode          Case analysis                               Clocks at the flops
 ============  ==========================================  =====================
 rate_a        test_mode = 0, scan_en = 0, enable input    clk_a (core), clk_tx,
               of ``u_nand_b`` = 0                         clk_cfg
+rate_a_fast   as in rate_a                                clk_a at 888.889 ps
+                                                          (core), clk_tx, clk_cfg
 rate_b        test_mode = 0, scan_en = 0, enable input    clk_b (core), clk_tx,
               of ``u_nand_a`` = 0                         clk_cfg
 scan_shift    scan_en = 1, test_mode = 1 at every load    clk_scan at every scan
@@ -113,7 +118,9 @@ synchronizers, and that crossing is listed with its bound.
 The crossings below are the only ones in the design. Every crossing is
 constrained with ``set_max_delay -ignore_clock_latency`` at one period of the
 destination clock and ``set_false_path -hold``. No asynchronous clock group
-is used.
+is used. The bounds into clk_a therefore follow its period. In
+``rate_a_fast`` the rate request, the mux token, and every crossing and
+reset pin into the core clock or into branch A are bounded at 888.889 ps.
 
 =====================  =================  ==============================  ============================
 From                   To                 Signal                          Scheme
@@ -1256,12 +1263,15 @@ shared files below. Times are in ps and loads in fF.
 File                  Contents
 ====================  ==========================================================
 ``rate_a.sdc``        rate A: core on clk_a, budgets of rate A, case analysis
+``rate_a_fast.sdc``   the mode of rate_a with the grade's clk_a row of
+                      ``clocks.tcl`` (section 17)
 ``rate_b.sdc``        rate B: core on clk_b, budgets of rate B, case analysis
 ``scan_shift.sdc``    scan shift: scan_en at 1
 ``scan_capture.sdc``  scan capture: scan_en left to the tester
 ``scan_test.tcl``     both scan modes: every domain on clk_scan, the tester's
                       budgets, test_mode's case analysis
-``clocks.tcl``        clocks and uncertainty of section 2.1, derates
+``clocks.tcl``        clocks and uncertainty of section 2.1, the grade's clk_a
+                      row, derates
 ``interfaces.tcl``    port drivers and loads, port budgets, the chain ends in the
                       functional modes
 ``crossings.tcl``     bounds on the crossings of section 2.3 and on the reset pins
@@ -1278,67 +1288,68 @@ that crossing, and a false path for hold on the same paths goes with it, so
 a path between two clocks from any other register stays timed at the clock
 edges and shows as a violation. The exceptions of each mode are listed below with the
 endpoints that each one matches at SS, as sign-off counts them on the release
-1.2 layout (run record "Release 1.2 sign-off", section 6). A row that names a
+1.2 layout (run record "Release 1.2 sign-off", section 6). The rate_a_fast
+column was found as described after the table. A row that names a
 false path for hold stands for two exceptions that match the same endpoints.
 Case analysis matches no path, and its count is the register and port
 endpoints that it alone holds constant, from the timing session of the same
 section.
 
-===============================================  ====================================================  ======  ======  ==========  ============
-Exception                                        Reason                                                rate_a  rate_b  scan_shift  scan_capture
-===============================================  ====================================================  ======  ======  ==========  ============
-Case analysis, test_mode = 0                     functional mode: the test muxes and mux branch S      4       4       \-          \-
+===============================================  ====================================================  ======  ===========  ======  ==========  ============
+Exception                                        Reason                                                rate_a  rate_a_fast  rate_b  scan_shift  scan_capture
+===============================================  ====================================================  ======  ===========  ======  ==========  ============
+Case analysis, test_mode = 0                     functional mode: the test muxes and mux branch S      4       4            4       \-          \-
                                                  pass no clk_scan, the resets act
-Case analysis, scan_en = 0                       functional mode: every scan flop takes its D input    9,955   9,955   \-          \-
-Case analysis, ``u_clock_mux.u_nand_b/B`` = 0    branch B held off, so clk_a alone reaches the core    0       \-      \-          \-
-Case analysis, ``u_clock_mux.u_nand_a/B`` = 0    branch A held off, so clk_b alone reaches the core    \-      0       \-          \-
-Case analysis, test_mode = 1                     scan test: clk_scan through every test mux and        \-      \-      1           1
+Case analysis, scan_en = 0                       functional mode: every scan flop takes its D input    9,955   9,955        9,955   \-          \-
+Case analysis, ``u_clock_mux.u_nand_b/B`` = 0    branch B held off, so clk_a alone reaches the core    0       0            \-      \-          \-
+Case analysis, ``u_clock_mux.u_nand_a/B`` = 0    branch A held off, so clk_b alone reaches the core    \-      \-           0       \-          \-
+Case analysis, test_mode = 1                     scan test: clk_scan through every test mux and        \-      \-           \-      1           1
                                                  branch S, reset synchronizers bypassed
-Case analysis, scan_en = 1                       shift: every scan flop takes its scan input           \-      \-      9,955       \-
-Rate request to clk_a, and hold false path       CONTROL.rate into the select synchronizer of          1       1       1           1
+Case analysis, scan_en = 1                       shift: every scan flop takes its scan input           \-      \-           \-      9,955       \-
+Rate request to clk_a, and hold false path       CONTROL.rate into the select synchronizer of          1       1            1       1           1
                                                  branch A
-Rate request to clk_b, and hold false path       CONTROL.rate into the select synchronizer of          1       1       1           1
+Rate request to clk_b, and hold false path       CONTROL.rate into the select synchronizer of          1       1            1       1           1
                                                  branch B
-Token of branch B to clk_a, and hold false path  toggle into the token synchronizer of branch A        1       1       1           1
-Token of branch A to clk_b, and hold false path  toggle into the token synchronizer of branch B        1       1       1           1
-Drain flag A to the core clock, and hold false   into its own synchronizer on the core clock, timed    \-      1       1           1
+Token of branch B to clk_a, and hold false path  toggle into the token synchronizer of branch A        1       1            1       1           1
+Token of branch A to clk_b, and hold false path  toggle into the token synchronizer of branch B        1       1            1       1           1
+Drain flag A to the core clock, and hold false   into its own synchronizer on the core clock, timed    \-      \-           1       1           1
 path                                             on clk_a in rate A
-Drain flag B to the core clock, and hold false   into its own synchronizer on the core clock, timed    1       \-      1           1
+Drain flag B to the core clock, and hold false   into its own synchronizer on the core clock, timed    1       1            \-      1           1
 path                                             on clk_b in rate B
-Channel enables to the core clock, and hold      into the enable synchronizer of each channel          4       4       \-          \-
+Channel enables to the core clock, and hold      into the enable synchronizer of each channel          4       4            4       \-          \-
 false path
-Slip toggle to the core clock, and hold false    into the slip synchronizer                            1       1       \-          \-
+Slip toggle to the core clock, and hold false    into the slip synchronizer                            1       1            1       \-          \-
 path
-Configuration requests to the core clock, and    each channel's request into its synchronizer          4       4       \-          \-
+Configuration requests to the core clock, and    each channel's request into its synchronizer          4       4            4       \-          \-
 hold false path
-Configuration snapshots to the core clock, and   held while the request is high, taken only after      740     740     \-          \-
+Configuration snapshots to the core clock, and   held while the request is high, taken only after      740     740          740     \-          \-
 hold false path                                  the synchronized request
-Read-back acknowledges to the core clock, and    each channel's acknowledge into its synchronizer      4       4       \-          \-
+Read-back acknowledges to the core clock, and    each channel's acknowledge into its synchronizer      4       4            4       \-          \-
 hold false path
-STATUS rate bit A to the register clock, and     enable of branch A into its STATUS synchronizer       1       1       1           1
+STATUS rate bit A to the register clock, and     enable of branch A into its STATUS synchronizer       1       1            1       1           1
 hold false path
-STATUS rate bit B to the register clock, and     enable of branch B into its STATUS synchronizer       1       1       1           1
+STATUS rate bit B to the register clock, and     enable of branch B into its STATUS synchronizer       1       1            1       1           1
 hold false path
-Core reset to the register clock, and hold       STATUS core-in-reset bit into its synchronizer        1       1       \-          \-
+Core reset to the register clock, and hold       STATUS core-in-reset bit into its synchronizer        1       1            1       \-          \-
 false path
-Configuration acknowledges to the register       each channel's acknowledge into its synchronizer      4       4       \-          \-
+Configuration acknowledges to the register       each channel's acknowledge into its synchronizer      4       4            4       \-          \-
 clock, and hold false path
-Read-back requests to the register clock, and    each channel's request into its synchronizer          4       4       \-          \-
+Read-back requests to the register clock, and    each channel's request into its synchronizer          4       4            4       \-          \-
 hold false path
-Adapted-tap copies to the register clock, and    held while the request is high, taken only after      584     584     \-          \-
+Adapted-tap copies to the register clock, and    held while the request is high, taken only after      584     584          584     \-          \-
 hold false path                                  the synchronized request
-rst_core_n to the core clock                     into the core reset synchronizer                      2       2       2           2
-rst_tx_n to the transmit clock                   into the transmit reset synchronizer                  2       2       2           2
-rst_cfg_n to the register clock                  into the register port reset synchronizer             2       2       2           2
-rst_cfg_n to clk_a                               into the falling-edge reset synchronizer of branch A  1       1       1           1
-rst_cfg_n to clk_b                               into the falling-edge reset synchronizer of branch B  1       1       1           1
-Hold false path from the reset pins              no removal check, the synchronizers retime the        8       8       8           8
+rst_core_n to the core clock                     into the core reset synchronizer                      2       2            2       2           2
+rst_tx_n to the transmit clock                   into the transmit reset synchronizer                  2       2            2       2           2
+rst_cfg_n to the register clock                  into the register port reset synchronizer             2       2            2       2           2
+rst_cfg_n to clk_a                               into the falling-edge reset synchronizer of branch A  1       1            1       1           1
+rst_cfg_n to clk_b                               into the falling-edge reset synchronizer of branch B  1       1            1       1           1
+Hold false path from the reset pins              no removal check, the synchronizers retime the        8       8            8       8           8
                                                  release
-scan_in to each domain's clock                   with scan_en = 0 no chain head takes its scan input   16      16      \-          \-
-Each domain's clock to scan_out                  a chain tail carries no meaning outside scan test     16      16      \-          \-
-Hold false path from scan_in                     chain heads unused in the functional modes            16      16      \-          \-
-Hold false path to scan_out                      chain tails unused in the functional modes            16      16      \-          \-
-===============================================  ====================================================  ======  ======  ==========  ============
+scan_in to each domain's clock                   with scan_en = 0 no chain head takes its scan input   16      16           16      \-          \-
+Each domain's clock to scan_out                  a chain tail carries no meaning outside scan test     16      16           16      \-          \-
+Hold false path from scan_in                     chain heads unused in the functional modes            16      16           16      \-          \-
+Hold false path to scan_out                      chain tails unused in the functional modes            16      16           16      \-          \-
+===============================================  ====================================================  ======  ===========  ======  ==========  ============
 
 The scan_capture column was counted by the sign-off run of release 1.2 and
 the timing session of its run record ("Release 1.2 sign-off", section 6),
@@ -1348,6 +1359,19 @@ scan_en, which scan capture leaves to the tester, so that the paths from
 scan_en to the SE pins are timed there. In scan test the register port and
 the core share clk_scan, so the crossings between them do not exist in
 those modes and carry no exception.
+
+The rate_a_fast column was taken on the routed layout of release 1.3, whose
+DEF is release 1.2's byte for byte, because no layout of the grade exists
+yet. Its case-analysis rows come from a timing session of
+``scripts/case_endpoints.tcl`` on the final DEF at SS with
+``constraints/rate_a_fast.sdc``, run beside a session with
+``constraints/rate_a.sdc`` on the same layout. Both sessions gave the same
+endpoints: 9,959 held constant, 4 by test_mode alone, 9,955 by scan_en alone
+and none by the enable of branch B. The constraints of the two modes, as the
+timer writes them out on that layout, differ only in clk_a's period, its
+setup uncertainty and the value of the 12 maximum delays into clk_a. Every other
+row therefore matches the endpoints of rate_a. Sign-off's own count of the
+mode is taken on the release 1.4 layout.
 
 In the functional modes, case analysis on test_mode holds the test enables
 of the four channel gates. In scan test it is set at test_mode's loads
@@ -1369,3 +1393,170 @@ that mode. The case analysis on a branch enable of the clock mux stands for
 the rule that only one branch is on at a time, which the bench run
 ``test=rate_switch`` and the 200-switch netlist simulation of section 15.3
 check.
+
+17 Rate A speed grade
+=====================
+
+17.1 Grade and clocks
+---------------------
+
+The rate A speed grade runs PLL A at 4.5 GHz, so clk_a runs at 1.125 GHz.
+The grade is a speed bin of the same silicon. It is signed off as a fifth
+mode, ``rate_a_fast``, on the layout of the other four, and the base grade
+keeps every limit of sections 1 to 16, so one layout must meet both grades.
+``rate_a_fast`` has the case analysis of ``rate_a`` (section 2.2), and its
+constraints differ from those of rate_a only in the clk_a row of section 2.1.
+The clocks of the two grades are compared below.
+
+==============================  ===========================  ===========================
+Item                            rate_a                       rate_a_fast
+==============================  ===========================  ===========================
+clk_a period                    941.176 ps (1.0625 GHz)      888.889 ps (1.125 GHz)
+clk_a setup uncertainty         28.24 ps                     26.67 ps
+Hold uncertainty                8 ps                         8 ps
+clk_b, clk_tx, clk_cfg          section 2.1, asynchronous    the same
+==============================  ===========================  ===========================
+
+17.2 Port budgets
+-----------------
+
+The port budgets stay in picoseconds at the grade, because the modulator
+slices and the sample consumer keep their own clock-to-output delay and
+setup time. The budgets of both grades are listed below.
+
+=========================  =========  ===============================================
+Ports                      Clock      Budget in both grades
+=========================  =========  ===============================================
+mod_q, mod_j               clk_a      valid 376 ps after the edge, held 40 ps
+smp_data, smp_valid        clk_a      due 470 ps before the capturing edge, held 30 ps
+tx_in_data, tx_in_valid    clk_tx     valid 450 ps after the edge, held 0 ps
+tx_out_data, tx_out_valid  clk_tx     due 450 ps before the edge, held 0 ps
+cfg_req, cfg_we,           clk_cfg    valid 2.75 ns after the edge, held 0 ps
+cfg_addr, cfg_wdata
+cfg_ack, cfg_rdata         clk_cfg    due 2.75 ns before the edge, held 0 ps
+=========================  =========  ===============================================
+
+17.3 Margins
+------------
+
+The block's share of each path shrinks with the period. The margins of the
+port paths below are the period less the neighbour's budget and the setup
+uncertainty, and a core path loses the change of both.
+
+===========================  ==============================  ==============================  ===========================================
+Path                         rate_a                          rate_a_fast                     Covers
+===========================  ==============================  ==============================  ===========================================
+Output, clk_a edge to pin    941.2 - 470 - 28.2 = 442.9 ps   888.9 - 470 - 26.7 = 392.2 ps   the launch register's late insertion, its
+                                                                                             clock-to-output delay and the wire to the
+                                                                                             pin
+Input, pin to register       941.2 - 376 - 28.2 = 536.9 ps   888.9 - 376 - 26.7 = 486.2 ps   the wire to the capturing register and its
+                                                                                             setup
+Core, register to register   \-                              about 51 ps less                52.3 ps of period less 1.6 ps of
+                                                                                             uncertainty
+Port-register window         47.1 ps                         44.4 ps                         sign-off's clock check, for ASAP7 5% of
+                                                                                             the period or 30 ps
+Crossing bounds into clk_a   941.2 ps                        888.9 ps                        one period of the destination clock
+===========================  ==============================  ==============================  ===========================================
+
+The port registers of release 1.3 spread by 18.1 ps, well inside the
+window of the grade. The insertion and skew limits of section 13 apply
+unchanged, because the grade runs the same tree as rate_a.
+
+17.4 Clock mux pulse
+--------------------
+
+At the grade the shortest pulse at the mux output is 444 ps, which is the
+half period of 444.444 ps rounded down to the picosecond by the rule of the
+base grade. Only 0.444 ps lies between the two. The block's duty-cycle
+distortion from the clk_a pin to the mux output must stay within 0.35 ps at
+SS, TT and FF, and the Zurna-DBE integration notes ask the chip for a
+shortest clk_a phase of 444.35 ps at the pin. The budget is held below the
+0.444 ps to leave the chip part of it. If the block took all of it, a clk_a
+phase 0.2 ps short, which the base grade accepts, would give
+444.444 - 0.2 - 0.283 = 443.961 ps at the 0.283 ps measured at the base grade
+(run record "Release 1.3 sign-off"). The figures of both grades are listed
+below.
+
+==========================================  ============  ============
+Item                                        rate_a        rate_a_fast
+==========================================  ============  ============
+Half period of clk_a                        470.588 ps    444.444 ps
+Shortest pulse at the mux output            470 ps        444 ps
+Distortion budget, clk_a pin to mux output  0.5 ps        0.35 ps
+Shortest clk_a phase at the pin             470.283 ps    444.35 ps
+Clock of the 200-switch run                 1.0625 GHz    1.125 GHz
+==========================================  ============  ============
+
+The base grade's phase at the pin is its limit plus the distortion measured
+on the release 1.3 layout. The grade's is its limit plus its budget, because
+its distortion is not yet measured. The rules of section 7.1 on the mux
+cells, their loads and their places hold unchanged.
+
+17.5 Function, latency and design changes
+-----------------------------------------
+
+The function at the ports is unchanged cycle for cycle. The limits of 24
+cycles of latency and 2.0 cycles per sample stay in cycles, and the block's
+latency stays 19 and 20 cycles (section 4).
+
+An RTL change is allowed only where a timing report of ``rate_a_fast``
+shows the need. It must move logic between existing stages without
+changing the cycle of any port, add at most 22 flops to a channel, and be
+proved by the equivalence check of the netlist against the changed RTL.
+Channel c's two chains hold 689 flops each, and the limit of section 14 is
+700 on the same 16 pins, so 22 flops a channel is all that the chains take.
+
+No spare cells are placed, because every cell must serve the function. A
+later change is an ECO that places new cells in the free sites, about 48%
+of the core, and it changes the base layers too.
+
+Hold must close at FF in all five modes with no more hold cells than the
+2,037 of release 1.3. The views add Liberty models of ``rate_a_fast`` at SS
+and FF beside the other eight, and the LEF stays equal to that of release
+1.0.
+
+17.6 Power, area and IR drop
+----------------------------
+
+The base grade bounds the layout's power and cell area at 5% over release
+1.3, as listed below. Power is sign-off's figure for the rate A workload at
+SS. This bound replaces release 1.2's rule of no rise over release 1.0,
+which held for that release's hold-cell recovery alone.
+
+==========================  ============  ============  ===================
+Figure                      Release 1.0   Release 1.3   Bound
+==========================  ============  ============  ===================
+Power, rate A workload, SS  140.8 mW      140.2 mW      at most 147.2 mW
+Cell area without macros    8,687.6 um2   8,498.6 um2   at most 8,923.5 um2
+==========================  ============  ============  ===================
+
+The power and IR drop of the grade come from sign-off where it can be set
+to the grade's clocks and activity. Otherwise the smallest estimate of the
+project's own is used and is marked as an estimate. The IR-drop limit of 3%
+per rail (18.9 mV) holds in both grades. The static drop at the fast clock
+is estimated at about 17.8 mV, where release 1.3 reads 16.0 mV on its worse
+rail at the base grade (section 12.3).
+
+17.7 Checks at both grades
+--------------------------
+
+Sign-off times both grades as modes of the same layout. The project's own
+checks run at both grades with the limits below.
+
+=============================  ==========================================  ==========================================
+Check                          rate_a                                      rate_a_fast
+=============================  ==========================================  ==========================================
+Insertion, core clock          at most 350 ps                              at most 350 ps
+Rate match                     within 25 ps over rate_a, rate_a_fast and   the same
+                               rate_b
+Skew                           at most 80 ps in every mode                 the same
+200-switch netlist run         at 1.0625 GHz, at least 470 ps and          at 1.125 GHz, at least 444 ps and
+                               distortion of at most 0.5 ps, at SS, TT     distortion of at most 0.35 ps, at SS, TT
+                               and FF                                      and FF
+Scan shift, four-state, SLVT   every chain, no unknown output, SLVT at     the same runs serve both grades
+                               most 25%
+=============================  ==========================================  ==========================================
+
+If the grade cannot be closed after three recorded attempts, it stays a
+listed miss, and release 1.4 keeps the layout of release 1.3 with the base
+grade signed off.

@@ -119,8 +119,8 @@ the same report figures.
 | HB delay cells and other cells inserted by hold repair | 4,622 HB cells (4,679 with 57 repair buffers) | at most 2,311 | 2,037 (1,991 HB cells, 46 repair buffers) | hold_cells_chains, `make hold-cells` |
 | Longest scan chain | 2,080 flops (the documents said 2,076) | at most 700 flops | 694 flops, 758 shift cycles in the scan check | signoff_release_1_2, own check |
 | Hold, every mode (scan capture included), SS and FF | +8.7 ps | at least 0 | +2.2 ps (scan shift and scan capture, FF) | signoff_release_1_2 |
-| Power on the workload, rate A, SS | 140.8 mW | no higher | 140.2 mW (macros as estimates) | signoff_release_1_2 |
-| Cell area without macros | 8,687.6 um2 | no higher | 8,498.6 um2 | signoff_release_1_2 |
+| Power on the workload, rate A, SS | 140.8 mW | at most 147.2 mW, 5% over release 1.3 | 140.2 mW (macros as estimates) | signoff_release_1_2 |
+| Cell area without macros | 8,687.6 um2 | at most 8,923.5 um2, 5% over release 1.3 | 8,498.6 um2 | signoff_release_1_2 |
 
 Every other target of the specification:
 
