@@ -20,8 +20,12 @@ corners, scan capture timing, the tester's timing and the recovery of hold
 buffers) against the requirements and the specification alone, before the
 change's first layout. DR-27 to DR-30 come from a reading of the release 1.4
 plan, the rate A speed grade at 1.125 GHz, by a reader with no part in it,
-against the requirements and the figures of release 1.3. That reading also
-worked the cases below and found no fault in them:
+against the requirements and the figures of release 1.3. DR-31 to DR-35
+come from a second reading of the grade by another reader with no part in
+the plan or the specification, against the requirements, section 17 of the
+specification and its other passages on ``rate_a_fast``, the integration
+notes, and the grade's constraints and sign-off entries. The first of these
+two readings also worked the cases below and found no fault in them:
 
 - the output path, 392.2 ps from the clk_a edge, about 369 ps after the
   late derate and the port registers' spread;
@@ -42,7 +46,7 @@ run that covers each, with its result. Results that name no record come from
 the run record "Release 1.1 sign-off", which ran the testbench through
 sign-off and the project's own checks on the routed layout of the release
 1.1 commit. The covers of DR-27 on name the runs on the release 1.4 layout
-that close them.
+that close them, or mark the finding open where no run can.
 
 .. list-table::
    :header-rows: 1
@@ -409,3 +413,75 @@ that close them.
      - 200-switch netlist simulation at 1.125 GHz at SS, TT and FF, with the
        distortion against 0.35 ps: open, to be run on the release 1.4
        layout
+   * - DR-31
+     - The base grade's phase at the clk_a pin counted on one measured
+       distortion, though the same silicon serves both grades and the
+       distortion moved from 0.227 ps on release 1.1 to 0.283 ps on
+       release 1.3. If release 1.4 measures 0.34 ps, the speed grade
+       passes (444.104 ps), but a chip that gives the base grade the
+       470.283 ps that the integration notes asked for gets
+       470.283 - 0.34 = 469.943 ps at the mux output, under 470 ps.
+     - high
+     - Each grade's shortest clk_a phase at the pin is its limit plus its
+       distortion budget: 470.5 ps at the base grade, 0.088 ps under the
+       half period, and 444.35 ps at the speed grade. Neither rests on a
+       measured figure (Zurna-DBE specification, section 17.4).
+     - 200-switch netlist simulation at 1.0625 GHz with the distortion
+       against 0.5 ps, and at 1.125 GHz against 0.35 ps, at SS, TT and FF:
+       to be run on the release 1.4 layout
+   * - DR-32
+     - The grade's clocks and budgets stand in the sign-off configuration
+       and the constraints, not in the specification's locked limits. A
+       change that set clk_a to 0.941176 ns in the grade's entry of the
+       configuration and to 941.176 ps in the grade's row of
+       ``clocks.tcl`` would pass the lock comparison and the sdc check and
+       time the grade at the base clock.
+     - low
+     - The grade's figures are stated once, in the tables of the
+       specification's sections 17.1 and 17.2, and the configuration's
+       entries and the grade's row must equal them. The locked limits name
+       the base modes only, so both are read and compared at each release.
+     - open. No check makes the comparison, and the specification lists
+       it as a reading at each release
+   * - DR-33
+     - The grade's power and drop were "the smallest estimate" of the
+       project's own, which reads as the most optimistic one. With a base
+       drop of 17.9 mV, scaling every dynamic power by 941.176 / 888.889 =
+       1.0588 gives 18.93 mV and fails 18.9 mV, while holding the macros'
+       114 mW fixed gives about 18.1 mV and passes.
+     - low
+     - The grade's power and drop are an upper bound. Every power but
+       leakage, the macros' included, is scaled by the clock ratio, and the
+       drop by the power (``scripts/grade_power.py``, Zurna-DBE
+       specification, section 17.6).
+     - ``make grade-power`` and ``make grade-power-bad`` on the sign-off
+       report of release 1.4: to be run on the release 1.4 layout. On the
+       report of release 1.3 the bound is 148.3 mW and 16.9 mV (2.69%)
+   * - DR-34
+     - The specification gave about 48% of the core as free for a later
+       ECO, which is the 52% utilization at the floorplan. Sign-off of
+       release 1.3 reports a utilization of 57.5%, macros included, so
+       about 42.5% is free, and about 41% at the cell area bound of
+       8,923.5 um2.
+     - low
+     - About 42% of the core is given as free, from sign-off's utilization
+       (run record "Release 1.3 sign-off"), and about 41% at the bound
+       (Zurna-DBE specification, section 17.5).
+     - sign-off's placement figures on the release 1.4 layout: to be run
+       on the release 1.4 layout
+   * - DR-35
+     - The clk_a phase limits stood only in prose. The timing models give
+       clk_a a minimum pulse width of about 84 to 130 ps at SS, so a chip
+       tree with 0.3 ps of rise and fall imbalance that gives 444.14 ps at
+       the pin passes the chip's pulse-width check by about 340 ps, while
+       the mux output pulse is 443.79 ps. The integration notes also called
+       470 ps the shortest pulse that the block's registers accept, and the
+       specification's section 8.3 the core clock's minimum, where the
+       models give about 100 ps.
+     - low
+     - The integration notes state that the models carry the cells'
+       minimum pulse width and not the pin phases, which the chip must meet
+       by its own check (Zurna-DBE integration notes, sections 2.1 and
+       8.2). 470 ps and 444 ps are each grade's limit on the pulse at the
+       mux output (Zurna-DBE specification, section 8.3).
+     - open for the models, which carry no pin-phase limit

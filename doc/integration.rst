@@ -61,32 +61,36 @@ clk_a and clk_b must both reach the block in both rates, because the clock
 mux runs its own flops on each of them. Each of the two pins drives only its
 branch gate and one buffer, so its load is small and fixed.
 
-Half of clk_a's period is only 0.59 ps above the shortest pulse that the
-block's registers accept at the mux output (470 ps). The block's own
-duty-cycle distortion from the clk_a pin to the mux output is 0.283 ps at
-most on the release 1.3 layout, at TT with maximum delays (run record
-"Release 1.3 sign-off"). clk_a must therefore reach the pin with each phase
-at least 470.283 ps long, within 0.305 ps of half its period. clk_b has far
-more room, and its phases at the mux output lay within 1.18 ps of its half
-period of 666.7 ps in the switch run of run record "Switch test on the final
-layout".
+The specification limits every pulse at the mux output to at least 470 ps
+in rate A, only 0.59 ps under half the clk_a period. The block's own
+duty-cycle distortion from the clk_a pin to the mux output is budgeted at
+0.5 ps, so clk_a must reach the pin with each phase at least 470.5 ps long,
+within 0.088 ps of half its period. The phase follows from the budget and
+not from a measured distortion, because the same silicon serves both grades
+and the distortion changes from one layout to the next. At TT with maximum
+delays it was 0.227 ps on release 1.1 and 0.283 ps on release 1.3 (run
+records "Switch test on the final layout" and "Release 1.3 sign-off"). clk_b
+has far more room, and its phases at the mux output lay within 1.18 ps of
+its half period of 666.7 ps in the switch run of run record "Switch test on
+the final layout".
 
-At the speed grade the half period is 444.444 ps and the shortest pulse at
-the mux output is 444 ps. The block's distortion is budgeted at 0.35 ps, so
-clk_a must reach the pin with each phase at least 444.35 ps long, within
-0.094 ps of half its period. The grade's distortion is measured on the
-release 1.4 layout, and until then the budget stands in for it. The phases
-that each grade asks of the clk_a pin are compared below.
+At the speed grade the half period is 444.444 ps and the limit on the pulse
+at the mux output is 444 ps. The block's distortion is budgeted at 0.35 ps,
+so clk_a must reach the pin with each phase at least 444.35 ps long, within
+0.094 ps of half its period. The switch run on each layout must show the
+distortion of each grade within its budget, and the run at 1.125 GHz is to
+be made on the release 1.4 layout. The timing models do not carry these
+phases (section 8.2), so the chip must meet them by a check of its own. The
+phases that each grade asks of the clk_a pin are compared below.
 
-==================================  ==========  ===========
-Item                                rate_a      rate_a_fast
-==================================  ==========  ===========
-Half period of clk_a                470.588 ps  444.444 ps
-Shortest pulse at the mux output    470 ps      444 ps
-Block's distortion                  0.283 ps    0.35 ps
-                                    (measured)  (budget)
-Shortest phase at the clk_a pin     470.283 ps  444.35 ps
-==================================  ==========  ===========
+=====================================  ==========  ===========
+Item                                   rate_a      rate_a_fast
+=====================================  ==========  ===========
+Half period of clk_a                   470.588 ps  444.444 ps
+Limit on the pulse at the mux output   470 ps      444 ps
+Block's distortion budget              0.5 ps      0.35 ps
+Shortest phase at the clk_a pin        470.5 ps    444.35 ps
+=====================================  ==========  ===========
 
 2.2 Insertion delay
 -------------------
@@ -339,8 +343,9 @@ allowance (Zurna-DBE specification, section 12.3), about 114 mW of the
 block's total, so the power and the drop are estimates.
 
 The same share of 3% per rail holds at the speed grade. Its drop at
-1.125 GHz is to be measured on the release 1.4 layout, and an estimate
-puts it at about 17.8 mV.
+1.125 GHz is to be measured on the release 1.4 layout. Until then an upper
+bound from release 1.3's sign-off figures puts it at 16.9 mV (Zurna-DBE
+specification, section 17.6).
 
 7 Scan
 ======
@@ -457,6 +462,12 @@ scan_out                         delay from the clock of its      delay from clk
                                  chain's domain
 ===============================  ===============================  ==========================  ==========================
 
+The models do not carry the clk_a phases of section 2.1. The minimum pulse
+width of each clock pin is that of the block's cells, 84 to 130 ps on
+clk_a at SS, so a chip's pulse-width check on the models passes
+phases far shorter than the block needs. The chip must meet the phases of
+section 2.1 by its own check at the clk_a pin.
+
 The pins without an arc have these reasons:
 
 - ``test_mode`` is static in every mode. The functional modes hold it at 0
@@ -498,9 +509,9 @@ Item                               State
 =================================  ====================================================
 Rate A speed grade                 The arrivals, the clk_a distortion at 1.125 GHz,
                                    the power and the drop of ``rate_a_fast`` are to be
-                                   measured on the release 1.4 layout. Until then
-                                   the clk_a phase of section 2.1 rests on the
-                                   grade's 0.35 ps budget.
+                                   measured on the release 1.4 layout. The clk_a
+                                   phases of section 2.1 rest on the budgets of both
+                                   grades and do not wait for these figures.
 SRAM views                         Paths into and out of the SRAM macros, the power and
                                    the drop rest on the kit's typical-only views,
                                    derated by 10%, so every figure of the views that

@@ -59,10 +59,10 @@ clk_scan   10000        300 ps             every scan flop, in scan test
 =========  ===========  =================  ==================================
 
 clk_a and clk_b are the sampling PLLs' outputs divided by four, and are
-asynchronous to each other. At the rate A speed grade (section 17) PLL A runs
-at 4.5 GHz, so clk_a has a period of 888.889 ps and 26.67 ps of setup
-uncertainty, and every other clock is as listed. clk_tx, clk_cfg and clk_scan
-are asynchronous to every other clock. A generated clock on the mux output,
+asynchronous to each other. At the rate A speed grade PLL A runs at 4.5 GHz
+and clk_a at 1.125 GHz, with the period and setup uncertainty of section
+17.1, and every other clock is as listed. clk_tx, clk_cfg and clk_scan are
+asynchronous to every other clock. A generated clock on the mux output,
 where one is used, is named ``clk_core_a`` or ``clk_core_b``.
 
 2.2 Modes and case analysis
@@ -76,7 +76,7 @@ Mode          Case analysis                               Clocks at the flops
 ============  ==========================================  =====================
 rate_a        test_mode = 0, scan_en = 0, enable input    clk_a (core), clk_tx,
               of ``u_nand_b`` = 0                         clk_cfg
-rate_a_fast   as in rate_a                                clk_a at 888.889 ps
+rate_a_fast   as in rate_a                                clk_a of section 17.1
                                                           (core), clk_tx, clk_cfg
 rate_b        test_mode = 0, scan_en = 0, enable input    clk_b (core), clk_tx,
               of ``u_nand_a`` = 0                         clk_cfg
@@ -120,7 +120,8 @@ constrained with ``set_max_delay -ignore_clock_latency`` at one period of the
 destination clock and ``set_false_path -hold``. No asynchronous clock group
 is used. The bounds into clk_a therefore follow its period. In
 ``rate_a_fast`` the rate request, the mux token, and every crossing and
-reset pin into the core clock or into branch A are bounded at 888.889 ps.
+reset pin into the core clock or into branch A are bounded at the grade's
+clk_a period.
 
 =====================  =================  ==============================  ============================
 From                   To                 Signal                          Scheme
@@ -623,7 +624,8 @@ Clock mux       Each branch samples the pin at its falling edges and can miss a 
                 shorter than its clock period. Branch A resets its token flag while its
                 enable is off, so a pulse that ends before branch B has cleared en_b (8
                 falling clk_b edges, 10.7 ns) can let en_a rise while en_b is still on. The
-                core clock can then carry pulses under its 470 ps minimum.
+                mux output can then carry pulses under the limit of 470 ps, or 444 ps at
+                the speed grade (section 17.4).
 Core            Its state is unknown once the core clock has carried such pulses.
 Transmit bus    Not affected.
 ==============  ==========================================================================
@@ -1417,6 +1419,12 @@ Hold uncertainty                8 ps                         8 ps
 clk_b, clk_tx, clk_cfg          section 2.1, asynchronous    the same
 ==============================  ===========================  ===========================
 
+The grade's clocks and port budgets are stated here and in section 17.2
+alone. The specification's locked limits name the base modes only, so the
+grade's entries in the sign-off configuration and its clk_a row in
+``clocks.tcl`` must equal these two tables. No check compares them, and they
+are compared by reading at each release.
+
 17.2 Port budgets
 -----------------
 
@@ -1465,32 +1473,37 @@ unchanged, because the grade runs the same tree as rate_a.
 17.4 Clock mux pulse
 --------------------
 
-At the grade the shortest pulse at the mux output is 444 ps, which is the
-half period of 444.444 ps rounded down to the picosecond by the rule of the
-base grade. Only 0.444 ps lies between the two. The block's duty-cycle
+At the grade the limit on the pulse at the mux output is 444 ps, which is
+the half period of 444.444 ps rounded down to the picosecond by the rule of
+the base grade. Only 0.444 ps lies between the two. The block's duty-cycle
 distortion from the clk_a pin to the mux output must stay within 0.35 ps at
-SS, TT and FF, and the Zurna-DBE integration notes ask the chip for a
-shortest clk_a phase of 444.35 ps at the pin. The budget is held below the
-0.444 ps to leave the chip part of it. If the block took all of it, a clk_a
-phase 0.2 ps short, which the base grade accepts, would give
-444.444 - 0.2 - 0.283 = 443.961 ps at the 0.283 ps measured at the base grade
-(run record "Release 1.3 sign-off"). The figures of both grades are listed
-below.
+SS, TT and FF, which leaves the chip 0.094 ps.
+
+The shortest clk_a phase that each grade asks of the chip at the pin is its
+limit at the mux output plus its distortion budget, 470.5 ps at the base
+grade and 444.35 ps at the speed grade (Zurna-DBE integration notes,
+section 2.1). Neither rests on a measured distortion. The same silicon
+serves both grades, and the measured distortion moves between layouts, from
+0.227 ps on release 1.1 (run record "Switch test on the final layout") to
+0.283 ps on release 1.3 (run record "Release 1.3 sign-off"). A base phase
+set from one layout's figure could therefore fall under 470 ps at the mux
+output of a later layout that still meets the grade's 0.35 ps. The figures
+of both grades are listed below.
 
 ==========================================  ============  ============
 Item                                        rate_a        rate_a_fast
 ==========================================  ============  ============
 Half period of clk_a                        470.588 ps    444.444 ps
-Shortest pulse at the mux output            470 ps        444 ps
+Limit on the pulse at the mux output        470 ps        444 ps
 Distortion budget, clk_a pin to mux output  0.5 ps        0.35 ps
-Shortest clk_a phase at the pin             470.283 ps    444.35 ps
+Shortest clk_a phase at the pin             470.5 ps      444.35 ps
 Clock of the 200-switch run                 1.0625 GHz    1.125 GHz
 ==========================================  ============  ============
 
-The base grade's phase at the pin is its limit plus the distortion measured
-on the release 1.3 layout. The grade's is its limit plus its budget, because
-its distortion is not yet measured. The rules of section 7.1 on the mux
-cells, their loads and their places hold unchanged.
+The switch run of section 17.7 judges each grade's distortion against its
+own budget. The timing models do not carry the phases at the pin (Zurna-DBE
+integration notes, section 8.2). The rules of section 7.1 on the mux cells,
+their loads and their places hold unchanged.
 
 17.5 Function, latency and design changes
 -----------------------------------------
@@ -1507,8 +1520,11 @@ Channel c's two chains hold 689 flops each, and the limit of section 14 is
 700 on the same 16 pins, so 22 flops a channel is all that the chains take.
 
 No spare cells are placed, because every cell must serve the function. A
-later change is an ECO that places new cells in the free sites, about 48%
-of the core, and it changes the base layers too.
+later change is an ECO that places new cells in the free sites, and it
+changes the base layers too. Sign-off of release 1.3 reports a utilization
+of 57.5%, macros included, so about 42% of the core is free (run record
+"Release 1.3 sign-off"). At the cell area bound of section 17.6 about 41%
+stays free.
 
 Hold must close at FF in all five modes with no more hold cells than the
 2,037 of release 1.3. The views add Liberty models of ``rate_a_fast`` at SS
@@ -1531,11 +1547,16 @@ Cell area without macros    8,687.6 um2   8,498.6 um2   at most 8,923.5 um2
 ==========================  ============  ============  ===================
 
 The power and IR drop of the grade come from sign-off where it can be set
-to the grade's clocks and activity. Otherwise the smallest estimate of the
-project's own is used and is marked as an estimate. The IR-drop limit of 3%
-per rail (18.9 mV) holds in both grades. The static drop at the fast clock
-is estimated at about 17.8 mV, where release 1.3 reads 16.0 mV on its worse
-rail at the base grade (section 12.3).
+to the grade's clocks and activity. Otherwise they are an upper bound,
+marked as an estimate, from the base grade's sign-off figures. Every power
+but leakage, the macros' included, is scaled by the clock ratio of
+941.176 / 888.889 = 1.0588, and the static drop by the power
+(``make grade-power``). Only the core runs on clk_a, so the true figures lie
+below the bound. A smaller estimate, such as one that holds the macros'
+power fixed, is not used. The IR-drop limit of 3% per rail (18.9 mV) holds
+in both grades. From release 1.3's sign-off figures, 140.2 mW and 16.0 mV on
+the worse rail at the base grade (section 12.3), the bound is 148.3 mW and
+16.9 mV (2.69%).
 
 17.7 Checks at both grades
 --------------------------
