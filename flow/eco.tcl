@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eco.tcl   Hold ECO on the input port paths of the routed layout
+# eco.tcl   Hold ECO on the routed layout
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -32,6 +32,45 @@ foreach scene [lmap scene [sta::scenes] {$scene name}] {
         }
     }
 }
+
+# ======================================================================
+# Register paths short of hold, one corner at a time
+# ======================================================================
+
+# With every mode and corner in one session the clk_scan feed of the configuration tree takes
+# latencies that differ from a session of one corner. On the first layout of the speed grade the
+# flow read scan shift's hold at SS as +5.96 ps where sign-off, one corner at a time, found
+# -1.25 ps on a configuration handshake synchronizer. Each mode and corner is therefore timed
+# alone on the extracted wires, the modes of a corner side by side, and every endpoint under the margin
+# gets a delay cell too.
+set single_hold_margin 1.0
+set single_def $results_dir/7_eco_single.def
+write_def $single_def
+foreach corner {ss ff} {
+    set sessions {}
+    foreach sdc $mode_sdc_files {
+        set name [file rootname [file tail $sdc]]_$corner
+        set list_file $results_dir/7_eco_hold_$name.txt
+        file delete $list_file
+        lappend sessions $name $list_file [open "| env HOLD_CORNER=$corner HOLD_DEF=$single_def \
+            HOLD_SPEF=$results_dir/7_eco.spef HOLD_SDC=$sdc HOLD_MARGIN=$single_hold_margin \
+            HOLD_OUT=$list_file openroad -no_init -no_splash -exit [file join $flow_dir hold_single.tcl] \
+            >& $results_dir/7_eco_hold_$name.log" r]
+    }
+    foreach {name list_file channel} $sessions {
+        if {[catch {close $channel} message] || ![file exists $list_file]} {
+            error "eco: hold of $name alone not timed, see $results_dir/7_eco_hold_$name.log"
+        }
+        set file [open $list_file]
+        foreach {pin slack} [read $file] {
+            if {[string first / $pin] >= 0 && $pin ni $endpoints} {
+                lappend endpoints $pin
+            }
+        }
+        close $file
+    }
+}
+file delete $single_def
 
 # ======================================================================
 # Delay cells ahead of them
