@@ -41,7 +41,8 @@ foreach scene [lmap scene [sta::scenes] {$scene name}] {
 # latencies that differ from a session of one corner. On the first layout of the speed grade the
 # flow read scan shift's hold at SS as +5.96 ps where sign-off, one corner at a time, found
 # -1.25 ps on a configuration handshake synchronizer. Each mode and corner is therefore timed
-# alone on the extracted wires, the modes of a corner side by side, and every endpoint under the margin
+# alone on the extracted wires, the modes of a corner side by side (each session is opened for
+# writing, since its output goes to its log), and every endpoint under the margin
 # gets a delay cell too.
 set single_hold_margin 1.0
 set single_def $results_dir/7_eco_single.def
@@ -55,7 +56,7 @@ foreach corner {ss ff} {
         lappend sessions $name $list_file [open "| env HOLD_CORNER=$corner HOLD_DEF=$single_def \
             HOLD_SPEF=$results_dir/7_eco.spef HOLD_SDC=$sdc HOLD_MARGIN=$single_hold_margin \
             HOLD_OUT=$list_file openroad -no_init -no_splash -exit [file join $flow_dir hold_single.tcl] \
-            >& $results_dir/7_eco_hold_$name.log" r]
+            >& $results_dir/7_eco_hold_$name.log" w]
     }
     foreach {name list_file channel} $sessions {
         if {[catch {close $channel} message] || ![file exists $list_file]} {
