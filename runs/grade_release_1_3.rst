@@ -1,6 +1,6 @@
 ..
    ------------------------------------------------------------------
-   rate_a_fast_release_1_3.rst   Speed grade timed on release 1.3
+   grade_release_1_3.rst   Speed grade timed on release 1.3
    ------------------------------------------------------------------
 
 ==================================================
