@@ -9,7 +9,7 @@ import sys
 from arrivals import TableError, read_table
 
 SKEW_LIMIT_PS = 80.0
-MODES = ("rate_a", "rate_b", "scan_shift")
+MODES = ("rate_a", "rate_a_fast", "rate_b", "scan_shift", "scan_capture")
 
 
 def main():
@@ -52,17 +52,17 @@ def main():
 
     # figures
     print(f"layout {' / '.join(sorted(layouts))}, SS, late derates")
-    print(f"{'mode':11} {'clock':9} {'domain':7} {'sinks':>6} {'min ps':>8} {'max ps':>8} {'skew ps':>8}")
+    print(f"{'mode':12} {'clock':9} {'domain':7} {'sinks':>6} {'min ps':>8} {'max ps':>8} {'skew ps':>8}")
     worst = None
     missing = []
-    for key in sorted(domains):
+    for key in sorted(domains, key=lambda key: (MODES.index(key[0]), key[1], key[2])):
         values = [row["latency_ps"] for row in domains[key] if row["latency_ps"] is not None]
         missing += [f"{key[0]} {row['pin']}" for row in domains[key] if row["latency_ps"] is None]
         if not values:
-            print(f"{key[0]:11} {key[1]:9} {key[2]:7} {0:6d}  no arrival")
+            print(f"{key[0]:12} {key[1]:9} {key[2]:7} {0:6d}  no arrival")
             continue
         skew = max(values) - min(values)
-        print(f"{key[0]:11} {key[1]:9} {key[2]:7} {len(values):6d} {min(values):8.1f} {max(values):8.1f} {skew:8.1f}")
+        print(f"{key[0]:12} {key[1]:9} {key[2]:7} {len(values):6d} {min(values):8.1f} {max(values):8.1f} {skew:8.1f}")
         if worst is None or skew > worst[0]:
             worst = (skew, key)
     if missing:

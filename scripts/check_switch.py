@@ -9,11 +9,17 @@ import pathlib
 import re
 import sys
 
-MIN_PULSE_PS = 470.0
-DUTY_BUDGET_PS = 0.5
+# clk_a half period, shortest pulse and distortion budget of each speed grade (ps). Each grade's
+# shortest clk_a phase at the pin counts on its budget, so the budget is judged at both grades.
+Grade = collections.namedtuple("Grade", "half_ps min_pulse_ps duty_budget_ps duty_judged")
+GRADES = {
+    "rate_a":      Grade(470.588, 470.0, 0.5,  True),
+    "rate_a_fast": Grade(444.444, 444.0, 0.35, True),
+}
 NUMBER = r"([-+]?\d+\.\d+)"
 FIGURES = {
     "delays": re.compile(r"^SWITCH delays (\S+)$"),
+    "half": re.compile(rf"^SWITCH clk_a half period {NUMBER} ps$"),
     "requests": re.compile(r"^SWITCH requests (\d+), "),
     "duty_a": re.compile(rf"^SWITCH duty clk_a: high {NUMBER} to {NUMBER} ps \(\d+\), low {NUMBER} to {NUMBER} ps"),
     "duty_b": re.compile(rf"^SWITCH duty clk_b: high {NUMBER} to {NUMBER} ps \(\d+\), low {NUMBER} to {NUMBER} ps"),
@@ -25,6 +31,8 @@ FIGURES = {
     "resets": re.compile(r"^SWITCH resets during a switch: old clock at the output (\d+), no clock (\d+), "
                          r"new clock (\d+)$"),
 }
+# Logs written before the bench had a grade setting carry no half period and are of the base grade.
+OPTIONAL = {"half"}
 EXCUSED = re.compile(rf"^SWITCH excused from {NUMBER} to {NUMBER} ns: ")
 
 
@@ -138,7 +146,7 @@ def read_run(log):
                 break
         else:
             run["notes"].append(line)
-    missing = [key for key in FIGURES if key not in run]
+    missing = [key for key in FIGURES if key not in run and key not in OPTIONAL]
     if run["verdict"] not in ("PASS", "FAIL") or missing:
         return None, f"{log}: no verdict or no {', '.join(missing)}"
     return run, None
@@ -149,6 +157,7 @@ def main():
     parser.add_argument("logs", nargs="+", help="log of each run, beside LOG.status")
     parser.add_argument("--netlist", required=True, help="netlist that was simulated")
     parser.add_argument("--layout", required=True, help="layout the delays were written from")
+    parser.add_argument("--grade", required=True, choices=GRADES, help="speed grade the bench ran at")
     parser.add_argument("--synchronizers", required=True,
                         help="stages whose timing checks may fail, instance patterns each with its crossing")
     parser.add_argument("--scope", required=True, help="hierarchy of the netlist in the testbench")
@@ -165,9 +174,14 @@ def main():
         print(f"switch FAIL: {error}")
         return 1
 
+    grade = GRADES[args.grade]
     runs = []
     for log in args.logs:
         run, error = read_run(log)
+        if not error:
+            half = float(run["half"].group(1)) if "half" in run else GRADES["rate_a"].half_ps
+            if abs(half - grade.half_ps) > 0.0005:
+                error = f"{log}: clk_a half period {half:.4f} ps, the grade {args.grade} has {grade.half_ps} ps"
         if not error:
             run["checks"], error = read_violations(log, args, entries, run["windows"])
         if error:
@@ -177,6 +191,7 @@ def main():
 
     # figures
     print(f"whole netlist {args.netlist} at gate level, with the SDF of {args.layout} at each corner")
+    print(f"grade {args.grade}, clk_a half period {grade.half_ps} ps")
     print(f"{'delays':10} {'requests':>8} {'high ps':>10} {'low ps':>10} {'rise ps':>9} {'fall ps':>9} "
           f"{'dcd clk_a ps':>13} {'dcd clk_b ps':>13} {'run':>5}")
     for run in runs:
@@ -209,20 +224,23 @@ def main():
     if any(run["kinds"].groups() != kinds or run["resets"].groups() != resets for run in runs):
         print("  note: the counts differ between runs; the first run's are shown")
 
-    # verdict on the pulse rule; the distortion is reported against its budget
+    # verdict on the pulse rule, and on the distortion where the grade judges it
     shortest = min(float(run["shortest"].group(1)) for run in runs)
     worst = max(runs, key=lambda run: distortion(run["duty_a"]))
     requests = min(int(run["requests"].group(1)) for run in runs)
     dcd = distortion(worst["duty_a"])
-    figure = (f"{len(runs)} runs of {requests} or more switch requests ({', '.join(run['delays'].group(1) for run in runs)}), "
-              f"shortest pulse {shortest:.4f} ps (limit {MIN_PULSE_PS:.0f}), clk_a duty-cycle distortion up to "
-              f"{dcd:.4f} ps at {worst['delays'].group(1)} (budget {DUTY_BUDGET_PS}, "
-              f"{'over' if dcd > DUTY_BUDGET_PS else 'within'}); netlist and delays of {args.layout}")
+    over = dcd > grade.duty_budget_ps
+    names = ", ".join(run["delays"].group(1) for run in runs)
+    figure = (f"{args.grade}, {len(runs)} runs of {requests} or more switch requests ({names}), "
+              f"shortest pulse {shortest:.4f} ps (limit {grade.min_pulse_ps:.0f}), clk_a duty-cycle distortion up to "
+              f"{dcd:.4f} ps at {worst['delays'].group(1)} (budget {grade.duty_budget_ps}, "
+              f"{'over' if over else 'within'}); netlist and delays of {args.layout}")
     outside = sum(len(run["checks"]["outside"]) for run in runs)
     violations = sum(sum(run["checks"]["kinds"].values()) for run in runs)
     figure += (f"; {violations} timing-check violations, "
                + (f"{outside} outside the synchronizer stages" if outside else "all on the synchronizer stages"))
-    if any(run["verdict"] != "PASS" for run in runs) or shortest < MIN_PULSE_PS or outside:
+    if (any(run["verdict"] != "PASS" for run in runs) or shortest < grade.min_pulse_ps or outside
+            or (grade.duty_judged and over)):
         print(f"switch FAIL: {figure}")
         return 1
     print(f"switch PASS: {figure}")

@@ -5,12 +5,19 @@
 
 module clock_switch_tb;
 
+  // The rate A speed grade (RATE_A_FAST) runs clk_a at 1.125 GHz. Its pulse limit is the half
+  // period rounded down to the picosecond, as at the base grade.
+`ifdef RATE_A_FAST
+  localparam realtime HALF_A    = 0.444444;
+  localparam realtime MIN_PULSE = 0.444;
+`else
   localparam realtime HALF_A    = 0.470588;
+  localparam realtime MIN_PULSE = 0.470;
+`endif
   localparam realtime HALF_B    = 0.666667;
   localparam realtime HALF_TX   = 0.5;
   localparam realtime HALF_CFG  = 2.5;
   localparam realtime HALF_SCAN = 5.0;
-  localparam realtime MIN_PULSE = 0.470;
   localparam realtime CFG_RESET = 50.0;
   localparam realtime CORE_RESET = 40.0;
   localparam realtime CLOCK_START = 1.0;
@@ -555,6 +562,7 @@ module clock_switch_tb;
 
     // verdict
     $display("SWITCH delays %s", delays);
+    $display("SWITCH clk_a half period %0.4f ps", HALF_A * 1000.0);
     $display("SWITCH requests %0d, reversals %0d, stops %0d, cfg resets %0d, core resets %0d, valid samples %0d",
              requests, reversals, stops, cfg_resets, core_resets, valid_samples);
     $display("SWITCH kinds: plain %0d, reversed %0d, stopped target restarted later %0d, restarted around a reversal %0d",
