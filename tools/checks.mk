@@ -27,7 +27,7 @@ CHECKS_DIR        ?= build/checks
 CHECK_TAG          = $(basename $(notdir $(CHECK_DEF)))
 CHECK_CLOCKS       = $(CHECKS_DIR)/clocks/$(CHECK_TAG)
 CHECK_SDF_DIR      = $(CHECKS_DIR)/sdf/$(CHECK_TAG)
-CHECK_MODES        = rate_a rate_b scan_shift
+CHECK_MODES        = rate_a rate_a_fast rate_b scan_shift scan_capture
 CHECK_CORNERS      = SS TT FF
 CHECK_CONSTRAINTS  = $(wildcard constraints/*.tcl)
 CHECK_LAYOUT_FILES = $(wildcard $(CHECK_DEF) $(CHECK_SPEF))
@@ -85,8 +85,9 @@ $(CHECK_CLOCKS)/%.txt: scripts/clock_arrivals.tcl constraints/%.sdc $(CHECK_CONS
 	    || { tail -20 $(@D)/$*.log; echo "clock arrivals FAIL: $* did not finish, see $(@D)/$*.log"; exit 1; }
 	@mv $@.new $@
 
-check-insertion: $(CHECK_CLOCKS)/rate_a.txt $(CHECK_CLOCKS)/rate_b.txt
-	@python3 scripts/check_insertion.py --rate-a $(CHECK_CLOCKS)/rate_a.txt --rate-b $(CHECK_CLOCKS)/rate_b.txt
+check-insertion: $(CHECK_CLOCKS)/rate_a.txt $(CHECK_CLOCKS)/rate_a_fast.txt $(CHECK_CLOCKS)/rate_b.txt
+	@python3 scripts/check_insertion.py --rate-a $(CHECK_CLOCKS)/rate_a.txt \
+	    --rate-a-fast $(CHECK_CLOCKS)/rate_a_fast.txt --rate-b $(CHECK_CLOCKS)/rate_b.txt
 
 # Insertion of each tree stage, for the run records; a report, not a check
 CHECK_STAGES = $(CHECKS_DIR)/stages/$(CHECK_TAG)
@@ -166,11 +167,21 @@ check-xstate: $(CHECK_CELLS)
 # ======================================================================
 
 # The whole netlist of the layout runs with the SDF of one corner, its min
-# or its max delays, at 1 fs. The six runs go side by side.
+# or its max delays, at 1 fs, at each speed grade of rate A.
 CHECK_SWITCH_NETLIST ?= $(CHECK_SDF_DIR)/zurna_dbe_SS.v
 CHECK_SWITCH_SDF_DIR ?= $(CHECK_SDF_DIR)
 CHECK_SWITCH_OUT     ?= $(CHECKS_DIR)/switch/$(CHECK_TAG)
 CHECK_SWITCH_RUNS    ?= SS:min SS:max TT:min TT:max FF:min FF:max
+CHECK_SWITCH_GRADES  ?= rate_a rate_a_fast
+
+# Bench define and log folder of each grade
+CHECK_SWITCH_DEFINE_rate_a      =
+CHECK_SWITCH_DEFINE_rate_a_fast = +define+RATE_A_FAST
+CHECK_SWITCH_LOGS_rate_a        = $(CHECK_SWITCH_OUT)
+CHECK_SWITCH_LOGS_rate_a_fast   = $(CHECK_SWITCH_OUT)/rate_a_fast
+
+# Both grades take the SDF written with rate_a.sdc. Cell and wire delays and the timing-check
+# limits do not depend on the clock period, so the fast grade needs no SDF of its own.
 
 $(CHECK_SDF_DIR)/zurna_dbe_%.sdf: scripts/write_sdf.tcl constraints/rate_a.sdc $(CHECK_CONSTRAINTS) $(CHECK_LAYOUT_FILES)
 	@mkdir -p $(@D)
@@ -197,20 +208,34 @@ CHECK_SWITCH_JUDGE    = python3 scripts/check_switch.py --synchronizers $(CHECK_
                         --count-line $(CHECK_TCHK_COUNT) --violation-header $(CHECK_TCHK_HEADER) \
                         --violation-line $(CHECK_TCHK_LINE)
 
+# A run keeps one core busy for about two thirds of the time-out, so at most CHECK_SWITCH_JOBS runs
+# go side by side, one a core by default. Every grade is judged, even when an earlier one fails.
+CHECK_SWITCH_JOBS ?= $(shell nproc)
+CHECK_SWITCH_LIST  = $(foreach grade,$(CHECK_SWITCH_GRADES),$(foreach run,$(CHECK_SWITCH_RUNS),\
+                     $(CHECK_SWITCH_LOGS_$(grade))/switch_$(subst :,_,$(run)).log:$(run):$(CHECK_SWITCH_DEFINE_$(grade))))
+
 check-switch: $(CHECK_CELLS) $(foreach corner,$(CHECK_CORNERS),$(CHECK_SDF_DIR)/zurna_dbe_$(corner).sdf)
-	@mkdir -p $(CHECK_SWITCH_OUT)
-	@for run in $(CHECK_SWITCH_RUNS); do \
-	    corner=$${run%:*}; delays=$${run#*:}; log=$(CHECK_SWITCH_OUT)/switch_$${corner}_$$delays.log; \
-	    rm -f $$log.violations; \
-	    { timeout $(CHECK_TIMEOUT_SIM) $(CHECK_SIM) -f $(CHECK_CELLS) $(CHECK_MACROS) $(CHECK_SWITCH_NETLIST) \
-	          tb/clock_switch_tb.sv --top clock_switch_tb --timescale-override 1ns/1fs \
-	          -sdf $$delays:clock_switch_tb.dut=$(CHECK_SWITCH_SDF_DIR)/zurna_dbe_$$corner.sdf \
-	          -tchk_report $$log.violations +delays=$${corner}_$$delays > $$log 2>&1; echo $$? > $$log.status; \
-	      grep -Eq $(CHECK_SDF_WHOLE) $$log || { echo "switch: $$log: delays not wholly annotated"; echo 1 > $$log.status; }; \
-	    } & \
-	done; wait
-	@$(CHECK_SWITCH_JUDGE) --netlist $(CHECK_SWITCH_NETLIST) --layout $(CHECK_DEF) \
-	    $(foreach run,$(CHECK_SWITCH_RUNS),$(CHECK_SWITCH_OUT)/switch_$(subst :,_,$(run)).log)
+	@test "$(CHECK_SWITCH_JOBS)" -ge 1 || { echo "switch FAIL: CHECK_SWITCH_JOBS is $(CHECK_SWITCH_JOBS)"; exit 1; }
+	@mkdir -p $(foreach grade,$(CHECK_SWITCH_GRADES),$(CHECK_SWITCH_LOGS_$(grade)))
+	@set -- $(CHECK_SWITCH_LIST); \
+	while [ $$# -gt 0 ]; do \
+	    for slot in $$(seq $(CHECK_SWITCH_JOBS)); do \
+	        [ $$# -gt 0 ] || break; \
+	        log=$${1%%:*}; rest=$${1#*:}; corner=$${rest%%:*}; rest=$${rest#*:}; delays=$${rest%%:*}; define=$${rest#*:}; \
+	        shift; rm -f $$log.violations; \
+	        { timeout $(CHECK_TIMEOUT_SIM) $(CHECK_SIM) -f $(CHECK_CELLS) $(CHECK_MACROS) $(CHECK_SWITCH_NETLIST) \
+	              tb/clock_switch_tb.sv --top clock_switch_tb --timescale-override 1ns/1fs $$define \
+	              -sdf $$delays:clock_switch_tb.dut=$(CHECK_SWITCH_SDF_DIR)/zurna_dbe_$$corner.sdf \
+	              -tchk_report $$log.violations +delays=$${corner}_$$delays > $$log 2>&1; echo $$? > $$log.status; \
+	          grep -Eq $(CHECK_SDF_WHOLE) $$log || { echo "switch: $$log: delays not wholly annotated"; echo 1 > $$log.status; }; \
+	        } & \
+	    done; wait; \
+	done
+	@status=0; \
+	$(foreach grade,$(CHECK_SWITCH_GRADES),\
+	    $(CHECK_SWITCH_JUDGE) --grade $(grade) --netlist $(CHECK_SWITCH_NETLIST) --layout $(CHECK_DEF) \
+	        $(foreach run,$(CHECK_SWITCH_RUNS),$(CHECK_SWITCH_LOGS_$(grade))/switch_$(subst :,_,$(run)).log) || status=1;) \
+	exit $$status
 
 # ======================================================================
 # Bad inputs: every check must fail on its own
@@ -236,19 +261,52 @@ CHECK_TCHK_BAD_HEAD  = t\tinstance\tcell\tcheck\tt_ref\tt_event\tlimit\tshort_by
 CHECK_TCHK_BAD_LINE  = 5000000000\tclock_switch_tb.dut.%s$$_DFF_P_\tSDFHx1_ASAP7_75t_L\t$$setup\t5000004000\t5000000000\t15000\t11000\n
 CHECK_TCHK_BAD_COUNT = [tchk] timing checks (report-only, unit 1fs): %s violation(s) on %s instance(s)\n
 
+# A rate_a_fast run's own lines: at the grade's limits (444 ps, 0.35 ps) they must pass, and 0.1 ps
+# under the pulse limit, 0.01 ps over the distortion budget or a run judged at the other grade must
+# each fail.
+CHECK_BAD_FAST       = $(CHECK_BAD)/switch_fast
+CHECK_BAD_SHORTEST   = s/^(SWITCH shortest pulse )[0-9.]+/\1$(1)/
+CHECK_BAD_DUTY       = s/^(SWITCH duty clk_a: high )\S+ to \S+ (ps \([0-9]+\), low )\S+ to \S+/\1-$(1) to -$(1) \2+$(1) to +$(1)/
+
+# Arrival tables of every mode within the limits of insertion and skew, each bad case putting one
+# bad table in their place
+CHECK_BAD_WITHIN    = tests/cases/arrivals_within
+CHECK_BAD_INSERTION = --rate-a $(CHECK_BAD_WITHIN)_rate_a.txt --rate-a-fast $(CHECK_BAD_WITHIN)_rate_a_fast.txt \
+                      --rate-b tests/cases/arrivals_rate_b.txt
+CHECK_BAD_SKEW      = $(CHECK_BAD_WITHIN)_rate_a.txt $(CHECK_BAD_WITHIN)_rate_a_fast.txt tests/cases/arrivals_rate_b.txt \
+                      $(CHECK_BAD_WITHIN)_scan_shift.txt $(CHECK_BAD_WITHIN)_scan_capture.txt
+
 # The good inputs must be there, or a check would fail for want of them.
 checks-bad: $(CHECK_CELLS) $(CHECK_CELLS_SCAN)
 	@for file in $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_CHAINS); do \
 	    test -f $$file || { echo "checks-bad: missing $$file"; exit 1; }; done
 	@mkdir -p $(CHECK_BAD)
+	@python3 scripts/check_insertion.py $(CHECK_BAD_INSERTION) > $(CHECK_BAD)/insertion_within.out 2>&1 \
+	    || { cat $(CHECK_BAD)/insertion_within.out; echo "checks-bad: insertion failed the tables within its limits"; exit 1; }
+	@python3 scripts/check_skew.py $(CHECK_BAD_SKEW) > $(CHECK_BAD)/skew_within.out 2>&1 \
+	    || { cat $(CHECK_BAD)/skew_within.out; echo "checks-bad: skew failed the tables within its limits"; exit 1; }
 	$(call check_must_fail,insertion,python3 scripts/check_insertion.py \
-	    --rate-a tests/cases/arrivals_rate_a.txt --rate-b tests/cases/arrivals_rate_b.txt)
+	    $(CHECK_BAD_INSERTION:$(CHECK_BAD_WITHIN)_rate_a.txt=tests/cases/arrivals_rate_a.txt))
+	$(call check_must_fail,insertion,python3 scripts/check_insertion.py \
+	    $(filter-out --rate-a-fast $(CHECK_BAD_WITHIN)_rate_a_fast.txt,$(CHECK_BAD_INSERTION)))
+	$(call check_must_fail,insertion,python3 scripts/check_insertion.py \
+	    $(CHECK_BAD_INSERTION:$(CHECK_BAD_WITHIN)_rate_a_fast.txt=$(CHECK_BAD_WITHIN)_rate_a.txt))
+	$(call check_must_fail,insertion,python3 scripts/check_insertion.py \
+	    $(CHECK_BAD_INSERTION:$(CHECK_BAD_WITHIN)_rate_a_fast.txt=tests/cases/arrivals_off_rate_a_fast.txt))
+	@grep -q 'over: rate match 26.0 ps$$' $(CHECK_BAD)/insertion.out \
+	    || { echo "checks-bad: insertion failed the table 26 ps off for another reason"; exit 1; }
 	$(call check_must_fail,skew,python3 scripts/check_skew.py \
-	    tests/cases/arrivals_rate_a.txt tests/cases/arrivals_rate_b.txt tests/cases/arrivals_scan_shift.txt)
+	    $(CHECK_BAD_SKEW:$(CHECK_BAD_WITHIN)_scan_shift.txt=tests/cases/arrivals_scan_shift.txt))
 	$(call check_must_fail,skew,python3 scripts/check_skew.py \
-	    tests/cases/arrivals_rate_a.txt tests/cases/arrivals_rate_b.txt tests/cases/arrivals_scan_shift_untimed.txt)
+	    $(CHECK_BAD_SKEW:$(CHECK_BAD_WITHIN)_scan_shift.txt=tests/cases/arrivals_scan_shift_untimed.txt))
 	$(call check_must_fail,skew,python3 scripts/check_skew.py \
-	    tests/cases/arrivals_rate_a.txt tests/cases/arrivals_rate_b.txt tests/cases/arrivals_scan_shift_absent.txt)
+	    $(CHECK_BAD_SKEW:$(CHECK_BAD_WITHIN)_scan_shift.txt=tests/cases/arrivals_scan_shift_absent.txt))
+	$(call check_must_fail,skew,python3 scripts/check_skew.py \
+	    $(filter-out %_rate_a_fast.txt %_scan_capture.txt,$(CHECK_BAD_SKEW)))
+	$(call check_must_fail,skew,python3 scripts/check_skew.py \
+	    $(CHECK_BAD_SKEW:$(CHECK_BAD_WITHIN)_rate_a_fast.txt=tests/cases/arrivals_skewed_rate_a_fast.txt))
+	@grep -q '^skew FAIL: worst 81.0 ps (rate_a_fast clk_a tree)' $(CHECK_BAD)/skew.out \
+	    || { echo "checks-bad: skew failed the skewed rate_a_fast table for another reason"; exit 1; }
 	$(call check_must_fail,slvt,python3 scripts/check_slvt.py tests/cases/slvt_heavy.v)
 	@awk 'NR > 1 && $$1 == 3 { $$3 = $$3 + 1 } { print }' $(CHECK_CHAINS) > $(CHECK_BAD)/scan_chains.rpt
 	$(call check_must_fail,scan,$(CHECK_SUBMAKE) check-scan \
@@ -270,7 +328,7 @@ checks-bad: $(CHECK_CELLS) $(CHECK_CELLS_SCAN)
 	@perl -0pe 's/"DFFLQN(x\d+_ASAP7_75t_[A-Z]+)"\)(\s*\(INSTANCE u_clock_mux\\.enable_[ab]\\\$$)/"DFFHQN$$1")$$2/g' \
 	    $(CHECK_SDF_DIR)/zurna_dbe_TT.sdf > $(CHECK_BAD)/zurna_dbe_TT.sdf
 	@test $$(grep -c '"DFFHQN' $(CHECK_BAD)/zurna_dbe_TT.sdf) -eq 2
-	$(call check_must_fail,switch,$(CHECK_SUBMAKE) check-switch CHECK_SWITCH_RUNS=TT:max \
+	$(call check_must_fail,switch,$(CHECK_SUBMAKE) check-switch CHECK_SWITCH_GRADES=rate_a CHECK_SWITCH_RUNS=TT:max \
 	    CHECK_SWITCH_NETLIST=$(CHECK_BAD)/zurna_dbe_TT.v CHECK_SWITCH_SDF_DIR=$(CHECK_BAD) CHECK_SWITCH_OUT=$(CHECK_BAD)/switch)
 	@for case in listed outside unparsed uncounted; do \
 	    log=$(CHECK_BAD_SWITCH)/$$case/switch_TT_max.log; mkdir -p $$(dirname $$log); \
@@ -283,15 +341,43 @@ checks-bad: $(CHECK_CELLS) $(CHECK_CELLS_SCAN)
 	@printf '$(CHECK_TCHK_BAD_COUNT)' 1 1 >> $(CHECK_BAD_SWITCH)/listed/switch_TT_max.log
 	@printf '$(CHECK_TCHK_BAD_COUNT)' 2 2 >> $(CHECK_BAD_SWITCH)/outside/switch_TT_max.log
 	@printf '$(CHECK_TCHK_BAD_COUNT)' 2 2 >> $(CHECK_BAD_SWITCH)/unparsed/switch_TT_max.log
-	@$(CHECK_SWITCH_JUDGE) --netlist $(CHECK_SWITCH_NETLIST) --layout $(CHECK_DEF) \
+	@$(CHECK_SWITCH_JUDGE) --grade rate_a --netlist $(CHECK_SWITCH_NETLIST) --layout $(CHECK_DEF) \
 	    $(CHECK_BAD_SWITCH)/listed/switch_TT_max.log > $(CHECK_BAD_SWITCH)/listed.out 2>&1 \
 	    || { cat $(CHECK_BAD_SWITCH)/listed.out; echo "checks-bad: switch failed a violation on a listed stage"; exit 1; }
-	$(call check_must_fail,switch,$(CHECK_SWITCH_JUDGE) --netlist $(CHECK_SWITCH_NETLIST) --layout $(CHECK_DEF) \
+	$(call check_must_fail,switch,$(CHECK_SWITCH_JUDGE) --grade rate_a --netlist $(CHECK_SWITCH_NETLIST) --layout $(CHECK_DEF) \
 	    $(CHECK_BAD_SWITCH)/outside/switch_TT_max.log)
-	$(call check_must_fail,switch,$(CHECK_SWITCH_JUDGE) --netlist $(CHECK_SWITCH_NETLIST) --layout $(CHECK_DEF) \
+	$(call check_must_fail,switch,$(CHECK_SWITCH_JUDGE) --grade rate_a --netlist $(CHECK_SWITCH_NETLIST) --layout $(CHECK_DEF) \
 	    $(CHECK_BAD_SWITCH)/unparsed/switch_TT_max.log)
-	$(call check_must_fail,switch,$(CHECK_SWITCH_JUDGE) --netlist $(CHECK_SWITCH_NETLIST) --layout $(CHECK_DEF) \
+	$(call check_must_fail,switch,$(CHECK_SWITCH_JUDGE) --grade rate_a --netlist $(CHECK_SWITCH_NETLIST) --layout $(CHECK_DEF) \
 	    $(CHECK_BAD_SWITCH)/uncounted/switch_TT_max.log)
+	@for case in limits short distorted; do \
+	    log=$(CHECK_BAD_FAST)/$$case/switch_SS_min.log; mkdir -p $$(dirname $$log); \
+	    cp tests/cases/switch_run_fast.log $$log; echo 0 > $$log.status; \
+	    printf '$(CHECK_TCHK_BAD_HEAD)' > $$log.violations; printf '$(CHECK_TCHK_BAD_COUNT)' 0 0 >> $$log; \
+	done
+	@sed -i -E '$(call CHECK_BAD_SHORTEST,444.0000); $(call CHECK_BAD_DUTY,0.3500)' $(CHECK_BAD_FAST)/limits/switch_SS_min.log
+	@sed -i -E '$(call CHECK_BAD_SHORTEST,443.9000)' $(CHECK_BAD_FAST)/short/switch_SS_min.log
+	@sed -i -E '$(call CHECK_BAD_DUTY,0.3600)' $(CHECK_BAD_FAST)/distorted/switch_SS_min.log
+	@test $$(grep -c -e '^SWITCH shortest pulse 444.0000 ps' -e '^SWITCH duty clk_a: high -0.3500 to -0.3500 ps ([0-9]*), low +0.3500 to +0.3500 ps' \
+	    $(CHECK_BAD_FAST)/limits/switch_SS_min.log) -eq 2
+	@grep -q '^SWITCH shortest pulse 443.9000 ps' $(CHECK_BAD_FAST)/short/switch_SS_min.log
+	@grep -q '^SWITCH duty clk_a: high -0.3600 to -0.3600 ps ([0-9]*), low +0.3600 to +0.3600 ps' \
+	    $(CHECK_BAD_FAST)/distorted/switch_SS_min.log
+	@$(CHECK_SWITCH_JUDGE) --grade rate_a_fast --netlist $(CHECK_SWITCH_NETLIST) --layout $(CHECK_DEF) \
+	    $(CHECK_BAD_FAST)/limits/switch_SS_min.log > $(CHECK_BAD_FAST)/limits.out 2>&1 \
+	    || { cat $(CHECK_BAD_FAST)/limits.out; echo "checks-bad: switch failed a rate_a_fast run at its limits"; exit 1; }
+	$(call check_must_fail,switch,$(CHECK_SWITCH_JUDGE) --grade rate_a_fast --netlist $(CHECK_SWITCH_NETLIST) \
+	    --layout $(CHECK_DEF) $(CHECK_BAD_FAST)/short/switch_SS_min.log)
+	@grep -q 'shortest pulse 443.9000 ps (limit 444)' $(CHECK_BAD)/switch.out \
+	    || { echo "checks-bad: switch failed the 443.9 ps pulse for another reason"; exit 1; }
+	$(call check_must_fail,switch,$(CHECK_SWITCH_JUDGE) --grade rate_a_fast --netlist $(CHECK_SWITCH_NETLIST) \
+	    --layout $(CHECK_DEF) $(CHECK_BAD_FAST)/distorted/switch_SS_min.log)
+	@grep -q 'distortion up to 0.3600 ps at SS_min (budget 0.35, over)' $(CHECK_BAD)/switch.out \
+	    || { echo "checks-bad: switch failed the 0.36 ps distortion for another reason"; exit 1; }
+	$(call check_must_fail,switch,$(CHECK_SWITCH_JUDGE) --grade rate_a --netlist $(CHECK_SWITCH_NETLIST) \
+	    --layout $(CHECK_DEF) $(CHECK_BAD_FAST)/limits/switch_SS_min.log)
+	$(call check_must_fail,switch,$(CHECK_SWITCH_JUDGE) --grade rate_a_fast --netlist $(CHECK_SWITCH_NETLIST) \
+	    --layout $(CHECK_DEF) $(CHECK_BAD_SWITCH)/listed/switch_TT_max.log)
 	@echo "checks-bad: every check failed on its bad input"
 
 # ======================================================================
