@@ -40,7 +40,7 @@ R23  testbench_gaps        3         RTL bench       \-           \-        \-  
 R24  rebuild_release_1_2   3         whole sign-off  +24.7        0         +2.2        0         0    231.12 x 115.56  1.2 rebuilt equal, GDS stamps
 R25  signoff_release_1_3   3         whole sign-off  +24.7        0         +2.2        0         0    231.12 x 115.56  SIGNOFF PASS, release 1.3
 R26  grade_release_1_3     3         routed layout   -26.1        -436.7    +2.2        \-        \-   231.12 x 115.56  grade misses in arithmetic
-R27  grade_layout_1        3         trial sign-off  +31.3        0         -1.25       0         0    231.12 x 115.56  grade met; hold, gatesim fail
+R27  grade_layout_1        3         trial sign-off  +31.3        0         +1.2        0         0    231.12 x 115.56  29 of 30 pass; skew 80.8 ps
 ===  ====================  ========  ==============  ===========  ========  ==========  ========  ===  ===============  =============================
 
 The synthesis WNS of R02 is the synthesis tool's own ideal-clock estimate.

@@ -131,9 +131,73 @@ The four failures are these.
 bound: 148.8 mW and 16.9 mV (2.68%) against 3% per rail. The own checks
 were not run on this layout.
 
-5 Next
+5 Hold ECO with single-corner timing
+====================================
+
+The hold ECO stage (``flow/eco.tcl``) now also writes the routed layout
+as a DEF and times every mode at each corner alone on the flow's extracted
+wires, five sessions a corner side by side (``flow/hold_single.tcl``), and
+every endpoint under 1 ps gets a delay cell as the input-port ends do. On
+this layout the single-corner sessions listed five endpoints that the
+multi-corner session had passed, all in scan shift and scan capture at SS
+(the acknowledge synchronizer at -1.23 ps and four tap copy registers at
+-0.62 to +0.16 ps), beside the input-port ends the stage already pads. The
+stage added 23 delay cells (18 on input-port paths, 5 on those register
+paths), and the router ended with no violation. Only ``7_eco`` and
+``8_finish`` ran again, so the rest of the layout is the first attempt's;
+the hold cells are 1,872 plus these 23, 1,895 by the ECO report
+(``make hold-cells`` was not run again).
+
+The sign-off command then ran once more on the whole build, after ``make
+views`` and with the rebuilt views committed (``signoff run
+signoff/zurna_dbe.toml --out build/signoff_full``, working tree of commit
+84e24c9). Its verdict::
+
+   SIGNOFF FAIL zurna_dbe (not signed off): 29 passed; failed: record;
+   not applicable: frozen, antenna, levels, faults
+   figures: ... cell_area_um2=8498.5 ... power_mw=140.74 period_ns=0.94118 setup_slack_ns=0.031256
+            hold_slack_ns=0.001228 timed_endpoints=1.1626e+05 exceptions=56 excepted_endpoints=8422
+
+Every mode passes setup and hold at every corner: rate_a_fast +31.3 ps and
+rate_a +82.0 ps at SS, hold +1.2 ps (scan shift, SS). The record check
+fails only on the figures that the fifth mode moves (timed endpoints
+116,260 against 94,999, excepted endpoints 8,422 against 5,636,
+exceptions 56 against 53, maximum delays 19.163 ns against 18.274 ns),
+which the release run renews with ``--record``. ``make grade-power`` gives
+the speed grade's upper bound at 148.8 mW and 16.9 mV (2.68%).
+
+The project's own checks ran on this layout (``make checks`` with the
+final DEF, SPEF and netlist):
+
+=========================================  ==========================================================
+Check                                      Result
+=========================================  ==========================================================
+insertion, rate match                      PASS: clk_a 317.3 ps latest in rate_a and rate_a_fast, clk_b 317.6 ps, match 0.3 ps, clk_tx 278.7 ps
+skew, every mode                           FAIL: 80.8 ps over the 9,989 clk_scan registers in scan shift and scan capture (limit 80)
+SLVT share                                 PASS: 13.9% (7,848 of 56,547 cells)
+scan shift                                 PASS: 16 chains, 758 shift cycles
+four-state outputs                         PASS: 17,185 samples
+switch, base grade                         PASS: shortest pulse 470.331 ps, distortion 0.257 ps, 2,016 violations on listed stages
+switch, speed grade                        PASS: shortest pulse 444.187 ps, distortion 0.257 ps, 2,196 violations on listed stages
+=========================================  ==========================================================
+
+The skew miss comes from the scan clock's three trees. The transmit tree
+reaches its flops at 271.5 to 278.7 ps in the functional modes, where
+release 1.3's reached them by 227.2 ps, and its clk_scan feed now carries
+five delay cells against seven, leaving it 9.5 ps late against the core at
+SS where release 1.3's was 0.6 ps early (``cts_scan_feeds.rpt``). The
+configuration feed is 4.1 ps late against 8.6 ps early. Why the transmit
+tree is 50 ps longer was not traced.
+
+The final netlist's simulation from random start seed 3 passed on this
+netlist, so the first attempt's failure depended on the start state that
+the seed gives each register. The power-up take of the tap receiver read
+from the RTL above stays a possible cause and was not shown.
+
+6 Next
 ======
 
-The hold ECO with single-corner timing runs from the routed database of
-this layout (stage ``7_eco``), and the power-up take of the tap receiver
-needs its cause shown in simulation before any RTL change.
+Before the release run: the transmit tree's length and the scan feeds'
+balance (the skew miss), the power-up take of the tap receiver in a
+simulation of its own, and the figures of ``runs/signoff.csv`` renewed by
+``--record`` in the one-pass release run.

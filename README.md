@@ -27,13 +27,19 @@ on one new layout (specification, section 17). Release 1.3's layout misses
 the grade by 26.1 ps on 63 endpoints, all in the decimator and estimator
 arithmetic (run record "Rate A at 1.125 GHz on the release 1.3 layout"). The
 first layout that times the grade from placement on meets it in the flow
-(+31.2 ps at SS on extracted wires) with 1,872 hold cells and 13.9% SLVT,
-and its trial sign-off run (run record "Speed grade layout, first
-attempt") met the grade's setup at +31.3 ps and passed 26 checks. It
-failed hold by 1.25 ps on three scan-test endpoints at SS, the final
-netlist's simulation from one random start (a power-up take of the tap
-receiver), and the rebuilt and record checks, whose views and figures were
-not yet renewed. The committed views are that
+(+31.2 ps at SS on extracted wires) with 1,872 hold cells (1,895 after
+the ECO below) and 13.9% SLVT,
+and its trial sign-off runs are in run record "Speed grade layout, first
+attempt". The first failed hold by 1.25 ps on three scan-test endpoints at
+SS, which the flow's multi-corner session had passed, and the final
+netlist's simulation from one random start (seed 3), which passed on the
+netlist after the ECO and whose cause is not shown. The hold ECO stage now
+times every mode at each corner alone and padded the hold ends. After it the
+sign-off command passed 29 checks, rate_a_fast at +31.3 ps, and failed only
+`record`, whose figures the fifth mode moves and the release run renews.
+Of the own checks, skew misses by 0.8 ps (80.8 ps over the scan clock's
+three trees) and the other five pass, the 200-switch run at both grades
+included (444.187 ps and 470.331 ps). The committed views are that
 layout's. The last signed-off release is 1.3, and this section's figures
 below are release 1.3's until 1.4 is declared.
 
