@@ -142,11 +142,12 @@ this layout the single-corner sessions listed five endpoints that the
 multi-corner session had passed, all in scan shift and scan capture at SS
 (the acknowledge synchronizer at -1.23 ps and four tap copy registers at
 -0.62 to +0.16 ps), beside the input-port ends the stage already pads. The
-stage added 23 delay cells (18 on input-port paths, 5 on those register
-paths), and the router ended with no violation. Only ``7_eco`` and
-``8_finish`` ran again, so the rest of the layout is the first attempt's;
-the hold cells are 1,872 plus these 23, 1,895 by the ECO report
-(``make hold-cells`` was not run again).
+stage placed 23 delay cells (18 on input-port paths, as in the first
+attempt's run of the stage, and 5 on those register paths), and the router
+ended with no violation. Only ``7_eco`` and ``8_finish`` ran again, so the
+rest of the layout is the first attempt's. ``make hold-cells`` on the
+result counts 1,877 hold cells (1,852 delay cells and 25 buffers), five
+more than the first attempt's 1,872.
 
 The sign-off command then ran once more on the whole build, after ``make
 views`` and with the rebuilt views committed (``signoff run

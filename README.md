@@ -27,7 +27,7 @@ on one new layout (specification, section 17). Release 1.3's layout misses
 the grade by 26.1 ps on 63 endpoints, all in the decimator and estimator
 arithmetic (run record "Rate A at 1.125 GHz on the release 1.3 layout"). The
 first layout that times the grade from placement on meets it in the flow
-(+31.2 ps at SS on extracted wires) with 1,872 hold cells (1,895 after
+(+31.2 ps at SS on extracted wires) with 1,872 hold cells (1,877 after
 the ECO below) and 13.9% SLVT,
 and its trial sign-off runs are in run record "Speed grade layout, first
 attempt". The first failed hold by 1.25 ps on three scan-test endpoints at
