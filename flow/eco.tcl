@@ -12,6 +12,115 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_tru
 read_extracted_parasitics $results_dir/7_eco.spef
 
 # ======================================================================
+# Scan clock skew, one corner alone
+# ======================================================================
+
+# The skew limit spans every register and macro clock pin that clk_scan reaches in scan shift,
+# timed at SS with one corner loaded. The feed balance works from tree means with every corner
+# loaded, and on the speed grade's first layout it left the configuration tree's latest flop
+# 80.8 ps after the earliest SRAM clock pin. Buffers therefore come off the far end of a test
+# mux's delay chain until its tree ends within the target of the earliest pin outside it.
+set scan_skew_target 70.0
+set skew_sdc [lsearch -inline $mode_sdc_files */scan_shift.sdc]
+
+proc scan_arrivals {name} {
+    set def $::results_dir/7_eco_$name.def
+    set out $::results_dir/7_eco_$name.txt
+    write_def $def
+    file delete $out
+    if {[catch {exec env SKEW_DEF=$def SKEW_SPEF=$::results_dir/7_eco.spef SKEW_SDC=$::skew_sdc \
+            SKEW_OUT=$out openroad -no_init -no_splash -exit [file join $::flow_dir skew_single.tcl] \
+            >& $::results_dir/7_eco_$name.log}] || ![file exists $out]} {
+        error "eco: scan clock arrivals not timed, see $::results_dir/7_eco_$name.log"
+    }
+    file delete $def
+
+    # Earliest and latest pin of each tree; the clock mux's own flops sit ahead of the trees
+    set arrivals [dict create]
+    set file [open $out]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^sink \S+ (\S+) ([-0-9.]+)$} $line -> branch arrival]} {
+            if {$branch eq "port"} {
+                continue
+            }
+            set tree [expr {$branch in {tx cfg} ? $branch : "core"}]
+            dict lappend arrivals low_$tree $arrival
+        } elseif {[regexp {^chain (tx|cfg) ([-0-9.]+) ([-0-9.]+)(.*)$} $line -> which begin end names]} {
+            dict set arrivals chain_$which [list $begin $end [string trim $names]]
+        } elseif {$line ne ""} {
+            error "eco: unparsed line in $out: $line"
+        }
+    }
+    close $file
+    foreach tree {core tx cfg} {
+        if {![dict exists $arrivals low_$tree] || ![dict exists $arrivals chain_tx] || ![dict exists $arrivals chain_cfg]} {
+            error "eco: $out lacks the $tree tree or a delay chain"
+        }
+        set values [dict get $arrivals low_$tree]
+        dict set arrivals high_$tree [tcl::mathfunc::max {*}$values]
+        dict set arrivals low_$tree [tcl::mathfunc::min {*}$values]
+    }
+    return $arrivals
+}
+
+proc report_scan_trees {report title arrivals} {
+    set low  [tcl::mathfunc::min {*}[lmap tree {core tx cfg} {dict get $arrivals low_$tree}]]
+    set high [tcl::mathfunc::max {*}[lmap tree {core tx cfg} {dict get $arrivals high_$tree}]]
+    puts $report "$title"
+    foreach tree {core tx cfg} {
+        puts $report [format "  %-6s %9.1f %9.1f" $tree [dict get $arrivals low_$tree] [dict get $arrivals high_$tree]]
+    }
+    puts $report [format "  %-6s %19.1f" skew [expr {$high - $low}]]
+}
+
+set block [ord::get_db_block]
+set skew_report [open $reports_dir/eco_scan_skew.rpt w]
+puts $skew_report [format "%-8s %9s %9s   (clk_scan, scan_shift, SS alone, ps)" tree earliest latest]
+set arrivals [scan_arrivals scan_before]
+report_scan_trees $skew_report "before" $arrivals
+
+set removals {}
+foreach which {tx cfg} {
+    lassign [dict get $arrivals chain_$which] begin end names
+    set others [tcl::mathfunc::min {*}[lmap tree {core tx cfg} {
+        expr {$tree eq $which ? [continue] : [dict get $arrivals low_$tree]}
+    }]]
+    set excess [expr {[dict get $arrivals high_$which] - $others - $scan_skew_target}]
+    set count 0
+    if {$excess > 0 && [llength $names] > 0} {
+        set step [expr {($end - $begin) / [llength $names]}]
+        set count [expr {min([llength $names], int(ceil($excess / $step)))}]
+        lappend removals {*}[lrange $names 0 [expr {$count - 1}]]
+    }
+    puts $skew_report [format "%-8s excess %.1f ps over the target of %.0f ps, %d of %d delay buffers removed" \
+        $which $excess $scan_skew_target $count [llength $names]]
+}
+
+if {[llength $removals] > 0} {
+    global_route -start_incremental
+    set touched {}
+    foreach name $removals {
+        set inst [$block findInst $name]
+        set net [[$inst findITerm A] getNet]
+        if {$net ni $touched} {
+            lappend touched $net
+        }
+        remove_chain_buffer $inst
+    }
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $reports_dir/eco_skew_congestion.rpt
+    detailed_route -output_drc $reports_dir/eco_skew_drc.rpt \
+        -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+    read_extracted_parasitics $results_dir/7_eco.spef
+    report_scan_trees $skew_report "after" [scan_arrivals scan_after]
+}
+close $skew_report
+
+# ======================================================================
 # Port paths short of the margin
 # ======================================================================
 
