@@ -254,8 +254,8 @@ define check_must_fail
 endef
 
 # A switch run's own lines and made-up timing-check results: one violation on a listed
-# synchronizer stage must pass, and a violation elsewhere, an unparsed line or a missing count must
-# each fail.
+# synchronizer stage must pass, and a violation elsewhere, an unparsed line, a missing count or
+# 0.01 ps over the base grade's distortion budget must each fail.
 CHECK_BAD_SWITCH     = $(CHECK_BAD)/switch_checks
 CHECK_TCHK_BAD_HEAD  = t\tinstance\tcell\tcheck\tt_ref\tt_event\tlimit\tshort_by\n
 CHECK_TCHK_BAD_LINE  = 5000000000\tclock_switch_tb.dut.%s$$_DFF_P_\tSDFHx1_ASAP7_75t_L\t$$setup\t5000004000\t5000000000\t15000\t11000\n
@@ -330,7 +330,7 @@ checks-bad: $(CHECK_CELLS) $(CHECK_CELLS_SCAN)
 	@test $$(grep -c '"DFFHQN' $(CHECK_BAD)/zurna_dbe_TT.sdf) -eq 2
 	$(call check_must_fail,switch,$(CHECK_SUBMAKE) check-switch CHECK_SWITCH_GRADES=rate_a CHECK_SWITCH_RUNS=TT:max \
 	    CHECK_SWITCH_NETLIST=$(CHECK_BAD)/zurna_dbe_TT.v CHECK_SWITCH_SDF_DIR=$(CHECK_BAD) CHECK_SWITCH_OUT=$(CHECK_BAD)/switch)
-	@for case in listed outside unparsed uncounted; do \
+	@for case in listed outside unparsed uncounted distorted; do \
 	    log=$(CHECK_BAD_SWITCH)/$$case/switch_TT_max.log; mkdir -p $$(dirname $$log); \
 	    cp tests/cases/switch_run.log $$log; echo 0 > $$log.status; \
 	    printf '$(CHECK_TCHK_BAD_HEAD)' > $$log.violations; \
@@ -339,6 +339,10 @@ checks-bad: $(CHECK_CELLS) $(CHECK_CELLS_SCAN)
 	@printf '$(CHECK_TCHK_BAD_LINE)' 'u_west.q_capture[0]' >> $(CHECK_BAD_SWITCH)/outside/switch_TT_max.log.violations
 	@printf '$(CHECK_TCHK_BAD_LINE)' 'u_west.q_capture[0]' | cut -f 1-5 >> $(CHECK_BAD_SWITCH)/unparsed/switch_TT_max.log.violations
 	@printf '$(CHECK_TCHK_BAD_COUNT)' 1 1 >> $(CHECK_BAD_SWITCH)/listed/switch_TT_max.log
+	@printf '$(CHECK_TCHK_BAD_COUNT)' 1 1 >> $(CHECK_BAD_SWITCH)/distorted/switch_TT_max.log
+	@sed -i -E '$(call CHECK_BAD_DUTY,0.5100)' $(CHECK_BAD_SWITCH)/distorted/switch_TT_max.log
+	@grep -q '^SWITCH duty clk_a: high -0.5100 to -0.5100 ps ([0-9]*), low +0.5100 to +0.5100 ps' \
+	    $(CHECK_BAD_SWITCH)/distorted/switch_TT_max.log
 	@printf '$(CHECK_TCHK_BAD_COUNT)' 2 2 >> $(CHECK_BAD_SWITCH)/outside/switch_TT_max.log
 	@printf '$(CHECK_TCHK_BAD_COUNT)' 2 2 >> $(CHECK_BAD_SWITCH)/unparsed/switch_TT_max.log
 	@$(CHECK_SWITCH_JUDGE) --grade rate_a --netlist $(CHECK_SWITCH_NETLIST) --layout $(CHECK_DEF) \
@@ -350,6 +354,10 @@ checks-bad: $(CHECK_CELLS) $(CHECK_CELLS_SCAN)
 	    $(CHECK_BAD_SWITCH)/unparsed/switch_TT_max.log)
 	$(call check_must_fail,switch,$(CHECK_SWITCH_JUDGE) --grade rate_a --netlist $(CHECK_SWITCH_NETLIST) --layout $(CHECK_DEF) \
 	    $(CHECK_BAD_SWITCH)/uncounted/switch_TT_max.log)
+	$(call check_must_fail,switch,$(CHECK_SWITCH_JUDGE) --grade rate_a --netlist $(CHECK_SWITCH_NETLIST) --layout $(CHECK_DEF) \
+	    $(CHECK_BAD_SWITCH)/distorted/switch_TT_max.log)
+	@grep -q 'distortion up to 0.5100 ps at SS_min (budget 0.5, over)' $(CHECK_BAD)/switch.out \
+	    || { echo "checks-bad: switch failed the 0.51 ps distortion at the base grade for another reason"; exit 1; }
 	@for case in limits short distorted; do \
 	    log=$(CHECK_BAD_FAST)/$$case/switch_SS_min.log; mkdir -p $$(dirname $$log); \
 	    cp tests/cases/switch_run_fast.log $$log; echo 0 > $$log.status; \

@@ -110,7 +110,7 @@ $(eval $(call LAYOUT_STAGE,6_cts,flow/cts.tcl,\
 $(eval $(call LAYOUT_STAGE,7_route,flow/route.tcl,\
     flow/route.tcl $(LAYOUT_LATE_INPUTS),$(LAYOUT_RESULTS)/6_cts.odb,,$(LAYOUT_MODE_ENV)))
 $(eval $(call LAYOUT_STAGE,7_eco,flow/eco.tcl,\
-    flow/eco.tcl flow/hold_single.tcl $(LAYOUT_LATE_INPUTS),$(LAYOUT_RESULTS)/7_route.odb,,$(LAYOUT_MODE_ENV)))
+    flow/eco.tcl flow/hold_single.tcl flow/skew_single.tcl $(LAYOUT_LATE_INPUTS),$(LAYOUT_RESULTS)/7_route.odb,,$(LAYOUT_MODE_ENV)))
 $(eval $(call LAYOUT_STAGE,8_finish,flow/finish.tcl,\
     flow/finish.tcl $(LAYOUT_LATE_INPUTS),$(LAYOUT_RESULTS)/7_eco.odb,,$(LAYOUT_MODE_ENV)))
 
