@@ -18,9 +18,12 @@ read_extracted_parasitics $results_dir/7_eco.spef
 # The skew limit spans every register and macro clock pin that clk_scan reaches in scan shift,
 # timed at SS with one corner loaded. The feed balance works from tree means with every corner
 # loaded, and on the speed grade's first layout it left the configuration tree's latest flop
-# 80.8 ps after the earliest SRAM clock pin. Buffers therefore come off the far end of a test
-# mux's delay chain until its tree ends within the target of the earliest pin outside it.
-set scan_skew_target 70.0
+# 80.8 ps after the earliest SRAM clock pin. Buffers of a test mux's delay chain therefore take
+# their SLVT twin, from the far end, until the tree ends within the target of the earliest pin
+# outside it. The twin keeps the footprint and the wires. Removing a buffer (19 ps at SS) took the
+# configuration tree 9 ps early at FF, and scan capture then wanted 446 hold cells on the
+# snapshot paths into the channel controls.
+set scan_skew_target 76.0
 set skew_sdc [lsearch -inline $mode_sdc_files */scan_shift.sdc]
 
 proc scan_arrivals {name} {
@@ -79,46 +82,41 @@ puts $skew_report [format "%-8s %9s %9s   (clk_scan, scan_shift, SS alone, ps)" 
 set arrivals [scan_arrivals scan_before]
 report_scan_trees $skew_report "before" $arrivals
 
-set removals {}
+set_mode scan_shift
+set swaps 0
 foreach which {tx cfg} {
     lassign [dict get $arrivals chain_$which] begin end names
     set others [tcl::mathfunc::min {*}[lmap tree {core tx cfg} {
         expr {$tree eq $which ? [continue] : [dict get $arrivals low_$tree]}
     }]]
     set excess [expr {[dict get $arrivals high_$which] - $others - $scan_skew_target}]
+    set mux_pin [get_pins u_${which}_test_mux?u_nand_scan/A]
+    lassign [scan_feed_arrival $mux_pin] start_ss start_ff
+    set gain_ss 0.0
+    set gain_ff 0.0
     set count 0
-    if {$excess > 0 && [llength $names] > 0} {
-        set step [expr {($end - $begin) / [llength $names]}]
-        set count [expr {min([llength $names], int(ceil($excess / $step)))}]
-        lappend removals {*}[lrange $names 0 [expr {$count - 1}]]
+    foreach name $names {
+        if {$gain_ss >= $excess} {
+            break
+        }
+        set cell [get_cells $name]
+        unset_dont_touch $cell
+        replace_cell $cell [regsub {_L$} [get_property $cell ref_name] _SL]
+        set_dont_touch $cell
+        incr count
+        lassign [scan_feed_arrival $mux_pin] arrival_ss arrival_ff
+        set gain_ss [expr {$start_ss - $arrival_ss}]
+        set gain_ff [expr {$start_ff - $arrival_ff}]
     }
-    puts $skew_report [format "%-8s excess %.1f ps over the target of %.0f ps, %d of %d delay buffers removed" \
-        $which $excess $scan_skew_target $count [llength $names]]
+    incr swaps $count
+    puts $skew_report [format "%-8s excess %.1f ps over the target of %.0f ps, %d of %d delay buffers in SLVT, %.1f ps earlier at SS, %.1f ps at FF" \
+        $which $excess $scan_skew_target $count [llength $names] $gain_ss $gain_ff]
 }
-
-if {[llength $removals] > 0} {
-    global_route -start_incremental
-    set touched {}
-    foreach name $removals {
-        set inst [$block findInst $name]
-        set net [[$inst findITerm A] getNet]
-        if {$net ni $touched} {
-            lappend touched $net
-        }
-        remove_chain_buffer $inst
-    }
-    foreach net $touched {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental -congestion_report_file $reports_dir/eco_skew_congestion.rpt
-    detailed_route -output_drc $reports_dir/eco_skew_drc.rpt \
-        -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
-    read_extracted_parasitics $results_dir/7_eco.spef
+if {$swaps > 0} {
     report_scan_trees $skew_report "after" [scan_arrivals scan_after]
 }
 close $skew_report
+set_mode [file rootname [file tail [lindex $mode_sdc_files 0]]]
 
 # ======================================================================
 # Port paths short of the margin
