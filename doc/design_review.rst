@@ -24,7 +24,9 @@ against the requirements and the figures of release 1.3. DR-31 to DR-35
 come from a second reading of the grade by another reader with no part in
 the plan or the specification, against the requirements, section 17 of the
 specification and its other passages on ``rate_a_fast``, the integration
-notes, and the grade's constraints and sign-off entries. The first of these
+notes, and the grade's constraints and sign-off entries. DR-36 and DR-37
+were found on the speed grade's first layout, by the project's skew check and
+by sign-off's netlist simulation from a random start. The first of these
 two readings also worked the cases below and found no fault in them:
 
 - the output path, 392.2 ps from the clk_a edge, about 369 ps after the
@@ -485,3 +487,51 @@ that close them, or mark the finding open where no run can.
        8.2). 470 ps and 444 ps are each grade's limit on the pulse at the
        mux output (Zurna-DBE specification, section 8.3).
      - open for the models, which carry no pin-phase limit
+   * - DR-36
+     - The layout flow judged clk_scan skew over flops alone and with every
+       corner loaded, and balanced the configuration tree's feed on tree
+       means. The project's skew check counts the SRAM clock pins too and
+       times one corner alone. On the speed grade's first layout the flow
+       read 41.1 ps, while the check read 80.8 ps in scan shift: the
+       configuration tree's latest flop at 392.6 ps against the output
+       delay SRAM of channel 3 at 311.8 ps.
+     - medium
+     - The hold ECO stage times clk_scan at every register and macro clock
+       pin with one corner loaded (``flow/skew_single.tcl``) and gives the
+       far-end buffers of a test mux's delay chain their SLVT twin until
+       the tree ends within 76 ps of the earliest pin outside it. Removing
+       a buffer instead moved the configuration tree 9 ps early at FF and
+       asked for 446 hold cells in scan capture. The flow's own skew figure
+       (``report_clock_trees``) still leaves out the macros.
+     - skew check on the release 1.4 layout (run record "Scan clock skew
+       on the speed grade layout")
+   * - DR-37
+     - At power-up the channel control's readback_request has only a
+       synchronous reset and the clock mux starts with both enables off,
+       so the request can hold 1 until the first core edge, which comes
+       2.5 to 3.5 clk_a periods after rst_cfg_n rises. The tap receiver's
+       synchronizer can see the stale request first. Its first clk_cfg edge
+       after the reset then takes a copy of the unreset readback_taps and
+       sets copy_valid, and ATAP reads nonzero, against section 15.1 of the
+       specification and section 3.2 of the interface document. In
+       sign-off's netlist simulation from a random start (``test=registers``)
+       35 of seeds 1 to 200 failed on the final netlist of the speed
+       grade's first layout after its hold ECO, 27 on the synthesized
+       netlist and 18 on the RTL (through a path of the simulator only).
+       One full run, seed 40 on that final netlist, ended in 12 errors, all
+       in the power-up ATAP check. Seed 3 failed on the first layout's final
+       netlist before its ECO.
+     - high
+     - Not fixed in release 1.4, whose RTL may change only where a timing
+       report of the speed grade shows the need. The proposed fix takes no
+       copy while the configuration domain's copy of the core reset shows
+       the core in reset: one more input on each tap receiver, tied to the
+       synchronizer that drives STATUS[2], with no new flop. On a copy of
+       the RTL it passed the twelve bench runs, seeds 1 to 200 from a random
+       start, and a forced power-up state that fails the present RTL in the
+       same way as the netlist. Removing the stale copy by arming the
+       receiver once the request is seen low breaks the reset of a copy in
+       flight (``test=resets`` failed with 73 errors). Neither is in the
+       design.
+     - open. Sign-off's draw (seeds 1 to 3 and all ones) is a sample of
+       start states and passes or fails with the netlist
