@@ -383,7 +383,7 @@ that close them, or mark the finding open where no run can.
        147.2 mW and 8,923.5 um2 at the base grade, which replaces it in the
        specification (section 17.6) and the README.
      - sign-off's power and cell area figures of the release run against
-       the bound: to be run on the release 1.4 layout
+       the bound: 140.7 mW and 8,498.5 um2 (run record "Release 1.4 sign-off")
    * - DR-28
      - Spare cells of 1% are about 560 cells with tied inputs and open
        outputs, none serving the function. Spare scan flops outside the
@@ -392,8 +392,8 @@ that close them, or mark the finding open where no run can.
      - low
      - No spare cells. A later change is an ECO that places new cells in the
        free sites (Zurna-DBE specification, section 17.5).
-     - floorplan and scan check in CI, and the chain report with every scan
-       flop in a chain: to be run on the release 1.4 layout
+     - floorplan and scan check in CI, and the scan shift check on the
+       release 1.4 layout: 16 chains pass, no spare cell placed (run record "Release 1.4 sign-off")
    * - DR-29
      - Channel c's chains hold 689 flops each against a limit of 700 on
        fixed pins. A retiming cut that holds two products instead of their
@@ -402,7 +402,8 @@ that close them, or mark the finding open where no run can.
      - high
      - An RTL change adds at most 22 flops to a channel, so the chains stay
        within 700 (Zurna-DBE specification, section 17.5).
-     - scan check's chain lengths: to be run on the release 1.4 layout
+     - scan check's chain lengths on the release 1.4 layout: 694 flops at
+       most, the RTL unchanged (run record "Release 1.4 sign-off")
    * - DR-30
      - At 1.125 GHz the half period is 444.444 ps, so a limit of 444 ps
        leaves 0.444 ps. If the block takes all of it, a clk_a phase 0.2 ps
@@ -413,8 +414,8 @@ that close them, or mark the finding open where no run can.
        integration notes give the clk_a pin's shortest phase, 444.35 ps
        (Zurna-DBE specification, section 17.4).
      - 200-switch netlist simulation at 1.125 GHz at SS, TT and FF, with the
-       distortion against 0.35 ps: open, to be run on the release 1.4
-       layout
+       distortion against 0.35 ps: shortest pulse 444.187 ps, distortion up
+       to 0.257 ps (run record "Release 1.4 sign-off")
    * - DR-31
      - The base grade's phase at the clk_a pin counted on one measured
        distortion, though the same silicon serves both grades and the
@@ -430,7 +431,8 @@ that close them, or mark the finding open where no run can.
        measured figure (Zurna-DBE specification, section 17.4).
      - 200-switch netlist simulation at 1.0625 GHz with the distortion
        against 0.5 ps, and at 1.125 GHz against 0.35 ps, at SS, TT and FF:
-       to be run on the release 1.4 layout
+       shortest pulses 470.331 ps and 444.187 ps, distortion up to 0.257 ps
+       at both grades (run record "Release 1.4 sign-off")
    * - DR-32
      - The grade's clocks and budgets stand in the sign-off configuration
        and the constraints, not in the specification's locked limits. A
@@ -457,8 +459,8 @@ that close them, or mark the finding open where no run can.
        drop by the power (``scripts/grade_power.py``, Zurna-DBE
        specification, section 17.6).
      - ``make grade-power`` and ``make grade-power-bad`` on the sign-off
-       report of release 1.4: to be run on the release 1.4 layout. On the
-       report of release 1.3 the bound is 148.3 mW and 16.9 mV (2.69%)
+       report of release 1.4: a bound of 148.8 mW and 16.9 mV (2.68%), and
+       the bad report fails (run record "Release 1.4 sign-off")
    * - DR-34
      - The specification gave about 48% of the core as free for a later
        ECO, which is the 52% utilization at the floorplan. Sign-off of
@@ -469,8 +471,8 @@ that close them, or mark the finding open where no run can.
      - About 42% of the core is given as free, from sign-off's utilization
        (run record "Release 1.3 sign-off"), and about 41% at the bound
        (Zurna-DBE specification, section 17.5).
-     - sign-off's placement figures on the release 1.4 layout: to be run
-       on the release 1.4 layout
+     - sign-off's placement figures on the release 1.4 layout: a
+       utilization of 57.5%, so about 42.5% free (run record "Release 1.4 sign-off")
    * - DR-35
      - The clk_a phase limits stood only in prose. The timing models give
        clk_a a minimum pulse width of about 84 to 130 ps at SS, so a chip
@@ -503,8 +505,9 @@ that close them, or mark the finding open where no run can.
        a buffer instead moved the configuration tree 9 ps early at FF and
        asked for 446 hold cells in scan capture. The flow's own skew figure
        (``report_clock_trees``) still leaves out the macros.
-     - skew check on the release 1.4 layout (run record "Scan clock skew
-       on the speed grade layout")
+     - skew check on the release 1.4 layout: 75.7 ps in scan shift and
+       scan capture (run records "Scan clock skew on the speed grade
+       layout" and "Release 1.4 sign-off")
    * - DR-37
      - At power-up the channel control's readback_request has only a
        synchronous reset and the clock mux starts with both enables off,

@@ -78,8 +78,9 @@ At the speed grade the half period is 444.444 ps and the limit on the pulse
 at the mux output is 444 ps. The block's distortion is budgeted at 0.35 ps,
 so clk_a must reach the pin with each phase at least 444.35 ps long, within
 0.094 ps of half its period. The switch run on each layout must show the
-distortion of each grade within its budget, and the run at 1.125 GHz is to
-be made on the release 1.4 layout. The timing models do not carry these
+distortion of each grade within its budget. On the release 1.4 layout the
+shortest pulses were 470.331 ps and 444.187 ps, with distortion up to
+0.257 ps at both grades (run record "Release 1.4 sign-off"). The timing models do not carry these
 phases (section 8.2), so the chip must meet them by a check of its own. The
 phases that each grade asks of the clk_a pin are compared below.
 
@@ -99,33 +100,34 @@ The port budgets of section 4 count from the mean arrival of each clock at
 the block's port registers. The chip balances its trees by treating each
 clock pin as a sink with that mean as its insertion delay, so that the
 neighbours' registers on the same clock are balanced to the block's port
-registers. The arrivals on the final layout are listed below. The means and
-spreads at the port registers come from sign-off's clock check, and the
-latest register and the skew over every register from the project's
-insertion and skew checks, all in run record "Release sign-off". The
-latest core registers are also given in run record "Insertion and rate
-match on the final layout".
+registers. The arrivals on the release 1.4 layout are listed below. The
+means and the spreads at the port registers (the largest distance from the
+mean) come from sign-off's clock check, and the latest register and the
+skew over every register from the project's insertion and skew checks, all
+in run record "Release 1.4 sign-off".
 
-=========  ==========  ======================  ======================  ============  ===========  ========
-Clock      Mode        Mean at port registers  Spread of the port      Latest        Skew, every  Limit
-                       SS / TT / FF (ps)       registers, SS (ps)      register, SS  register,    (ps)
-                                                                       (ps)          SS (ps)
-=========  ==========  ======================  ======================  ============  ===========  ========
-clk_a      rate_a      274.9 / 214.3 / 182.3   18.1 (at most 47.1)     317.7         64.9         350
-clk_b      rate_b      275.4 / 215.0 / 183.1   18.1 (at most 66.7)     317.9         64.9         350
-clk_tx     both rates  202.6 / 156.3 / 131.3   3.2 (at most 50.0)      222.7         5.5          350
-clk_cfg    both rates  143.6 / 108.6 / 90.3    2.4 (at most 250)       \-            5.1
-clk_scan   scan_shift  324.1 / 252.9 / 214.3   21.7 (at most 500)      368.1         64.9
-=========  ==========  ======================  ======================  ============  ===========  ========
+=========  ===========  ======================  ======================  ============  ===========  ========
+Clock      Mode         Mean at port registers  Spread of the port      Latest        Skew, every  Limit
+                        SS / TT / FF (ps)       registers, SS (ps)      register, SS  register,    (ps)
+                                                                        (ps)          SS (ps)
+=========  ===========  ======================  ======================  ============  ===========  ========
+clk_a      rate_a       278.1 / 217.3 / 185.0   13.0 (at most 47.1)     317.3         61.4         350
+clk_a      rate_a_fast  278.1 / 217.3 / 185.0   13.0 (at most 44.4)     317.3         61.4         350
+clk_b      rate_b       278.9 / 218.1 / 185.9   13.0 (at most 66.7)     317.6         61.4         350
+clk_tx     all rates    251.7 / 194.1 / 163.0   3.5 (at most 50.0)      278.7         7.2          350
+clk_cfg    all rates    143.3 / 108.0 / 89.4    3.1 (at most 250)       \-            6.4
+clk_scan   scan_shift   336.7 / 262.5 / 222.2   18.2 (at most 500)      387.5         75.7
+=========  ===========  ======================  ======================  ============  ===========  ========
 
 The skew limit is 80 ps in every domain. The skew check reports clk_cfg by
 its spread alone, over its 2,082 registers. The clk_scan figures cover all
-three trees that clk_scan feeds in scan shift (9,989 registers, 303.2 to
-368.1 ps), the registers behind the channel gates included.
+three trees that clk_scan feeds in scan shift (9,989 register and SRAM
+clock pins, 311.8 to 387.5 ps), the registers behind the channel gates
+included.
 
 The two rates share every stage after the mux, and their mean arrivals at
-the core registers differ by 0.3 ps against a limit of 25 ps (299.9 ps in
-rate A, 300.1 ps in rate B). In the other rate each of clk_a and clk_b
+the core registers differ by 0.3 ps against a limit of 25 ps (303.3 ps in
+rate A, 303.6 ps in rate B). In the other rate each of clk_a and clk_b
 clocks only the 13 flops of its mux branch, at 30 to 31 ps at SS, which lie
 within 0.7 ps of each other.
 
@@ -134,8 +136,8 @@ analysis, so on one layout its arrivals equal those of rate_a. Its port
 registers must lie within 44.4 ps (5% of 888.889 ps) around their mean,
 where rate_a allows 47.1 ps. The insertion, rate match and skew limits are
 those of rate_a, and the rate match covers rate_a, rate_a_fast and rate_b.
-The figures of the release 1.4 layout are to be measured by sign-off's
-clock check and the project's insertion and skew checks.
+On the release 1.4 layout sign-off and the insertion check give the grade
+the arrivals of rate_a, as the table shows.
 
 2.3 Stopped clocks
 ------------------
@@ -328,7 +330,7 @@ the drop of the chip's grid from its bumps to the block's M7 pins comes on
 top of the block's share, and the two together must fit the chip's limit.
 The static drop at SS, with the power of the ``workload_a`` run of the
 testbench, is listed below from sign-off's IR check in run record "Release
-sign-off". Each net is fed at the 187 points where M8 straps 10.8 um apart
+1.4 sign-off", with the same figures as release 1.3. Each net is fed at the 187 points where M8 straps 10.8 um apart
 would land on its pins.
 
 ======  ===============  ===========  ====================================  =============
@@ -342,10 +344,11 @@ The macros' power is the kit's typical-only view plus the specification's
 allowance (Zurna-DBE specification, section 12.3), about 114 mW of the
 block's total, so the power and the drop are estimates.
 
-The same share of 3% per rail holds at the speed grade. Its drop at
-1.125 GHz is to be measured on the release 1.4 layout. Until then an upper
-bound from release 1.3's sign-off figures puts it at 16.9 mV (Zurna-DBE
-specification, section 17.6).
+The same share of 3% per rail holds at the speed grade. Sign-off runs its
+workload at the base grade's clock only, so the drop at 1.125 GHz is an
+upper bound of the project's own (Zurna-DBE specification, section 17.6):
+16.9 mV (2.68%) on the worst rail, from the figures of run record "Release
+1.4 sign-off".
 
 7 Scan
 ======
@@ -507,11 +510,16 @@ below stay open.
 =================================  ====================================================
 Item                               State
 =================================  ====================================================
-Rate A speed grade                 The arrivals, the clk_a distortion at 1.125 GHz,
-                                   the power and the drop of ``rate_a_fast`` are to be
-                                   measured on the release 1.4 layout. The clk_a
-                                   phases of section 2.1 rest on the budgets of both
-                                   grades and do not wait for these figures.
+Rate A speed grade                 The power and the drop of ``rate_a_fast`` are an
+                                   upper bound of the project's own (section 6.2),
+                                   because sign-off runs its workload at the base
+                                   grade's clock only.
+Power-up ATAP copy                 After the power-up rst_cfg_n, a channel's ATAP can
+                                   read nonzero until the first copy after
+                                   rst_core_n, where section 3.2 of the interface
+                                   document gives 0 (Zurna-DBE design review, DR-37).
+                                   ATAP reads taken before the core's first copy
+                                   after rst_core_n must be ignored.
 SRAM views                         Paths into and out of the SRAM macros, the power and
                                    the drop rest on the kit's typical-only views,
                                    derated by 10%, so every figure of the views that

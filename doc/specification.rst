@@ -970,7 +970,13 @@ ungated core flops at SS as it is early at FF, and never more than 10 ps
 late at SS, because the macros' clock pins are the earliest of the group
 (design review DR-21). The feeds are balanced after the tree, twice on
 global routes and trimmed on extracted wires, so that the skew stays within
-80 ps. On the final layout the skew check measured every register in every
+80 ps. The balance works on tree means with every corner loaded, so the
+hold ECO then times clk_scan at every register and macro clock pin at SS
+with one corner loaded, as the skew check does. Where a tree ends more than
+76 ps after the earliest pin outside it, the far-end delay cells of its
+feed take their SLVT twin, which keeps the wires, until it does not
+(design review DR-36). Removing a cell would move the configuration tree
+about 9 ps at FF and cost hold cells on the snapshot paths. On the final layout the skew check measured every register in every
 mode, and the worst skew is 64.9 ps, on the clk_a tree in rate A, the clk_b
 tree in rate B and the 9,989 clk_scan registers of all three trees in scan
 shift (run record "Release sign-off"). The registers on port paths must lie within sign-off's window around
@@ -1372,8 +1378,10 @@ endpoints: 9,959 held constant, 4 by test_mode alone, 9,955 by scan_en alone
 and none by the enable of branch B. The constraints of the two modes, as the
 timer writes them out on that layout, differ only in clk_a's period, its
 setup uncertainty and the value of the 12 maximum delays into clk_a. Every other
-row therefore matches the endpoints of rate_a. Sign-off's own count of the
-mode is taken on the release 1.4 layout.
+row therefore matches the endpoints of rate_a. Sign-off counts 8,422
+excepted endpoints and 56 exceptions over the five modes on the release 1.4
+layout, against 5,636 and 53 over four modes on release 1.3 (run record
+"Release 1.4 sign-off").
 
 In the functional modes, case analysis on test_mode holds the test enables
 of the four channel gates. In scan test it is set at test_mode's loads
