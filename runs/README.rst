@@ -42,7 +42,7 @@ R25  signoff_release_1_3   3         whole sign-off  +24.7        0         +2.2
 R26  grade_release_1_3     3         routed layout   -26.1        -436.7    +2.2        \-        \-   231.12 x 115.56  grade misses in arithmetic
 R27  grade_layout_1        3         trial sign-off  +31.3        0         +1.2        0         0    231.12 x 115.56  29 of 30 pass; skew 80.8 ps
 R28  grade_skew_eco        3         trial sign-off  +31.3        0         +1.0        0         0    231.12 x 115.56  skew 75.7 ps; 29 of 30, record
-R29  signoff_release_1_4   3         whole sign-off  +31.3        0         +1.0        0         0    231.12 x 115.56  make signoff PASS, record
+R29  signoff_release_1_4   3         whole sign-off  +31.3        0         +1.0        0         0    231.12 x 115.56  SIGNOFF PASS, release 1.4
 ===  ====================  ========  ==============  ===========  ========  ==========  ========  ===  ===============  =============================
 
 The synthesis WNS of R02 is the synthesis tool's own ideal-clock estimate.

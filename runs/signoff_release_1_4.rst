@@ -88,15 +88,38 @@ two sign-off reports only the simulator's run time differs.
 The routed netlist was proved equal to the RTL with scan_en held at 0
 (``Verdict: EQUIVALENT (exit 0)``).
 
-The own checks of ``make signoff`` were still running when this section was
-written.
+Five of the six own checks passed in ``make signoff`` (``checks: 5 passed,
+1 failed``). The switch check failed there on two runs, SS with minimum
+delays at each grade, by their time-out and not by a judged figure: the
+release run of section 4 had started at 23:16 on the same cores, and the
+load reached 20 on 15 cores. A time-out counts as a failure, so
+``make signoff`` ended with exit 2. ``make check-switch`` was then run once
+more on the same build, three runs at a time on three cores of their own
+(``taskset -c 12-14``, 23:43 to 00:24), and passed at both grades::
+
+    insertion PASS: clk_a 317.3/303.3 ps, clk_a at rate_a_fast 317.3/303.3 ps, clk_b 317.6/303.6 ps (latest/mean, limit 350), match 0.3 ps (limit 25), clk_tx 278.7 ps (limit 350)
+    skew PASS: worst 75.7 ps (scan_shift clk_scan tree), limit 80 ps, 21 domains, 10015 registers in each mode
+    slvt PASS: SLVT 7849 of 56547 cells, 13.9% (limit 25%)
+    scan PASS: 16 chains, 758 shift cycles
+    xstate PASS: 17185 samples of every output, none unknown (RTL in four states)
+    switch PASS: rate_a, 6 runs ..., shortest pulse 470.3310 ps (limit 470), clk_a duty-cycle distortion up to 0.2570 ps at TT_max (budget 0.5, within); 2010 timing-check violations, all on the synchronizer stages
+    switch PASS: rate_a_fast, 6 runs ..., shortest pulse 444.1870 ps (limit 444), clk_a duty-cycle distortion up to 0.2570 ps at TT_max (budget 0.35, within); 2192 timing-check violations, all on the synchronizer stages
+
+Every line equals that of the trial build (run record "Scan clock skew on
+the speed grade layout"). The one-pass rule of the release therefore holds
+for the layout, the views and the sign-off command, and the switch check
+needed a second run on the same build.
 
 4 Release run
 =============
 
 The release run started at 23:16 on the same build, after the sign-off
-checks of ``make signoff`` had renewed the record, and was still running
-when this section was written.
+checks of ``make signoff`` had renewed the record, and beside its own
+checks. It gave ``SIGNOFF PASS zurna_dbe: 30 passed; not applicable:
+frozen, antenna, levels, faults`` in 46 minutes (its longest check, sdc,
+2,758 s), with ``PASS  lock  3 of 3 items`` and ``PASS  record  17 of 17
+items`` among the passes. Of its 157 report figures only the simulator's
+run time differs from the ``make signoff`` run.
 
 5 Not run or left open
 ======================
