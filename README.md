@@ -33,7 +33,7 @@ does), and the routed netlist was proved equal to the RTL (EQUIVALENT).
 checks, five passed in that run and the switch check timed out on two
 runs while the release run shared the cores; run again alone on the same
 build it passed at both grades (run record "Release 1.4 sign-off"). CI
-passed on a clean clone of 7ea2779; later commits change only documents
+passed on clean clones of 7ea2779 and of the declaring commit b312544; later commits change only documents
 and records.
 
 Release 1.4 keeps the RTL, the synthesized netlist (byte for byte), the
