@@ -58,7 +58,7 @@ tool-check: synth-tool-check layout-tool-check
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 # Each step stops the run on failure; the last line counts the steps.
-CI_STEPS = model-test function synth layout-ci equivalence-placed ci-checks
+CI_STEPS = model-test function eco-function synth layout-ci equivalence-placed ci-checks
 
 ci: tool-check
 	@passed=0; \
@@ -86,16 +86,16 @@ doc-picture: $(LAYOUT_DIR)/final.gds
 
 .PHONY: signoff
 
-# Rebuilds the layout to its GDS and the hand-off views, which sign-off
-# compares with the committed ones, runs every check of the sign-off
-# command, the routed netlist's equivalence proof and the project's own
-# checks; each runs even when an earlier one fails.
-signoff: layout views
+# Rebuilds release 1.4's layout, the functional ECO on it and the ECO's
+# hand-off views, which sign-off compares with the committed ones, runs
+# every check of the sign-off command on the ECO, the routed ECO
+# netlist's equivalence proof and the project's own checks on the ECO
+# layout; each runs even when an earlier one fails.
+signoff: eco-layout eco-views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
-	$(MAKE) --no-print-directory equivalence-routed || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_DEF=$(LAYOUT_DIR)/final.def \
-	    CHECK_SPEF=$(LAYOUT_RESULTS)/8_finish.spef CHECK_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
+	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # ======================================================================
@@ -152,3 +152,37 @@ release-compare-bad:
 	if [ $$status -eq 0 ] || ! grep -q '^compare FAIL:' build/compare_bad/compare.out; then \
 	    echo "release-compare-bad: the comparison did not fail on its bad record"; exit 1; fi
 	@echo "release-compare-bad: the comparison failed on its bad record"
+
+# ======================================================================
+# Functional ECO: patched copy of the RTL and the testbench
+# ======================================================================
+
+.PHONY: eco-source eco-force
+
+ECO_DIR      = build/eco
+ECO_SOURCE   = $(ECO_DIR)/src
+ECO_PATCHES  = eco/rtl.patch eco/bench.patch
+ECO_ORIGINAL = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.txt))
+
+# The copy is made again only when a patch or an original file changes in content.
+$(ECO_DIR)/source.inputs: eco-force
+	@mkdir -p $(ECO_DIR)
+	@sha256sum $(ECO_PATCHES) $(ECO_ORIGINAL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SOURCE)/patched: $(ECO_DIR)/source.inputs
+	@rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	@cp -r rtl tb $(ECO_SOURCE)/
+	@for patch_file in $(ECO_PATCHES); do \
+	    patch -p1 -s -d $(ECO_SOURCE) < $$patch_file || { echo "eco: $$patch_file does not apply"; exit 1; }; done
+	@find $(ECO_SOURCE) -name '*.orig' -o -name '*.rej' | grep . && { echo "eco: patch left fragments"; exit 1; } || true
+	@touch $@
+	@echo "eco: patched copy in $(ECO_SOURCE)"
+
+eco-source: $(ECO_SOURCE)/patched
+
+eco-force:
+
+# The ECO's stages need the names above.
+-include tools/eco.mk

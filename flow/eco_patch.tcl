@@ -1,0 +1,299 @@
+# ----------------------------------------------------------------------
+# eco_patch.tcl   Power-up copy guards patched into the routed layout
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# ======================================================================
+# Release 1.4's final database
+# ======================================================================
+
+# The patch needs no timing: equivalence proves it, and the last stage times it.
+read_db $::env(ECO_START_DIR)/8_finish.odb
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# Guard cells, in the main flavour
+set take_guard_cell    AND2x2_ASAP7_75t_L
+set capture_guard_cell AO32x1_ASAP7_75t_L
+set slip_guard_cell    NAND2x1_ASAP7_75t_L
+
+# A cell goes into the nearest run of filler cells within this many rows.
+set search_rows 12
+
+# ======================================================================
+# Queries
+# ======================================================================
+
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no instance $name"
+    }
+    return $inst
+}
+
+proc pin_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        error "eco: [$inst getName]/$pin is not connected"
+    }
+    return $net
+}
+
+proc is_register {inst} {
+    return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+}
+
+# Loads of a net other than scan inputs
+proc logic_loads {net} {
+    set loads {}
+    foreach iterm [loads_of $net] {
+        if {[is_register [$iterm getInst]] && [[$iterm getMTerm] getName] eq "SI"} {
+            continue
+        }
+        lappend loads $iterm
+    }
+    return $loads
+}
+
+# The one logic load of a net on a cell of the given kind, and the net that it drives
+proc only_load {net pattern} {
+    set found [lmap iterm [logic_loads $net] {
+        expr {[string match $pattern [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}
+    }]
+    if {[llength [lsort -unique $found]] != 1} {
+        error "eco: [$net getName] has [llength $found] loads on $pattern cells"
+    }
+    return [lindex $found 0]
+}
+
+# ======================================================================
+# Nets of the guards, channel by channel
+# ======================================================================
+
+set core_reset_seen_n [pin_net [find_inst {u_regs.u_core_reset_sync.sync_stage2$_DFF_P_}] QN]
+
+set channels {}
+foreach channel {0 1 2 3} {
+    set receiver "u_regs.g_channel\[$channel\].u_receiver"
+    set control  "u_ctrl$channel"
+
+    # Register side: the take term, ahead of its buffer tree
+    set request_seen_n [pin_net [find_inst "$receiver.u_request_sync.sync_stage2\$_DFF_P_"] QN]
+    set acknowledge_d  [pin_net [find_inst "$receiver.readback_acknowledge\$_DFFE_PP_"] D]
+    set take_gates [lmap iterm [logic_loads $request_seen_n] {
+        set gate [$iterm getInst]
+        expr {[is_register $gate] || [output_net $gate] eq $acknowledge_d ? [continue] : $gate}
+    }]
+    if {[llength $take_gates] != 1} {
+        error "eco: channel $channel has [llength $take_gates] take gates"
+    }
+    set take [output_net [lindex $take_gates 0]]
+
+    # Core side: the acknowledge synchronizer's output, and the three terms of the guard
+    set acknowledge_seen_n [pin_net [find_inst "$control.u_readback_sync.sync_stage2\$_DFF_P_"] QN]
+    set request    [output_net [only_load [pin_net [find_inst "$control.readback_request\$_DFFE_PP_"] QN] INV*]]
+    set configured [output_net [only_load [pin_net [find_inst "$control.configured\$_DFF_P_"] QN] INV*]]
+    # The applied generation's enable: no load pending and no tap load, or the core in reset
+    set generation_gate [[[pin_net [find_inst "$control.applied_generation\$_DFFE_PP_"] D] getFirstOutput] getInst]
+    if {![string match AO32* [[$generation_gate getMaster] getName]]} {
+        error "eco: channel $channel: applied_generation is not loaded through an AO32 cell"
+    }
+    set loads_done [pin_net $generation_gate A1]
+    if {![string match AO21* [[[[$loads_done getFirstOutput] getInst] getMaster] getName]]} {
+        error "eco: channel $channel: [$loads_done getName] is not driven by an AO21 cell"
+    }
+
+    dict set channels $channel [dict create take $take request_seen_n $request_seen_n \
+        acknowledge_seen_n $acknowledge_seen_n request $request configured $configured loads_done $loads_done]
+}
+
+# Slip toggle: its next state reads (E & reset_n & !toggle) | (toggle & !E), with E the slip write
+# or the reset. The toggle keeps its value through a reset once !E becomes !(E & reset_n).
+set slip_gate [[[pin_net [find_inst {u_regs.u_register_file.slip_toggle$_DFFE_PP_}] D] getFirstOutput] getInst]
+if {![string match AO32* [[$slip_gate getMaster] getName]]} {
+    error "eco: the slip toggle is not loaded through an AO32 cell"
+}
+set slip_write_or_reset [pin_net $slip_gate A1]
+set slip_reset_n [pin_net $slip_gate A2]
+set slip_inverter [[[pin_net $slip_gate B2] getFirstOutput] getInst]
+if {![string match INV* [[$slip_inverter getMaster] getName]] || [pin_net $slip_inverter A] ne $slip_write_or_reset
+        || [llength [loads_of [output_net $slip_inverter]]] != 1} {
+    error "eco: the slip toggle's hold term is not an inverter of its write term"
+}
+
+# ======================================================================
+# Filler runs
+# ======================================================================
+
+# Filler cells by row, in order of x
+set fillers [dict create]
+foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        dict lappend fillers $y [list $x [[$inst getMaster] getWidth] $inst]
+    }
+}
+foreach y [dict keys $fillers] {
+    dict set fillers $y [lsort -integer -index 0 [dict get $fillers $y]]
+}
+set row_height [[$db findMaster $take_guard_cell] getHeight]
+set row_orient [dict create]
+foreach row [$block getRows] {
+    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
+# The run of fillers nearest to a point that a cell of this width fills exactly, else the
+# nearest run that it fits; returns the run's start, its row and the fillers that it replaces.
+proc nearest_run {x y width} {
+    set best ""
+    foreach row_y [dict keys $::fillers] {
+        set rows_away [expr {abs($row_y - $y) / $::row_height}]
+        if {$rows_away > $::search_rows} {
+            continue
+        }
+        set items [dict get $::fillers $row_y]
+        set count [llength $items]
+        for {set first 0} {$first < $count} {incr first} {
+            set start [lindex $items $first 0]
+            set covered 0
+            set taken {}
+            for {set next $first} {$next < $count && $covered < $width} {incr next} {
+                lassign [lindex $items $next] item_x item_width item
+                if {$item_x != $start + $covered} {
+                    break
+                }
+                incr covered $item_width
+                lappend taken $item
+            }
+            if {$covered < $width} {
+                continue
+            }
+            set cost [expr {abs($start + $width / 2 - $x) + abs($row_y - $y) + ($covered == $width ? 0 : 2000)}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $start $row_y $taken]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no free sites within $::search_rows rows of ([micron $x], [micron $y])"
+    }
+    return [lrange $best 1 end]
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ======================================================================
+# Patch
+# ======================================================================
+
+set changed_nets {}
+set removed_fillers {}
+set report [open $reports_dir/eco_patch.rpt w]
+puts $report [format "%-22s %-20s %9s %9s  %s" cell master x y "replaced fillers"]
+
+proc note_changed {net} {
+    if {[$net getName] ni $::changed_nets} {
+        lappend ::changed_nets [$net getName]
+    }
+}
+
+# Creates a guard cell whose output takes the given loads, and places it beside the given cells.
+proc add_guard {name master_name inputs loads near} {
+    set master [$::db findMaster $master_name]
+    set inst [odb::dbInst_create $::block $master $name]
+    set net [odb::dbNet_create $::block ${name}_out]
+    foreach {pin input} $inputs {
+        [$inst findITerm $pin] connect $input
+        note_changed $input
+    }
+    foreach iterm $loads {
+        note_changed [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$inst findITerm Y] connect $net
+    note_changed $net
+
+    set points [lmap cell $near {inst_center $cell}]
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+    lassign [nearest_run $x $y [$master getWidth]] start row_y taken
+    set names [lmap filler $taken {$filler getName}]
+    foreach filler $taken {
+        lappend ::removed_fillers [$filler getName]
+        odb::dbInst_destroy $filler
+    }
+    set items [dict get $::fillers $row_y]
+    dict set ::fillers $row_y [lmap item $items {expr {[lindex $item 2] in $taken ? [continue] : $item}}]
+    $inst setOrient [dict get $::row_orient $row_y]
+    $inst setLocation $start $row_y
+    $inst setPlacementStatus PLACED
+    puts $::report [format "%-22s %-20s %9.3f %9.3f  %s" $name $master_name [micron $start] [micron $row_y] $names]
+    return $inst
+}
+
+foreach channel {0 1 2 3} {
+    set nets [dict get $channels $channel]
+
+    # Copy only while the core is out of reset
+    set take [dict get $nets take]
+    set take_loads [loads_of $take]
+    set take_driver [[$take getFirstOutput] getInst]
+    add_guard eco_take_guard_$channel $take_guard_cell [list A $take B $core_reset_seen_n] $take_loads \
+        [list $take_driver]
+
+    # Capture only once the taps are loaded: the acknowledge as seen, or the request already up
+    # with the acknowledge not seen, reads (ack_n & configured & loads_done) | (ack_n & request)
+    set acknowledge_seen_n [dict get $nets acknowledge_seen_n]
+    set capture_loads [logic_loads $acknowledge_seen_n]
+    set near [concat [list [[$acknowledge_seen_n getFirstOutput] getInst]] [lmap iterm $capture_loads {$iterm getInst}]]
+    add_guard eco_capture_guard_$channel $capture_guard_cell \
+        [list A1 $acknowledge_seen_n A2 [dict get $nets configured] A3 [dict get $nets loads_done] \
+              B1 $acknowledge_seen_n B2 [dict get $nets request]] \
+        $capture_loads $near
+}
+
+# Slip toggle held through a reset: the inverter gives way to a NAND of the write term and reset_n
+set slip_hold [pin_net $slip_gate B2]
+set removed_cells [list [$slip_inverter getName]]
+note_changed $slip_write_or_reset
+odb::dbInst_destroy $slip_inverter
+add_guard eco_slip_guard $slip_guard_cell [list A $slip_write_or_reset B $slip_reset_n] \
+    [list [$slip_gate findITerm B2]] [list $slip_gate]
+set changed_nets [lsearch -all -inline -exact -not $changed_nets [$slip_hold getName]]
+odb::dbNet_destroy $slip_hold
+
+global_connect
+puts $report "\ncells removed $removed_cells"
+puts $report "fillers removed [llength $removed_fillers]"
+puts $report "nets changed [llength $changed_nets]"
+foreach name $changed_nets {
+    puts $report "  $name"
+}
+close $report
+
+# Fill what the guards left of the runs
+filler_placement $fill_cells
+check_placement -verbose -report_file_name $reports_dir/eco_patch_legality.rpt
+
+# ======================================================================
+# Changed nets lose their wires
+# ======================================================================
+
+foreach name $changed_nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+set file [open $results_dir/9_1_patch.nets w]
+puts $file [join $changed_nets \n]
+close $file
+save_stage 9_1_patch
