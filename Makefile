@@ -161,26 +161,27 @@ release-compare-bad:
 
 ECO_DIR      = build/eco
 ECO_SOURCE   = $(ECO_DIR)/src
-ECO_PATCHES  = eco/rtl.patch eco/bench.patch
-ECO_ORIGINAL = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.txt))
 
-# The copy is made again only when a patch or an original file changes in content.
-$(ECO_DIR)/source.inputs: eco-force
+# The RTL and the testbench are patched apart, so that a change of the
+# testbench alone leaves the ECO's synthesis as it is. Each copy is made
+# again only when its patch or an original file changes in content.
+$(ECO_DIR)/%.inputs: eco-force
 	@mkdir -p $(ECO_DIR)
-	@sha256sum $(ECO_PATCHES) $(ECO_ORIGINAL) > $@.new
+	@sha256sum eco/$*.patch $(sort $(wildcard $(if $(filter rtl,$*),rtl/*.sv,tb/*.sv tb/*.txt))) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_SOURCE)/patched: $(ECO_DIR)/source.inputs
-	@rm -rf $(ECO_SOURCE)
+$(ECO_SOURCE)/%.patched: $(ECO_DIR)/%.inputs
+	@rm -rf $(ECO_SOURCE)/$(if $(filter rtl,$*),rtl,tb)
 	@mkdir -p $(ECO_SOURCE)
-	@cp -r rtl tb $(ECO_SOURCE)/
-	@for patch_file in $(ECO_PATCHES); do \
-	    patch -p1 -s -d $(ECO_SOURCE) < $$patch_file || { echo "eco: $$patch_file does not apply"; exit 1; }; done
+	@cp -r $(if $(filter rtl,$*),rtl,tb) $(ECO_SOURCE)/
+	@patch -p1 -s -d $(ECO_SOURCE) < eco/$*.patch || { echo "eco: eco/$*.patch does not apply"; exit 1; }
 	@find $(ECO_SOURCE) -name '*.orig' -o -name '*.rej' | grep . && { echo "eco: patch left fragments"; exit 1; } || true
 	@touch $@
-	@echo "eco: patched copy in $(ECO_SOURCE)"
+	@echo "eco: patched copy of eco/$*.patch in $(ECO_SOURCE)"
 
-eco-source: $(ECO_SOURCE)/patched
+eco-source: $(ECO_SOURCE)/rtl.patched $(ECO_SOURCE)/bench.patched
+
+.PRECIOUS: $(ECO_DIR)/%.inputs $(ECO_SOURCE)/%.patched
 
 eco-force:
 

@@ -25,7 +25,7 @@ diff -ru a/rtl/dbe_channel_ctrl.sv b/rtl/dbe_channel_ctrl.sv
 diff -ru a/rtl/dbe_register_file.sv b/rtl/dbe_register_file.sv
 --- a/rtl/dbe_register_file.sv
 +++ b/rtl/dbe_register_file.sv
-@@ -71,13 +71,17 @@
+@@ -71,13 +71,22 @@
      if (reset) begin
        rate_select <= 1'b0;
        channel_enable <= 4'hF;
@@ -38,10 +38,15 @@ diff -ru a/rtl/dbe_register_file.sv b/rtl/dbe_register_file.sv
 -    else if (global_write && (offset == 5'h03) && write_data[0]) begin
 +  end
 +
-+  // The core takes every change of the slip toggle as a slip, so the toggle keeps its value through
-+  // a reset. Cleared to 0, it would slip the phase once more after an odd number of slips.
++  // The core takes every change of the slip toggle as a slip, so rst_cfg_n alone leaves the toggle
++  // as it is. Cleared by it, the toggle would slip the phase once more after an odd number of
++  // slips. It is cleared while STATUS[2] shows the core in reset instead, which flushes the value
++  // into the core's synchronizer and gives the toggle a known value at power-up.
 +  always_ff @(posedge clk) begin
-+    if (!reset && global_write && (offset == 5'h03) && write_data[0]) begin
++    if (status[2]) begin
++      slip_toggle <= 1'b0;
++    end
++    else if (!reset && global_write && (offset == 5'h03) && write_data[0]) begin
        slip_toggle <= ~slip_toggle;
      end
    end

@@ -17,7 +17,8 @@ set db    [ord::get_db]
 # Guard cells, in the main flavour
 set take_guard_cell    AND2x2_ASAP7_75t_L
 set capture_guard_cell AO32x1_ASAP7_75t_L
-set slip_guard_cell    NAND2x1_ASAP7_75t_L
+set slip_hold_cell     NAND2x1_ASAP7_75t_L
+set slip_clear_cell    AND2x2_ASAP7_75t_L
 
 # A cell goes into the nearest run of filler cells within this many rows.
 set search_rows 12
@@ -110,8 +111,10 @@ foreach channel {0 1 2 3} {
         acknowledge_seen_n $acknowledge_seen_n request $request configured $configured loads_done $loads_done]
 }
 
-# Slip toggle: its next state reads (E & reset_n & !toggle) | (toggle & !E), with E the slip write
-# or the reset. The toggle keeps its value through a reset once !E becomes !(E & reset_n).
+# Slip toggle: its next state reads (E & reset_n & !toggle) | (toggle & !E), where E is the slip
+# write or the reset. The toggle keeps its value through rst_cfg_n once the hold term reads
+# !(E & reset_n), and it is cleared while STATUS[2] is 1 once its next state is gated by
+# core_reset_seen_n.
 set slip_gate [[[pin_net [find_inst {u_regs.u_register_file.slip_toggle$_DFFE_PP_}] D] getFirstOutput] getInst]
 if {![string match AO32* [[$slip_gate getMaster] getName]]} {
     error "eco: the slip toggle is not loaded through an AO32 cell"
@@ -121,7 +124,7 @@ set slip_reset_n [pin_net $slip_gate A2]
 set slip_inverter [[[pin_net $slip_gate B2] getFirstOutput] getInst]
 if {![string match INV* [[$slip_inverter getMaster] getName]] || [pin_net $slip_inverter A] ne $slip_write_or_reset
         || [llength [loads_of [output_net $slip_inverter]]] != 1} {
-    error "eco: the slip toggle's hold term is not an inverter of its write term"
+    error "eco: the slip toggle's hold term is not an inverter of its write term alone"
 }
 
 # ======================================================================
@@ -259,15 +262,20 @@ foreach channel {0 1 2 3} {
         $capture_loads $near
 }
 
-# Slip toggle held through a reset: the inverter gives way to a NAND of the write term and reset_n
+# Slip toggle kept through rst_cfg_n and cleared while the core is in reset. The hold inverter
+# gives way to a NAND of the write term and reset_n. Keeping it behind an OR with the reset
+# rerouted the reset net, and the held-wire session missed three end-of-line spacings to it.
 set slip_hold [pin_net $slip_gate B2]
 set removed_cells [list [$slip_inverter getName]]
 note_changed $slip_write_or_reset
 odb::dbInst_destroy $slip_inverter
-add_guard eco_slip_guard $slip_guard_cell [list A $slip_write_or_reset B $slip_reset_n] \
+add_guard eco_slip_hold_guard $slip_hold_cell [list A $slip_write_or_reset B $slip_reset_n] \
     [list [$slip_gate findITerm B2]] [list $slip_gate]
 set changed_nets [lsearch -all -inline -exact -not $changed_nets [$slip_hold getName]]
 odb::dbNet_destroy $slip_hold
+set slip_next [output_net $slip_gate]
+add_guard eco_slip_clear_guard $slip_clear_cell [list A $slip_next B $core_reset_seen_n] \
+    [loads_of $slip_next] [list $slip_gate]
 
 global_connect
 puts $report "\ncells removed $removed_cells"

@@ -21,10 +21,35 @@ gds   = "$layout/final.gds"
 # Frozen layout
 # ----------------------------------------------------------------
 
+# The start is release 1.4's final database as make rebuilds it. The slip
+# toggle's hold inverter _079761_ gives way to the NAND eco_slip_guard, which
+# keeps the toggle through a reset; it is the one start cell removed.
+
 [frozen]
 start  = "$start/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.4's routed layout is kept; the ECO adds one gate per guard and channel and routes only the changed nets"
+except = ["_079761_"]
+reason = "release 1.4's routed layout is kept, and the ECO adds one guard cell per guard and channel and a NAND on the slip toggle, routing only the changed nets; _079761_, the slip toggle's hold inverter, is removed because the NAND that keeps the toggle through a reset replaces it"
+
+# Targets of the patch, from its trial on release 1.4's database: eight guard
+# cells and the slip NAND added, the slip toggle's inverter removed, no cell
+# moved, and the changed nets alone routed again.
+
+[[goal]]
+figure = "cells_added"
+max = 9
+
+[[goal]]
+figure = "cells_removed"
+max = 1
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 32
 
 # ----------------------------------------------------------------
 # Modes
