@@ -40,7 +40,7 @@ ECO_ENV = DESIGN_NAME=$(LAYOUT_DESIGN) \
 
 # The inner make builds the same file by synth.mk's own rule.
 ifneq ($(SYNTH_NETLIST),$(ECO_NETLIST))
-$(ECO_NETLIST): $(ECO_SOURCE)/patched $(ECO_DESIGN_JSON) tools/synth.tcl tools/synth.mk
+$(ECO_NETLIST): $(ECO_SOURCE)/rtl.patched $(ECO_DESIGN_JSON) tools/synth.tcl tools/synth.mk
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR)
 endif
 
@@ -104,9 +104,12 @@ eco-equivalence: $(ECO_LAYOUT)/final.def $(ECO_NETLIST)
 	$(MAKE) --no-print-directory equivalence DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	    EQCHECK_NETLIST=$(ECO_LAYOUT)/final.v EQCHECK_DIR=build/eqcheck_eco
 
-eco-views: $(ECO_LAYOUT)/final.gds
-	$(MAKE) --no-print-directory views VIEWS_LAYOUT_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_DIR)/views \
-	    VIEWS_ODB=$(ECO_RESULTS)/9_eco.odb LAYOUT_NETLIST=$(ECO_NETLIST)
+# The view scripts read the final database by the name that the layout flow gives it.
+$(ECO_RESULTS)/8_finish.odb: $(ECO_RESULTS)/9_eco.odb
+	cp $< $@
+
+eco-views: $(ECO_LAYOUT)/final.gds $(ECO_RESULTS)/8_finish.odb
+	$(MAKE) --no-print-directory views VIEWS_LAYOUT_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_DIR)/views
 
 eco-checks: $(ECO_LAYOUT)/final.def
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(ECO_LAYOUT)/final.def CHECK_SPEF=$(ECO_RESULTS)/9_eco.spef \
@@ -117,10 +120,10 @@ eco-checks: $(ECO_LAYOUT)/final.def
 # Bench and mutants of the patched RTL
 # ======================================================================
 
-eco-bench: $(ECO_SOURCE)/patched
+eco-bench: eco-source
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out build/signoff_eco_bench
 
-eco-function: $(ECO_SOURCE)/patched
+eco-function: eco-source
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench,mutants --out build/signoff_eco_function
 
 # Hold cells of the ECO layout, counted as for release 1.4
