@@ -187,3 +187,12 @@ eco-force:
 
 # The ECO's stages need the names above.
 -include tools/eco.mk
+
+# runs/eco_patch_area.png is generated: the ECO's guard cells (red), the cells around them (grey)
+# and the wires of the changed nets (a colour per layer), from the ECO's final DEF
+.PHONY: eco-picture
+
+eco-picture: $(ECO_LAYOUT)/final.def
+	python3 flow/eco_picture.py $(ECO_LAYOUT)/final.def $(ECO_RESULTS)/9_1_patch.nets $(ECO_DIR)/patch_area.svg \
+	    $(LAYOUT_CELL_LEFS)
+	convert $(ECO_DIR)/patch_area.svg -depth 8 -colors 64 runs/eco_patch_area.png

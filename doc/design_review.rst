@@ -26,8 +26,16 @@ the plan or the specification, against the requirements, section 17 of the
 specification and its other passages on ``rate_a_fast``, the integration
 notes, and the grade's constraints and sign-off entries. DR-36 and DR-37
 were found on the speed grade's first layout, by the project's skew check and
-by sign-off's netlist simulation from a random start. The first of these
-two readings also worked the cases below and found no fault in them:
+by sign-off's netlist simulation from a random start. DR-38 to DR-42 come
+from a reading of the release 1.5 plan, the functional ECO that closes DR-37,
+by a reader with no part in it, against the requirements, the released RTL of
+the tap copy and the specification's crossing and reset sections. DR-43 was
+found while the table of crossings at power-up (specification, section 8.4)
+was derived from the RTL. DR-44 to DR-47 come from a reading of the patched
+RTL, the ECO's layout scripts and sign-off configuration, and the new
+sections of the specification, by another reader with no part in the plan.
+The first of the release 1.4 readings also worked the cases below and found
+no fault in them:
 
 - the output path, 392.2 ps from the clk_a edge, about 369 ps after the
   late derate and the port registers' spread;
@@ -538,3 +546,100 @@ that close them, or mark the finding open where no run can.
        design.
      - open. Sign-off's draw (seeds 1 to 3 and all ones) is a sample of
        start states and passes or fails with the netlist
+   * - DR-38
+     - Once the core reset ends, ``capture`` copies ``tap_work`` at the next
+       core edge. The LMS taps have no reset and take a value only at the
+       channel's first tap load, some 10 ns later, so when the
+       synchronized core reset falls the receiver takes power-up taps, and
+       ATAP reads them until the next copy. The register-side guard of
+       DR-37 alone does not stop this.
+     - high
+     - ``capture`` also waits until the channel is configured with no tap
+       load pending or in progress (existing flops), one gate per channel.
+     - ``registers`` run of the ECO's testbench, second power-up ATAP read
+       (run record "Functional ECO of the power-up tap copy")
+   * - DR-39
+     - The testbench already has twelve runs, the most that sign-off takes,
+       so a thirteenth run for the power-up case fails the ECO's design
+       and bench checks at its first landing.
+     - medium
+     - The power-up check goes into the ``registers`` run.
+     - sign-off's design and bench checks of the ECO configuration in CI
+   * - DR-40
+     - From an all-ones start both mux enables are on, the core clock runs
+       from the first clk_a edge and clears the request, and release 1.4
+       passes the check that should fail on it.
+     - medium
+     - The ``registers`` run starts from a simulator seed that is shown to
+       fail on release 1.4's RTL.
+     - the check failed on release 1.4's RTL and passed on the patched RTL
+       (run record "Functional ECO of the power-up tap copy")
+   * - DR-41
+     - A detailed route of the whole block after the changed nets' wires
+       are removed also moves neighbouring nets and clock trunks, whatever
+       their wire type, and the frozen check's clock_tree item covers cells,
+       places and sinks but not wires.
+     - medium
+     - The changed nets are routed in a session of their own in which every
+       other wire is held as special wiring, and their wiring is spliced
+       into the patched DEF. The frozen figures carry targets.
+     - frozen check and its targets, insertion and skew of the ECO layout
+       against release 1.4 (run record "Functional ECO of the power-up tap
+       copy")
+   * - DR-42
+     - The receiver's take is the enable of 48 x ERR_TAPS copy flops per
+       channel, built from a mux per bit and a buffer tree, so copying the
+       changed registers' fan-in cones from a new synthesis replaces about
+       150 cells per channel.
+     - medium
+     - A hand patch, one gate per guard and channel on an existing net ahead
+       of its buffer tree, proved against the new synthesis and the patched
+       RTL.
+     - equivalence of the ECO's routed netlist with the synthesized patched
+       RTL (sign-off) and with the patched RTL (the project's proof)
+   * - DR-43
+     - The slip command crosses as a toggle, and ``rst_cfg_n`` reset the
+       toggle to 0. After one slip write, a ``rst_cfg_n`` alone changed the
+       toggle, and the core took a second slip that nobody wrote (a slip at
+       1819.5 ns, ``rst_cfg_n`` for 50 ns, a second slip at 2024.8 ns in a
+       simulation of release 1.4's RTL). Chips with an odd number of slips
+       end one core cycle off those with an even number.
+     - medium
+     - The toggle is not reset by ``rst_cfg_n``. It is cleared while STATUS[2]
+       is 1 instead (DR-44), and a slip write counts only outside the
+       register side's reset.
+     - see the run record "Functional ECO of the power-up tap copy"
+   * - DR-44
+     - With the toggle left without any reset, a four-state simulation of
+       the synthesized netlist keeps it unknown for good, smp_valid is
+       unknown from 168.2 ns and no channel gives a valid sample. The
+       project's four-state check runs on the RTL, where the unknown toggle
+       only drops the slips.
+     - medium
+     - The toggle is cleared while STATUS[2] shows the core in reset, which
+       gives it a known value at power-up and flushes it into the core
+       during the core reset.
+     - see the run record "Functional ECO of the power-up tap copy"
+   * - DR-45
+     - The hand patch removes the slip toggle's hold inverter, and the
+       frozen check's placement item fails on a removed start cell
+       (``fail placement: 1 changes: _079761_ (removed)``).
+     - high
+     - The removed cell is listed under ``except`` in the ECO's frozen table
+       with its reason. An OR2 that kept the inverter rerouted the reset net,
+       which left three end-of-line spacing violations.
+     - frozen check of the ECO layout
+   * - DR-46
+     - The ECO configuration set no target on the frozen check's figures,
+       so a route that moves neighbouring or clock wiring passes every keep
+       item and DR-41 has no cover.
+     - medium
+     - Targets on cells_added, cells_removed, cells_moved and
+       nets_rerouted, set from the trial patch.
+     - sign-off's goals check on the ECO layout
+   * - DR-47
+     - The crossing table of the new specification section 8.4 still gave
+       the slip toggle a reset to 0 by ``rst_cfg_n``.
+     - low
+     - The row and section 7.5 give the toggle's rule.
+     - the specification, sections 7.5 and 8.4

@@ -387,8 +387,8 @@ and ``scan_capture``, are signed off.
 8.1 Files
 ---------
 
-The views below are written by ``make views`` into ``build/views/`` from the
-final layout. The LEF and the Liberty files of every mode are also
+The views below are written by ``make eco-views`` into ``build/eco/views/``
+from the final layout of the release 1.5 ECO. The LEF and the Liberty files of every mode are also
 committed in ``views/``, and sign-off rebuilds them and compares them with the committed
 copies.
 
@@ -500,8 +500,40 @@ scan_out delays, because a delay places no requirement on the chip. The
 block bounds scan_out at one period with no hold check in those modes, so
 the chip may leave it untimed there.
 
-9 Open items
-============
+9 Functional ECO of release 1.5
+===============================
+
+Release 1.5 is a functional ECO on the routed layout of release 1.4. It
+changes three behaviours at the register port and keeps every pin, the
+outline, the LEF, the placement of every cell of release 1.4 and its clock
+trees.
+
+=================================  ====================================================
+Behaviour                          Release 1.5
+=================================  ====================================================
+ATAP at power-up                   ATAP reads 0 after ``rst_cfg_n`` until the first
+                                   copy, and the first copy after a core reset carries
+                                   the taps of the channel's first tap load. Software
+                                   no longer needs to ignore ATAP reads taken before
+                                   that copy (Zurna-DBE design review, DR-37 and
+                                   DR-38).
+Copy during a tap load             A copy that falls due while a tap load is pending
+                                   waits for the load.
+Slip command and resets            ``rst_cfg_n`` alone no longer moves the decimation
+                                   phase. A slip written while STATUS[2] is 1 has no
+                                   effect (DR-43).
+=================================  ====================================================
+
+The layout patch adds ten cells into free sites of the filler rows: one
+guard per channel on each side of the tap copy and two gates on the slip
+toggle. It removes the slip toggle's hold inverter, moves no cell and routes
+only the 34 nets whose pins changed, with every other wire of release 1.4
+kept. The figures of the patch and its timing against release 1.4 are in run
+record "Functional ECO of the power-up tap copy". The views of section 8
+are written from the ECO's layout.
+
+10 Open items
+=============
 
 Skew in scan shift, the supply pins on M7 and the clk_a duty cycle of the
 base grade are closed on the final layout (sections 2 and 6). The items
@@ -514,12 +546,6 @@ Rate A speed grade                 The power and the drop of ``rate_a_fast`` are
                                    upper bound of the project's own (section 6.2),
                                    because sign-off runs its workload at the base
                                    grade's clock only.
-Power-up ATAP copy                 After the power-up rst_cfg_n, a channel's ATAP can
-                                   read nonzero until the first copy after
-                                   rst_core_n, where section 3.2 of the interface
-                                   document gives 0 (Zurna-DBE design review, DR-37).
-                                   ATAP reads taken before the core's first copy
-                                   after rst_core_n must be ignored.
 SRAM views                         Paths into and out of the SRAM macros, the power and
                                    the drop rest on the kit's typical-only views,
                                    derated by 10%, so every figure of the views that

@@ -154,10 +154,18 @@ Offset           Name    Access  Bits    Reset     Function
 ===============  ======  ======  ======  ========  ========================================================
 
 TAP and ATAP read sign-extended to 32 bits. Taps with k at or above
-``ERR_TAPS`` read 0 and ignore writes, in both TAP and ATAP. ATAP reads 0
-after ``rst_cfg_n`` until the first copy arrives. Offsets 0x05 to 0x07 of
-each channel block are unmapped, as are addresses 0x04 to 0x1F and 0xA0 to
-0xFF.
+``ERR_TAPS`` read 0 and ignore writes, in both TAP and ATAP. Offsets 0x05 to
+0x07 of each channel block are unmapped, as are addresses 0x04 to 0x1F and
+0xA0 to 0xFF.
+
+ATAP reads 0 after ``rst_cfg_n`` until the first copy arrives. The first
+copy after a core reset holds the taps of the channel's first tap load,
+which are the programmed taps of its first configuration. No copy is taken
+while a tap load that has reached the core is pending or in progress, so a
+copy waits for that load. A copy request that the register side sees while
+STATUS[2] is 1 is acknowledged without a copy, so ATAP keeps its last copy,
+or 0 after ``rst_cfg_n``, until the first copy after the core reset arrives
+(Zurna-DBE specification, section 6.2).
 
 3.3 STATUS bits
 ---------------
@@ -170,7 +178,8 @@ Bits     Meaning
 =======  =============================================================================
 [0]      rate at which the core clock runs: 0 for A, 1 for B
 [1]      switch pending: the core clock does not yet run at the rate in CONTROL
-[2]      core in reset, as seen on the register side
+[2]      core in reset, as seen on the register side. No ATAP copy is taken
+         while it is 1
 [7:4]    bit 4 + c: a configuration update or load of channel c is in flight or
          pending, or channel c's ATAP copy was taken before the core applied
          its last tap load or ADAPT change (section 4)
@@ -182,7 +191,7 @@ Bits     Meaning
 ========================
 
 A write to a channel register reaches the core through that channel's
-handshake, described in the Zurna-DBE specification, section 6. The core copy
+handshake, described in the Zurna-DBE specification, section 6.1. The core copy
 always ends equal to the last values written, although intermediate values
 may be skipped. STATUS bit 4 + c returns to 0 once channel c's core copy
 equals its registers, so software waits for it before relying on a change.
@@ -204,7 +213,9 @@ the next transfer and loads the taps as they are when that transfer starts.
 After a load command or a change of ADAPT, STATUS bit 4 + c stays 1 until
 channel c's ATAP copy was taken after the core applied it. This holds also
 when the load waits for a channel start that the same transfer causes (a
-QDELAY, JDELAY or ODELAY change). With ADAPT at 0, once a STATUS read after a
+QDELAY, JDELAY or ODELAY change). Once the load has reached the core, no
+copy is taken until it has landed, so with ADAPT at 0 the first copy after
+it holds the loaded taps. With ADAPT at 0, once a STATUS read after a
 load command returns bit 4 + c at 0, every later ATAP read of channel c
 returns the loaded taps until the next load command.
 
@@ -276,6 +287,10 @@ states that the order is free.
    * - Slip commands close together
      - Each slip written while the core clock runs takes effect once. Slips
        written while the core clock is stopped may merge.
+   * - Slip commands and resets
+     - A slip written while STATUS[2] is 1 has no effect. ``rst_cfg_n`` alone
+       does not move the decimation phase, whatever the number of slips
+       written before it.
 
 6 Ports in reset
 ================
@@ -301,9 +316,11 @@ during reset and right after it is listed below.
        held by the requester and acknowledged then, so none is lost.
    * - cfg_* (register port)
      - rst_core_n
-     - Accesses proceed normally, and STATUS[2] is 1.
+     - Accesses proceed normally, and STATUS[2] is 1. ATAP keeps the last
+       copy that the core took before the reset.
      - Accesses proceed normally. STATUS[7:4] show the configurations being
-       resent.
+       resent. Each channel's first copy follows its first tap load and
+       holds the programmed taps.
    * - mod_q, mod_j
      - rst_core_n
      - Codes are ignored.

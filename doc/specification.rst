@@ -138,6 +138,9 @@ pins                   every domain       rst_core_n, rst_cfg_n,          reset 
                                           rst_tx_n
 =====================  =================  ==============================  ============================
 
+The source flops of each crossing, their reset and the guard that keeps the
+receiver from acting on a power-up value are given in section 8.4.
+
 3 Channel arithmetic
 ====================
 
@@ -349,6 +352,9 @@ codes at the pins.
 6 Configuration path
 ====================
 
+6.1 Configuration transfer
+--------------------------
+
 The register file sits in the clk_cfg domain, and the register port never
 waits on the core clock. Each channel has a held snapshot on the register
 side, holding QDELAY, JDELAY, ODELAY, PDELAY, ADAPT, the programmed taps and a
@@ -360,16 +366,129 @@ acknowledge is synchronized back.
 A write to a channel register or a load command that arrives while that
 channel's handshake is busy sets a pending flag. Once the acknowledge has
 fallen, a new snapshot of the current registers is sent. After either
-``rst_core_n`` or ``rst_cfg_n`` ends, the register side waits for each
-channel's acknowledge to be low and then sends that channel's whole
-configuration. The core side holds the channel in reset until that
-configuration arrives, and then loads the programmed taps.
+``rst_core_n`` or ``rst_cfg_n`` ends, the register side waits for STATUS[2]
+to show the core out of reset and for each channel's acknowledge to be low,
+and then sends that channel's whole configuration. After ``rst_cfg_n`` it
+also waits four clk_cfg cycles, so that the core sees a request that the
+reset cut off fall first. The request is held low while STATUS[2] is 1. The
+core side holds the channel in reset until that configuration arrives, and
+then loads the programmed taps.
 
 The channel enable bits cross through a plain 2-flop synchronizer, and the
-slip command crosses as a toggle. The core side also takes copies of the
-working taps into a held register and returns them through a second 4-phase
-handshake, for the ATAP registers. The outcomes at the register port are
+slip command crosses as a toggle. The outcomes at the register port are
 given in the Zurna-DBE interface document, section 5.
+
+6.2 Adapted-tap copy
+--------------------
+
+The core side of each channel copies its working taps into a held register,
+with a flag that marks the taps as still and the generation of the last
+transfer whose tap load has reached the channel, and raises a request. The
+request is synchronized into clk_cfg, where the channel's tap receiver takes
+the held copy at the first edge at which it sees the request and raises the
+acknowledge. The acknowledge is synchronized back, the core side drops the
+request, and once it has seen the acknowledge fall it takes the next copy.
+Copies therefore follow each other without any action from software. ATAP
+returns the last copy taken, and STATUS[11:8] shows whether it is current
+(Zurna-DBE interface, sections 3.2 and 3.3).
+
+At power-up and around resets the copy follows the rules below.
+
+* ATAP reads 0 after ``rst_cfg_n`` until the first copy arrives, because
+  ``rst_cfg_n`` clears the receiver's valid flag. The copy register itself
+  has no reset.
+* The first copy after a core reset holds the taps of the channel's first
+  tap load, which are the programmed taps of its first configuration
+  (section 3.4).
+* No copy is taken while the core side holds a tap load of the channel
+  pending or in progress. A copy that falls due then waits until the load
+  has landed, so with ADAPT at 0 the first copy after a load holds the
+  loaded taps.
+* A request that the receiver sees while STATUS[2] is 1 is acknowledged
+  without a copy. The handshake completes, and ATAP keeps its last copy, or
+  0 after ``rst_cfg_n``.
+
+Two guards enforce these rules, one on each side of the crossing. Release
+1.5 added both. Latency, throughput and the cycle of every port in normal
+operation are those of release 1.4.
+
+The register-side guard stops the receiver from taking a copy while
+STATUS[2] is 1. It is needed because core flops are reset synchronously
+(section 8.1) and the core clock starts only after ``rst_cfg_n`` has set up
+the clock mux (section 7.3). Until its first core edge the core keeps the
+power-up values of its request and of the held copy, while the register side
+can already be out of reset and see a request that the core never raised.
+
+The core-side guard holds the next copy until the channel is configured, has
+no tap load pending and is not loading its taps. It is needed because the
+working taps have no reset and take a value only at a tap load, so a copy
+taken as soon as the core reset ends would carry their power-up values. The
+core reset clears the configured and pending flags at its first core edge,
+and the tap load flag follows them at the same edge. The first configuration
+after the reset is launched only once STATUS[2] has fallen (section 6.1),
+and it always loads the programmed taps, so the guard first lifts at the
+core edge after that load has landed. The guard uses flops of the core clock
+alone, so it holds for every order and phase of reset release, with no
+synchronizer involved. While the core clock is stopped no copy is taken at
+all.
+
+The register-side guard rests on an ordering of two signals. The core reset
+clears the request at its first core edge, and the core reset synchronizer
+releases the core at the second core edge at the earliest, so the request
+falls at least one core period (888.9 ps at the speed grade) before the core
+reset does. Both reach clk_cfg through 2-flop synchronizers. A first stage
+resolves late only when its input changes within its metastability window,
+a few tens of picoseconds before a clk_cfg edge, and two inputs that change
+a core period apart cannot both lie in that window of one edge. So whenever
+the first stage of the core reset takes its new value, that of the request
+has taken its own. STATUS[2] therefore falls at the same clk_cfg edge as the
+synchronized request or later, and the receiver, which samples both before
+that edge, never takes a copy on a request that the core has not raised
+since its reset. A first stage of the core's own synchronizer that resolves
+late lengthens the reset by one core edge, which widens the gap. The cases
+of section 8.1 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Reset case
+     - Register-side guard
+   * - ``rst_cfg_n`` released first, ``rst_core_n`` held
+     - ``rst_core_n`` asserts the core reset without a clock, and the
+       clk_cfg edges of ``rst_cfg_n`` fill the STATUS[2] synchronizer, so
+       STATUS[2] is 1 at the release. A request of power-up value is
+       acknowledged without a copy. Once the core clock runs, the core reset
+       clears the request at its first edge, and STATUS[2] falls after the
+       synchronized request as given above.
+   * - ``rst_core_n`` released first
+     - The core clock is stopped while ``rst_cfg_n`` holds the clock mux in
+       reset, and the core reset synchronizer cannot release without a core
+       edge. The core leaves reset only after the clock returns, at its
+       second edge, after the first has cleared the request. STATUS[2] is 1
+       until then. If ``rst_core_n`` rose while the core clock was still
+       passing its drain edges, the core left reset in the same order
+       before the clock stopped.
+   * - Both released together
+     - As when ``rst_core_n`` is released first, because the core clock
+       returns only after the clock mux has left its reset.
+   * - ``rst_core_n`` alone, later
+     - The core clock runs. The request and copy that precede the reset
+       come from the running core, and the core reset blocks any new copy
+       from its first edge, so a copy taken in the clk_cfg edges before
+       STATUS[2] rises holds working taps of the running core. After the
+       reset the ordering above applies.
+   * - ``rst_cfg_n`` alone, later
+     - The core is not reset and STATUS[2] stays 0. The request and the
+       copy come from the running core, and a copy in flight at the reset
+       is taken at the first clk_cfg edge after the release. The resent
+       configurations carry no tap load, so the core-side guard stays open.
+   * - Core clock stopped
+     - A core clock stopped during a core reset keeps the core in reset and
+       STATUS[2] at 1 for as long as it is stopped, so no copy is taken.
+       Once it runs, the ordering above applies. A clock stopped outside a
+       core reset, as in a switch to a stopped clock, holds a request and a
+       copy that the running core raised.
 
 7 Clock mux, gates and decimation phase
 =======================================
@@ -507,6 +626,16 @@ holds it for one cycle, which moves every channel's output cycles by one core
 cycle. Because the core reset synchronizer can release one cycle early or
 late, chips are aligned with slip after reset, using their output samples.
 
+The slip command crosses as a toggle, and the core takes every change of the
+toggle as one slip. The toggle is cleared while STATUS[2] is 1 and is not
+reset by ``rst_cfg_n``. A core reset, which lasts at least 40 ns with the core
+clock running, therefore flushes the cleared toggle into the core's
+synchronizer while the core holds its pending slip at 0, and ``rst_cfg_n``
+alone leaves the phase where the slips written before it put it. A slip
+written while STATUS[2] is 1 has no effect. Release 1.5 added this rule.
+Before it, ``rst_cfg_n`` cleared the toggle, so that after an odd number of
+slips a ``rst_cfg_n`` alone moved the phase by one more cycle.
+
 8 Resets
 ========
 
@@ -557,7 +686,7 @@ reset, no port behind it accepts a transfer.
 When ``rst_core_n`` ends before ``rst_cfg_n``, the register side sends the
 configurations only after its own release, so the first snapshot is
 launched at the third rising clk_cfg edge after ``rst_cfg_n`` rises at the
-earliest (section 6). Every channel stays in reset until its own
+earliest (section 6.1). Every channel stays in reset until its own
 configuration arrives. smp_valid therefore stays 0 until the channel's first
 valid sample after that arrival, and no code taken in before that clk_cfg
 edge contributes to a valid sample.
@@ -644,6 +773,220 @@ SS, TT and FF. With rate B in use after one handover, pulses of 3.5 to 6.5 ns
 left both enables on together for 1.3 to 4.1 ns in every delay set, and a
 pulse of 7.5 ns for 0.85 ns in five of the six. After every pulse en_a alone
 was on and the handovers to rate B and back were normal.
+
+8.4 Crossings at power-up and reset
+-----------------------------------
+
+Every crossing of section 2.3 is listed below signal by signal. For each,
+the table gives the flops that launch it and their reset, whether the
+launching clock can be stopped while the receiver runs, the guard that keeps
+the receiver from acting on a power-up or stale value of its source, and the
+test that forces the power-up case. The power-up case is a source flop that
+holds a value other than its reset value when the receiver first samples it.
+The testbench runs are named by their test plusarg (section 15.1), and
+"none" means that no test forces the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 9 18 17 30 13
+
+   * - Crossing
+     - From, to
+     - Source flops and reset
+     - Source clock stopped, receiver running
+     - Guard
+     - Test
+   * - Rate request, ``rate_select``
+     - clk_cfg to clk_a and clk_b
+     - Register file flop, synchronous reset by the clk_cfg reset
+       synchronizer
+     - Not at power-up, because clk_cfg runs through ``rst_cfg_n``. In
+       operation the last value written is held.
+     - While its synchronized ``rst_cfg_n`` is asserted, a branch clears its
+       enable and sets none. The 50 ns minimum of ``rst_cfg_n`` covers the
+       reset of the flop and two more falling edges of each branch (section
+       8.1).
+     - Four-state reset simulation
+   * - Mux token, ``token_a``
+     - clk_a to clk_b
+     - Falling-edge flop, set to 0 by the branch's synchronized
+       ``rst_cfg_n`` while en_a is off
+     - Not at power-up, because both clocks run through ``rst_cfg_n``. In
+       operation clk_a can stop while rate B runs.
+     - A token flag changes only with its own enable off, and branch B sets
+       its enable only when its synchronized view of the token makes it the
+       owner. A flag cannot change while its clock is stopped, so the other
+       branch's synchronizer holds its true value. In reset branch A takes
+       the token and branch B copies it, within 11 falling clk_b edges
+       (section 8.1).
+     - Four-state reset simulation
+   * - Mux token, ``token_b``
+     - clk_b to clk_a
+     - Falling-edge flop, copies branch B's synchronized ``token_a`` while
+       en_b is off and the branch is in reset
+     - Not at power-up. In operation clk_b can stop while rate A runs, and a
+       switch to rate B then waits for it.
+     - As for ``token_a``. Branch A owns the token once branch B has copied
+       it, so a power-up value of ``token_b`` is replaced during the reset.
+     - Four-state reset simulation
+   * - Drain flags, ``drain_a`` and ``drain_b``
+     - clk_a and clk_b to the core
+     - Falling-edge flops without reset, set during the branch's
+       synchronized ``rst_cfg_n``
+     - Not at power-up. In operation the clock of the branch that does not
+       own the core clock can stop.
+     - A flag only clears smp_valid, so a stale 1 can cost samples and
+       never passes one. Each flag falls at the edge at which its branch
+       passes the token, so it is 0 whenever the other branch runs the core.
+       The core reset also clears smp_valid.
+     - Four-state reset simulation
+   * - Channel enable bits, ``channel_enable``
+     - clk_cfg to the core
+     - Register file flops, synchronous reset to 1 by the clk_cfg reset
+       synchronizer
+     - Not at power-up. The receiving core clock is stopped during
+       ``rst_cfg_n``.
+     - Every channel is held in reset until its first configuration after
+       the core reset arrives, and that configuration is launched only once
+       STATUS[2] is 0, long after the synchronizer carries the register
+       value. After ``rst_cfg_n`` alone the reset value reaches the core as
+       a real change (section 8.2).
+     - Four-state reset simulation
+   * - Configuration request, ``config_request``
+     - clk_cfg to the core
+     - Configuration sender flop, synchronous reset by the clk_cfg reset
+       synchronizer, also cleared while STATUS[2] is 1
+     - Not at power-up. The receiving core clock is stopped during
+       ``rst_cfg_n``.
+     - The request is 0 from the first clk_cfg edge of ``rst_cfg_n`` and
+       while STATUS[2] is 1, and the core accepts a request only outside its
+       own reset. A launch also waits for the acknowledge to be seen low and,
+       after ``rst_cfg_n``, for four clk_cfg cycles (section 6.1).
+     - Four-state reset simulation
+   * - Configuration data, ``config_snapshot``, ``config_load`` and
+       ``config_generation``
+     - clk_cfg to the core, held
+     - Snapshot and load flag without reset, loaded at a launch. Generation
+       with a synchronous reset by the clk_cfg reset synchronizer.
+     - As for the request
+     - The core takes them only when it accepts a request, and the sender
+       changes them only at a launch, with the request low and the
+       acknowledge seen low.
+     - Four-state reset simulation
+   * - Configuration acknowledge, ``config_acknowledge``
+     - core to clk_cfg
+     - Channel control flop, synchronous reset by the core reset
+     - Yes at power-up, because the core clock starts only after
+       ``rst_cfg_n`` and the flop keeps its power-up value until the first
+       core edge. In operation during ``rst_cfg_n`` and a switch to a stopped
+       clock.
+     - The sender launches only while STATUS[2] is 0 and the acknowledge is
+       seen low. The core reset clears the acknowledge at its first edge,
+       one core period or more before the core leaves reset, which orders
+       the two synchronizers as for the tap-copy request (section 6.2).
+     - none
+   * - Slip command, ``slip_toggle``
+     - clk_cfg to the core
+     - Register file flop, cleared while STATUS[2] is 1 and kept through
+       ``rst_cfg_n`` (section 7.5)
+     - Not at power-up. The receiving core clock is stopped during
+       ``rst_cfg_n``.
+     - The core reset, 40 ns with the core clock running, flushes the
+       cleared toggle through the synchronizer and the flop that compares
+       its output, and clears the decimation phase and any pending slip.
+       ``rst_cfg_n`` alone leaves the toggle, so the core sees no change.
+       Chips are aligned with slip after every core reset.
+     - ``resets``, an odd number of slips and then ``rst_cfg_n`` alone
+   * - Tap-copy request, ``readback_request``
+     - core to clk_cfg
+     - Channel control flop, synchronous reset by the core reset
+     - Yes at power-up, until the first core edge after ``rst_cfg_n``. In
+       operation during ``rst_cfg_n`` and a switch to a stopped clock.
+     - The receiver takes no copy while STATUS[2] is 1 and acknowledges the
+       request (section 6.2).
+     - ``registers``, first power-up ATAP read, from its random start state
+   * - Tap-copy data, ``readback_taps``, ``readback_current`` and
+       ``readback_generation``
+     - core to clk_cfg, held
+     - Channel control flops without reset, loaded when a copy is taken. The
+       working taps behind them have no reset either.
+     - As for the request
+     - The receiver takes them only with a request, and they do not change
+       while the request is high. After a core reset the first copy waits
+       for the channel's first tap load (section 6.2).
+     - ``registers``, second power-up ATAP read, after the core reset and
+       before the first configuration's copy
+   * - Tap-copy acknowledge, ``readback_acknowledge``
+     - clk_cfg to the core
+     - Tap receiver flop, synchronous reset by the clk_cfg reset synchronizer
+     - Not at power-up. The receiving core clock is stopped during
+       ``rst_cfg_n``.
+     - The core takes no copy during its reset, which flushes the
+       synchronizer. An acknowledge that ``rst_cfg_n`` clears before the
+       core has seen it leaves the request high, and the receiver answers it
+       with the held copy at the first clk_cfg edge after the release.
+     - none
+   * - STATUS[0] and STATUS[1], en_a and en_b
+     - clk_a and clk_b to clk_cfg
+     - Falling-edge mux enable flops, cleared by the branch's synchronized
+       ``rst_cfg_n``
+     - Not at power-up. In operation a stopped clock keeps its enable
+       (section 7.2).
+     - Read only, and no logic on the register side acts on them. The
+       first access after ``rst_cfg_n`` is performed at the third or fourth
+       rising clk_cfg edge after the pin rises (Zurna-DBE interface,
+       section 6), and the reset has cleared both enables and flushed their
+       synchronizer before then.
+     - none
+   * - STATUS[2], core reset
+     - core to clk_cfg
+     - Core reset synchronizer, asynchronous assertion
+     - Yes, at power-up until the clock mux starts the core clock, and in
+       operation during ``rst_cfg_n`` and a switch to a stopped clock
+     - Asserted without a clock and released only after two core edges, so
+       it never shows the core out of reset before the core has run.
+     - ``registers``, first power-up ATAP read, through the tap-copy guard
+   * - ``rst_core_n``
+     - pin to the core
+     - Reset synchronizer on the core clock, asynchronous assertion
+     - The core clock is stopped at power-up until after ``rst_cfg_n`` and
+       during every later ``rst_cfg_n``.
+     - Core flops take the reset at their first core edge, so every core
+       output into clk_cfg keeps its power-up value until then. STATUS[2]
+       holds off the configuration sender and the tap receiver over that
+       time.
+     - Four-state reset simulation
+   * - ``rst_cfg_n``, register side
+     - pin to clk_cfg
+     - Reset synchronizer on clk_cfg, asynchronous assertion
+     - clk_cfg must run through ``rst_cfg_n``
+     - The synchronous resets load the defaults at the first clk_cfg edge,
+       and the port accepts no transfer until after the release.
+     - Four-state reset simulation
+   * - ``rst_cfg_n``, clock mux
+     - pin to clk_a and clk_b
+     - Falling-edge 2-flop synchronizer in each branch, without asynchronous
+       reset
+     - clk_a and clk_b must run through ``rst_cfg_n``
+     - Both drain flags rise and both enables are cleared during the reset,
+       whatever their power-up values, within the 50 ns minimum (section
+       7.3).
+     - Four-state reset simulation
+   * - ``rst_tx_n``
+     - pin to clk_tx
+     - Reset synchronizer on clk_tx, asynchronous assertion
+     - clk_tx must run through ``rst_tx_n``
+     - Both valid bits clear at the first clk_tx edge, and the data flops
+       carry no meaning without them.
+     - Four-state reset simulation
+
+The four-state reset simulation starts every flop unknown, releases the
+resets at their minimum lengths and fails on an unknown value at smp_valid,
+cfg_ack, cfg_rdata or tx_out_valid, or on fewer than 20 valid samples of a
+channel (section 15.3). It therefore covers a crossing whose wrong action
+reaches those outputs, and it reads neither ATAP nor STATUS. The testbench
+starts with every flop at 0 in every run but ``reset_phases`` and
+``registers``, which start from a random state (section 15.1).
 
 9 Memories
 ==========
@@ -1120,7 +1463,8 @@ Run                                                              Covers
 +test=registers                                                  reads and writes of every register, the requests that meet,
                                                                  as listed in the interface document, and STATUS and ATAP
                                                                  read in turn after 48 loads that start their channel, the
-                                                                 launch stepped over twelve clk_cfg cycles
+                                                                 launch stepped over twelve clk_cfg cycles. Starts from a
+                                                                 random state and reads ATAP twice at power-up (below)
 +test=lms                                                        LMS convergence on the plant of section 15.2, with unrelated
                                                                  register writes during adaptation and a tap load while
                                                                  adapting
@@ -1161,7 +1505,13 @@ Run                                                              Covers
 
 A register read whose data holds an unknown bit fails the run. Every run
 reads all 48 ATAP words right after the power-up ``rst_cfg_n``, with the core
-still in reset, and requires 0. The ATAP reset check first
+still in reset, and requires 0. The ``registers`` run starts from a random
+state in which the core's tap-copy request powers up high, so that this read
+finds a copy taken before the core has run. It reads ATAP again after the
+core reset has ended and before the first configuration's copy arrives, and
+requires 0 again, which finds a copy of working taps taken before the
+channel's first tap load (section 6.2). The test that forces the power-up
+case of each crossing is listed in section 8.4. The ATAP reset check first
 loads nonzero taps and waits until ATAP returns them. It then holds the core
 in ``rst_core_n``, applies a minimum-length ``rst_cfg_n`` and requires every
 ATAP word to read 0 and STATUS[11:8] to be 0. New taps are programmed, and
