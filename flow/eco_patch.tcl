@@ -23,6 +23,12 @@ set slip_clear_cell    AND2x2_ASAP7_75t_L
 # A cell goes into the nearest run of filler cells within this many rows.
 set search_rows 12
 
+# An input whose driver lies farther from its guard gets a buffer beside the driver, so that the
+# long wire does not load the driver's other pins. Without it, channel 0's configured inverter
+# drove 76 um more wire and its pins broke the 320 ps slew limit at SS.
+set feed_distance_limit 30.0
+set feed_cell BUFx2_ASAP7_75t_L
+
 # ======================================================================
 # Queries
 # ======================================================================
@@ -238,6 +244,18 @@ proc add_guard {name master_name inputs loads near} {
     $inst setLocation $start $row_y
     $inst setPlacementStatus PLACED
     puts $::report [format "%-22s %-20s %9.3f %9.3f  %s" $name $master_name [micron $start] [micron $row_y] $names]
+
+    # Buffers beside far drivers
+    lassign [inst_center $inst] guard_x guard_y
+    foreach {pin input} $inputs {
+        set driver [[$input getFirstOutput] getInst]
+        lassign [inst_center $driver] driver_x driver_y
+        set distance [micron [expr {abs($driver_x - $guard_x) + abs($driver_y - $guard_y)}]]
+        if {$distance > $::feed_distance_limit} {
+            add_guard ${name}_[string tolower $pin]_feed $::feed_cell [list A $input] \
+                [list [$inst findITerm $pin]] [list $driver]
+        }
+    }
     return $inst
 }
 

@@ -119,8 +119,10 @@ enable input of a mux branch    0       0       \-
 
 The four are the channel gates' test enables, and in scan shift the fifth is
 the first stage of the register side's core-reset synchronizer. The 9,951
-are the scan enables of every scan flop. A mux branch enable stops a clock
-and holds no data pin.
+are the endpoints that the case analysis on scan_en held in this run. The
+layouts of release 1.4 and of its ECO have 9,955 scan flops, each with its
+scan enable on scan_en (the chain lengths of the layout's scan report). A mux
+branch enable stops a clock and holds no data pin.
 
 5 Other effects, not run
 ========================

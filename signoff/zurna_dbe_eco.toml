@@ -32,12 +32,13 @@ except = ["_079761_"]
 reason = "release 1.4's routed layout is kept, and the ECO adds one guard cell per guard and channel and a NAND on the slip toggle, routing only the changed nets; _079761_, the slip toggle's hold inverter, is removed because the NAND that keeps the toggle through a reset replaces it"
 
 # Targets of the patch, from its trial on release 1.4's database: eight guard
-# cells and the slip NAND added, the slip toggle's inverter removed, no cell
-# moved, and the changed nets alone routed again.
+# cells, the two gates of the slip toggle and two buffers beside far drivers
+# added, the slip toggle's inverter removed, no cell moved, and the changed
+# nets alone routed again.
 
 [[goal]]
 figure = "cells_added"
-max = 9
+max = 12
 
 [[goal]]
 figure = "cells_removed"
@@ -49,7 +50,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 32
+max = 37
 
 # ----------------------------------------------------------------
 # Modes
