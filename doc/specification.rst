@@ -904,7 +904,8 @@ The testbench runs are named by their test plusarg (section 15.1), and
        operation during ``rst_cfg_n`` and a switch to a stopped clock.
      - The receiver takes no copy while STATUS[2] is 1 and acknowledges the
        request (section 6.2).
-     - ``registers``, first power-up ATAP read, from its random start state
+     - ``registers``, the copy request held by the stopped core clock at
+       the end of ``rst_cfg_n``, then ATAP read
    * - Tap-copy data, ``readback_taps``, ``readback_current`` and
        ``readback_generation``
      - core to clk_cfg, held
@@ -945,7 +946,7 @@ The testbench runs are named by their test plusarg (section 15.1), and
        operation during ``rst_cfg_n`` and a switch to a stopped clock
      - Asserted without a clock and released only after two core edges, so
        it never shows the core out of reset before the core has run.
-     - ``registers``, first power-up ATAP read, through the tap-copy guard
+     - ``registers``, the held copy request, through the tap-copy guard
    * - ``rst_core_n``
      - pin to the core
      - Reset synchronizer on the core clock, asynchronous assertion
@@ -1464,7 +1465,7 @@ Run                                                              Covers
                                                                  as listed in the interface document, and STATUS and ATAP
                                                                  read in turn after 48 loads that start their channel, the
                                                                  launch stepped over twelve clk_cfg cycles. Starts from a
-                                                                 random state and reads ATAP twice at power-up (below)
+                                                                 random state, with three power-up ATAP checks (below)
 +test=lms                                                        LMS convergence on the plant of section 15.2, with unrelated
                                                                  register writes during adaptation and a tap load while
                                                                  adapting
@@ -1474,7 +1475,8 @@ Run                                                              Covers
                                                                  it, then checked in the samples and ATAP
 +test=resets                                                     each reset alone in mid-traffic, an access in the first cycle
                                                                  after each reset ends, minimum-length resets alone and
-                                                                 together, the ATAP reset check, ATAP copies marked current
+                                                                 together, the slip check (below), the ATAP reset check,
+                                                                 ATAP copies marked current
                                                                  after a joint release of rst_core_n and rst_cfg_n, and
                                                                  rst_core_n released 10 ns before rst_cfg_n under traffic at
                                                                  twelve phases, with no valid sample before the configuration
@@ -1504,22 +1506,54 @@ Run                                                              Covers
 ===============================================================  ==============================================================
 
 A register read whose data holds an unknown bit fails the run. Every run
-reads all 48 ATAP words right after the power-up ``rst_cfg_n``, with the core
-still in reset, and requires 0. The ``registers`` run starts from a random
-state in which the core's tap-copy request powers up high, so that this read
-finds a copy taken before the core has run. It reads ATAP again after the
-core reset has ended and before the first configuration's copy arrives, and
-requires 0 again, which finds a copy of working taps taken before the
-channel's first tap load (section 6.2). The test that forces the power-up
-case of each crossing is listed in section 8.4. The ATAP reset check first
-loads nonzero taps and waits until ATAP returns them. It then holds the core
-in ``rst_core_n``, applies a minimum-length ``rst_cfg_n`` and requires every
-ATAP word to read 0 and STATUS[11:8] to be 0. New taps are programmed, and
-once the core leaves reset, STATUS must mark every copy current and ATAP must
-return the taps that the first configuration loaded. The core is held in
-reset because with the core running a copy that was in flight at the reset
-is taken in the first clk_cfg cycle after the release, before a second word
-can be read.
+starts with the three reset pins at 1 and drives them to 0 at 1 ps, so that
+the simulator applies their asynchronous assertion to the reset
+synchronizers, as at a power-up. Every run reads all 48 ATAP words right
+after the power-up ``rst_cfg_n``, with the core still in reset, and requires
+0.
+
+The ``registers`` run starts from a random state, in which the working taps
+hold values that no tap load has given them. Besides the read above, it
+checks ATAP at power-up in two more cases. Four core edges after its first
+core reset ends, clk_a is stopped and STATUS is read until bit 2 is 0. All 48 ATAP words must then read 0,
+which finds a copy of working taps taken before the channel's first tap load
+(section 6.2). clk_a then runs one edge at a time with 20 ns between edges,
+and ATAP 0 of every channel is read after each edge until every channel shows
+its first copy, which must hold the tap that the first configuration loaded.
+Later in the run, ``rst_cfg_n`` falls 0.2 ns ahead of a clk_cfg edge with the
+core running, so that every acknowledge drops at once and every channel
+raises a copy request before the clock mux stops the core clock.
+``rst_core_n`` is applied while the clock is stopped, and ``rst_cfg_n`` ends
+0.5 ns ahead of a clk_cfg edge, so that the receivers see the held request
+before the first core edge clears it. Every ATAP word must read 0 and
+STATUS[11:8] must be 0, and once the core has left reset with new taps, ATAP
+must return them.
+
+The slip check of the ``resets`` run covers the rules of section 7.5 with
+every channel at its reset delays, so that no channel starts again. Three
+slips are written with the core running, and each must move the decimation
+phase once. A minimum-length ``rst_cfg_n`` follows alone. The testbench
+counts core edges through the clock stop from the changes at the sample port,
+and after the restart the valid samples must fall on edges of the parity that
+the slips gave them. Two core resets follow, each released 0.3 ns after the
+first clk_a edge that follows a clk_cfg edge. The first writes no slip and
+gives the reference phase, counted from the release. The second writes one
+slip during the reset and one at the release, which is performed at the next
+clk_cfg edge after the core has left reset, while STATUS[2] still reads 1.
+Its valid samples must keep the reference phase. Last, a slip write presented
+in the last cycle of a minimum-length ``rst_cfg_n`` and held until its
+acknowledge must move the phase exactly once, because the register side
+ignores it at every clk_cfg edge of its reset.
+
+The test that forces the power-up case of each crossing is listed in section
+8.4. The ATAP reset check first loads nonzero taps and waits until ATAP
+returns them. It then holds the core in ``rst_core_n``, applies a
+minimum-length ``rst_cfg_n`` and requires every ATAP word to read 0 and
+STATUS[11:8] to be 0. New taps are programmed, and once the core leaves reset,
+STATUS must mark every copy current and ATAP must return the taps that the
+first configuration loaded. The core is held in reset because with the core
+running a copy that was in flight at the reset is taken in the first clk_cfg
+cycle after the release, before a second word can be read.
 
 The reference model in ``model/`` generates the vectors in ``tests/cases/``.
 ``vec_codes.hex`` holds one line per core cycle, ``{j[23:0], q[15:0]}`` with
