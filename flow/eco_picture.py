@@ -48,7 +48,8 @@ def main():
             width, height = height, width
         cells.append((name, int(x), int(y), int(width * units), int(height * units)))
 
-    guards = [cell for cell in cells if re.match(r"eco_.*_guard", cell[0])]
+    # The area spans the guards; feed buffers beside far drivers lie outside it
+    guards = [cell for cell in cells if re.match(r"eco_.*_guard(_\d+)?$", cell[0])]
     if not guards:
         raise SystemExit("eco picture: no guard cells in " + def_path)
     x_low = min(cell[1] for cell in guards) - MARGIN
