@@ -533,19 +533,18 @@ that close them, or mark the finding open where no run can.
        in the power-up ATAP check. Seed 3 failed on the first layout's final
        netlist before its ECO.
      - high
-     - Not fixed in release 1.4, whose RTL may change only where a timing
-       report of the speed grade shows the need. The proposed fix takes no
-       copy while the configuration domain's copy of the core reset shows
-       the core in reset: one more input on each tap receiver, tied to the
-       synchronizer that drives STATUS[2], with no new flop. On a copy of
-       the RTL it passed the twelve bench runs, seeds 1 to 200 from a random
-       start, and a forced power-up state that fails the present RTL in the
-       same way as the netlist. Removing the stale copy by arming the
-       receiver once the request is seen low breaks the reset of a copy in
-       flight (``test=resets`` failed with 73 errors). Neither is in the
-       design.
-     - open. Sign-off's draw (seeds 1 to 3 and all ones) is a sample of
-       start states and passes or fails with the netlist
+     - Release 1.4 left it open, because its RTL could change only where a
+       timing report of the speed grade showed the need. Release 1.5 takes
+       no copy while STATUS[2] shows the core in reset, by one AND gate per
+       channel on the take ahead of its buffer tree, with no new flop. A
+       request seen then is still acknowledged. Arming the receiver once the
+       request is seen low instead broke the reset of a copy in flight
+       (``test=resets`` failed with 73 errors).
+     - ``registers`` run of the ECO's testbench: the copy request held by
+       the stopped core clock at the end of ``rst_cfg_n`` and the ATAP read
+       that follows fail on release 1.4's RTL and pass on the patched RTL
+       and in the ECO's sign-off (run record "Functional ECO of the
+       power-up tap copy")
    * - DR-38
      - Once the core reset ends, ``capture`` copies ``tap_work`` at the next
        core edge. The LMS taps have no reset and take a value only at the
@@ -608,7 +607,10 @@ that close them, or mark the finding open where no run can.
      - The toggle is not reset by ``rst_cfg_n``. It is cleared while STATUS[2]
        is 1 instead (DR-44), and a slip write counts only outside the
        register side's reset.
-     - see the run record "Functional ECO of the power-up tap copy"
+     - ``resets`` run of the ECO's testbench: three slips and then
+       ``rst_cfg_n`` alone fail on release 1.4's RTL (23 errors) and pass on
+       the patched RTL (run record "Functional ECO of the power-up tap
+       copy")
    * - DR-44
      - With the toggle left without any reset, a four-state simulation of
        the synthesized netlist keeps it unknown for good, smp_valid is
@@ -619,7 +621,11 @@ that close them, or mark the finding open where no run can.
      - The toggle is cleared while STATUS[2] shows the core in reset, which
        gives it a known value at power-up and flushes it into the core
        during the core reset.
-     - see the run record "Functional ECO of the power-up tap copy"
+     - ``resets`` run, slips written while STATUS[2] is 1; a four-state run
+       of the ECO's synthesized and final netlists with a bench kept outside
+       the repository, no functional output unknown (run record "Functional
+       ECO of the power-up tap copy"). The project's four-state check still
+       reads the RTL alone.
    * - DR-45
      - The hand patch removes the slip toggle's hold inverter, and the
        frozen check's placement item fails on a removed start cell

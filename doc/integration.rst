@@ -524,11 +524,11 @@ Slip command and resets            ``rst_cfg_n`` alone no longer moves the decim
                                    effect (DR-43).
 =================================  ====================================================
 
-The layout patch adds ten cells into free sites of the filler rows: one
-guard per channel on each side of the tap copy and two gates on the slip
-toggle. It removes the slip toggle's hold inverter, moves no cell and routes
-only the 34 nets whose pins changed, with every other wire of release 1.4
-kept. The figures of the patch and its timing against release 1.4 are in run
+The layout patch adds twelve cells into free sites of the filler rows: one
+guard per channel on each side of the tap copy, two gates on the slip
+toggle and two buffers beside far drivers. It removes the slip toggle's hold
+inverter, moves no cell and routes only the 36 nets whose pins changed, with
+every other wire of release 1.4 kept. The figures of the patch and its timing against release 1.4 are in run
 record "Functional ECO of the power-up tap copy". The views of section 8
 are written from the ECO's layout.
 

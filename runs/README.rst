@@ -43,6 +43,10 @@ R26  grade_release_1_3     3         routed layout   -26.1        -436.7    +2.2
 R27  grade_layout_1        3         trial sign-off  +31.3        0         +1.2        0         0    231.12 x 115.56  29 of 30 pass; skew 80.8 ps
 R28  grade_skew_eco        3         trial sign-off  +31.3        0         +1.0        0         0    231.12 x 115.56  skew 75.7 ps; 29 of 30, record
 R29  signoff_release_1_4   3         whole sign-off  +31.3        0         +1.0        0         0    231.12 x 115.56  SIGNOFF PASS, release 1.4
+R30  eco_power_up          3         ECO trial       \-           \-        \-          0         0    231.12 x 115.56  two guards: frozen, equiv pass
+R31  eco_power_up          3         ECO trial       \-           \-        \-          \-        3    231.12 x 115.56  slip OR2: 3 EOL violations
+R32  eco_power_up          3         ECO sign-off    +31.3        0         +1.1        0         0    231.12 x 115.56  slew over 320 ps: feed buffers
+R33  eco_power_up          3         ECO sign-off    +31.3        0         +1.1        0         0    231.12 x 115.56  SIGNOFF PASS on working build
 ===  ====================  ========  ==============  ===========  ========  ==========  ========  ===  ===============  =============================
 
 The synthesis WNS of R02 is the synthesis tool's own ideal-clock estimate.
@@ -51,4 +55,5 @@ slacks are sign-off's, over every mode and corner, and the DRC count is the
 router's; R08's DRC deck found no marker either. R13 was placed with four
 threads, and of sign-off it ran the design, bench, rtl, equiv, slack and
 electrical checks only. From R26 on the WNS is that of ``rate_a_fast``, the
-tightest mode.
+tightest mode. R30 to R33 are ECO stages on R29's database; R30 and R31 ran
+the frozen and equivalence checks and the stage's own router check only.
