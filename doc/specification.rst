@@ -1904,8 +1904,12 @@ The function at the ports is unchanged cycle for cycle. The limits of 24
 cycles of latency and 2.0 cycles per sample stay in cycles, and the block's
 latency stays 19 and 20 cycles (section 4).
 
-An RTL change is allowed only where a timing report of ``rate_a_fast``
-shows the need. It must move logic between existing stages without
+In release 1.4 an RTL change was allowed only where a timing report of
+``rate_a_fast`` showed the need. Release 1.5 changes the power-up and reset
+behaviour of the adapted-tap copy and of the slip toggle (sections 6.2 and
+7.5) by a functional ECO on the release 1.4 layout, and every port's cycle
+in normal operation stays as it was. Any other RTL change is allowed only
+where a timing report of ``rate_a_fast`` shows the need. It must move logic between existing stages without
 changing the cycle of any port, add at most 22 flops to a channel, and be
 proved by the equivalence check of the netlist against the changed RTL.
 Channel c's two chains hold 689 flops each, and the limit of section 14 is
