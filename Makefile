@@ -132,12 +132,17 @@ grade-power-bad:
 # digits and, with COMPARE_BUILD set to the release's own build folder, every
 # figure of that build's sign-off report, its final DEF byte for byte and its
 # GDS apart from the time stamps, which the GDS merge wrote before release 1.3.
+# make signoff signs off the functional ECO of release 1.5, whose record rows carry its name, and
+# the comparison takes in the ECO's DEF and GDS beside release 1.4's.
 COMPARE_BUILD  ?=
+COMPARE_NAME   ?= zurna_dbe_eco
 COMPARE_REPORT  = build/signoff_full/report.json
-COMPARE_RUN     = python3 scripts/compare_release.py --report $(COMPARE_REPORT) --record $(1) \
+COMPARE_RUN     = python3 scripts/compare_release.py --report $(COMPARE_REPORT) --record $(1) --name $(COMPARE_NAME) \
     $(if $(COMPARE_BUILD),--reference-report $(COMPARE_BUILD)/signoff_full/report.json \
     --same $(LAYOUT_DIR)/final.def $(COMPARE_BUILD)/layout/final.def \
-    --same-gds $(LAYOUT_DIR)/final.gds $(COMPARE_BUILD)/layout/final.gds)
+    --same $(ECO_LAYOUT)/final.def $(COMPARE_BUILD)/eco/layout/final.def \
+    --same-gds $(LAYOUT_DIR)/final.gds $(COMPARE_BUILD)/layout/final.gds \
+    --same-gds $(ECO_LAYOUT)/final.gds $(COMPARE_BUILD)/eco/layout/final.gds)
 
 release-compare:
 	@$(call COMPARE_RUN,runs/signoff.csv)
@@ -145,7 +150,7 @@ release-compare:
 # The record with its hold slack one digit off must fail.
 release-compare-bad:
 	@mkdir -p build/compare_bad
-	@sed 's/^\(zurna_dbe,hold_slack_ns,\)\(.*\)$$/\1\29/' runs/signoff.csv > build/compare_bad/signoff.csv
+	@sed 's/^\($(COMPARE_NAME),hold_slack_ns,\)\(.*\)$$/\1\29/' runs/signoff.csv > build/compare_bad/signoff.csv
 	@test "$$(diff runs/signoff.csv build/compare_bad/signoff.csv | grep -c '^>')" -eq 1
 	@( $(call COMPARE_RUN,build/compare_bad/signoff.csv) ) > build/compare_bad/compare.out 2>&1; status=$$?; \
 	cat build/compare_bad/compare.out; \
