@@ -150,7 +150,10 @@ figures: 40 were removed and 2 placed.
 (R33) gave ``SIGNOFF PASS zurna_dbe_eco: 30 passed; not applicable:
 antenna, levels, faults, record``, the frozen check and its four targets
 included, and wrote the ECO's rows of ``runs/signoff.csv``. The routed
-netlist is EQUIVALENT to the patched RTL (``make eco-equivalence``). Setup
+netlist is EQUIVALENT to the patched RTL (``make eco-equivalence``).
+``signoff run signoff/zurna_dbe_eco.toml --release`` on the same build, run
+alone afterwards, gave ``SIGNOFF PASS zurna_dbe_eco: 31 passed``, the lock
+and the record included. Setup
 and hold by mode and corner are compared below with the sign-off of release
 1.4 (run record "Release 1.4 sign-off"), in ps.
 

@@ -35,7 +35,9 @@ against release 1.4's final DEF and targets on its figures.
 On the working build, `signoff run signoff/zurna_dbe_eco.toml --record` gave
 `SIGNOFF PASS zurna_dbe_eco: 30 passed` in all five modes, the frozen check
 and its targets included (12 cells added, 1 removed, 0 moved, 37 nets
-rerouted), the routed ECO netlist is EQUIVALENT to the patched RTL, and the
+rerouted), `--release` on the same build gave `SIGNOFF PASS zurna_dbe_eco:
+31 passed` with the lock and record, the routed ECO netlist is EQUIVALENT to
+the patched RTL, and the
 own checks pass at both grades (the switch check after two time-outs
 beside other runs: 470.331 ps and 444.187 ps, distortion 0.257 ps). Setup and
 hold stay within 0.7 ps of release 1.4's in every mode and corner, the hold
