@@ -179,7 +179,7 @@ Bits     Meaning
 [0]      rate at which the core clock runs: 0 for A, 1 for B
 [1]      switch pending: the core clock does not yet run at the rate in CONTROL
 [2]      core in reset, as seen on the register side. No ATAP copy is taken
-         while it is 1
+         while it is 1, bits [7:4] read 1 and bits [11:8] keep their values
 [7:4]    bit 4 + c: a configuration update or load of channel c is in flight or
          pending, or channel c's ATAP copy was taken before the core applied
          its last tap load or ADAPT change (section 4)
@@ -196,11 +196,19 @@ always ends equal to the last values written, although intermediate values
 may be skipped. STATUS bit 4 + c returns to 0 once channel c's core copy
 equals its registers, so software waits for it before relying on a change.
 With the core clock running, a write takes effect in the core within 150 ns
-of its acknowledge in either rate (measured by the testbench: a channel's
-first valid sample at zero delays follows its write by 59 to 68 core
-cycles, which includes the channel's start and refill).
-Channel enables cross separately, through a synchronizer, and take effect a
-few core cycles after the write. A load command is never lost, and several
+of its acknowledge in either rate. With every delay at zero, a channel's
+first valid sample after a write that starts it, counted from the clk_cfg
+edge that performs the write to the core edge at which the neighbour first
+captures smp_valid high, comes 50 to 52 core cycles later in rate A and 48
+to 50 in rate B at ERR_TAPS 3, and one cycle earlier at ERR_TAPS 1. This
+includes the channel's start and refill.
+
+Channel enables cross separately, through a synchronizer. smp_valid of a
+disabled channel is 0 from the fifth core edge after the clk_cfg edge that
+performs the write, and an enabled channel starts at the third, each one
+edge later if a first synchronizer stage resolves late. A disable and enable
+written while the core clock is stopped may go unseen, and the channel then
+keeps running without a start. A load command is never lost, and several
 load commands before one transfer merge into one load.
 
 A load command loads the taps that channel c's tap registers hold at the
@@ -217,7 +225,7 @@ QDELAY, JDELAY or ODELAY change). Once the load has reached the core, no
 copy is taken until it has landed, so with ADAPT at 0 the first copy after
 it holds the loaded taps. With ADAPT at 0, once a STATUS read after a
 load command returns bit 4 + c at 0, every later ATAP read of channel c
-returns the loaded taps until the next load command.
+returns the loaded taps until the next load command or core reset.
 
 5 Requests that meet
 ====================
@@ -267,8 +275,9 @@ states that the order is free.
        smp_valid stays low until its samples are valid (Zurna-DBE
        specification, section 5).
    * - PDELAY or ADAPT changed under traffic
-     - The channel keeps running, and the change applies from the cycle in
-       which the core copy is updated.
+     - The channel keeps running. An ADAPT change applies from the cycle in
+       which the core copy is updated, and a PDELAY change from the fourth
+       core edge after it (Zurna-DBE specification, section 3.3).
    * - A write and a read of one register in consecutive transfers
      - The read returns the value written.
    * - A read of ATAP while a copy arrives
@@ -286,7 +295,8 @@ states that the order is free.
      - They are not performed and get no acknowledge (section 6).
    * - Slip commands close together
      - Each slip written while the core clock runs takes effect once. Slips
-       written while the core clock is stopped may merge.
+       written while the core clock is stopped act as one slip if their number
+       is odd and as none if it is even.
    * - Slip commands and resets
      - A slip written while STATUS[2] is 1 has no effect. ``rst_cfg_n`` alone
        does not move the decimation phase, whatever the number of slips

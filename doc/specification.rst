@@ -259,6 +259,13 @@ cycle:
 with :math:`\mathrm{sgn}(0) = 0`. The updated taps apply to :math:`e(n)` for
 every sample of cycle :math:`c \ge c_m + 11`, and the earlier taps apply
 before it. A tap load (section 3.4) in the same cycle as an update wins.
+Taps with one value of :math:`f - k` take the same step, so with ERR_TAPS
+above 1 only their sum adapts and their differences keep the values of the
+last tap load.
+
+A PDELAY change reaches the LMS at the fourth core edge after the core copy
+takes it. Until then the updates use the old :math:`G`, and with ERR_TAPS
+above 1 the update due at that edge is skipped.
 
 The default PDELAY is 16. The centre of the impulse response of
 :math:`y(m)` lies at the half-band's centre tap (:math:`i = 5`) and, within it,
@@ -315,8 +322,8 @@ changes, leaves the pins after edge :math:`c + 18` and is captured at
 :math:`c + 1` uses :math:`u(c+1)` with :math:`h_2[0] \neq 0`: 20 cycles. The
 limit is 24 cycles in both rates. QDELAY and JDELAY add exactly that many
 cycles. ODELAY counts samples, so it adds exactly :math:`2\,\mathrm{ODELAY}`
-cycles between slips, and one cycle more or less across a slip of the
-decimation phase.
+cycles between slips, and one cycle more across a slip of the decimation
+phase.
 
 Throughput is one sample per channel every two cycles. ``smp_valid[c]`` is
 high in exactly one cycle of two while channel c runs and its samples are
@@ -623,7 +630,9 @@ its configuration has arrived.
 One flop on the ungated core clock, reset by the core reset, toggles every
 cycle and marks the output cycles for all channels. The slip bit of COMMAND
 holds it for one cycle, which moves every channel's output cycles by one core
-cycle. Because the core reset synchronizer can release one cycle early or
+cycle. A slip holds the flop outside an output cycle, so the next output
+cycle comes one core cycle later and no two samples of a channel come in
+consecutive cycles. Because the core reset synchronizer can release one cycle early or
 late, chips are aligned with slip after reset, using their output samples.
 
 The slip command crosses as a toggle, and the core takes every change of the
@@ -1579,9 +1588,9 @@ level carries a DAC error
 with jitter codes drawn independently and uniformly from -32 to 31. This
 error reaches the codes with exactly the scale of the correction of section
 3.1, so with one tap per phase the tap :math:`w[f][0]` converges towards
-:math:`w_{true}[f]`. With more taps the in-band residual cannot tell a
-product's weight on its own sample from its weight on the next ones, so the
-taps that weight one product share it, and the sum of
+:math:`w_{true}[f]`. With more taps, every tap with one value of
+:math:`f - k` takes the same step (section 3.3), so only the sum of those
+taps adapts, and the sum of
 :math:`w[(f+k) \,\mathrm{mod}\, 4][k]` over :math:`k` converges towards
 :math:`w_{true}[f]`.
 
