@@ -51,7 +51,8 @@ function:
 
 # The project's own checks that need no clock tree
 ci-checks: place
-	$(MAKE) --no-print-directory check-slvt check-scan check-xstate CHECK_SLVT_INPUT=$(LAYOUT_RESULTS)/5_place.def
+	$(MAKE) --no-print-directory check-slvt check-scan check-xstate check-xstate-netlist check-xstate-bad \
+	    CHECK_SLVT_INPUT=$(LAYOUT_RESULTS)/5_place.def
 
 tool-check: synth-tool-check layout-tool-check
 	@for tool in signoff verilator python3; do \
@@ -167,24 +168,32 @@ release-compare-bad:
 ECO_DIR      = build/eco
 ECO_SOURCE   = $(ECO_DIR)/src
 
-# The RTL and the testbench are patched apart, so that a change of the
-# testbench alone leaves the ECO's synthesis as it is. Each copy is made
-# again only when its patch or an original file changes in content.
+# The RTL, the testbench and the constraints are patched apart, so that a
+# change of the testbench alone leaves the ECO's synthesis as it is. Each
+# copy is made again only when its patch or an original file changes in
+# content.
+ECO_FOLDER_rtl         = rtl
+ECO_FOLDER_bench       = tb
+ECO_FOLDER_constraints = constraints
+ECO_ORIGINALS_rtl         = rtl/*.sv
+ECO_ORIGINALS_bench       = tb/*.sv tb/*.txt
+ECO_ORIGINALS_constraints = constraints/*.sdc constraints/*.tcl
+
 $(ECO_DIR)/%.inputs: eco-force
 	@mkdir -p $(ECO_DIR)
-	@sha256sum eco/$*.patch $(sort $(wildcard $(if $(filter rtl,$*),rtl/*.sv,tb/*.sv tb/*.txt))) > $@.new
+	@sha256sum eco/$*.patch $(sort $(wildcard $(ECO_ORIGINALS_$*))) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_SOURCE)/%.patched: $(ECO_DIR)/%.inputs
-	@rm -rf $(ECO_SOURCE)/$(if $(filter rtl,$*),rtl,tb)
+	@rm -rf $(ECO_SOURCE)/$(ECO_FOLDER_$*)
 	@mkdir -p $(ECO_SOURCE)
-	@cp -r $(if $(filter rtl,$*),rtl,tb) $(ECO_SOURCE)/
+	@cp -r $(ECO_FOLDER_$*) $(ECO_SOURCE)/
 	@patch -p1 -s -d $(ECO_SOURCE) < eco/$*.patch || { echo "eco: eco/$*.patch does not apply"; exit 1; }
 	@find $(ECO_SOURCE) -name '*.orig' -o -name '*.rej' | grep . && { echo "eco: patch left fragments"; exit 1; } || true
 	@touch $@
 	@echo "eco: patched copy of eco/$*.patch in $(ECO_SOURCE)"
 
-eco-source: $(ECO_SOURCE)/rtl.patched $(ECO_SOURCE)/bench.patched
+eco-source: $(ECO_SOURCE)/rtl.patched $(ECO_SOURCE)/bench.patched $(ECO_SOURCE)/constraints.patched
 
 .PRECIOUS: $(ECO_DIR)/%.inputs $(ECO_SOURCE)/%.patched
 

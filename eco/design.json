@@ -113,7 +113,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/rate_a.sdc"
+      "build/eco/src/constraints/rate_a.sdc"
     ]
   },
   "goal": null,

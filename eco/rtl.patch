@@ -22,6 +22,28 @@ diff -ru a/rtl/dbe_channel_ctrl.sv b/rtl/dbe_channel_ctrl.sv
  
    always_ff @(posedge clk) begin
      if (reset) begin
+diff -ru a/rtl/dbe_estimator.sv b/rtl/dbe_estimator.sv
+--- a/rtl/dbe_estimator.sv
++++ b/rtl/dbe_estimator.sv
+@@ -234,6 +234,9 @@
+     .product_nonzero  (product_nonzero),
+     .products_valid   (products_valid));
+ 
++  // The first edge of a channel start carries the reset, while y_valid and products_valid still
++  // hold their values from before the gate closed: no update is made at a reset edge, so that a
++  // start keeps the working taps as loaded or held.
+   dbe_lms #(
+     .ERR_TAPS (ERR_TAPS)
+   ) u_lms (
+@@ -242,7 +245,7 @@
+     .tap_load         (tap_load),
+     .tap_prog         (tap_prog),
+     .y_sample         (y_sample),
+-    .y_valid          (y_valid),
++    .y_valid          (y_valid && !rst),
+     .product_negative (product_negative),
+     .product_nonzero  (product_nonzero),
+     .products_valid   (products_valid),
 diff -ru a/rtl/dbe_register_file.sv b/rtl/dbe_register_file.sv
 --- a/rtl/dbe_register_file.sv
 +++ b/rtl/dbe_register_file.sv
@@ -126,3 +148,29 @@ diff -ru a/rtl/dbe_tap_receiver.sv b/rtl/dbe_tap_receiver.sv
        adapted_taps <= readback_taps;
      end
    end
+diff -ru a/rtl/zurna_dbe.sv b/rtl/zurna_dbe.sv
+--- a/rtl/zurna_dbe.sv
++++ b/rtl/zurna_dbe.sv
+@@ -88,6 +88,7 @@
+   logic [3:0][15:0]                sample;
+   logic [3:0]                      sample_valid;
+   logic [63:0]                     east_data;
++  logic [3:0]                      valid_register;
+   logic [3:0]                      east_valid;
+ 
+   // ----------------------------------------------------------------
+@@ -453,7 +454,13 @@
+     .sample_data  (east_data),
+     .sample_valid (east_valid),
+     .smp_data     (smp_data),
+-    .smp_valid    (smp_valid));
++    .smp_valid    (valid_register));
++
++  // The core clock may be stopped during a core reset, at power-up until the clock mux leaves its
++  // own reset, so the output register alone could hold its power-up value. The reset synchronizer's
++  // output is asserted without a clock and masks smp_valid from the fall of rst_core_n. At its
++  // release the register is already 0, so the mask never changes smp_valid at a clock edge.
++  assign smp_valid = valid_register & ~{4{core_reset}};
+ 
+   // ----------------------------------------------------------------
+   // Transmit bus

@@ -21,28 +21,31 @@ gds   = "$layout/final.gds"
 # Frozen layout
 # ----------------------------------------------------------------
 
-# The start is release 1.4's final database as make rebuilds it. The slip
-# toggle's hold inverter _079761_ gives way to the NAND eco_slip_guard, which
-# keeps the toggle through a reset; it is the one start cell removed.
+# The start is release 1.4's final database as make rebuilds it. Five start
+# cells are removed: the slip toggle's hold inverter _079761_ gives way to the
+# NAND eco_slip_hold_guard, which keeps the toggle through a reset, and the
+# inverters _066143_, _066465_, _066857_ and _067163_ between each smp_valid
+# register and its port buffer give way to the NORs eco_valid_guard_0 to 3,
+# which also take the core reset.
 
 [frozen]
 start  = "$start/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_079761_"]
-reason = "release 1.4's routed layout is kept, and the ECO adds one guard cell per guard and channel and a NAND on the slip toggle, routing only the changed nets; _079761_, the slip toggle's hold inverter, is removed because the NAND that keeps the toggle through a reset replaces it"
+except = ["_079761_", "_066143_", "_066465_", "_066857_", "_067163_"]
+reason = "release 1.4's routed layout is kept, and the ECO adds one guard cell per guard and channel, a NAND on the slip toggle and buffers beside far drivers, routing only the changed nets; _079761_, the slip toggle's hold inverter, is replaced by the NAND that keeps the toggle through a reset, and _066143_, _066465_, _066857_ and _067163_, the inverters from each smp_valid register to its port buffer, by the NORs that mask smp_valid with the core reset"
 
-# Targets of the patch, from its trial on release 1.4's database: eight guard
-# cells, the two gates of the slip toggle and two buffers beside far drivers
-# added, the slip toggle's inverter removed, no cell moved, and the changed
-# nets alone routed again.
+# Targets of the patch, from its trial on release 1.4's database: eight copy
+# guards, the two gates of the slip toggle, four smp_valid masks, four LMS
+# update guards and the buffers beside far drivers added, five cells removed,
+# no cell moved, and the changed nets alone routed again.
 
 [[goal]]
 figure = "cells_added"
-max = 12
+max = 27
 
 [[goal]]
 figure = "cells_removed"
-max = 1
+max = 5
 
 [[goal]]
 figure = "cells_moved"
@@ -50,7 +53,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 37
+max = 73
 
 # ----------------------------------------------------------------
 # Modes
@@ -58,23 +61,23 @@ max = 37
 
 [[mode]]
 name = "rate_a"
-sdc  = ["constraints/rate_a.sdc"]
+sdc  = ["build/eco/src/constraints/rate_a.sdc"]
 
 [[mode]]
 name = "rate_b"
-sdc  = ["constraints/rate_b.sdc"]
+sdc  = ["build/eco/src/constraints/rate_b.sdc"]
 
 [[mode]]
 name = "scan_shift"
-sdc  = ["constraints/scan_shift.sdc"]
+sdc  = ["build/eco/src/constraints/scan_shift.sdc"]
 
 [[mode]]
 name = "scan_capture"
-sdc  = ["constraints/scan_capture.sdc"]
+sdc  = ["build/eco/src/constraints/scan_capture.sdc"]
 
 [[mode]]
 name = "rate_a_fast"
-sdc  = ["constraints/rate_a_fast.sdc"]
+sdc  = ["build/eco/src/constraints/rate_a_fast.sdc"]
 
 # The specification's limits name three modes. Scan capture runs the
 # clocks of scan shift, with the periods and uncertainties of the
