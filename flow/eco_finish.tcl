@@ -22,7 +22,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-read_def $results_dir/9_3_splice.def
+read_def $results_dir/9_5_splice.def
 source $rc_script
 set_wire_rc -clock -layer $clock_estimate_layer
 set_dont_use $dont_use_cells

@@ -19,6 +19,8 @@ set take_guard_cell    AND2x2_ASAP7_75t_L
 set capture_guard_cell AO32x1_ASAP7_75t_L
 set slip_hold_cell     NAND2x1_ASAP7_75t_L
 set slip_clear_cell    AND2x2_ASAP7_75t_L
+set valid_mask_cell    NOR2x1_ASAP7_75t_L
+set update_guard_cell  NAND2x2_ASAP7_75t_L
 
 # A cell goes into the nearest run of filler cells within this many rows.
 set search_rows 12
@@ -65,6 +67,20 @@ proc logic_loads {net} {
     return $loads
 }
 
+# A buffer that feeds scan inputs alone
+proc scan_feed {inst} {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+        return 0
+    }
+    foreach iterm [loads_of [output_net $inst]] {
+        if {![is_register [$iterm getInst]] || [[$iterm getMTerm] getName] ne "SI"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # The one logic load of a net on a cell of the given kind, and the net that it drives
 proc only_load {net pattern} {
     set found [lmap iterm [logic_loads $net] {
@@ -74,6 +90,47 @@ proc only_load {net pattern} {
         error "eco: [$net getName] has [llength $found] loads on $pattern cells"
     }
     return [lindex $found 0]
+}
+
+# Nets of a buffer and inverter tree with their polarity against its root, 0 or 1
+proc tree_nets {net {polarity 0}} {
+    set found [list [list $net $polarity]]
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match HB* $master]} {
+            lappend found {*}[tree_nets [output_net $inst] $polarity]
+        } elseif {[string match INV* $master]} {
+            lappend found {*}[tree_nets [output_net $inst] [expr {1 - $polarity}]]
+        }
+    }
+    return $found
+}
+
+# The net of the given polarity in a tree whose driver lies nearest to an instance
+proc nearest_tree_net {tree polarity near} {
+    lassign [inst_center $near] x y
+    set best ""
+    foreach item $tree {
+        lassign $item net item_polarity
+        if {$item_polarity != $polarity} {
+            continue
+        }
+        lassign [inst_center [[$net getFirstOutput] getInst]] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no net of polarity $polarity in the tree of [[lindex $tree 0 0] getName]"
+    }
+    return [lindex $best 1]
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # ======================================================================
@@ -115,6 +172,46 @@ foreach channel {0 1 2 3} {
 
     dict set channels $channel [dict create take $take request_seen_n $request_seen_n \
         acknowledge_seen_n $acknowledge_seen_n request $request configured $configured loads_done $loads_done]
+}
+
+# Core reset, active high, from the reset synchronizer's test-mode gate
+set core_reset_gate [only_load [pin_net [find_inst {u_reset_core.sync_stage2$_DFF_PN0_}] QN] AND*]
+set core_reset_tree [tree_nets [output_net $core_reset_gate]]
+
+# smp_valid: the output register's QN drives one inverter ahead of the port buffer
+foreach channel {0 1 2 3} {
+    set valid_n [pin_net [find_inst "u_east.smp_valid\[$channel\]\$_DFF_P_"] QN]
+    set inverter [only_load $valid_n INV*]
+    dict set channels $channel valid_n $valid_n
+    dict set channels $channel valid_inverter $inverter
+}
+
+# LMS update: one OR gate per channel joins the QNs of products_valid, y_valid and the core copy
+# of ADAPT. The channel reset reaches the columns too late for it, so the guard sits beside the
+# channel control's ADAPT and channel reset registers and gives the gate !(adapt & !rst) in place of
+# ADAPT's QN. Gating products_valid at the column missed setup by up to 134 ps at the speed grade.
+foreach channel {0 1 2 3} {
+    set products_valid_n [pin_net [find_inst "u_ch$channel.u_estimator.u_product_delay.products_valid\$_DFF_P_"] QN]
+    set update_gates [lmap iterm [logic_loads $products_valid_n] {
+        expr {[scan_feed [$iterm getInst]] ? [continue] : [$iterm getInst]}
+    }]
+    if {[llength $update_gates] != 1} {
+        error "eco: channel $channel: products_valid has [llength $update_gates] logic loads"
+    }
+    set update_gate [lindex $update_gates 0]
+    set adapt_register [find_inst "u_ctrl$channel.adapt\$_DFFE_PP_"]
+    set adapt_tree [tree_nets [pin_net $adapt_register QN]]
+    set adapt_pins [lmap iterm [$update_gate getITerms] {
+        set net [$iterm getNet]
+        expr {$net ne "NULL" && [$iterm isInputSignal] && [list $net 0] in $adapt_tree ? $iterm : [continue]}
+    }]
+    if {[llength $adapt_pins] != 1} {
+        error "eco: channel $channel: the update gate has [llength $adapt_pins] inputs from ADAPT's QN"
+    }
+    dict set channels $channel update_load [lindex $adapt_pins 0]
+    dict set channels $channel adapt [nearest_tree_net $adapt_tree 1 $adapt_register]
+    dict set channels $channel adapt_register $adapt_register
+    dict set channels $channel channel_reset_n [pin_net [find_inst "u_ctrl$channel.channel_reset\$_DFF_P_"] QN]
 }
 
 # Slip toggle: its next state reads (E & reset_n & !toggle) | (toggle & !E), where E is the slip
@@ -190,11 +287,6 @@ proc nearest_run {x y width} {
         error "eco: no free sites within $::search_rows rows of ([micron $x], [micron $y])"
     }
     return [lrange $best 1 end]
-}
-
-proc inst_center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # ======================================================================
@@ -294,6 +386,32 @@ odb::dbNet_destroy $slip_hold
 set slip_next [output_net $slip_gate]
 add_guard eco_slip_clear_guard $slip_clear_cell [list A $slip_next B $core_reset_seen_n] \
     [loads_of $slip_next] [list $slip_gate]
+
+# smp_valid masked by the core reset, which is asserted without a clock. The mask takes the
+# place of the inverter, as NOR(QN, reset).
+foreach channel {0 1 2 3} {
+    set nets [dict get $channels $channel]
+    set inverter [dict get $nets valid_inverter]
+    set port_feed [output_net $inverter]
+    set feed_loads [loads_of $port_feed]
+    set near [concat [list $inverter] [lmap iterm $feed_loads {$iterm getInst}]]
+    set reset_net [nearest_tree_net $core_reset_tree 0 $inverter]
+    lappend removed_cells [$inverter getName]
+    note_changed [dict get $nets valid_n]
+    add_guard eco_valid_guard_$channel $valid_mask_cell [list A [dict get $nets valid_n] B $reset_net] \
+        $feed_loads $near
+    odb::dbInst_destroy $inverter
+    set changed_nets [lsearch -all -inline -exact -not $changed_nets [$port_feed getName]]
+    odb::dbNet_destroy $port_feed
+}
+
+# No LMS update at a channel reset edge: the update gate reads !(adapt & !rst) for ADAPT's QN
+foreach channel {0 1 2 3} {
+    set nets [dict get $channels $channel]
+    add_guard eco_update_guard_$channel $update_guard_cell \
+        [list A [dict get $nets adapt] B [dict get $nets channel_reset_n]] [list [dict get $nets update_load]] \
+        [list [dict get $nets adapt_register]]
+}
 
 global_connect
 puts $report "\ncells removed $removed_cells"

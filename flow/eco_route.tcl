@@ -4,9 +4,8 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-# The router rips up and reroutes neighbours and clock trunks whatever their wire type says, so
-# this session turns every wire that the patch left alone into special wiring, which it cannot
-# move, and routes only the changed nets. Their wiring is then spliced into the patched DEF.
+# Every wire that the patch left alone is held, and only the changed nets are routed. Their
+# wiring is then spliced into the patched DEF.
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -24,41 +23,8 @@ close $file
 # Held wires
 # ======================================================================
 
-set held 0
-set shapes 0
-set path_iterator [odb::new_dbWirePathItr]
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL" || [$net getName] in $changed_nets} {
-        continue
-    }
-    set special_wire [odb::dbSWire_create $net ROUTED]
-    $path_iterator begin $wire
-    while {[$path_iterator getNextPath $path]} {
-        while {[$path_iterator getNextShape $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            if {[$shape isVia]} {
-                set point [odb::dbWirePathShape_point_get $path_shape]
-                set x [$point getX]
-                set y [$point getY]
-                if {[$shape getTechVia] ne "NULL"} {
-                    odb::dbSBox_create $special_wire [$shape getTechVia] $x $y NONE
-                } else {
-                    odb::dbSBox_create $special_wire [$shape getVia] $x $y NONE
-                }
-            } else {
-                odb::dbSBox_create $special_wire [$shape getTechLayer] \
-                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-            }
-            incr shapes
-        }
-    }
-    odb::dbWire_destroy $wire
-    $net setSpecial
-    incr held
-}
+source [file join $flow_dir eco_hold.tcl]
+lassign [hold_wires_except $changed_nets] held shapes
 puts "eco route: $held nets held as [format %d $shapes] special shapes, [llength $changed_nets] nets to route"
 
 # ======================================================================

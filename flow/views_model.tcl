@@ -13,6 +13,11 @@ set liberty_out $::env(VIEWS_LIBERTY)
 # Timing model
 # ======================================================================
 
+# The core reset masks smp_valid without a clock, and the constraints take that path out of timing
+# (specification, section 16.2). A model cannot carry a false path that starts inside the block, so
+# the masks' arcs from the reset are disabled for it.
+set_disable_timing -from B -to Y [get_cells -quiet {eco_valid_guard_?}]
+
 set library_name ${design_name}_${view_mode}_${view_corner}
 write_timing_model -library_name $library_name -cell_name $design_name $liberty_out.new
 
@@ -158,7 +163,8 @@ switch $view_mode {
    The reset pins carry no arc. Each is asserted asynchronously and released
    through a 2-flop synchronizer, the block closes the one-period bound from
    the pin to that synchronizer, and the chip's reset source needs no
-   recovery or removal time.}
+   recovery or removal time. smp_valid also falls without a clock soon after
+   rst_core_n falls, which the model does not describe.}
         if {$view_mode eq "rate_a_fast"} {
             append notes [format {
    This is the rate A speed grade, with clk_a at %.3f ps. Every other

@@ -50,6 +50,8 @@ module reset_xcheck_tb;
   realtime cfg_released = -1.0;
   realtime tx_released = -1.0;
 
+  bit netlist;
+
   int errors = 0;
   int checks = 0;
   int valid_samples [4] = '{0, 0, 0, 0};
@@ -110,7 +112,9 @@ module reset_xcheck_tb;
   // Resets at their minimum lengths
   // ----------------------------------------------------------------
   // rst_core_n counts its length from the first core clock edge, since the core clock
-  // starts only once the clock mux has left its own reset.
+  // starts only once the clock mux has left its own reset. That edge is the first rising
+  // clk_a edge after the third falling one from the release of rst_cfg_n, when branch A sets
+  // its enable. It is counted on clk_a, because a netlist has no net named clk_core.
   initial begin
     #(ASSERT_AT);
     rst_core_n = 1'b0;
@@ -128,7 +132,8 @@ module reset_xcheck_tb;
         cfg_released = $realtime;
       end
     join
-    @(posedge dut.clk_core iff dut.clk_core === 1'b1);
+    repeat (3) @(negedge clk_a);
+    @(posedge clk_a);
     #(CORE_RESET);
     rst_core_n = 1'b1;
     core_released = $realtime;
@@ -144,6 +149,13 @@ module reset_xcheck_tb;
     end
   endtask
 
+  // A netlist's scan_out carries the last flop of each chain, which has no reset. scan_out has no
+  // meaning in the functional modes (Zurna-DBE interface, section 1), so +netlist leaves it out.
+  initial begin
+    netlist = $test$plusargs("netlist");
+    if (netlist) $display("XCHECK scan_out not checked on a netlist");
+  end
+
   always #(STEP) begin
     if (tx_released >= 0.0) begin
       checks++;
@@ -156,7 +168,7 @@ module reset_xcheck_tb;
     end
     if (core_released >= 0.0) begin
       if ($isunknown(smp_valid)) flag("smp_valid");
-      if ($isunknown(scan_out)) flag("scan_out");
+      if (!netlist && $isunknown(scan_out)) flag("scan_out");
       for (int channel = 0; channel < 4; channel++) begin
         if (smp_valid[channel] === 1'b1 && $isunknown(smp_data[16 * channel +: 16])) begin
           flag($sformatf("smp_data of channel %0d", channel));
