@@ -53,13 +53,14 @@ CHECK_TIMEOUT_STA  = 900
 CHECK_TIMEOUT_SIM  = 900
 
 .PHONY: checks insertion-stages mux-stages check-insertion check-skew check-slvt check-scan check-xstate check-switch checks-bad
+.PHONY: check-xstate-netlist check-xstate-bad
 
 checks:
 	@failed=0; \
-	for check in insertion skew slvt scan xstate switch; do \
+	for check in insertion skew slvt scan xstate xstate-netlist switch; do \
 	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-$$check || failed=$$((failed + 1)); \
 	done; \
-	echo "checks: $$((6 - failed)) passed, $$failed failed"; \
+	echo "checks: $$((7 - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # ======================================================================
@@ -161,6 +162,75 @@ check-xstate: $(CHECK_CELLS)
 	    > $(CHECK_XSTATE_OUT)/xstate.log 2>&1; echo $$? > $(CHECK_XSTATE_OUT)/xstate.log.status
 	@python3 scripts/check_sim_log.py --name xstate --token XCHECK --log $(CHECK_XSTATE_OUT)/xstate.log \
 	    --status $(CHECK_XSTATE_OUT)/xstate.log.status --what "RTL in four states"
+
+# ======================================================================
+# Four-state outputs after reset, on a netlist
+# ======================================================================
+
+# An unknown if condition takes a branch in the RTL, so a register left without reset can pass
+# there and still stay unknown in the gates. The synthesized netlist is the default, and the final
+# netlist of a layout is given as CHECK_XSTATE_NETLIST. The scan set of cell models is used,
+# because the final netlist holds a clock tree of zero-delay buffers.
+CHECK_XSTATE_NETLIST     ?= build/synth/zurna_dbe.v
+CHECK_XSTATE_NETLIST_OUT ?= $(CHECKS_DIR)/xstate_netlist
+
+check-xstate-netlist: $(CHECK_CELLS_SCAN)
+	@mkdir -p $(CHECK_XSTATE_NETLIST_OUT)
+	@test -f "$(CHECK_XSTATE_NETLIST)" || { echo "xstate FAIL: missing $(CHECK_XSTATE_NETLIST)"; exit 1; }
+	@timeout $(CHECK_TIMEOUT_SIM) $(CHECK_SIM) -f $(CHECK_CELLS_SCAN) $(CHECK_MACROS) $(CHECK_XSTATE_NETLIST) \
+	    tb/reset_xcheck_tb.sv --top reset_xcheck_tb -nospecify +netlist \
+	    > $(CHECK_XSTATE_NETLIST_OUT)/xstate.log 2>&1; echo $$? > $(CHECK_XSTATE_NETLIST_OUT)/xstate.log.status
+	@python3 scripts/check_sim_log.py --name xstate --token XCHECK --log $(CHECK_XSTATE_NETLIST_OUT)/xstate.log \
+	    --status $(CHECK_XSTATE_NETLIST_OUT)/xstate.log.status --what "$(CHECK_XSTATE_NETLIST) in four states"
+
+# Bad input: the ECO's RTL with the slip toggle of the register file left without reset or
+# clear. Its netlist keeps smp_valid unknown after the core reset, so the netlist check must fail
+# on smp_valid. The RTL check runs on the same RTL for comparison and is not judged, because in
+# the RTL the unknown toggle only drops the slips. Needs the top Makefile for the ECO's sources
+# and for synthesis.
+CHECK_XSTATE_BAD     ?= build/xstate_bad
+CHECK_XSTATE_BAD_RTL  = $(CHECK_XSTATE_BAD)/rtl
+
+check-xstate-bad: $(CHECK_CELLS) $(CHECK_CELLS_SCAN)
+	@$(MAKE) --no-print-directory eco-source
+
+# Patched copy, replaced only when its content changes
+	@rm -rf $(CHECK_XSTATE_BAD_RTL).new
+	@mkdir -p $(CHECK_XSTATE_BAD)
+	@cp -r $(ECO_SOURCE)/rtl $(CHECK_XSTATE_BAD_RTL).new
+	@patch -p2 -s --no-backup-if-mismatch -d $(CHECK_XSTATE_BAD_RTL).new < eco/xstate_bad.patch \
+	    || { echo "check-xstate-bad: eco/xstate_bad.patch does not apply"; exit 1; }
+	@test $$(grep -c 'slip_toggle <= ' $(CHECK_XSTATE_BAD_RTL).new/dbe_register_file.sv) -eq 1 \
+	    || { echo "check-xstate-bad: the slip toggle keeps an assignment besides its toggle"; exit 1; }
+	@diff -r -q $(CHECK_XSTATE_BAD_RTL).new $(CHECK_XSTATE_BAD_RTL) > /dev/null 2>&1 \
+	    || { rm -rf $(CHECK_XSTATE_BAD_RTL); mv $(CHECK_XSTATE_BAD_RTL).new $(CHECK_XSTATE_BAD_RTL); }
+	@rm -rf $(CHECK_XSTATE_BAD_RTL).new
+	@sed 's#"$(ECO_SOURCE)/rtl/#"$(CHECK_XSTATE_BAD_RTL)/#' $(ECO_DESIGN_JSON) > $(CHECK_XSTATE_BAD)/design.json.new
+	@test $$(grep -c '"$(CHECK_XSTATE_BAD_RTL)/' $(CHECK_XSTATE_BAD)/design.json.new) -eq $(words $(ECO_RTL)) \
+	    || { echo "check-xstate-bad: not every source of $(ECO_DESIGN_JSON) moved to $(CHECK_XSTATE_BAD_RTL)"; exit 1; }
+	@cmp -s $(CHECK_XSTATE_BAD)/design.json.new $(CHECK_XSTATE_BAD)/design.json \
+	    || mv $(CHECK_XSTATE_BAD)/design.json.new $(CHECK_XSTATE_BAD)/design.json
+	@rm -f $(CHECK_XSTATE_BAD)/design.json.new
+
+# Synthesis
+	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(CHECK_XSTATE_BAD)/design.json SYNTH_DIR=$(CHECK_XSTATE_BAD)/synth \
+	    > $(CHECK_XSTATE_BAD)/synth.out 2>&1 \
+	    || { tail -20 $(CHECK_XSTATE_BAD)/synth.out; echo "check-xstate-bad: synthesis of the bad RTL failed"; exit 1; }
+
+# RTL check for comparison
+	@echo "===== RTL check on the bad RTL, not judged"
+	@$(CHECK_SUBMAKE) check-xstate CHECK_RTL="$(subst $(ECO_SOURCE)/rtl/,$(CHECK_XSTATE_BAD_RTL)/,$(ECO_RTL))" \
+	    CHECK_XSTATE_OUT=$(CHECK_XSTATE_BAD)/xstate_rtl || true
+
+# Netlist check, which must fail
+	@echo "===== netlist check on the bad netlist"
+	@$(CHECK_SUBMAKE) check-xstate-netlist CHECK_XSTATE_NETLIST=$(CHECK_XSTATE_BAD)/synth/zurna_dbe.v \
+	    CHECK_XSTATE_NETLIST_OUT=$(CHECK_XSTATE_BAD)/xstate_netlist > $(CHECK_XSTATE_BAD)/netlist.out 2>&1; \
+	status=$$?; cat $(CHECK_XSTATE_BAD)/netlist.out; \
+	if [ $$status -eq 0 ] || ! grep -q '^xstate FAIL:' $(CHECK_XSTATE_BAD)/netlist.out \
+	    || ! grep -q '^XCHECK unknown smp_valid ' $(CHECK_XSTATE_BAD)/netlist.out; then \
+	    echo "check-xstate-bad: the netlist check did not fail on smp_valid"; exit 1; fi
+	@echo "check-xstate-bad: the netlist check failed on the bad netlist"
 
 # ======================================================================
 # Rate switches at the clock mux, with delays at SS, TT and FF
