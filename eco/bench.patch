@@ -1,3 +1,28 @@
+diff -ru a/tb/dbe_tb_pkg.sv b/tb/dbe_tb_pkg.sv
+--- a/tb/dbe_tb_pkg.sv
++++ b/tb/dbe_tb_pkg.sv
+@@ -267,10 +267,21 @@
+       first_u    = cycle + 3;
+     endfunction
+ 
++    // Updates due before the load are overwritten by it. Only a channel start leaves such updates
++    // pending, since the cycles of a stopped channel are not processed.
+     function void load_taps(const ref int programmed [12], input longint cycle);
++      int keep;
+       for (int i = 0; i < 12; i++)
+         taps[i] = (i < 4*taps_count) ? programmed[i] : 0;
+       load_cycle = cycle;
++      keep = 0;
++      for (int i = 0; i < pending_count; i++)
++        if (pending_cycle[i] >= cycle) begin
++          pending_cycle[keep] = pending_cycle[i];
++          pending_delta[keep] = pending_delta[i];
++          keep++;
++        end
++      pending_count = keep;
+     endfunction
+ 
+     // Sample cycle next_cycle: taps in force, x(4c..4c+3), u(c)
 diff -ru a/tb/zurna_dbe_tb.sv b/tb/zurna_dbe_tb.sv
 --- a/tb/zurna_dbe_tb.sv
 +++ b/tb/zurna_dbe_tb.sv
@@ -30,10 +55,91 @@ diff -ru a/tb/zurna_dbe_tb.sv b/tb/zurna_dbe_tb.sv
    always #0.5 clk_tx   = ~clk_tx;
    always #2.5 clk_cfg  = ~clk_cfg;
    always #5.0 clk_scan = ~clk_scan;
-@@ -1127,6 +1136,89 @@
+@@ -375,6 +384,55 @@
+   endfunction
+ 
+   // ==========================================================================
++  // smp_valid in core reset
++  // ==========================================================================
++  localparam real RESET_WATCH_NS   = 0.25;
++  localparam real RELEASE_WATCH_NS = 30.0;   // no channel can present a sample this soon after the release
++
++  real      core_reset_fall     = -1.0e9;
++  real      core_reset_rise     = -1.0e9;
++  int       core_resets_seen    = 0;
++  longint   reset_valid_samples = 0;
++  int       reset_valid_faults  = 0;
++  bit       reset_valid_failed  = 1'b0;
++
++  always @(negedge rst_core_n) begin
++    core_reset_fall    = $realtime;
++    core_resets_seen++;
++    reset_valid_failed = 1'b0;
++  end
++
++  always @(posedge rst_core_n)
++    core_reset_rise = $realtime;
++
++  // smp_valid is sampled every 250 ps, not only at core edges, because the core clock does not
++  // run at power-up until rst_cfg_n has set up the clock mux. A sample is taken only where the
++  // pin has held its level for 1 ps, so that it never races a change of the pin. The first
++  // fault of each assertion is reported.
++  initial begin : reset_valid_watch
++    bit low_before;
++    forever begin
++      #(RESET_WATCH_NS - 0.001);
++      low_before = !rst_core_n;
++      #0.001;
++      if ((low_before && !rst_core_n) || (rst_core_n && $realtime - core_reset_rise <= RELEASE_WATCH_NS)) begin
++        reset_valid_samples++;
++        if (smp_valid !== 4'b0000) begin
++          reset_valid_faults++;
++          if (!reset_valid_failed) begin
++            reset_valid_failed = 1'b1;
++            if (!rst_core_n)
++              fail($sformatf("smp_valid %b %0.3f ns into rst_core_n", smp_valid, $realtime - core_reset_fall));
++            else
++              fail($sformatf("smp_valid %b %0.3f ns after the release of rst_core_n", smp_valid,
++                             $realtime - core_reset_rise));
++          end
++        end
++      end
++    end
++  end
++
++  // ==========================================================================
+   // Code drivers
+   // ==========================================================================
+   task automatic drive_codes(input int clock);
+@@ -936,16 +994,20 @@
+     end
+   endtask
+ 
+-  // Resets released, register port up; the core stays in reset
++  // Power-up releases of rst_tx_n (5 to 12 ns) and rst_cfg_n (50 to 70 ns), 0.3 ns off the clk_tx
++  // and clk_cfg edges, and the register port up. The core stays in reset.
+   task automatic power_up(input bit check_defaults);
++    real cfg_release;
+     for (int c = 0; c < 4; c++) begin
+       count_first_edge[c] = 0;
+       count_last_edge[c]  = 0;
+       count_total[c]      = 0;
+     end
+-    #100.3;
++    cfg_release = 50.3 + real'($urandom_range(19));
++    wait_ns(5.3 + real'($urandom_range(6)));
++    rst_tx_n = 1'b1;
++    wait_ns(cfg_release - $realtime);
+     rst_cfg_n = 1'b1;
+-    rst_tx_n  = 1'b1;
+     expect_atap_cleared("after the power-up rst_cfg_n");
+     if (check_defaults)
+       check_all_registers("after rst_cfg_n");
+@@ -1127,13 +1189,96 @@
      wait_events_settled(1000);
    endtask
  
+-  // Rate settled, then the core leaves reset
 +  // The register port sends the first configuration a few clk_cfg cycles after the core reset
 +  // ends, so clk_a is stopped four core edges after the release. It then runs one edge at a time,
 +  // with 20 ns between edges for the receivers, so that a copy taken ahead of the first load
@@ -117,10 +223,29 @@ diff -ru a/tb/zurna_dbe_tb.sv b/tb/zurna_dbe_tb.sv
 +    $display("rst_cfg_n with a copy request held by the stopped core clock: ATAP read 0, then the loaded taps");
 +  endtask
 +
-   // Rate settled, then the core leaves reset
++  // Rate settled, then the core leaves reset 41 to 60 ns later
    task automatic start_core(input int target_rate);
      if (target_rate == 1)
-@@ -1827,6 +1919,7 @@
+       reg_write(ADDR_CONTROL, registers.control | 1);
+     wait_rate(target_rate);
+     set_mode(target_rate == 1 ? MODE_B : MODE_A);
+-    wait_edges(8);
++    wait_ns(41.0 + real'($urandom_range(19)));
+     rst_core_n = 1'b1;
+     core_released();
+   endtask
+@@ -1194,6 +1339,10 @@
+     end
+     $display("register transfers %0d, transmit words %0d checked, %0d dropped at a reset release",
+              cfg_transfers, tx_words, tx_dropped);
++    $display("smp_valid sampled %0d times over %0d assertions of rst_core_n and %0.0f ns after each release, %0d samples high or unknown",
++             reset_valid_samples, core_resets_seen, RELEASE_WATCH_NS, reset_valid_faults);
++    if (reset_valid_samples == 0)
++      fail("smp_valid never sampled during rst_core_n");
+     finished = 1'b1;
+     if (error_count == 0) begin
+       $display("BENCH PASS");
+@@ -1827,6 +1976,7 @@
      // Core running
      configure_all(7);
      start_core(0);
@@ -128,7 +253,7 @@ diff -ru a/tb/zurna_dbe_tb.sv b/tb/zurna_dbe_tb.sv
      wait_runs(4'b1111, 8, registers.start_bound(0) + 100);
      status_read(status);
      if (status[2] || status[0] || status[1])
-@@ -1971,6 +2064,7 @@
+@@ -1971,6 +2121,7 @@
        reg_write(8'h20 * (c + 1) + 3, 16);
      wait_events_settled(1000);
      load_with_start();
@@ -136,7 +261,7 @@ diff -ru a/tb/zurna_dbe_tb.sv b/tb/zurna_dbe_tb.sv
  
      // Unmapped addresses and the full map with the core running
      check_all_registers("with the core running");
-@@ -2283,6 +2377,151 @@
+@@ -2283,6 +2434,151 @@
    endtask
  
    // Each reset alone, in the first cycle after, minimum lengths, together
@@ -288,7 +413,7 @@ diff -ru a/tb/zurna_dbe_tb.sv b/tb/zurna_dbe_tb.sv
    task automatic run_resets();
      bit [31:0] status;
      int        taps [12];
-@@ -2394,6 +2633,11 @@
+@@ -2394,6 +2690,11 @@
      wait_ns(20.0);
      $display("minimum-length resets alone done");
  
@@ -300,3 +425,109 @@ diff -ru a/tb/zurna_dbe_tb.sv b/tb/zurna_dbe_tb.sv
      // ATAP cleared by rst_cfg_n, then the first copy
      cfg_reset_core_held(5);
      $display("rst_cfg_n with the core in reset: every ATAP word read 0, then the loaded taps");
+@@ -2634,6 +2935,12 @@
+     wait_runs(4'b1111, 8, registers.start_bound(3) + 200);
+     enable_on_stale_products();
+     $display("enabled on constant codes while adapting: taps compared with those held before");
++
++    // Restarts on constant codes
++    restart_after_load(12);
++    $display("disabled while adapting, loaded and enabled on constant codes: 12 restarts kept the loaded taps");
++    restart_after_adapt_set(12);
++    $display("disabled with ADAPT 0, ADAPT set and enabled on constant codes: 12 restarts kept the held taps");
+     finish_test(4'b1111);
+   endtask
+ 
+@@ -2973,6 +3280,83 @@
+     $display("load with a channel start: ATAP held the loaded taps once STATUS cleared, 12 launch steps on each channel");
+   endtask
+ 
++  // At rate A, 16 clk_cfg cycles span 85 core cycles, so clk_cfg meets the same core edge in the
++  // same decimation phase only every 32. A write launched at step k of 32 therefore stops a
++  // channel in a state that changes with k.
++  task automatic wait_cfg_step(input int step);
++    do begin
++      @(posedge clk_cfg);
++      #0.001;
++    end while (cfg_rise_count % 32 != step);
++  endtask
++
++  // Constant codes from the enable on make every product after the start 0, so no update that
++  // uses only samples after the start can move a tap, and ATAP must keep the taps of the start
++  task automatic enable_on_zero_products(input int channel, input int expected [12], input string context_text);
++    source[channel] = SOURCE_DC;
++    reg_write(ADDR_CONTROL, registers.control | (32'h10 << channel));
++    wait_runs(4'b0001 << channel, 8, registers.start_bound(channel) + 100);
++    wait_ns(100.0);
++    expect_atap(channel, expected, context_text);
++
++    // A load of the programmed taps brings the checker back in step if they moved
++    load_taps(4'b0001 << channel);
++    wait_events_settled(1000);
++    source[channel] = SOURCE_RANDOM;
++  endtask
++
++  // Each round disables one channel while it adapts, loads new taps at clk_cfg step 'round' and
++  // enables the channel again, which must start with the loaded taps
++  task automatic restart_after_load(input int rounds);
++    int taps [12];
++    int channel;
++    for (int round = 0; round < rounds; round++) begin
++      channel = round % 4;
++      reg_write(8'h20 * (channel + 1) + 4, 1);
++      wait_events_settled(1000);
++      wait_runs(4'b0001 << channel, 16, registers.start_bound(channel) + 200);
++      reg_write(ADDR_CONTROL, registers.control & ~(32'h10 << channel));
++      wait_edges(20);
++
++      taps_for(channel, 10 + round, taps);
++      for (int i = 0; i < 4 * taps_count; i++)
++        reg_write(8'h20 * (channel + 1) + 8'h08 + 8'(i), 32'(taps[i]));
++      wait_transfers(1000.0);
++      wait_cfg_step(round);
++      load_taps(4'b0001 << channel);
++      wait_transfers(1000.0);
++      expect_atap(channel, registers.taps[channel], "after a load while disabled and adapting");
++      enable_on_zero_products(channel, registers.taps[channel],
++                              $sformatf("after an enable with ADAPT 1 and the loaded taps (step %0d)", round));
++    end
++  endtask
++
++  // Each round disables one channel at clk_cfg step 'round' with ADAPT 0, sets ADAPT and enables
++  // the channel again, which must start with the taps it held
++  task automatic restart_after_adapt_set(input int rounds);
++    int held [12];
++    int channel;
++    for (int round = 0; round < rounds; round++) begin
++      channel = round % 4;
++      reg_write(8'h20 * (channel + 1) + 4, 0);
++      wait_events_settled(1000);
++      wait_transfers(1000.0);
++      wait_runs(4'b0001 << channel, 16, registers.start_bound(channel) + 200);
++      wait_cfg_step(round);
++      reg_write(ADDR_CONTROL, registers.control & ~(32'h10 << channel));
++      wait_edges(20);
++
++      read_atap_words(channel, held);
++      reg_write(8'h20 * (channel + 1) + 4, 1);
++      wait_transfers(1000.0);
++      enable_on_zero_products(channel, held,
++                              $sformatf("after an enable with ADAPT set while disabled (step %0d)", round));
++    end
++    for (int c = 0; c < 4; c++)
++      reg_write(8'h20 * (c + 1) + 4, 0);
++    wait_events_settled(1000);
++  endtask
++
+   // Earliest accepted transfer after each reset pin, and register-side STATUS cases
+   task automatic run_reset_release();
+     bit [31:0] status;
+@@ -3092,7 +3476,7 @@
+       "rate_switch":   limit = 30000.0;
+       "resets":        limit = 30000.0;
+       "reset_phases":  limit = 60000.0;
+-      "gating":        limit = 30000.0;
++      "gating":        limit = 60000.0;
+       "tx_bus":        limit = 10000.0;
+       "reset_release": limit = 20000.0;
+       default:         limit = 10.0;
