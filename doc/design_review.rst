@@ -34,6 +34,9 @@ found while the table of crossings at power-up (specification, section 8.4)
 was derived from the RTL. DR-44 to DR-47 come from a reading of the patched
 RTL, the ECO's layout scripts and sign-off configuration, and the new
 sections of the specification, by another reader with no part in the plan.
+DR-48 to DR-51 were found on that ECO before its release, two by
+simulations from random power-up states and channel restarts and two by
+reading its constraints and its four-state check.
 The first of the release 1.4 readings also worked the cases below and found
 no fault in them:
 
@@ -621,11 +624,11 @@ that close them, or mark the finding open where no run can.
      - The toggle is cleared while STATUS[2] shows the core in reset, which
        gives it a known value at power-up and flushes it into the core
        during the core reset.
-     - ``resets`` run, slips written while STATUS[2] is 1; a four-state run
-       of the ECO's synthesized and final netlists with a bench kept outside
-       the repository, no functional output unknown (run record "Functional
-       ECO of the power-up tap copy"). The project's four-state check still
-       reads the RTL alone.
+     - ``resets`` run, slips written while STATUS[2] is 1; the project's
+       four-state check on the ECO's synthesized and final netlists, no
+       control output unknown, and ``make check-xstate-bad``, which fails
+       the netlist check on this case (run record "One layout pass for four
+       faults", DR-51)
    * - DR-45
      - The hand patch removes the slip toggle's hold inverter, and the
        frozen check's placement item fails on a removed start cell
@@ -649,3 +652,60 @@ that close them, or mark the finding open where no run can.
      - low
      - The row and section 7.5 give the toggle's rule.
      - the specification, sections 7.5 and 8.4
+   * - DR-48
+     - At power-up the core clock is stopped until the clock mux leaves its
+       reset, and the output register clears smp_valid only at a core edge,
+       so it keeps its power-up value. From random power-up states, one or
+       more bits of smp_valid are 1 from power-up to the first core edge,
+       about 100 ns in, while ``rst_core_n`` is low.
+     - high
+     - The core reset synchronizer's output, asserted without a clock, masks
+       smp_valid. The path from the synchronizer to the ports is a false
+       path with its proof (specification, section 16.2).
+     - every run that asserts ``rst_core_n`` checks smp_valid every 250 ps
+       from the fall of the pin to 30 ns after its release; on the RTL
+       before the mend ``registers`` (seed 157) fails with "smp_valid 1010
+       0.249 ns into rst_core_n" and ``reset_phases``, ``resets``,
+       ``reset_release`` and ``odelay_events`` fail too; all pass after it
+       (run record "One layout pass for four faults")
+   * - DR-49
+     - At a channel restart the first gated edge carries the channel reset
+       while y_valid and products_valid still hold their values from before
+       the disable, so the LMS updates once. Taps loaded while disabled, or
+       held, move by one step before any sample after the start, and the
+       first samples differ from the arithmetic of section 3 by 1 to 3 LSB.
+     - high
+     - No LMS update at an edge of the channel reset. In the layout the
+       guard gates the core copy of ADAPT beside the channel control,
+       because the channel reset reaches the columns too late for the
+       update's cone at the speed grade.
+     - ``gating`` run: 12 restarts after a load while disabled and adapting
+       and 12 after ADAPT set while disabled, each enabled on constant
+       codes, with ATAP read against the taps of the start; 180 errors on
+       the RTL before the mend, none after (run record "One layout pass for
+       four faults")
+   * - DR-50
+     - The argument of specification section 6.2 needs the cleared tap-copy
+       request and configuration acknowledge to reach their clk_cfg
+       synchronizers before the released core reset reaches STATUS[2]'s,
+       but the constraints bounded each path at one clk_cfg period, 5 ns.
+       With the request path at 1.9 ns and the reset path at 0.2 ns both
+       bounds hold and the order reverses.
+     - medium
+     - Both handshake paths are bounded at 400 ps, and ``make
+       eco-reset-order`` checks the lag in every functional mode at SS and
+       FF against half the speed grade's core period.
+     - ``make eco-reset-order``: at most 60.6 ps on the layout and 360.2 ps
+       at the bound, against 444.4 ps; ``make eco-reset-order-bad`` fails
+       with release 1.4's constraints (run record "One layout pass for four
+       faults")
+   * - DR-51
+     - The four-state reset check compiled the RTL only, where an unknown
+       if condition takes a branch and hides a register left without reset
+       (DR-44).
+     - medium
+     - The check also runs on the synthesized and the final netlist with
+       the kit's cell models (``make check-xstate-netlist``).
+     - passes on the ECO's synthesized and final netlists; ``make
+       check-xstate-bad`` fails it on a netlist with the slip toggle left
+       without reset (run record "One layout pass for four faults")

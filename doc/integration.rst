@@ -181,9 +181,12 @@ to rate A. ``rst_core_n`` must therefore stay asserted until the core clock
 runs, which STATUS shows as rate A with no switch pending, and then for at
 least its minimum length. A domain leaves reset two rising edges of its
 clock after its pin rises, or three, and no port behind it accepts a
-transfer before then (Zurna-DBE interface, section 6). In scan test
-``test_mode`` holds every reset synchronizer inactive, and the reset pins
-have no effect.
+transfer before then (Zurna-DBE interface, section 6). smp_valid is 0
+from soon after the fall of ``rst_core_n``, whether the core clock runs or
+not, because the core reset synchronizer masks it without a clock. That
+fall is not timed to any clock, and the Liberty views carry no arc for it.
+In scan test ``test_mode`` holds every reset synchronizer inactive, and the
+reset pins have no effect.
 
 Inside the block, the path from each reset pin to its synchronizer is
 bounded at one period of the synchronizer's clock, counted from the pin
@@ -504,9 +507,8 @@ the chip may leave it untimed there.
 ===============================
 
 Release 1.5 is a functional ECO on the routed layout of release 1.4. It
-changes three behaviours at the register port and keeps every pin, the
-outline, the LEF, the placement of every cell of release 1.4 and its clock
-trees.
+changes five behaviours and keeps every pin, the outline, the LEF, the
+placement of every cell of release 1.4 and its clock trees.
 
 =================================  ====================================================
 Behaviour                          Release 1.5
@@ -522,15 +524,25 @@ Copy during a tap load             A copy that falls due while a tap load is pen
 Slip command and resets            ``rst_cfg_n`` alone no longer moves the decimation
                                    phase. A slip written while STATUS[2] is 1 has no
                                    effect (DR-43).
+smp_valid during ``rst_core_n``    smp_valid is 0 from the fall of ``rst_core_n``,
+                                   also at power-up while the core clock is stopped
+                                   (DR-48).
+Channel restart                    A channel enabled again starts with exactly the
+                                   taps that it held or that a load gave it while it
+                                   was disabled, and its first LMS update uses
+                                   samples taken after the start (DR-49).
 =================================  ====================================================
 
-The layout patch adds twelve cells into free sites of the filler rows: one
+The layout patch adds 27 cells into free sites of the filler rows: one
 guard per channel on each side of the tap copy, two gates on the slip
-toggle and two buffers beside far drivers. It removes the slip toggle's hold
-inverter, moves no cell and routes only the 36 nets whose pins changed, with
-every other wire of release 1.4 kept. The figures of the patch and its timing against release 1.4 are in run
-record "Functional ECO of the power-up tap copy". The views of section 8
-are written from the ECO's layout.
+toggle, a mask of each smp_valid by the core reset, a guard per channel on
+the LMS update and nine buffers beside far drivers. It removes five cells
+(the slip toggle's hold inverter and the inverter ahead of each smp_valid
+port buffer), moves no cell and routes only the changed nets, 73 by the
+frozen check's count, with every other wire of release 1.4 kept. The
+figures of the patch and its timing against release 1.4 are in run record
+"One layout pass for four faults". The views of section 8 are written from
+the ECO's layout.
 
 10 Open items
 =============

@@ -338,7 +338,8 @@ during reset and right after it is listed below.
        in before its start never contribute to a valid sample.
    * - smp_valid, smp_data
      - rst_core_n
-     - smp_valid is 0, and smp_data carries no meaning.
+     - smp_valid is 0 from the fall of rst_core_n, also while the core
+       clock is stopped, and smp_data carries no meaning.
      - smp_valid stays 0 until the channel's first valid sample.
    * - mod_q, mod_j, smp_valid, smp_data
      - rst_cfg_n

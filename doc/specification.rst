@@ -242,7 +242,8 @@ y, s           16-bit two's complement      -32768 to 32767           half up, +
 ---------------------------------------
 
 The LMS updates every tap once per output sample :math:`m`, when ADAPT is 1,
-:math:`y(m)` is valid and every product that it uses is valid. The products
+:math:`y(m)` is valid, every product that it uses is valid and the channel is
+out of reset. The products
 are read from the product delay line, :math:`G` cycles behind the output
 cycle:
 
@@ -311,6 +312,7 @@ E0+12 to E0+15     decimator 2, y(m) registered at c_m+15                 ``dbe_
 E0+16              output alignment                                       ``dbe_output_delay``
 E0+17              east transport, ungated, masks a stopped channel       ``zurna_dbe``
 E0+18              output register, ungated, drives smp_data, smp_valid   ``u_east``
+                   (smp_valid masked by the core reset)
 =================  =====================================================  ===================
 
 Latency is counted from the edge that captures a code at the pins to the edge
@@ -339,7 +341,9 @@ A channel starts when any of the following happens:
 * a configuration update changes its QDELAY, JDELAY or ODELAY.
 
 A start clears the channel's valid bits and fill counters. It does not change
-the working taps. Changes of PDELAY or ADAPT and tap loads do not start the
+the working taps. Its first gated edge carries the channel reset while the
+valid bits still hold their values from before the stop, so the LMS makes no
+update at an edge of the channel reset. Changes of PDELAY or ADAPT and tap loads do not start the
 channel.
 
 A sample is marked valid only when every code that it depends on was taken in
@@ -443,10 +447,18 @@ The register-side guard rests on an ordering of two signals. The core reset
 clears the request at its first core edge, and the core reset synchronizer
 releases the core at the second core edge at the earliest, so the request
 falls at least one core period (888.9 ps at the speed grade) before the core
-reset does. Both reach clk_cfg through 2-flop synchronizers. A first stage
-resolves late only when its input changes within its metastability window,
-a few tens of picoseconds before a clk_cfg edge, and two inputs that change
-a core period apart cannot both lie in that window of one edge. So whenever
+reset does. Both reach clk_cfg through 2-flop synchronizers, and the request
+must also reach its own first. The constraints bound the path from each
+channel's request, and from its configuration acknowledge, to its
+synchronizer at 400 ps (section 16.2). Against their own clk_cfg edges, the
+cleared request then lags the released core reset by at most 360.2 ps with
+its path at that bound, and by at most 60.6 ps as laid out, in every
+functional mode at SS and FF (``make eco-reset-order`` on the release 1.5
+layout, which requires less than half the core period of the speed grade,
+444.4 ps). A first stage resolves late only when its input changes within
+its metastability window, a few tens of picoseconds before a clk_cfg edge,
+and two inputs that reach their synchronizers 528 ps or more apart cannot
+both lie in that window of one edge. So whenever
 the first stage of the core reset takes its new value, that of the request
 has taken its own. STATUS[2] therefore falls at the same clk_cfg edge as the
 synchronized request or later, and the receiver, which samples both before
@@ -891,9 +903,11 @@ The testbench runs are named by their test plusarg (section 15.1), and
        clock.
      - The sender launches only while STATUS[2] is 0 and the acknowledge is
        seen low. The core reset clears the acknowledge at its first edge,
-       one core period or more before the core leaves reset, which orders
-       the two synchronizers as for the tap-copy request (section 6.2).
-     - none
+       one core period or more before the core leaves reset, and its path
+       to the synchronizer is bounded at 400 ps, which orders the two
+       synchronizers as for the tap-copy request (section 6.2).
+     - ``make eco-reset-order`` checks the order. No run forces the
+       power-up case.
    * - Slip command, ``slip_toggle``
      - clk_cfg to the core
      - Register file flop, cleared while STATUS[2] is 1 and kept through
@@ -912,7 +926,9 @@ The testbench runs are named by their test plusarg (section 15.1), and
      - Yes at power-up, until the first core edge after ``rst_cfg_n``. In
        operation during ``rst_cfg_n`` and a switch to a stopped clock.
      - The receiver takes no copy while STATUS[2] is 1 and acknowledges the
-       request (section 6.2).
+       request. The path to its synchronizer is bounded at 400 ps, so the
+       cleared request lags the released core reset by at most 360.2 ps
+       at clk_cfg (section 6.2).
      - ``registers``, the copy request held by the stopped core clock at
        the end of ``rst_cfg_n``, then ATAP read
    * - Tap-copy data, ``readback_taps``, ``readback_current`` and
@@ -993,7 +1009,10 @@ The testbench runs are named by their test plusarg (section 15.1), and
 The four-state reset simulation starts every flop unknown, releases the
 resets at their minimum lengths and fails on an unknown value at smp_valid,
 cfg_ack, cfg_rdata or tx_out_valid, or on fewer than 20 valid samples of a
-channel (section 15.3). It therefore covers a crossing whose wrong action
+channel (section 15.3). It runs on the RTL and, with the kit's cell models,
+on the synthesized and the final netlist, because in the RTL an unknown
+condition takes a branch and can hide a register left without reset. It
+therefore covers a crossing whose wrong action
 reaches those outputs, and it reads neither ATAP nor STATUS. The testbench
 starts with every flop at 0 in every run but ``reset_phases`` and
 ``registers``, which start from a random state (section 15.1).
@@ -1554,6 +1573,18 @@ in the last cycle of a minimum-length ``rst_cfg_n`` and held until its
 acknowledge must move the phase exactly once, because the register side
 ignores it at every clk_cfg edge of its reset.
 
+Two checks run through every run. smp_valid is sampled every 250 ps from
+each fall of ``rst_core_n`` to 30 ns after its release and must read 0, also
+at power-up, where the resets are released in the order of the integration
+notes (section 3): ``rst_tx_n`` after 5 to 12 ns, ``rst_cfg_n`` after 50 to
+70 ns, and ``rst_core_n`` 41 to 60 ns after STATUS shows rate A with no
+switch pending. The ``gating`` run also restarts channels 24 times, 12
+after new taps are loaded while the channel is disabled and adapting and 12
+after ADAPT is set while it is disabled, with the load or the disable at a
+different phase of clk_cfg to the core clock in each round. Each channel is enabled on
+constant codes, whose products are 0, so no update that uses samples after
+the start can move a tap, and ATAP must return the taps of the start.
+
 The test that forces the power-up case of each crossing is listed in section
 8.4. The ATAP reset check first loads nonzero taps and waits until ATAP
 returns them. It then holds the core in ``rst_core_n``, applies a
@@ -1635,7 +1666,15 @@ Check                                            Covers
                                                  tb/clock_switch_synchronizers.txt, and within 2 ns
                                                  after both enables were on after a short pulse.
 Scan shift simulation                            shift through every chain
-Four-state reset simulation                      no control output unknown after reset
+Four-state reset simulation                      no control output unknown after reset, on the RTL and on
+                                                 the synthesized and final netlists with the kit's cell
+                                                 models (scan_out, which carries no meaning outside scan
+                                                 test, is left out on a netlist)
+Order of the core reset at clk_cfg               each handshake that the core reset clears lags the
+                                                 released reset, against its own clk_cfg edge, by less than
+                                                 half the speed grade's core period, on the layout and
+                                                 with its path at the bound of section 16.2, in every
+                                                 functional mode at SS and FF (section 6.2)
 Clock tree trial                                 the core and transmit budgets of section 13 at SS on the
                                                  first floorplan
 IR-drop trial on the first floorplan             the grid of section 12.3
@@ -1681,10 +1720,12 @@ File                  Contents
 16.2 Exceptions
 ---------------
 
-The constraints use case analysis, maximum delays and false paths for hold.
-They have no disabled arc, no multicycle path and no clock group. Every
-maximum delay is set with ``-ignore_clock_latency`` at one period of the
-destination clock. A crossing's bound starts at the registers that launch
+The constraints use case analysis, maximum delays, false paths for hold and
+one false path for setup and hold. They have no disabled arc, no multicycle
+path and no clock group. Every maximum delay is set with
+``-ignore_clock_latency`` at one period of the destination clock, except the
+two on the handshakes that the core reset clears, which are 400 ps
+(section 6.2). A crossing's bound starts at the registers that launch
 that crossing, and a false path for hold on the same paths goes with it, so
 a path between two clocks from any other register stays timed at the clock
 edges and shows as a violation. The exceptions of each mode are listed below with the
@@ -1733,10 +1774,10 @@ STATUS rate bit B to the register clock, and     enable of branch B into its STA
 hold false path
 Core reset to the register clock, and hold       STATUS core-in-reset bit into its synchronizer        1       1            1       \-          \-
 false path
-Configuration acknowledges to the register       each channel's acknowledge into its synchronizer      4       4            4       \-          \-
-clock, and hold false path
-Read-back requests to the register clock, and    each channel's request into its synchronizer          4       4            4       \-          \-
-hold false path
+Configuration acknowledges to the register       each channel's acknowledge into its synchronizer,     4       4            4       \-          \-
+clock, and hold false path                       400 ps to stay ahead of the core reset (6.2)
+Read-back requests to the register clock, and    each channel's request into its synchronizer,         4       4            4       \-          \-
+hold false path                                  400 ps to stay ahead of the core reset (6.2)
 Adapted-tap copies to the register clock, and    held while the request is high, taken only after      584     584          584     \-          \-
 hold false path                                  the synchronized request
 rst_core_n to the core clock                     into the core reset synchronizer                      2       2            2       2           2
@@ -1746,6 +1787,8 @@ rst_cfg_n to clk_a                               into the falling-edge reset syn
 rst_cfg_n to clk_b                               into the falling-edge reset synchronizer of branch B  1       1            1       1           1
 Hold false path from the reset pins              no removal check, the synchronizers retime the        8       8            8       8           8
                                                  release
+False path from the core reset synchronizer to   the mask asserts without a clock, and at the          4       4            4       \-          \-
+smp_valid                                        release the output register is already 0
 scan_in to each domain's clock                   with scan_en = 0 no chain head takes its scan input   16      16           16      \-          \-
 Each domain's clock to scan_out                  a chain tail carries no meaning outside scan test     16      16           16      \-          \-
 Hold false path from scan_in                     chain heads unused in the functional modes            16      16           16      \-          \-
@@ -1789,8 +1832,14 @@ is one above the rows of the table, because in both scan modes the loads of
 test_mode are held by two case analyses, one at 1 and one at 0 behind its
 inverters.
 
-No exception is a multicycle path or a false path inside one clock, so none
-needs a proof of its own. Every false path is for hold alone, on a crossing
+No exception is a multicycle path. One false path lies inside one clock,
+from the core reset synchronizer through the mask of smp_valid to its ports
+(section 4). Its proof is that every core edge of the core reset clears the
+output register, so the register is 0 when the reset is released and the
+mask changes smp_valid at no clock edge, only at the reset's asynchronous
+assertion. Every testbench run that asserts ``rst_core_n`` checks every
+250 ps that smp_valid is 0 from the fall of the pin to 30 ns after its
+release (section 15.1). Every other false path is for hold alone, on a crossing
 between asynchronous clocks or from or to a port that is not clocked in
 that mode. The case analysis on a branch enable of the clock mux stands for
 the rule that only one branch is on at a time, which the bench run
