@@ -47,6 +47,8 @@ R30  eco_power_up          3         ECO trial       \-           \-        \-  
 R31  eco_power_up          3         ECO trial       \-           \-        \-          \-        3    231.12 x 115.56  slip OR2: 3 EOL violations
 R32  eco_power_up          3         ECO sign-off    +31.3        0         +1.1        0         0    231.12 x 115.56  slew over 320 ps: feed buffers
 R33  eco_power_up          3         ECO sign-off    +31.3        0         +1.1        0         0    231.12 x 115.56  SIGNOFF PASS on working build
+R34  eco_four_faults       3         ECO trial       -133.7       \-        \-          0         5    231.12 x 115.56  LMS guard at ADAPT; repair
+R35  eco_four_faults       3         ECO sign-off    +11.8        0         +0.8        0         0    231.12 x 115.56  SIGNOFF PASS on working build
 ===  ====================  ========  ==============  ===========  ========  ==========  ========  ===  ===============  =============================
 
 The synthesis WNS of R02 is the synthesis tool's own ideal-clock estimate.
