@@ -38,7 +38,8 @@ release 1.4 held (run records "Functional ECO of the power-up tap copy" and
 `signoff/zurna_dbe_eco.toml`, with a frozen check against release 1.4's
 final DEF and targets on its figures.
 
-On the working build at commit d6a2511, `signoff run
+On the working build at commit 4261614, whose RTL, layout and views are those
+of d6a2511, `signoff run
 signoff/zurna_dbe_eco.toml --record` gave `SIGNOFF PASS zurna_dbe_eco: 30
 passed` in all five modes, the frozen check and its targets included (27
 cells added, 5 removed, 0 moved, 73 nets rerouted). That run took the
