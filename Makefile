@@ -87,12 +87,13 @@ doc-picture: $(LAYOUT_DIR)/final.gds
 
 .PHONY: signoff
 
-# Rebuilds release 1.4's layout, the functional ECO on it and the ECO's
-# hand-off views, which sign-off compares with the committed ones, runs
+# Rebuilds release 1.4's layout, the functional ECO on it, the ECO's
+# hand-off views, which sign-off compares with the committed ones, and the
+# patched copy of the testbench, which sign-off's simulations read; runs
 # every check of the sign-off command on the ECO, the routed ECO
 # netlist's equivalence proof and the project's own checks on the ECO
 # layout; each runs even when an earlier one fails.
-signoff: eco-layout eco-views
+signoff: eco-source eco-layout eco-views
 	@status=0; \
 	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
