@@ -150,11 +150,11 @@ Mode            Corner  Setup        Setup        Hold        Hold
                         first ECO    this ECO     first ECO   this ECO
 ==============  ======  ===========  ===========  ==========  ==========
 rate_a          SS      +82.0        +62.6        +2.9        +1.7
-rate_a          TT      +289.3       +289.8       +4.5        +3.7
+rate_a          TT      +289.3       +289.1       +4.5        +3.7
 rate_a          FF      +327.2       +317.6       +2.2        +2.2
 rate_a_fast     SS      +31.3        +11.8        +2.9        +1.7
-rate_a_fast     TT      +238.6       +247.2       +4.5        +3.7
-rate_a_fast     FF      +276.5       +317.6       +2.2        +2.2
+rate_a_fast     TT      +238.6       +238.4       +4.5        +3.7
+rate_a_fast     FF      +276.5       +276.4       +2.2        +2.2
 rate_b          SS      +326.5       +238.7       +3.9        +2.7
 rate_b          TT      +387.9       +289.8       +5.2        +5.0
 rate_b          FF      +421.1       +317.6       +2.2        +2.2
@@ -168,9 +168,11 @@ scan_capture    FF      +747.3       +747.3       +1.1        +0.8
 
 The worst setup path at SS in both rate A grades is now the LMS update
 guard of channel 0, from ``u_ctrl0.channel_reset`` to a tap register
-(+11.8 ps at the speed grade, +62.6 ps at the base grade). At TT and FF,
-and in rate B, the worst path is the tap-copy request to its synchronizer,
-which now carries the 400 ps bound, so those rows compare different paths.
+(+11.8 ps at the speed grade, +62.6 ps at the base grade). At FF in rate_a,
+and at TT and FF in rate_b, the worst path is the tap-copy request to its
+synchronizer, which now carries the 400 ps bound, so those rows compare
+different paths. At TT in both rate A grades and at FF at the speed grade
+it is the smp_data output path, as before.
 The worst hold slack is +0.8 ps in the scan modes at FF, on a path that the
 patch does not touch.
 
@@ -275,14 +277,9 @@ The limit is 444.4 ps, half the speed grade's core period. With release
 6 Not run or open
 =================
 
-* The one-pass release build from a clean checkout of the release commit,
-  with nothing else on the machine, has not been run.
 * The whole sign-off run above took the testbench before its two new
-  checks. With them, on the same build, ``signoff run --only
-  lock,design,bench,coverage,gatesim`` passed (bench 19 of 19, coverage 3
-  of 3, netlist simulation 24 of 24) and ``make eco-function`` passed the
-  mutants (30 of 30, 19 of 20), but no single whole run has taken the new
-  testbench.
+  checks. The one-pass release build, whose sign-off run takes them, is in
+  run record "Release 1.5 sign-off".
 * The restart check runs at ERR_TAPS 3 only, as sign-off builds the design.
 * The four-state check on netlists starts its core reset three clk_a
   falling edges after ``rst_cfg_n`` rises, which the clock mux sets. A

@@ -24,7 +24,7 @@ zurna_dbe_eco,exceptions,57
 zurna_dbe_eco,hold_slack_ns,0.000789
 zurna_dbe_eco,max_delays_ns,19.5634
 zurna_dbe_eco,period_ns,0.941176
-zurna_dbe_eco,power_mw,140.748
+zurna_dbe_eco,power_mw,141.739
 zurna_dbe_eco,setup_slack_ns,0.011843
 zurna_dbe_eco,synth_cells,50067
 zurna_dbe_eco,timed_endpoints,116259
