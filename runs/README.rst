@@ -49,6 +49,7 @@ R32  eco_power_up          3         ECO sign-off    +31.3        0         +1.1
 R33  eco_power_up          3         ECO sign-off    +31.3        0         +1.1        0         0    231.12 x 115.56  SIGNOFF PASS on working build
 R34  eco_four_faults       3         ECO trial       -133.7       \-        \-          0         5    231.12 x 115.56  LMS guard at ADAPT; repair
 R35  eco_four_faults       3         ECO sign-off    +11.8        0         +0.8        0         0    231.12 x 115.56  SIGNOFF PASS on working build
+R36  signoff_release_1_5   3         ECO sign-off    +11.8        0         +0.8        0         0    231.12 x 115.56  SIGNOFF PASS, release 1.5
 ===  ====================  ========  ==============  ===========  ========  ==========  ========  ===  ===============  =============================
 
 The synthesis WNS of R02 is the synthesis tool's own ideal-clock estimate.
@@ -58,4 +59,6 @@ router's; R08's DRC deck found no marker either. R13 was placed with four
 threads, and of sign-off it ran the design, bench, rtl, equiv, slack and
 electrical checks only. From R26 on the WNS is that of ``rate_a_fast``, the
 tightest mode. R30 to R33 are ECO stages on R29's database; R30 and R31 ran
-the frozen and equivalence checks and the stage's own router check only.
+the frozen and equivalence checks and the stage's own router check only. R34 to
+R36 are ECO stages on the same start, and R36 is the one-pass release build
+of the ECO from a clean checkout.
