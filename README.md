@@ -46,7 +46,8 @@ same pass. `signoff run signoff/zurna_dbe_eco.toml --release` on that build, aft
 gave `SIGNOFF PASS zurna_dbe_eco: 31 passed`, lock and record included, with
 every figure equal but the simulator's run time (run record "Release 1.5
 sign-off").
-CI (`.ci/run`, empty HOME) passed on a clean clone of 8bb3c2b, on six cores beside the release run.
+CI (`.ci/run`, empty HOME) passed on a clean clone of 8bb3c2b, on six cores beside the release run,
+and on a clean clone of the declaring commit 95f828f; later commits change only documents.
 
 The patch against release 1.4, from the ECO stage's report and the frozen
 check (run records "Functional ECO of the power-up tap copy" and "One layout
