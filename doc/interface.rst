@@ -179,7 +179,9 @@ Bits     Meaning
 [0]      rate at which the core clock runs: 0 for A, 1 for B
 [1]      switch pending: the core clock does not yet run at the rate in CONTROL
 [2]      core in reset, as seen on the register side. No ATAP copy is taken
-         while it is 1, bits [7:4] read 1 and bits [11:8] keep their values
+         while it is 1. Bits [7:4] read 1 from the clk_cfg cycle after the
+         first one in which it reads 1, and a core reset alone does not change
+         bits [11:8]
 [7:4]    bit 4 + c: a configuration update or load of channel c is in flight or
          pending, or channel c's ATAP copy was taken before the core applied
          its last tap load or ADAPT change (section 4)
@@ -197,11 +199,13 @@ may be skipped. STATUS bit 4 + c returns to 0 once channel c's core copy
 equals its registers, so software waits for it before relying on a change.
 With the core clock running, a write takes effect in the core within 150 ns
 of its acknowledge in either rate. With every delay at zero, a channel's
-first valid sample after a write that starts it, counted from the clk_cfg
-edge that performs the write to the core edge at which the neighbour first
-captures smp_valid high, comes 50 to 52 core cycles later in rate A and 48
-to 50 in rate B at ERR_TAPS 3, and one cycle earlier at ERR_TAPS 1. This
-includes the channel's start and refill.
+first valid sample after a QDELAY, JDELAY or ODELAY write that starts it,
+counted from the clk_cfg edge that performs the write to the core edge at
+which the neighbour first captures smp_valid high, comes 50 to 52 core cycles
+later in rate A and 48 to 50 in rate B at ERR_TAPS 3, and one cycle earlier
+at ERR_TAPS 1. After an enable write it comes 45 to 46 core cycles later in
+either rate at ERR_TAPS 3, and one cycle earlier at ERR_TAPS 1. This includes
+the channel's start and refill.
 
 Channel enables cross separately, through a synchronizer. smp_valid of a
 disabled channel is 0 from the fifth core edge after the clk_cfg edge that
@@ -320,7 +324,11 @@ during reset and right after it is listed below.
      - After release
    * - cfg_req, cfg_we, cfg_addr, cfg_wdata, cfg_ack, cfg_rdata
      - rst_cfg_n
-     - Requests are not performed. cfg_ack and cfg_rdata stay 0.
+     - Requests are not performed. cfg_ack and cfg_rdata are 0 from the
+       first rising clk_cfg edge of the reset, at which cfg_ack still
+       acknowledges an access performed at the edge before the fall. At
+       power-up they are unknown until that edge, so a request is presented
+       only after it.
      - The first request is performed at the third rising clk_cfg edge after
        the release, or the fourth. A request presented in the first cycle is
        held by the requester and acknowledged then, so none is lost.
