@@ -111,7 +111,90 @@ diff -ru a/tb/zurna_dbe_tb.sv b/tb/zurna_dbe_tb.sv
    // Code drivers
    // ==========================================================================
    task automatic drive_codes(input int clock);
-@@ -936,16 +994,20 @@
+@@ -512,6 +570,7 @@
+   int         tx_edges        = 0;
+   int         tx_words        = 0;
+   int         tx_dropped      = 0;
++  int         tx_masked       = 0;
+ 
+   always @(negedge clk_tx) begin
+     if (tx_traffic) begin
+@@ -542,7 +601,8 @@
+       tx_edges++;
+   end
+ 
+-  // tx_out after edge k holds the word captured at edge k-1
++  // tx_out after edge k holds the word captured at edge k-1. The transmit reset masks
++  // tx_out_valid without a clock, so a word launched before the fall of rst_tx_n may be dropped.
+   always @(negedge clk_tx) begin
+     bit loose;
+     if (tx_edges >= 3) begin
+@@ -555,6 +615,8 @@
+       end else if (tx_out_valid != tx_captured[1][256]) begin
+         if (loose && !tx_out_valid)
+           tx_dropped++;
++        else if (!rst_tx_n && !tx_out_valid)
++          tx_masked++;
+         else
+           fail($sformatf("tx_out_valid %0b, expected %0b", tx_out_valid, tx_captured[1][256]));
+       end else begin
+@@ -565,6 +627,55 @@
+   end
+ 
+   // ==========================================================================
++  // tx_out_valid in transmit reset
++  // ==========================================================================
++  localparam real TX_PERIOD_NS     = 1.0;
++  localparam real TX_FIRST_RISE_NS = 0.5;
++
++  real      tx_reset_fall       = -1.0e9;
++  int       tx_resets_seen      = 0;
++  longint   tx_reset_samples    = 0;
++  int       tx_reset_faults     = 0;
++  bit       tx_reset_failed     = 1'b0;
++
++  always @(negedge rst_tx_n) begin
++    tx_reset_fall   = $realtime;
++    tx_resets_seen++;
++    tx_reset_failed = 1'b0;
++  end
++
++  // tx_out_valid is sampled 1 ps ahead of every clk_tx rise, the first one included, so that the
++  // sample never races the capture in the neighbour. The watch then waits for the rise itself and
++  // fails if it does not come 1 ps later, so that it cannot drift from the clock unseen.
++  initial begin : tx_reset_watch
++    real  sample_time;
++    bit   low_before;
++    logic valid_before;
++    #(TX_FIRST_RISE_NS - 0.001);
++    forever begin
++      sample_time  = $realtime;
++      low_before   = !rst_tx_n;
++      valid_before = tx_out_valid;
++      @(posedge clk_tx);
++      if ($realtime - sample_time < 0.0005 || $realtime - sample_time > 0.0015) begin
++        fail($sformatf("tx_out_valid watch out of step, clk_tx rose %0.3f ns after the sample",
++                       $realtime - sample_time));
++      end else if (low_before && !rst_tx_n) begin
++        tx_reset_samples++;
++        if (valid_before !== 1'b0) begin
++          tx_reset_faults++;
++          if (!tx_reset_failed) begin
++            tx_reset_failed = 1'b1;
++            fail($sformatf("tx_out_valid %b at the clk_tx rise %0.3f ns into rst_tx_n", valid_before,
++                           $realtime - tx_reset_fall));
++          end
++        end
++      end
++      #(TX_PERIOD_NS - 0.001);
++    end
++  end
++
++  // ==========================================================================
+   // Register port
+   // ==========================================================================
+   real       last_ack_time     = -1.0;
+@@ -936,16 +1047,20 @@
      end
    endtask
  
@@ -135,7 +218,7 @@ diff -ru a/tb/zurna_dbe_tb.sv b/tb/zurna_dbe_tb.sv
      expect_atap_cleared("after the power-up rst_cfg_n");
      if (check_defaults)
        check_all_registers("after rst_cfg_n");
-@@ -1127,13 +1189,96 @@
+@@ -1127,13 +1242,96 @@
      wait_events_settled(1000);
    endtask
  
@@ -234,7 +317,7 @@ diff -ru a/tb/zurna_dbe_tb.sv b/tb/zurna_dbe_tb.sv
      rst_core_n = 1'b1;
      core_released();
    endtask
-@@ -1194,6 +1339,10 @@
+@@ -1194,6 +1392,14 @@
      end
      $display("register transfers %0d, transmit words %0d checked, %0d dropped at a reset release",
               cfg_transfers, tx_words, tx_dropped);
@@ -242,10 +325,14 @@ diff -ru a/tb/zurna_dbe_tb.sv b/tb/zurna_dbe_tb.sv
 +             reset_valid_samples, core_resets_seen, RELEASE_WATCH_NS, reset_valid_faults);
 +    if (reset_valid_samples == 0)
 +      fail("smp_valid never sampled during rst_core_n");
++    $display("tx_out_valid sampled at %0d clk_tx rises over %0d assertions of rst_tx_n, %0d samples high or unknown, %0d words masked at the fall",
++             tx_reset_samples, tx_resets_seen, tx_reset_faults, tx_masked);
++    if (tx_reset_samples == 0)
++      fail("tx_out_valid never sampled during rst_tx_n");
      finished = 1'b1;
      if (error_count == 0) begin
        $display("BENCH PASS");
-@@ -1827,6 +1976,7 @@
+@@ -1827,6 +2033,7 @@
      // Core running
      configure_all(7);
      start_core(0);
@@ -253,7 +340,7 @@ diff -ru a/tb/zurna_dbe_tb.sv b/tb/zurna_dbe_tb.sv
      wait_runs(4'b1111, 8, registers.start_bound(0) + 100);
      status_read(status);
      if (status[2] || status[0] || status[1])
-@@ -1971,6 +2121,7 @@
+@@ -1971,6 +2178,7 @@
        reg_write(8'h20 * (c + 1) + 3, 16);
      wait_events_settled(1000);
      load_with_start();
@@ -261,7 +348,7 @@ diff -ru a/tb/zurna_dbe_tb.sv b/tb/zurna_dbe_tb.sv
  
      // Unmapped addresses and the full map with the core running
      check_all_registers("with the core running");
-@@ -2283,6 +2434,151 @@
+@@ -2283,6 +2491,151 @@
    endtask
  
    // Each reset alone, in the first cycle after, minimum lengths, together
@@ -413,7 +500,7 @@ diff -ru a/tb/zurna_dbe_tb.sv b/tb/zurna_dbe_tb.sv
    task automatic run_resets();
      bit [31:0] status;
      int        taps [12];
-@@ -2394,6 +2690,11 @@
+@@ -2394,6 +2747,11 @@
      wait_ns(20.0);
      $display("minimum-length resets alone done");
  
@@ -425,7 +512,7 @@ diff -ru a/tb/zurna_dbe_tb.sv b/tb/zurna_dbe_tb.sv
      // ATAP cleared by rst_cfg_n, then the first copy
      cfg_reset_core_held(5);
      $display("rst_cfg_n with the core in reset: every ATAP word read 0, then the loaded taps");
-@@ -2634,6 +2935,12 @@
+@@ -2634,6 +2992,12 @@
      wait_runs(4'b1111, 8, registers.start_bound(3) + 200);
      enable_on_stale_products();
      $display("enabled on constant codes while adapting: taps compared with those held before");
@@ -438,7 +525,7 @@ diff -ru a/tb/zurna_dbe_tb.sv b/tb/zurna_dbe_tb.sv
      finish_test(4'b1111);
    endtask
  
-@@ -2973,6 +3280,83 @@
+@@ -2973,6 +3337,83 @@
      $display("load with a channel start: ATAP held the loaded taps once STATUS cleared, 12 launch steps on each channel");
    endtask
  
@@ -522,7 +609,7 @@ diff -ru a/tb/zurna_dbe_tb.sv b/tb/zurna_dbe_tb.sv
    // Earliest accepted transfer after each reset pin, and register-side STATUS cases
    task automatic run_reset_release();
      bit [31:0] status;
-@@ -3092,7 +3476,7 @@
+@@ -3092,7 +3533,7 @@
        "rate_switch":   limit = 30000.0;
        "resets":        limit = 30000.0;
        "reset_phases":  limit = 60000.0;

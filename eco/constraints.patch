@@ -40,3 +40,16 @@ diff -ru a/constraints/interfaces.tcl b/constraints/interfaces.tcl
  # ----------------------------------------------------------------
  # North and south, transmit bus
  # ----------------------------------------------------------------
+@@ -42,6 +48,12 @@
+ set_output_delay {*}$outside -max $tx_output_max [get_ports {tx_out_data[*] tx_out_valid}]
+ set_output_delay {*}$outside -min $tx_output_min [get_ports {tx_out_data[*] tx_out_valid}]
+ 
++# The transmit reset masks tx_out_valid without a clock, so its assertion is not timed. Every
++# clk_tx edge of the reset clears the valid registers, which are therefore 0 when the reset is
++# released, and the mask never changes tx_out_valid at a clock edge (testbench checks of
++# tx_out_valid at every clk_tx edge during rst_tx_n and after each release).
++set_false_path -from [get_cells {u_reset_tx.sync_stage2*}] -to [get_ports tx_out_valid]
++
+ # ----------------------------------------------------------------
+ # North, register port
+ # ----------------------------------------------------------------

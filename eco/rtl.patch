@@ -148,6 +148,23 @@ diff -ru a/rtl/dbe_tap_receiver.sv b/rtl/dbe_tap_receiver.sv
        adapted_taps <= readback_taps;
      end
    end
+diff -ru a/rtl/dbe_tx_bus.sv b/rtl/dbe_tx_bus.sv
+--- a/rtl/dbe_tx_bus.sv
++++ b/rtl/dbe_tx_bus.sv
+@@ -42,7 +42,12 @@
+     end
+   end
+ 
++  // The reset clears the register only at a clk_tx edge, the edge at which the neighbour captures
++  // it, so at the first edge after power-up the neighbour would take its power-up value. The reset
++  // synchronizer's output is asserted without a clock and masks tx_out_valid from the fall of
++  // rst_tx_n. At its release the register is already 0, so the mask never changes tx_out_valid at
++  // a clock edge.
+   assign tx_out_data = south_data;
+-  assign tx_out_valid = south_valid;
++  assign tx_out_valid = south_valid & ~reset;
+ 
+ endmodule
 diff -ru a/rtl/zurna_dbe.sv b/rtl/zurna_dbe.sv
 --- a/rtl/zurna_dbe.sv
 +++ b/rtl/zurna_dbe.sv

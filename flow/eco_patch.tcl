@@ -21,6 +21,7 @@ set slip_hold_cell     NAND2x1_ASAP7_75t_L
 set slip_clear_cell    AND2x2_ASAP7_75t_L
 set valid_mask_cell    NOR2x1_ASAP7_75t_L
 set update_guard_cell  NAND2x2_ASAP7_75t_L
+set tx_mask_cell       AOI21x1_ASAP7_75t_L
 
 # A cell goes into the nearest run of filler cells within this many rows.
 set search_rows 12
@@ -214,6 +215,19 @@ foreach channel {0 1 2 3} {
     dict set channels $channel channel_reset_n [pin_net [find_inst "u_ctrl$channel.channel_reset\$_DFF_P_"] QN]
 }
 
+# tx_out_valid: the stage 2 valid register's QN drives one inverter ahead of the port buffer. The
+# transmit reset has no net of its own, because synthesis folds the synchronizer's QN and the
+# inverse of test_mode into the valid registers' next state.
+set tx_valid_n [pin_net [find_inst {u_tx.south_valid$_DFF_P_}] QN]
+set tx_valid_inverter [only_load $tx_valid_n INV*]
+set tx_reset_seen_n [pin_net [find_inst {u_reset_tx.sync_stage2$_DFF_PN0_}] QN]
+set tx_reset_gate [only_load $tx_reset_seen_n AOI21*]
+set test_mode_n [pin_net $tx_reset_gate A2]
+if {[pin_net $tx_reset_gate A1] ne $tx_reset_seen_n
+        || [list $test_mode_n 1] ni [tree_nets [$block findNet test_mode]]} {
+    error "eco: the transmit reset does not reach the valid registers as AOI21 of its QN and !test_mode"
+}
+
 # Slip toggle: its next state reads (E & reset_n & !toggle) | (toggle & !E), where E is the slip
 # write or the reset. The toggle keeps its value through rst_cfg_n once the hold term reads
 # !(E & reset_n), and it is cleared while STATUS[2] is 1 once its next state is gated by
@@ -305,7 +319,8 @@ proc note_changed {net} {
 }
 
 # Creates a guard cell whose output takes the given loads, and places it beside the given cells.
-proc add_guard {name master_name inputs loads near} {
+# The pins listed in 'direct' take their input without a feed buffer.
+proc add_guard {name master_name inputs loads near {direct {}}} {
     set master [$::db findMaster $master_name]
     set inst [odb::dbInst_create $::block $master $name]
     set net [odb::dbNet_create $::block ${name}_out]
@@ -343,7 +358,7 @@ proc add_guard {name master_name inputs loads near} {
         set driver [[$input getFirstOutput] getInst]
         lassign [inst_center $driver] driver_x driver_y
         set distance [micron [expr {abs($driver_x - $guard_x) + abs($driver_y - $guard_y)}]]
-        if {$distance > $::feed_distance_limit} {
+        if {$distance > $::feed_distance_limit && $pin ni $direct} {
             add_guard ${name}_[string tolower $pin]_feed $::feed_cell [list A $input] \
                 [list [$inst findITerm $pin]] [list $driver]
         }
@@ -412,6 +427,20 @@ foreach channel {0 1 2 3} {
         [list A [dict get $nets adapt] B [dict get $nets channel_reset_n]] [list [dict get $nets update_load]] \
         [list [dict get $nets adapt_register]]
 }
+
+# tx_out_valid masked by the transmit reset, which is asserted without a clock. The mask takes the
+# place of the inverter, as AOI21(reset QN, !test_mode, valid QN). The valid register's QN keeps
+# the wire that reached the inverter, 42 um from the register, without a feed: a buffer beside the
+# register found no pin access among the held wires at the die's south edge.
+set port_feed [output_net $tx_valid_inverter]
+set feed_loads [loads_of $port_feed]
+lappend removed_cells [$tx_valid_inverter getName]
+note_changed $tx_valid_n
+add_guard eco_tx_valid_guard $tx_mask_cell [list A1 $tx_reset_seen_n A2 $test_mode_n B $tx_valid_n] $feed_loads \
+    [concat [list $tx_valid_inverter] [lmap iterm $feed_loads {$iterm getInst}]] [list B]
+odb::dbInst_destroy $tx_valid_inverter
+set changed_nets [lsearch -all -inline -exact -not $changed_nets [$port_feed getName]]
+odb::dbNet_destroy $port_feed
 
 global_connect
 puts $report "\ncells removed $removed_cells"

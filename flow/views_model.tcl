@@ -13,10 +13,11 @@ set liberty_out $::env(VIEWS_LIBERTY)
 # Timing model
 # ======================================================================
 
-# The core reset masks smp_valid without a clock, and the constraints take that path out of timing
-# (specification, section 16.2). A model cannot carry a false path that starts inside the block, so
-# the masks' arcs from the reset are disabled for it.
+# The core reset masks smp_valid and the transmit reset masks tx_out_valid without a clock, and the
+# constraints take those paths out of timing (specification, section 16.2). A model cannot carry a
+# false path that starts inside the block, so the masks' arcs from the resets are disabled for it.
 set_disable_timing -from B -to Y [get_cells -quiet {eco_valid_guard_?}]
+set_disable_timing -from A1 -to Y [get_cells -quiet eco_tx_valid_guard]
 
 set library_name ${design_name}_${view_mode}_${view_corner}
 write_timing_model -library_name $library_name -cell_name $design_name $liberty_out.new

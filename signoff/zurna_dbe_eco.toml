@@ -21,31 +21,34 @@ gds   = "$layout/final.gds"
 # Frozen layout
 # ----------------------------------------------------------------
 
-# The start is release 1.4's final database as make rebuilds it. Five start
+# The start is release 1.4's final database as make rebuilds it. Six start
 # cells are removed: the slip toggle's hold inverter _079761_ gives way to the
-# NAND eco_slip_hold_guard, which keeps the toggle through a reset, and the
+# NAND eco_slip_hold_guard, which keeps the toggle through a reset, the
 # inverters _066143_, _066465_, _066857_ and _067163_ between each smp_valid
 # register and its port buffer give way to the NORs eco_valid_guard_0 to 3,
-# which also take the core reset.
+# which also take the core reset, and the inverter _065199_ between the
+# transmit valid register and its port buffer gives way to the AOI21
+# eco_tx_valid_guard, which also takes the transmit reset.
 
 [frozen]
 start  = "$start/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_079761_", "_066143_", "_066465_", "_066857_", "_067163_"]
-reason = "release 1.4's routed layout is kept, and the ECO adds one guard cell per guard and channel, a NAND on the slip toggle and buffers beside far drivers, routing only the changed nets; _079761_, the slip toggle's hold inverter, is replaced by the NAND that keeps the toggle through a reset, and _066143_, _066465_, _066857_ and _067163_, the inverters from each smp_valid register to its port buffer, by the NORs that mask smp_valid with the core reset"
+except = ["_079761_", "_066143_", "_066465_", "_066857_", "_067163_", "_065199_"]
+reason = "release 1.4's routed layout is kept, and the ECO adds one guard cell per guard and channel, a NAND on the slip toggle, an AOI21 on tx_out_valid and buffers beside far drivers, routing only the changed nets; _079761_, the slip toggle's hold inverter, is replaced by the NAND that keeps the toggle through a reset, _066143_, _066465_, _066857_ and _067163_, the inverters from each smp_valid register to its port buffer, by the NORs that mask smp_valid with the core reset, and _065199_, the inverter from the transmit valid register to its port buffer, by the AOI21 that masks tx_out_valid with the transmit reset"
 
 # Targets of the patch, from its trial on release 1.4's database: eight copy
 # guards, the two gates of the slip toggle, four smp_valid masks, four LMS
-# update guards and the buffers beside far drivers added, five cells removed,
-# no cell moved, and the changed nets alone routed again.
+# update guards, the tx_out_valid mask and the buffers beside far drivers
+# added, six cells removed, no cell moved, and the changed nets alone routed
+# again.
 
 [[goal]]
 figure = "cells_added"
-max = 27
+max = 30
 
 [[goal]]
 figure = "cells_removed"
-max = 5
+max = 6
 
 [[goal]]
 figure = "cells_moved"
@@ -53,7 +56,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 73
+max = 80
 
 # ----------------------------------------------------------------
 # Modes
