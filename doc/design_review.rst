@@ -36,7 +36,8 @@ RTL, the ECO's layout scripts and sign-off configuration, and the new
 sections of the specification, by another reader with no part in the plan.
 DR-48 to DR-51 were found on that ECO before its release, two by
 simulations from random power-up states and channel restarts and two by
-reading its constraints and its four-state check.
+reading its constraints and its four-state check. DR-52 was found on release
+1.5 by simulations from random power-up states.
 The first of the release 1.4 readings also worked the cases below and found
 no fault in them:
 
@@ -709,3 +710,20 @@ that close them, or mark the finding open where no run can.
      - passes on the ECO's synthesized and final netlists; ``make
        check-xstate-bad`` fails it on a netlist with the slip toggle left
        without reset (run record "One layout pass for four faults")
+   * - DR-52
+     - The transmit valid registers are cleared only at a clk_tx edge, the
+       edge at which the neighbour captures tx_out_valid. From random
+       power-up states tx_out_valid is 1 at the first edge of ``rst_tx_n``
+       on about half of them, with the unknown power-up data, and under
+       traffic a word launched at the edge before the fall is still valid at
+       the next edge, while the pin is low.
+     - high
+     - The transmit reset synchronizer's output, asserted without a clock,
+       masks tx_out_valid, so it is 0 from the fall of ``rst_tx_n``. The path
+       from the synchronizer to the port is a false path with its proof
+       (specification, section 16.2).
+     - every run samples tx_out_valid ahead of every clk_tx edge during
+       ``rst_tx_n``; before the mend ``registers`` (seed 157) and
+       ``reset_phases`` (seed 7) fail at the power-up edge and ``resets``,
+       ``tx_bus`` and ``reset_release`` at resets under traffic, and all
+       pass after it (run record "Transmit valid in reset")

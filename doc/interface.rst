@@ -358,7 +358,8 @@ during reset and right after it is listed below.
        enable change.
    * - tx_in_valid, tx_out_valid
      - rst_tx_n
-     - tx_in_valid is ignored and tx_out_valid is 0.
+     - tx_in_valid is ignored and tx_out_valid is 0 from the fall of
+       rst_tx_n.
      - The first tx_in_valid passed is the one captured at the third rising
        clk_tx edge after the release, or the fourth, and it reaches
        tx_out_valid two cycles later.

@@ -755,8 +755,9 @@ working taps. After the release every channel's configuration is resent with
 the reset values, so a channel whose delays or enable differ from them starts
 again, and adaptation stops because ADAPT returns to 0.
 
-``rst_tx_n`` alone clears the two transmit valid bits. The data flops have no
-reset, and the other domains are unaffected.
+``rst_tx_n`` alone clears the two transmit valid bits, and tx_out_valid is 0
+from the fall of the pin. The data flops have no reset, and the other domains
+are unaffected.
 
 8.3 A pulse of rst_cfg_n under its minimum length
 -------------------------------------------------
@@ -1002,9 +1003,12 @@ The testbench runs are named by their test plusarg (section 15.1), and
      - pin to clk_tx
      - Reset synchronizer on clk_tx, asynchronous assertion
      - clk_tx must run through ``rst_tx_n``
-     - Both valid bits clear at the first clk_tx edge, and the data flops
-       carry no meaning without them.
-     - Four-state reset simulation
+     - Both valid bits clear at the first clk_tx edge, at which the neighbour
+       already captures tx_out_valid. The synchronizer's output therefore
+       masks tx_out_valid from the fall of the pin. The data flops carry no
+       meaning without the valid bits.
+     - Four-state reset simulation, testbench check at every clk_tx edge
+       of the reset (section 15.1)
 
 The four-state reset simulation starts every flop unknown, releases the
 resets at their minimum lengths and fails on an unknown value at smp_valid,
@@ -1573,12 +1577,16 @@ in the last cycle of a minimum-length ``rst_cfg_n`` and held until its
 acknowledge must move the phase exactly once, because the register side
 ignores it at every clk_cfg edge of its reset.
 
-Two checks run through every run. smp_valid is sampled every 250 ps from
+Two watches run through every run. smp_valid is sampled every 250 ps from
 each fall of ``rst_core_n`` to 30 ns after its release and must read 0, also
 at power-up, where the resets are released in the order of the integration
 notes (section 3): ``rst_tx_n`` after 5 to 12 ns, ``rst_cfg_n`` after 50 to
 70 ns, and ``rst_core_n`` 41 to 60 ns after STATUS shows rate A with no
-switch pending. The ``gating`` run also restarts channels 24 times, 12
+switch pending. tx_out_valid is sampled 1 ps ahead of every rising clk_tx
+edge at which ``rst_tx_n`` is low, from the first edge at power-up, and must
+read 0. The transmit checker compares the bus with the words sent two edges
+earlier, and accepts a word dropped while ``rst_tx_n`` is low, which the
+reset masks from the fall of the pin. The ``gating`` run also restarts channels 24 times, 12
 after new taps are loaded while the channel is disabled and adapting and 12
 after ADAPT is set while it is disabled, with the load or the disable at a
 different phase of clk_cfg to the core clock in each round. Each channel is enabled on
@@ -1721,7 +1729,7 @@ File                  Contents
 ---------------
 
 The constraints use case analysis, maximum delays, false paths for hold and
-one false path for setup and hold. They have no disabled arc, no multicycle
+two false paths for setup and hold. They have no disabled arc, no multicycle
 path and no clock group. Every maximum delay is set with
 ``-ignore_clock_latency`` at one period of the destination clock, except the
 two on the handshakes that the core reset clears, which are 400 ps
@@ -1789,6 +1797,8 @@ Hold false path from the reset pins              no removal check, the synchroni
                                                  release
 False path from the core reset synchronizer to   the mask asserts without a clock, and at the          4       4            4       \-          \-
 smp_valid                                        release the output register is already 0
+False path from the transmit reset synchronizer  the mask asserts without a clock, and at the          1       1            1       \-          \-
+to tx_out_valid                                  release the valid register is already 0
 scan_in to each domain's clock                   with scan_en = 0 no chain head takes its scan input   16      16           16      \-          \-
 Each domain's clock to scan_out                  a chain tail carries no meaning outside scan test     16      16           16      \-          \-
 Hold false path from scan_in                     chain heads unused in the functional modes            16      16           16      \-          \-
@@ -1832,14 +1842,17 @@ is one above the rows of the table, because in both scan modes the loads of
 test_mode are held by two case analyses, one at 1 and one at 0 behind its
 inverters.
 
-No exception is a multicycle path. One false path lies inside one clock,
+No exception is a multicycle path. Two false paths lie inside one clock,
 from the core reset synchronizer through the mask of smp_valid to its ports
-(section 4). Its proof is that every core edge of the core reset clears the
-output register, so the register is 0 when the reset is released and the
-mask changes smp_valid at no clock edge, only at the reset's asynchronous
-assertion. Every testbench run that asserts ``rst_core_n`` checks every
-250 ps that smp_valid is 0 from the fall of the pin to 30 ns after its
-release (section 15.1). Every other false path is for hold alone, on a crossing
+(section 4) and from the transmit reset synchronizer through the mask of
+tx_out_valid to its port (section 8.4). The proof of each is that every
+clock edge of the reset clears the valid register behind the mask, so the
+register is 0 when the reset is released and the mask changes the port at
+no clock edge, only at the reset's asynchronous assertion. Every testbench
+run that asserts ``rst_core_n`` checks every 250 ps that smp_valid is 0 from
+the fall of the pin to 30 ns after its release, and every run checks
+tx_out_valid at every clk_tx edge during ``rst_tx_n`` and against the words
+sent after each release (section 15.1). Every other false path is for hold alone, on a crossing
 between asynchronous clocks or from or to a port that is not clocked in
 that mode. The case analysis on a branch enable of the clock mux stands for
 the rule that only one branch is on at a time, which the bench run
