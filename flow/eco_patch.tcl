@@ -429,8 +429,8 @@ foreach channel {0 1 2 3} {
 }
 
 # tx_out_valid masked by the transmit reset, which is asserted without a clock. The mask takes the
-# place of the inverter, as AOI21(reset QN, !test_mode, valid QN). The valid register's QN keeps
-# the wire that reached the inverter, 42 um from the register, without a feed: a buffer beside the
+# place of the inverter, as AOI21(reset QN, !test_mode, valid QN), between the register and the
+# port buffer. The register's QN runs the 42 um to it without a feed, because a buffer beside the
 # register found no pin access among the held wires at the die's south edge.
 set port_feed [output_net $tx_valid_inverter]
 set feed_loads [loads_of $port_feed]
