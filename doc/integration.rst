@@ -183,8 +183,10 @@ least its minimum length. A domain leaves reset two rising edges of its
 clock after its pin rises, or three, and no port behind it accepts a
 transfer before then (Zurna-DBE interface, section 6). smp_valid is 0
 from soon after the fall of ``rst_core_n``, whether the core clock runs or
-not, because the core reset synchronizer masks it without a clock. That
-fall is not timed to any clock, and the Liberty views carry no arc for it.
+not, and tx_out_valid from soon after the fall of ``rst_tx_n``, ahead of
+the first clk_tx edge, because each reset synchronizer masks its valid
+output without a clock. These falls are not timed to any clock, and the
+Liberty views carry no arc for them.
 In scan test ``test_mode`` holds every reset synchronizer inactive, and the
 reset pins have no effect.
 
@@ -391,7 +393,7 @@ and ``scan_capture``, are signed off.
 ---------
 
 The views below are written by ``make eco-views`` into ``build/eco/views/``
-from the final layout of the release 1.5 ECO. The LEF and the Liberty files of every mode are also
+from the final layout of the release 1.6 ECO. The LEF and the Liberty files of every mode are also
 committed in ``views/``, and sign-off rebuilds them and compares them with the committed
 copies.
 
@@ -503,15 +505,16 @@ scan_out delays, because a delay places no requirement on the chip. The
 block bounds scan_out at one period with no hold check in those modes, so
 the chip may leave it untimed there.
 
-9 Functional ECO of release 1.5
-===============================
+9 Functional ECO of releases 1.5 and 1.6
+========================================
 
-Release 1.5 is a functional ECO on the routed layout of release 1.4. It
-changes five behaviours and keeps every pin, the outline, the LEF, the
-placement of every cell of release 1.4 and its clock trees.
+Releases 1.5 and 1.6 are one functional ECO on the routed layout of release
+1.4, which release 1.6 extends by the mask of tx_out_valid. It changes six
+behaviours and keeps every pin, the outline, the LEF, the placement of every
+cell of release 1.4 and its clock trees.
 
 =================================  ====================================================
-Behaviour                          Release 1.5
+Behaviour                          Releases 1.5 and 1.6
 =================================  ====================================================
 ATAP at power-up                   ATAP reads 0 after ``rst_cfg_n`` until the first
                                    copy, and the first copy after a core reset carries
@@ -531,18 +534,22 @@ Channel restart                    A channel enabled again starts with exactly t
                                    taps that it held or that a load gave it while it
                                    was disabled, and its first LMS update uses
                                    samples taken after the start (DR-49).
+tx_out_valid during ``rst_tx_n``   tx_out_valid is 0 from the fall of ``rst_tx_n``,
+                                   also at the first clk_tx edge after power-up
+                                   (release 1.6, DR-52).
 =================================  ====================================================
 
-The layout patch adds 27 cells into free sites of the filler rows: one
+The layout patch adds 30 cells into free sites of the filler rows: one
 guard per channel on each side of the tap copy, two gates on the slip
-toggle, a mask of each smp_valid by the core reset, a guard per channel on
-the LMS update and nine buffers beside far drivers. It removes five cells
-(the slip toggle's hold inverter and the inverter ahead of each smp_valid
-port buffer), moves no cell and routes only the changed nets, 73 by the
-frozen check's count, with every other wire of release 1.4 kept. The
-figures of the patch and its timing against release 1.4 are in run record
-"One layout pass for four faults". The views of section 8 are written from
-the ECO's layout.
+toggle, a mask of each smp_valid by the core reset, a mask of tx_out_valid
+by the transmit reset, a guard per channel on the LMS update and eleven
+buffers beside far drivers. It removes six cells (the slip toggle's hold
+inverter and the inverter ahead of each smp_valid and the tx_out_valid port
+buffer), moves no cell and routes only the changed nets, 80 by the frozen
+check's count, with every other wire of release 1.4 kept. The figures of the
+patch and its timing are in run records "One layout pass for four faults"
+and "Transmit valid in reset". The views of section 8 are written from the
+ECO's layout.
 
 10 Open items
 =============

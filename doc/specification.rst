@@ -451,13 +451,13 @@ reset does. Both reach clk_cfg through 2-flop synchronizers, and the request
 must also reach its own first. The constraints bound the path from each
 channel's request, and from its configuration acknowledge, to its
 synchronizer at 400 ps (section 16.2). Against their own clk_cfg edges, the
-cleared request then lags the released core reset by at most 360.2 ps with
-its path at that bound, and by at most 60.6 ps as laid out, in every
-functional mode at SS and FF (``make eco-reset-order`` on the release 1.5
+cleared request then lags the released core reset by at most 361.2 ps with
+its path at that bound, and by at most 61.1 ps as laid out, in every
+functional mode at SS and FF (``make eco-reset-order`` on the release 1.6
 layout, which requires less than half the core period of the speed grade,
 444.4 ps). A first stage resolves late only when its input changes within
 its metastability window, a few tens of picoseconds before a clk_cfg edge,
-and two inputs that reach their synchronizers 528 ps or more apart cannot
+and two inputs that reach their synchronizers 527 ps or more apart cannot
 both lie in that window of one edge. So whenever
 the first stage of the core reset takes its new value, that of the request
 has taken its own. STATUS[2] therefore falls at the same clk_cfg edge as the
@@ -928,7 +928,7 @@ The testbench runs are named by their test plusarg (section 15.1), and
        operation during ``rst_cfg_n`` and a switch to a stopped clock.
      - The receiver takes no copy while STATUS[2] is 1 and acknowledges the
        request. The path to its synchronizer is bounded at 400 ps, so the
-       cleared request lags the released core reset by at most 360.2 ps
+       cleared request lags the released core reset by at most 361.2 ps
        at clk_cfg (section 6.2).
      - ``registers``, the copy request held by the stopped core clock at
        the end of ``rst_cfg_n``, then ATAP read

@@ -50,6 +50,9 @@ R33  eco_power_up          3         ECO sign-off    +31.3        0         +1.1
 R34  eco_four_faults       3         ECO trial       -133.7       \-        \-          0         5    231.12 x 115.56  LMS guard at ADAPT; repair
 R35  eco_four_faults       3         ECO sign-off    +11.8        0         +0.8        0         0    231.12 x 115.56  SIGNOFF PASS on working build
 R36  signoff_release_1_5   3         ECO sign-off    +11.8        0         +0.8        0         0    231.12 x 115.56  SIGNOFF PASS, release 1.5
+R37  eco_tx_valid          3         ECO trial       \-           \-        \-          \-        \-   231.12 x 115.56  feed buffer without pin access
+R38  eco_tx_valid          3         ECO sign-off    +11.7        0         +0.9        0         0    231.12 x 115.56  SIGNOFF PASS on working build
+R39  signoff_release_1_6   3         ECO sign-off    +11.7        0         +0.9        0         0    231.12 x 115.56  SIGNOFF PASS, release 1.6
 ===  ====================  ========  ==============  ===========  ========  ==========  ========  ===  ===============  =============================
 
 The synthesis WNS of R02 is the synthesis tool's own ideal-clock estimate.
@@ -61,4 +64,5 @@ electrical checks only. From R26 on the WNS is that of ``rate_a_fast``, the
 tightest mode. R30 to R33 are ECO stages on R29's database; R30 and R31 ran
 the frozen and equivalence checks and the stage's own router check only. R34 to
 R36 are ECO stages on the same start, and R36 is the one-pass release build
-of the ECO from a clean checkout.
+of the ECO from a clean checkout. R37 to R39 extend that ECO on the same
+start, and R39 is the release build of release 1.6 from a clean checkout.
