@@ -108,8 +108,8 @@ section 4)::
 CI (``.ci/run``, empty HOME) on a clean clone of 9308db4, on cores 12 to
 14 beside the release run, passed in 40 minutes (``7 passed, 0 failed``).
 Its lock checks gave N/A, because no locked limits lay beside that clone.
-CI on a clean clone of the declaring commit, with the whole machine, is
-reported in the README.
+CI on a clean clone of the declaring commit cf2b555, on cores 0 to 14 with
+nothing else running, passed in 14 minutes (``7 passed, 0 failed``).
 
 5 Not run or left open
 ======================

@@ -55,7 +55,8 @@ with the same inputs and byte-equal layouts, which gave `SIGNOFF PASS
 zurna_dbe_eco: 30 passed` (run records "Transmit valid in reset" and
 "Release 1.6 sign-off").
 CI (`.ci/run`, empty HOME) passed on a clean clone of 9308db4, on three
-cores beside the release run; later commits change only documents and
+cores beside the release run, and on a clean clone of the declaring commit
+cf2b555 in 14 minutes on 15 cores; later commits change only documents and
 records.
 
 The patch against release 1.4, from the ECO stage's report and the frozen
